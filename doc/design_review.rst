@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again later by a
+second reading of the plan. Each row gives the failing case, its severity, the fix now in
+the design (or the reason for none) and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - An audio packet in progress holds a control packet past 12 cycles. With the link
+       FIFO at the reserve, every audio word waits for link space, so an unbounded audio
+       packet delays control by about 1.84 cycles a word.
+     - high
+     - An audio packet holds at most two payload words, starts only when it fits whole
+       above the control reserve, and is never throttled once started.
+     - ``control_phase`` (audio right behind video, control 0 to 3 cycles after the audio
+       header), the RTL latency assertion, ``control_latency_cycles``
+   * - R2
+     - A lone control packet is written at core cycles 3, 5, 7 and 8, slower than the link
+       drains words, so a gearbox that starts on the first word runs dry inside the packet.
+     - high
+     - The gearbox starts a packet only when its end mark or eight of its words are
+       visible.
+     - ``control_phase`` over many clock phases, with a check for idle symbols inside
+       packets
+   * - R3
+     - About half of the video packets are cut at the peak workload, and a cut packet spans
+       about 123 link cycles, so a figure over every packet would read about 123.
+     - medium
+     - ``video_packet_link_cycles`` is the worst over uncut packets; cut packets are
+       counted apart.
+     - ``workload`` prints both
+   * - R4
+     - Control packets committed four cycles apart overrun the link FIFO reserve, and the
+       sixteenth of a burst takes 45 cycles.
+     - high
+     - The event sampler commits at most one control packet every 16 core cycles and
+       merges events in between into a snapshot.
+     - ``control_burst`` (four pins together, one pin at 30 MHz), latency assertion
+   * - R5
+     - BIST started during traffic breaks the macro's BIST_EN rule, mixes march data into
+       packets and leaves stale descriptors that send zeros with good CRCs.
+     - high
+     - BIST start closes the ingress ports, lets the packet in flight finish, resets the
+       datapath, raises BIST_EN with MEN and BIST_MEN low around each edge, and resets the
+       datapath again at the end. The event sampler ignores ``gpio[3:2]`` during BIST.
+     - ``bist`` on RTL and on the final netlist, BIST_EN assertions
+   * - R6
+     - A soft reset of one domain leaves packet state stale across its FIFOs: the framer
+       resumed mid-packet without a header, RMII transmit sent a tail with a fresh FCS.
+     - high
+     - Every asynchronous FIFO carries start and end marks and resets on both sides.
+       Writers rewind to their last commit, readers restart at a start mark, RMII
+       transmit ends a cut frame with a bad FCS, the camera waits for VSYNC.
+     - ``reset_pix``, ``reset_link``, ``reset_datapath``
+   * - R7
+     - Macros block Metal1 to Metal4 and leave no vertical track, so no net crosses a
+       horizontal SRAM row. The first floorplan put 450 nets through a 69 um gap.
+     - high
+     - SRAMs in two rows on the north and south core edges with their pins facing one
+       logic band; the control queue is an island beside the scheduler.
+     - floorplan generator's report of nets crossing a row, global-route overflow in the
+       gaps
+   * - R8
+     - The unit estimates add to 27,700 cells, not 31,000.
+     - medium
+     - None to the design. ``DESC_DEPTH`` is set within 8 to 24 from the first synthesis's
+       count, and the planned size is corrected in the documents if the count is still off.
+     - first synthesis's per-unit cell report; ``workload`` at depth 8 and at the chosen
+       depth
+   * - R9
+     - A central channel of 150 um was 81 to 173% full, which pushed capture registers away
+       from DOUT, and SRAM input hold was understated.
+     - medium
+     - The channel is gone (R7). Each SRAM keeps a strip along its pin edge for capture
+       registers and hold delay cells.
+     - floorplan generator's area check, placement density map, DOUT-to-capture distance
+       report, hold at both corners after the tree
+   * - S1
+     - On a 20-bit link with no valid or end signal, the receiver cannot find the end of a
+       cut fragment: a length in the header is wrong after a cut, and raw pixel data can
+       match any in-band end symbol.
+     - high
+     - Each word is sent as 33 bits with an end flag, after an 8-bit start code, so every
+       fragment is delimited for any payload. A 64-word packet is 2,120 bits, exactly 106
+       symbols.
+     - link decoder in every bench run; ``workload`` with pixel data that imitates the
+       start code and end flag
+   * - S2
+     - An upstream Ethernet frame that lost a T-packet to a CRC error would be joined from
+       the remaining fragments and sent on RMII with a valid FCS.
+     - high
+     - The upstream writer commits a frame only when all of its T-packets arrived in order
+       with good CRCs, and discards it whole otherwise.
+     - ``upstream`` and ``errors`` (bad and missing fragments never reach RMII)
+   * - S3
+     - Scan capture between clock domains is timed in no mode: ``func`` treats the clocks
+       as asynchronous and ``shift`` fixed ``scan_en`` to 1.
+     - high
+     - The ``shift`` mode sets only ``test_mode``, so capture paths between the domains,
+       all clocked from the ``core_clk`` pad, are timed and their hold is repaired.
+     - sign-off timing in ``shift`` at both corners
+   * - S4
+     - A link soft reset cleared the divide-by-2 register and stopped ``rmii_ref_clk`` and
+       ``up_clk``, which the Ethernet PHY and the line PHY need continuously.
+     - medium
+     - The divider is reset only by ``rst_n`` and keeps running through every soft reset.
+     - ``reset_link`` and ``reset_datapath`` check both clocks' periods

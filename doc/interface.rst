@@ -1,0 +1,144 @@
+Interface
+=========
+
+This chapter gives what is seen at the chip's pins and registers. Formats of the T-packets
+and of both links, and the register map, are in the specification; they are not repeated
+here.
+
+Pins
+----
+
+All signal pads are 3.3 V I/O cells. Inputs use ``sg13g2_IOPadIn``, outputs
+``sg13g2_IOPadOut16mA``, and the I2C and GPIO pins ``sg13g2_IOPadInOut16mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - side
+     - direction
+     - clock
+     - function
+   * - ``cam_data[15:0]``
+     - west
+     - in
+     - ``cam_pclk``
+     - pixel data; in test mode bits 7:0 are the scan inputs
+   * - ``cam_hsync``, ``cam_vsync``, ``cam_de``
+     - west
+     - in
+     - ``cam_pclk``
+     - line sync, frame sync, data enable
+   * - ``cam_pclk``
+     - west
+     - in
+     - 
+     - pixel clock, up to 96 MHz
+   * - ``link_txd[19:0]``
+     - east
+     - out
+     - ``link_txclk``
+     - downstream link symbols; in test mode bits 7:0 are the scan outputs
+   * - ``link_txclk``
+     - east
+     - out
+     - 
+     - forwarded 100 MHz link clock
+   * - ``up_rxd[3:0]``
+     - south
+     - in
+     - ``up_clk``
+     - upstream link nibbles
+   * - ``up_clk``
+     - south
+     - out
+     - 
+     - 50 MHz upstream clock to the line PHY
+   * - ``i2s_bclk``, ``i2s_ws``, ``i2s_sd``
+     - south
+     - in
+     - asynchronous
+     - I2S bit clock, word select, data
+   * - ``i2c_scl``, ``i2c_sda``
+     - south
+     - open drain
+     - asynchronous
+     - I2C bus (external pull-ups)
+   * - ``gpio[3:0]``
+     - south
+     - in/out
+     - asynchronous
+     - general-purpose pins; ``gpio[3]`` pass and ``gpio[2]`` fail during BIST
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - north
+     - in
+     - asynchronous
+     - SPI slave, mode 0
+   * - ``spi_miso``
+     - north
+     - out
+     - asynchronous
+     - SPI read data
+   * - ``core_clk``
+     - north
+     - in
+     - 
+     - 115 MHz core clock; 25 MHz scan clock in test mode
+   * - ``link_clk``
+     - north
+     - in
+     - 
+     - 100 MHz link clock from the PHY
+   * - ``rst_n``
+     - north
+     - in
+     - asynchronous
+     - chip reset, active low
+   * - ``test_mode``, ``scan_en``
+     - north
+     - in
+     - static
+     - test mode select, scan shift enable
+   * - ``rmii_ref_clk``
+     - north
+     - out
+     - 
+     - 50 MHz RMII REF_CLK
+   * - ``rmii_txd[1:0]``, ``rmii_tx_en``
+     - north
+     - out
+     - ``rmii_ref_clk``
+     - RMII transmit
+   * - ``rmii_rxd[1:0]``, ``rmii_crs_dv``, ``rmii_rx_er``
+     - north
+     - in
+     - ``rmii_ref_clk``
+     - RMII receive
+
+Pin timing
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - reference
+     - budget outside the chip
+   * - camera inputs
+     - ``cam_pclk`` rising
+     - input delay 0 to 4.7 ns
+   * - ``link_txd``
+     - ``link_txclk`` rising
+     - output delay 0 to 4.0 ns
+   * - ``up_rxd``
+     - ``up_clk`` rising
+     - input delay 0 to 10 ns
+   * - RMII receive
+     - ``rmii_ref_clk`` rising
+     - input delay 0 to 10 ns
+   * - RMII transmit
+     - ``rmii_ref_clk`` rising
+     - output delay 0 to 8 ns
+
+SPI, I2S, I2C, GPIO and ``rst_n`` are synchronized with two flops on the core clock. An I2S
+or SPI level must be stable for at least three core cycles (26 ns) to be seen.

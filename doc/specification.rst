@@ -1,0 +1,446 @@
+Porthole-PSL specification
+==========================
+
+Porthole-PSL is the T-packet switch layer of a camera-module bridge chip on IHP SG13G2.
+Downstream, it packs a camera stream, Ethernet frames received over RMII, I2S audio and
+I2C and GPIO events into T-packets of four classes, queues them in two-port SRAMs and
+sends them to the companion PHY die over a 20-bit, 100 MHz link. Upstream, it deframes a
+4-bit, 50 MHz link into an Ethernet queue and a control queue, which drive RMII transmit,
+an I2C master and the GPIO outputs. The chip is one flat level, ``porthole``: the pad
+ring, the core logic (``porthole_core``) and six SRAMs.
+
+The core clock is 115 MHz (8.696 ns). The size target is about 31,000 cells after scan.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - source
+     - frequency
+     - domain contents
+   * - ``core_clk``
+     - port ``core_clk``
+     - 115 MHz, 25 MHz in ``shift``
+     - queue manager, scheduler, framer, packetizers, SRAMs, SPI, I2S, I2C, GPIO, BIST
+   * - ``pix_clk``
+     - port ``cam_pclk``
+     - up to 96 MHz
+     - camera capture, 16-to-32 packer, write side of the camera FIFO
+   * - ``link_clk``
+     - port ``link_clk``
+     - 100 MHz
+     - read side of the link FIFO, gearbox, link output registers, divider
+   * - ``ref_clk``
+     - ``link_clk`` divided by 2
+     - 50 MHz
+     - RMII receive and transmit, upstream deframer
+   * - ``link_fwd_clk``
+     - output port ``link_txclk``
+     - 100 MHz
+     - forwarded downstream transmit clock
+   * - ``rmii_fwd_clk``
+     - output port ``rmii_ref_clk``
+     - 50 MHz
+     - RMII REF_CLK to the Ethernet PHY
+   * - ``up_fwd_clk``
+     - output port ``up_clk``
+     - 50 MHz
+     - upstream clock to the line PHY
+
+``core_clk``, ``pix_clk`` and ``link_clk`` are mutually asynchronous. ``ref_clk`` and the
+forwarded clocks are synchronous to ``link_clk``. The divide-by-2 register is clocked by
+``link_clk`` and reset only by ``rst_n``, so ``rmii_ref_clk`` and ``up_clk`` keep running
+through every soft reset (the Ethernet PHY and the line PHY need them continuously).
+``ref_clk`` is the output of the clock mux behind the divider register.
+
+In test mode (``test_mode`` = 1) a clock mux in front of every domain selects the
+``core_clk`` pad, the divider is bypassed, and every reset synchronizer passes ``rst_n``
+straight through, so every flop shifts at 25 MHz from one pad.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and releases synchronously in each domain. Three soft
+resets in the CONTROL register reset one domain each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - logic reset
+   * - ``core_rst_n``
+     - ``rst_n``
+     - SPI slave, register file, BIST controller, GPIO output register, timestamp
+   * - ``dp_rst_n``
+     - ``rst_n``, CONTROL.dp_reset, BIST
+     - queue manager, scheduler, framer, link FIFO write side, packetizers, event sampler,
+       I2S receiver, upstream writer, Ethernet transmit reader, control executor, I2C master
+   * - ``pix_rst_n``
+     - ``rst_n``, CONTROL.pix_reset
+     - camera capture and packer, camera FIFO write side
+   * - ``link_rst_n``, ``ref_rst_n``
+     - ``rst_n``, CONTROL.link_reset
+     - link FIFO read side, gearbox, RMII receive and transmit, upstream deframer
+   * - divider
+     - ``rst_n`` only
+     - the divide-by-2 register
+
+Every asynchronous FIFO (``psl_async_fifo``) is reset on both sides whenever either side's
+domain is reset. Each side's reset is synchronized into the other side, and a side's
+``ready`` output stays low until both sides are out of reset, so no port accepts a transfer
+while the logic behind it is in reset. Each FIFO word carries start and end marks.
+
+What each reset does to traffic in flight:
+
+* ``pix_rst_n``: the camera packer waits for the next VSYNC after release. The video
+  packetizer sees its FIFO drop ``ready``, discards the partial packet (no descriptor is
+  written, so its SRAM words are reused) and counts it as dropped.
+* ``link_rst_n``: the gearbox stops at once and drives idle symbols until release. The
+  framer sees the link FIFO drop ``ready``: the packet in progress and any cut packet
+  waiting for its continuation are discarded, their SRAM space is released, and the next
+  packet starts with a new header. RMII receive drops the frame in progress, and the
+  Ethernet packetizer rewinds to its last commit. RMII transmit stops driving TX_EN at
+  once; the transmit reader drops the rest of that frame. The deframer hunts for a start
+  code after release, and the upstream writer rewinds to its last commit.
+* ``dp_rst_n``: every downstream and upstream queue is emptied (pointers and descriptors).
+  The gearbox, if a packet is on the link, ends it with a closing word whose CRC is the
+  inverse of the correct one, so the far end discards it. RMII transmit, if a frame is on
+  the wire, ends it with an inverted FCS. The camera packer waits for the next VSYNC.
+* ``rst_n``: everything, including the divider and the registers.
+
+T-packet format
+---------------
+
+A T-packet is a header word, 1 to 62 payload words and a CRC word (at most 64 words,
+256 bytes). The header is the same on both links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:30
+     - class
+     - 0 video, 1 Ethernet, 2 audio, 3 control
+   * - 29
+     - continuation
+     - 1 in a fragment that resumes a cut packet
+   * - 28
+     - first
+     - video: first packet of a frame; Ethernet: first T-packet of a frame
+   * - 27
+     - last
+     - video: last packet of a line; Ethernet: last T-packet of a frame
+   * - 26:21
+     - offset
+     - payload words of this packet sent in earlier fragments (0 in an uncut packet)
+   * - 20:15
+     - length
+     - payload words of the whole packet, 1 to 62
+   * - 14:13
+     - last_bytes
+     - valid bytes in the packet's last payload word, 0 meaning all four
+   * - 12:8
+     - sequence
+     - per-class packet count modulo 32; every fragment of a packet repeats it
+   * - 7:0
+     - tag
+     - video: line number; Ethernet: frame number; audio: sample count; control:
+       snapshot count (each modulo 256)
+
+The CRC word is the CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value
+and final XOR 0xFFFFFFFF) over the fragment's header and payload words, each word taken as
+four bytes with bits 7:0 first. Bytes of an Ethernet frame are packed the same way (byte 0
+in bits 7:0). Two video pixels share a word, the earlier one in bits 15:0.
+
+A cut packet is sent as fragments. Each fragment is closed by its own CRC word. Each later
+fragment starts with a continuation header, which repeats the first header's class, first,
+last, length, last_bytes, sequence and tag, sets continuation to 1 and gives the offset.
+
+Downstream link framing
+-----------------------
+
+Each link cycle carries one 20-bit symbol on ``link_txd[19:0]``, launched on the rising
+edge of ``link_clk`` and forwarded with ``link_txclk``. A packet (or fragment) is sent as
+a bit stream that starts at a symbol boundary: the 8-bit start code 0xD5, then each word as
+33 bits, its end flag first and then its 32 data bits, bit 0 first. The end flag is 1 on
+the CRC word only. Stream bit *k* goes out in bit *k* mod 20 of symbol *k* div 20. After
+the CRC word the rest of the last symbol is zero, and the next symbol either starts the
+next packet or is idle (all zero). A 64-word packet is 8 + 64 x 33 = 2,120 bits, exactly
+106 symbols.
+
+The receiver hunts for a symbol whose bits 7:0 equal 0xD5 and then takes 33-bit words
+until an end flag, so every fragment is delimited for any payload, and a length field is
+never needed to find the end.
+
+The gearbox starts a packet only when its end mark or at least eight of its words are
+visible in the link FIFO, so a packet written with gaps never runs dry on the link. If the
+link FIFO is reset from the write side while a packet is on the link, the gearbox closes it
+with an end-flagged word that carries the inverted CRC of the words sent.
+
+Upstream link framing
+---------------------
+
+``up_rxd[3:0]`` carries one nibble per ``ref_clk`` cycle, sampled on the rising edge. Idle
+is nibble 0. A packet is the start code 0xD5 (nibble 5, then nibble D), then the header,
+``length`` payload words and the CRC word, each word as eight nibbles, bits 3:0 first. The
+upstream link carries only the Ethernet and control classes, and packets are never cut, so
+the header's length delimits the packet. After the CRC word the deframer hunts for a start
+code again. A packet with a bad CRC, a class other than Ethernet or control, or a length of
+zero is dropped and counted.
+
+Upstream Ethernet frames arrive as one or more T-packets, the first with first = 1, the last
+with last = 1, and consecutive sequence numbers. The upstream writer commits a frame to the
+upstream Ethernet queue only when every T-packet of it arrived in order with a good CRC. A
+missing, bad or out-of-order T-packet, or a queue overflow, discards the whole frame, so
+RMII transmit never joins the remaining fragments into a frame with a valid FCS.
+
+Queues and descriptors
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - SRAM
+     - writer
+     - reader
+   * - video
+     - 512 x 32
+     - video packetizer
+     - scheduler
+   * - Ethernet
+     - 512 x 32
+     - Ethernet packetizer
+     - scheduler
+   * - audio
+     - 256 x 32
+     - audio packetizer
+     - scheduler
+   * - control
+     - 256 x 16 (two halfwords a word)
+     - event sampler
+     - scheduler
+   * - upstream Ethernet
+     - 512 x 32
+     - upstream writer
+     - Ethernet transmit reader
+   * - upstream control
+     - 256 x 16
+     - upstream writer
+     - control executor
+
+A downstream packet's payload lies at consecutive SRAM addresses (modulo the depth). A
+descriptor {first, last, last_bytes[1:0], tag[7:0], len[5:0], addr[8:0]} (27 bits) is
+written into the class's descriptor FIFO, ``DESC_DEPTH`` entries of flops, only when the
+whole payload is in the SRAM. A writer that cannot fit a packet, or finds the descriptor
+FIFO full, drops the packet and counts it. For the control queue, ``addr`` counts halfwords
+and a packet's two payload words are four halfwords, low half first.
+
+The scheduler frees a packet's SRAM space when its last fragment's CRC word is written into
+the link FIFO.
+
+Scheduler
+---------
+
+The scheduler picks a class every core cycle from the heads of the four descriptor FIFOs.
+
+1. A valid control descriptor is taken at the next word boundary. A video or Ethernet
+   packet in progress is cut there: the words already read from the SRAM are written, then
+   the fragment's CRC, then the control packet. Audio packets are never cut.
+2. With no packet in progress, a waiting continuation or head descriptor is chosen in this
+   order: any class whose head age has reached its budget register (audio, Ethernet,
+   video), then audio, Ethernet, video. A cut packet resumes before a new packet of its
+   class.
+3. Video and Ethernet words are issued only while the link FIFO's free space (as seen
+   through the pointer synchronizer) is at least the control reserve: one fragment CRC,
+   one control packet and the words in flight in the read pipeline. An audio packet (at
+   most two payload words) starts only when it fits whole above the reserve, and is then
+   never throttled. Control is never throttled.
+
+The control latency counts from the core edge at which a control descriptor becomes valid
+at the head of its FIFO to the edge at which its CRC word is written into the link FIFO. It
+is at most 12 cycles.
+
+.. list-table:: Control schedule with an idle link FIFO
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - 0
+     - descriptor valid at the head
+   * - 1
+     - choice registered
+   * - 2 to 5
+     - halfwords 0 to 3 read on port B
+   * - 3 to 6
+     - halfwords captured
+   * - 3
+     - header word written
+   * - 5
+     - payload word 0 written
+   * - 7
+     - payload word 1 written
+   * - 8
+     - CRC word written
+
+The event sampler commits at most one control packet every 16 core cycles, so the reserve
+is whole again before the next control packet. The worst latency seen is held in the
+LATENCY register until it is read.
+
+Registers
+---------
+
+The SPI slave runs in mode 0 (CPOL 0, CPHA 0), MSB first, with ``spi_sck`` up to 10 MHz,
+oversampled on the core clock. A transfer is a command byte {write, address[6:0]} and 32
+data bits. For a read, ``spi_miso`` shifts out the register's value, sampled at the end of
+the command byte. A write takes effect after the 40th rising edge of ``spi_sck``. Raising
+``spi_cs_n`` early abandons the transfer. Addresses not listed read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+   * - 0x00
+     - ID
+     - 31:0 read-only 0x50534C01
+   * - 0x01
+     - CONTROL
+     - 0 pix_reset, 1 link_reset, 2 dp_reset (1 holds that domain in reset); 4 video_en,
+       5 eth_en, 6 audio_en, 7 control_en (ingress enables). Reset value 0x000000F0
+   * - 0x02
+     - BIST
+     - 0 enable (write 1 to start, 0 to leave BIST mode); read-only 8 busy, 9 done, 10 pass,
+       11 fail
+   * - 0x03
+     - BUDGET_VIDEO
+     - 15:0 age budget in core cycles, reset 2048
+   * - 0x04
+     - BUDGET_ETH
+     - 15:0 age budget in core cycles, reset 1024
+   * - 0x05
+     - BUDGET_AUDIO
+     - 15:0 age budget in core cycles, reset 256
+   * - 0x06
+     - GPIO
+     - 3:0 output value, 7:4 output enable, read-only 11:8 input state. Upstream GPIO
+       commands also write bits 7:0
+   * - 0x07
+     - EVENT_MASK
+     - 3:0 GPIO pins that raise events, 4 I2C bytes raise events. Reset 0x1F
+   * - 0x08
+     - LATENCY
+     - 7:0 worst control latency in core cycles since the last read (cleared by the read)
+   * - 0x09
+     - VIDEO_STATUS
+     - 15:0 packets queued, 31:16 packets dropped
+   * - 0x0A
+     - ETH_STATUS
+     - 15:0 good frames queued, 23:16 FCS errors, 31:24 frames dropped
+   * - 0x0B
+     - UP_STATUS
+     - 15:0 upstream packets accepted, 23:16 CRC errors, 31:24 frames dropped
+   * - 0x0C
+     - LINK_STATUS
+     - 15:0 packets sent, 23:16 packets cut, 31:24 link underruns
+   * - 0x0E
+     - EVENT_STATUS
+     - 15:0 control packets committed, 31:16 events merged
+
+Counters wrap and are cleared only by their domain's reset.
+
+Ingress
+-------
+
+Camera. ``cam_data``, ``cam_hsync``, ``cam_vsync`` and ``cam_de`` are sampled on the rising
+edge of ``cam_pclk``. A rising VSYNC starts a frame. Pixels are taken while DE is high, two
+to a word, and DE falling ends a line. The packetizer cuts a line into packets of up to 62
+words. The first packet of a frame has first = 1, the last packet of a line has last = 1,
+and an odd pixel count leaves last_bytes = 2. The tag is the line number within the frame.
+
+RMII receive. On ``ref_clk``, CRS_DV high with dibits 01 is preamble and 11 ends it (SFD).
+Bytes are assembled LSB first. CRS_DV low ends the frame. A frame is good when its FCS
+checks, RX_ER stayed low, and it is 64 to 1,518 bytes long. The FCS is stripped. A good
+frame is cut into T-packets of up to 62 words and all of its descriptors are written once
+the frame has ended; a bad frame is discarded and counted.
+
+I2S. ``i2s_bclk``, ``i2s_ws`` and ``i2s_sd`` are synchronized and sampled on the core clock.
+A sample is the first 32 bits after each WS edge (one BCLK late, MSB first, zero-filled when
+the slot is shorter). WS low is left. Each left and right pair becomes an audio packet of
+two payload words.
+
+Events. The event sampler watches the synchronized GPIO inputs and an I2C bus monitor,
+which reports each byte on the bus with its START, STOP and ACK. An enabled GPIO change or
+I2C byte is an event. At most one control packet is committed every 16 core cycles; events
+in between are merged into the next packet, which carries a snapshot.
+
+.. list-table:: Control packet payload
+   :header-rows: 1
+
+   * - halfword
+     - contents
+   * - 0
+     - 3:0 GPIO state, 7:4 GPIO changed since the last packet, 8 I2C byte valid,
+       9 START seen, 10 STOP seen, 11 ACK
+   * - 1
+     - 7:0 last I2C byte
+   * - 2
+     - timestamp 15:0 (core cycles)
+   * - 3
+     - timestamp 31:16
+
+While BIST is enabled, the event sampler ignores ``gpio[3:2]``.
+
+Upstream outputs
+----------------
+
+RMII transmit sends each committed upstream Ethernet frame with seven preamble bytes, SFD,
+the frame and its FCS, LSB first in dibits on ``rmii_txd`` with ``rmii_tx_en``, and leaves
+at least 12 byte times between frames.
+
+Upstream control packets carry two payload words, read as four halfwords.
+
+.. list-table:: Upstream control commands
+   :header-rows: 1
+
+   * - halfword 0 bits 3:0
+     - command
+     - operands
+   * - 1
+     - GPIO write
+     - halfword 1: 3:0 value, 7:4 output enable
+   * - 2
+     - I2C write
+     - halfword 1: 6:0 address; halfword 2: 7:0 data
+   * - 3
+     - I2C read
+     - halfword 1: 6:0 address (the byte read is reported by the bus monitor)
+
+Other codes are ignored. The I2C master runs at about 400 kHz (288 core cycles a bit),
+drives ``i2c_scl`` and ``i2c_sda`` open-drain, and sends START, address, data and STOP.
+
+Memory test
+-----------
+
+Writing 1 to BIST.enable starts the memory test. The controller closes every ingress port,
+lets the scheduler finish the packet in flight, asserts the datapath reset, and then raises
+BIST_EN, with MEN and BIST_MEN low in the cycle before and after each BIST_EN edge. It runs
+March C- over every SRAM, writing on port A and reading on port B, then again writing on
+port B and reading on port A, with solid backgrounds of zeros and ones. When the march ends
+the datapath is reset again. While BIST.enable stays 1, ``gpio[3]`` shows pass and
+``gpio[2]`` shows fail (both low while busy). Writing 0 releases the pins and reopens the
+ingress ports.
+
+Test structure
+--------------
+
+Every flop is a scan flop in one of eight chains, each within one clock domain. In test
+mode the chains enter on ``cam_data[7:0]`` and leave on ``link_txd[7:0]``. Clock gates take
+their test enable from ``scan_en``.

@@ -1,0 +1,25 @@
+module psl_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic soft_rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic raw_n;
+  logic [1:0] stage;
+
+  assign raw_n = rst_n & soft_rst_n;
+
+  always_ff @(posedge clk or negedge raw_n) begin
+    if (!raw_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // scan needs the pad reset directly, so test mode bypasses the chain
+  assign rst_n_out = test_mode ? rst_n : stage[1];
+
+endmodule
