@@ -43,8 +43,22 @@ module psl_async_fifo #(
     .rst_n_out(rd_side_rst_n)
   );
 
-  assign wr_ready = wr_side_rst_n;
-  assign rd_ready = rd_side_rst_n;
+  // ready comes from a flop so that no logic reads a reset net
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+    if (!wr_side_rst_n) begin
+      wr_ready <= 1'b0;
+    end else begin
+      wr_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+    if (!rd_side_rst_n) begin
+      rd_ready <= 1'b0;
+    end else begin
+      rd_ready <= 1'b1;
+    end
+  end
 
   // storage
   logic [WIDTH-1:0] mem [DEPTH];
@@ -73,7 +87,7 @@ module psl_async_fifo #(
   // write side
   logic wr_push;
 
-  assign wr_push = wr_en & ~wr_full & wr_side_rst_n;
+  assign wr_push = wr_en & ~wr_full;
 
   always_ff @(posedge wr_clk) begin
     if (wr_push) begin
@@ -100,7 +114,7 @@ module psl_async_fifo #(
 
   assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
   assign wr_free = (AW + 1)'(DEPTH) - (wr_bin - rd_bin_at_wr);
-  assign wr_full = (wr_bin - rd_bin_at_wr) == (AW + 1)'(DEPTH) | ~wr_side_rst_n;
+  assign wr_full = (wr_bin - rd_bin_at_wr) == (AW + 1)'(DEPTH) | ~wr_ready;
 
   // read side
   logic rd_pop;
@@ -127,6 +141,6 @@ module psl_async_fifo #(
 
   assign wr_bin_at_rd = from_gray(wr_gray_at_rd);
   assign rd_level = wr_bin_at_rd - rd_bin;
-  assign rd_empty = (rd_level == '0) | ~rd_side_rst_n;
+  assign rd_empty = (rd_level == '0) | ~rd_ready;
 
 endmodule
