@@ -176,7 +176,12 @@ next packet or is idle (all zero). A 64-word packet is 8 + 64 x 33 = 2,120 bits,
 
 The receiver hunts for a symbol whose bits 7:0 equal 0xD5 and then takes 33-bit words
 until an end flag, so every fragment is delimited for any payload, and a length field is
-never needed to find the end.
+never needed to find the end. The receiver stops taking words 64 words after a start code
+if no end flag has come, and after ``link_rst_n`` releases the gearbox sends at least 106
+idle symbols before its first start code. A receiver that was cut off in mid-fragment
+therefore gives up inside the idle run and finds the next start code. The receiver joins
+a continuation to the words it holds only when class, sequence and offset all match, and
+an uncut header of a class drops whatever it holds for that class.
 
 The gearbox starts a packet only when its end mark or at least eight of its words are
 visible in the link FIFO, so a packet written with gaps never runs dry on the link. If the
@@ -191,8 +196,10 @@ is nibble 0. A packet is the start code 0xD5 (nibble 5, then nibble D), then the
 ``length`` payload words and the CRC word, each word as eight nibbles, bits 3:0 first. The
 upstream link carries only the Ethernet and control classes, and packets are never cut, so
 the header's length delimits the packet. After the CRC word the deframer hunts for a start
-code again. A packet with a bad CRC, a class other than Ethernet or control, or a length of
-zero is dropped and counted.
+code again. A packet is rejected and counted (UP_STATUS bits 23:16) when its CRC is bad, its
+class is not Ethernet or control, its length is 0 or 63, it is a control packet whose
+length is not 2, or it has the continuation bit or an offset set. A rejected packet is
+skipped by its length field.
 
 Upstream Ethernet frames arrive as one or more T-packets, the first with first = 1, the last
 with last = 1, and consecutive sequence numbers. The upstream writer commits a frame to the
@@ -258,10 +265,35 @@ The scheduler picks a class every core cycle from the heads of the four descript
    video), then audio, Ethernet, video. A cut packet resumes before a new packet of its
    class.
 3. Video and Ethernet words are issued only while the link FIFO's free space (as seen
-   through the pointer synchronizer) is at least the control reserve: one fragment CRC,
-   one control packet and the words in flight in the read pipeline. An audio packet (at
-   most two payload words) starts only when it fits whole above the reserve, and is then
-   never throttled. Control is never throttled.
+   through the pointer synchronizer, up to three cycles late) covers the control reserve
+   of five words (one fragment CRC and one control packet) plus every word the framer
+   still owes apart from control words (headers, payload in the read pipeline, CRCs).
+
+   .. list-table::
+      :header-rows: 1
+
+      * - action
+        - condition on free space
+      * - video or Ethernet payload read
+        - 5 + in flight + 1
+      * - new video or Ethernet fragment (packet or continuation)
+        - 5 + in flight + 2
+      * - audio packet
+        - 5 + in flight + 4
+      * - control packet
+        - none
+
+   With these rules one control packet always fits even when the link takes no word, and
+   a second one 16 cycles later fits because the link takes at least eight words in that
+   time. The FIFO depth less the reserve (16 - 5) is at least the gearbox start level of
+   eight words, so a long video packet never stops below it.
+
+A fragment is cut only after at least one of its payload reads has been issued and while
+at least one payload word is still unread. Every read already issued (at most two words)
+drains into the cut fragment, so the saved offset is the count of reads issued. A new
+packet or continuation is chosen only when the framer owes no word, or owes one that it
+writes at that edge. A class's sequence number advances when a packet's first fragment
+starts, and a packet discarded on a reset keeps its number, which is never reused.
 
 The control latency counts from the core edge at which a control descriptor becomes valid
 at the head of its FIFO to the edge at which its CRC word is written into the link FIFO. It
@@ -346,7 +378,7 @@ the command byte. A write takes effect after the 40th rising edge of ``spi_sck``
      - 15:0 good frames queued, 23:16 FCS errors, 31:24 frames dropped
    * - 0x0B
      - UP_STATUS
-     - 15:0 upstream packets accepted, 23:16 CRC errors, 31:24 frames dropped
+     - 15:0 upstream packets accepted, 23:16 packets rejected, 31:24 frames dropped
    * - 0x0C
      - LINK_STATUS
      - 15:0 packets sent, 23:16 packets cut, 31:24 link underruns

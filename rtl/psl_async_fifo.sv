@@ -43,22 +43,21 @@ module psl_async_fifo #(
     .rst_n_out(rd_side_rst_n)
   );
 
-  // ready comes from a flop so that no logic reads a reset net
-  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
-    if (!wr_side_rst_n) begin
-      wr_ready <= 1'b0;
-    end else begin
-      wr_ready <= 1'b1;
-    end
-  end
+  // ready reaches the logic through a synchronizer, so the other side's reset
+  // is seen on this side's clock and never as an asynchronous change
+  psl_sync u_wr_ready_sync (
+    .clk(wr_clk),
+    .rst_n(wr_rst_n),
+    .d(wr_side_rst_n),
+    .q(wr_ready)
+  );
 
-  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
-    if (!rd_side_rst_n) begin
-      rd_ready <= 1'b0;
-    end else begin
-      rd_ready <= 1'b1;
-    end
-  end
+  psl_sync u_rd_ready_sync (
+    .clk(rd_clk),
+    .rst_n(rd_rst_n),
+    .d(rd_side_rst_n),
+    .q(rd_ready)
+  );
 
   // storage
   logic [WIDTH-1:0] mem [DEPTH];
