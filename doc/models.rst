@@ -25,13 +25,13 @@ tool. It is not part of CI.
      - 63,818
      - under 1 s
    * - ``pipeline``
-     - 146,295
-     - 536,355
-     - 13 s
+     - 170,048
+     - 630,772
+     - 21 s
    * - ``pipeline_stalled_link``
-     - 89,425
-     - 374,185
-     - 10 s
+     - 113,532
+     - 478,285
+     - 12 s
 
 Deadlock detection is off. Each model instead has a liveness property (from every reachable
 state a state is reachable in which all traffic has left), which also finds states that only
@@ -93,7 +93,8 @@ longer than the gearbox start level, so a stall that stops it below eight words 
        (three cycles), gearbox state and the cycles left before it must take a word
 
 A read issued in cycle *n* is sampled by the macro at edge *n* + 1, captured at *n* + 2 and
-written at *n* + 3, and it is an error if the framer is not ready for it then. A header is
+written at *n* + 4 at the earliest (the framer takes the capture register one cycle after it
+loads, as the SRAM wrapper gives it), and it is an error if the framer is not ready for it then. A header is
 written two edges after its choice. The control packet follows the control schedule of the
 specification: header at 3, payload words from the capture registers at 5 and 7 (held by
 the framer if their slot is later), CRC after the last word. The link takes at most one word

@@ -357,7 +357,7 @@ begin
 
   elsif active then
     if current = AUDIO | free >= RESERVE_BASE + pending + 1 then
-      push(DATA, current, issue, 1, true);
+      push(DATA, current, issue, 2, true);
       issue := issue + 1;
       if issue = words(current) then
         push(CRC, current, 0, 0, false);

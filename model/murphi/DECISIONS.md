@@ -1,6 +1,6 @@
 # Rules the scheduler, framer and gearbox follow
 
-Both models pass with these rules (`run_models.sh`: messages 50,454 states, pipeline 146,295, pipeline with a stalled link 89,425). Each counterexample below was reproduced on the final models by changing the one rule named. Cycle numbers count core clock edges from the edge at which the control descriptor becomes valid (edge 0).
+Both models pass with these rules (`run_models.sh`: messages 50,454 states, pipeline 170,048, pipeline with a stalled link 113,532, with the payload read taking two cycles to the framer as in the SRAM wrapper). Each counterexample below was reproduced on the final models by changing the one rule named. Cycle numbers count core clock edges from the edge at which the control descriptor becomes valid (edge 0).
 
 ## Cut and drain
 
