@@ -32,3 +32,30 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops and chain stitching are added after the floorplan; chains enter on cam_data[7:0] and leave through the test-mode mux on link_txd[7:0]"
+
+# pad cells' own views join the kit's cell libraries at every corner
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# scan shift at 25 MHz: the chains enter and leave through the functional pads
+[[timing.port]]
+name = ["cam_*", "up_rxd*", "i2s_*", "i2c_*", "gpio*", "spi_*", "rst_n", "scan_en", "rmii_*", "link_txd*", "link_txclk", "up_clk"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["u_pad_*/pad"]
+reason = "the 5 pF board load lies beyond the pads' own slew and capacitance limits (1.2 ns, 0.7 to 2.6 pF) but inside their delay tables, which reach 10 to 30 pF"

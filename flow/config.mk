@@ -1,0 +1,6 @@
+# threads for every step
+FLOW_THREADS ?= 4
+
+# global placement
+PLACE_DENSITY ?= 0.62
+export FLOW_THREADS PLACE_DENSITY

@@ -1,0 +1,267 @@
+source flow/kit.tcl
+read_db $::env(FLOW_IN).odb
+
+set block [ord::get_db_block]
+set chain_count 8
+set report_dir [file dirname $::env(FLOW_OUT)]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc pad_of_port {block port} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $port"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad"} {
+            return [$iterm getInst]
+        }
+    }
+    error "scan: no pad on port $port"
+}
+
+# the first cell upstream of a net, through buffers, inverters and clock gates
+proc source_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set iterm [driver_of $net]
+        if {$iterm eq ""} {
+            return ""
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} $master]} {
+            return $inst
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# domain roots: the core clock pad and the test clock muxes
+set core_clk_pad [pad_of_port $block core_clk]
+set roots [dict create [$core_clk_pad getName] core]
+foreach inst [$block getInsts] {
+    if {[regexp {u_clocks_resets\.u_(pix|link|ref)_mux\.} [$inst getName] -> domain]} {
+        dict set roots [$inst getName] $domain
+    }
+}
+if {[dict size $roots] != 4} {
+    error "scan: expected the core clock pad and three clock muxes, found [dict keys $roots]"
+}
+
+# scan enable, and the clock gates' test enables already on it
+set scan_en_pad [pad_of_port $block scan_en]
+set scan_en [[$scan_en_pad findITerm p2c] getNet]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL" || [source_of $net] ne $scan_en_pad} {
+        error "scan: clock gate [$inst getName] has its test enable off scan_en"
+    }
+    incr gates
+}
+
+# registers of a synchronizer are its stages (stage[i]); any but the last must not end a chain,
+# because the scan output would then read a flop that may be metastable in function
+set flops {}
+set sync_last {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lappend flops $inst
+    if {[regexp {^(.*)\.stage\\\[(\d+)\\\]} [$inst getName] -> sync index]} {
+        if {![dict exists $sync_last $sync] || [dict get $sync_last $sync] < $index} {
+            dict set sync_last $sync $index
+        }
+    }
+}
+if {[llength $flops] == 0} {
+    error "scan: no scan flops"
+}
+
+proc may_end {name} {
+    upvar sync_last sync_last
+    if {[regexp {^(.*)\.stage\\\[(\d+)\\\]} $name -> sync index]} {
+        return [expr {$index == [dict get $sync_last $sync]}]
+    }
+    return 1
+}
+
+# domain and place of each flop; every test enable must come from scan_en
+set members [dict create core {} pix {} link {} ref {}]
+foreach inst $flops {
+    set root [source_of [[$inst findITerm CLK] getNet]]
+    if {$root eq "" || ![dict exists $roots [$root getName]]} {
+        error "scan: the clock of [$inst getName] comes from no known domain"
+    }
+    set sce [$inst findITerm SCE]
+    if {[$sce getNet] eq "NULL"} {
+        $sce connect $scan_en
+    } elseif {[source_of [$sce getNet]] ne $scan_en_pad} {
+        error "scan: [$inst getName] has its test enable off scan_en"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend members [dict get $roots [$root getName]] [list $inst $x $y]
+}
+
+# chains per domain: one each, and every further chain to the domain with the longest chains
+set chains_of {}
+dict for {domain list} $members {
+    if {[llength $list] == 0} {
+        error "scan: no flops in the $domain domain"
+    }
+    dict set chains_of $domain 1
+}
+for {set added [dict size $chains_of]} {$added < $chain_count} {incr added} {
+    set worst ""
+    dict for {domain count} $chains_of {
+        set length [expr {double([llength [dict get $members $domain]]) / $count}]
+        if {$worst eq "" || $length > $worst_length} {
+            set worst $domain
+            set worst_length $length
+        }
+    }
+    dict incr chains_of $worst
+}
+
+# each domain is cut by height into slabs of equal count, and each slab is walked in columns from
+# west to east, up and down in turn, so that a chain starts near the camera pads and ends near
+# the link pads
+set chains {}
+dict for {domain count} $chains_of {
+    set list [lsort -integer -index 2 [dict get $members $domain]]
+    set total [llength $list]
+    for {set slab 0} {$slab < $count} {incr slab} {
+        set part [lrange $list [expr {$slab * $total / $count}] [expr {($slab + 1) * $total / $count - 1}]]
+        set xs [lmap item $part {lindex $item 1}]
+        set ys [lmap item $part {lindex $item 2}]
+        set x_min [tcl::mathfunc::min {*}$xs]
+        set width [expr {max([tcl::mathfunc::max {*}$xs] - $x_min, 1)}]
+        set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
+        set column [expr {max(sqrt(3.0 * $width * $height / [llength $part]), [ord::microns_to_dbu 10.0])}]
+        set keyed {}
+        foreach item $part {
+            lassign $item inst x y
+            set index [expr {int(($x - $x_min) / $column)}]
+            lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
+        }
+        set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+        # a synchronizer stage other than the last is moved away from the end
+        if {![may_end [[lindex $order end] getName]]} {
+            for {set j [expr {[llength $order] - 2}]} {$j >= 0} {incr j -1} {
+                if {[may_end [[lindex $order $j] getName]]} {
+                    break
+                }
+            }
+            if {$j < 0} {
+                error "scan: every flop of a $domain chain is a first synchronizer stage"
+            }
+            set last [lindex $order $j]
+            set order [lreplace $order $j $j]
+            lappend order $last
+        }
+        set mean_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        lappend chains [list $mean_y $domain $order]
+    }
+}
+
+# ports by height: the southernmost chain enters on the southernmost camera pad
+set scan_ins {}
+set taps {}
+for {set bit 0} {$bit < $chain_count} {incr bit} {
+    set pad [pad_of_port $block "cam_data\[$bit\]"]
+    set y [expr {([[$pad getBBox] yMin] + [[$pad getBBox] yMax]) / 2}]
+    lappend scan_ins [list $y $bit [$pad getName] [[$pad findITerm p2c] getNet]]
+    set tap ""
+    foreach inst [$block getInsts] {
+        if {[regexp "u_scan_tap_$bit\\." [$inst getName]]} {
+            set tap $inst
+        }
+    }
+    if {$tap eq ""} {
+        error "scan: no scan tap for chain $bit"
+    }
+    lappend taps $tap
+}
+set chains [lsort -real -index 0 $chains]
+set scan_ins [lsort -integer -index 0 $scan_ins]
+
+# stitch
+set report [open $report_dir/scan_chains.txt w]
+puts $report [format "%-5s %-6s %6s %-12s %-12s %8s  %s" chain domain length scan_in scan_out wire_um "first and last register"]
+set entries {}
+set lengths {}
+set fresh 0
+foreach chain $chains scan_in $scan_ins {
+    lassign $chain mean_y domain order
+    lassign $scan_in pad_y bit pad_name net
+    set tap [lindex $taps $bit]
+    set wire 0
+    set previous ""
+    foreach inst $order {
+        set scd [$inst findITerm SCD]
+        $scd disconnect
+        $scd connect $net
+        set q [$inst findITerm Q]
+        set net [$q getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_q_[incr fresh]"]
+            $q connect $net
+        }
+        if {$previous ne ""} {
+            set a [$previous getBBox]
+            set b [$inst getBBox]
+            incr wire [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
+        }
+        set previous $inst
+    }
+
+    # the tap buffer carries the chain to the test-mode mux in front of the link pad
+    set tap_input [$tap findITerm A]
+    $tap setDoNotTouch 0
+    $tap_input disconnect
+    $tap_input connect $net
+    $tap setDoNotTouch 1
+
+    set names [lmap inst $order {$inst getName}]
+    lappend lengths [llength $order]
+    puts $report [format "%-5d %-6s %6d %-12s %-12s %8.0f  %s" $bit $domain [llength $order] "cam_data\[$bit\]" \
+        "link_txd\[$bit\]" [expr {$wire / double([$block getDefUnits])}] [lindex $names 0]]
+    puts $report [format "%55s%s" "" [lindex $names end]]
+    set quoted [lmap name $names {string cat \" [string map {\\ \\\\ \" \\\"} $name] \"}]
+    lappend entries [format "  \{\"chain\": %d, \"domain\": \"%s\", \"scan_in\": \"cam_data\[%d\]\", \"input_pad\": \"%s\",\n   \"scan_out\": \"link_txd\[%d\]\", \"tap\": \"%s\", \"length\": %d,\n   \"registers\": \[%s\]\}" \
+        $bit $domain $bit $pad_name $bit [$tap getName] [llength $order] [join $quoted ", "]]
+}
+close $report
+
+# chain definition for the shift simulation and the target check
+set definition [open $report_dir/scan_chains.json w]
+puts $definition "\{\"scan_enable\": \"scan_en\", \"test_mode\": \"test_mode\", \"clock\": \"core_clk\", \"chains\": \[\n[join $entries ",\n"]\n\]\}"
+close $definition
+
+puts "scan: [llength $flops] flops in $chain_count chains of [join $lengths {, }], $gates clock gates on [$scan_en getName]"
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
