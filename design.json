@@ -96,7 +96,8 @@
    "+test=control_burst",
    "+test=upstream",
    "+test=registers"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/porthole_model.py",

@@ -1,0 +1,1423 @@
+`timescale 1ns / 1ps
+
+module porthole_tb;
+
+  import psl_tb_pkg::*;
+
+  // clocks and reset
+  real core_period = 8.696;
+  real link_period = 10.0;
+  real pix_period = 10.417;
+
+  logic core_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic cam_pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic started = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 8.696;
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #(link_period / 2.0);
+      link_clk = ~link_clk;
+    end
+  end
+
+  initial begin
+    #2.7;
+    forever begin
+      #(pix_period / 2.0);
+      cam_pclk = ~cam_pclk;
+    end
+  end
+
+  // chip pins
+  logic [15:0] cam_data;
+  logic cam_hsync;
+  logic cam_vsync;
+  logic cam_de;
+  wire [19:0] link_txd;
+  wire link_txclk;
+  logic [3:0] up_rxd;
+  wire up_clk;
+  logic i2s_bclk;
+  logic i2s_ws;
+  logic i2s_sd;
+  wire i2c_scl;
+  wire i2c_sda;
+  wire [3:0] gpio;
+  logic spi_sck;
+  logic spi_cs_n;
+  logic spi_mosi;
+  wire spi_miso;
+  wire rmii_ref_clk;
+  wire [1:0] rmii_txd;
+  wire rmii_tx_en;
+  logic [1:0] rmii_rxd;
+  logic rmii_crs_dv;
+  logic rmii_rx_er;
+
+  // gpio pins are pulled up and driven by the bench only where it says so
+  logic [3:0] gpio_drive = 4'b1111;
+  logic [3:0] gpio_value = 4'b0000;
+
+  for (genvar i = 0; i < 4; i++) begin : g_gpio
+    pullup (gpio[i]);
+    assign gpio[i] = gpio_drive[i] ? gpio_value[i] : 1'bz;
+  end
+
+  porthole dut (
+    .cam_data(cam_data),
+    .cam_hsync(cam_hsync),
+    .cam_vsync(cam_vsync),
+    .cam_de(cam_de),
+    .cam_pclk(cam_pclk),
+    .link_txd(link_txd),
+    .link_txclk(link_txclk),
+    .up_rxd(up_rxd),
+    .up_clk(up_clk),
+    .i2s_bclk(i2s_bclk),
+    .i2s_ws(i2s_ws),
+    .i2s_sd(i2s_sd),
+    .i2c_scl(i2c_scl),
+    .i2c_sda(i2c_sda),
+    .gpio(gpio),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .core_clk(core_clk),
+    .link_clk(link_clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .rmii_ref_clk(rmii_ref_clk),
+    .rmii_txd(rmii_txd),
+    .rmii_tx_en(rmii_tx_en),
+    .rmii_rxd(rmii_rxd),
+    .rmii_crs_dv(rmii_crs_dv),
+    .rmii_rx_er(rmii_rx_er)
+  );
+
+  // models
+  logic link_cut_allowed = 1'b0;
+  logic link_close_allowed = 1'b0;
+  logic [31:0] packet_words [64];
+  int packet_length;
+  longint packet_start;
+  int packet_cycles;
+  int packet_number;
+  int link_aborted;
+  int link_closed;
+  longint link_symbols;
+  longint link_busy;
+  longint link_last_start;
+
+  psl_tb_link_monitor u_link (
+    .clk(link_clk),
+    .active(started),
+    .link_txd(link_txd),
+    .cut_allowed(link_cut_allowed),
+    .close_allowed(link_close_allowed),
+    .packet_words(packet_words),
+    .packet_length(packet_length),
+    .packet_start(packet_start),
+    .packet_cycles(packet_cycles),
+    .packet_number(packet_number),
+    .aborted_count(link_aborted),
+    .closed_count(link_closed),
+    .symbol_count(link_symbols),
+    .busy_symbols(link_busy),
+    .last_start(link_last_start)
+  );
+
+  psl_tb_scoreboard u_board (
+    .packet_words(packet_words),
+    .packet_length(packet_length),
+    .packet_start(packet_start),
+    .packet_cycles(packet_cycles),
+    .packet_number(packet_number)
+  );
+
+  logic camera_busy;
+
+  psl_tb_camera u_camera (
+    .pclk(cam_pclk),
+    .cam_data(cam_data),
+    .cam_hsync(cam_hsync),
+    .cam_vsync(cam_vsync),
+    .cam_de(cam_de),
+    .busy(camera_busy)
+  );
+
+  logic rmii_cut_allowed = 1'b0;
+  logic rmii_close_allowed = 1'b0;
+  logic rmii_rx_busy;
+  int rmii_tx_frames;
+  int rmii_tx_cut;
+
+  psl_tb_rmii_phy u_rmii (
+    .ref_clk(rmii_ref_clk),
+    .active(started),
+    .rxd(rmii_rxd),
+    .crs_dv(rmii_crs_dv),
+    .rx_er(rmii_rx_er),
+    .txd(rmii_txd),
+    .tx_en(rmii_tx_en),
+    .cut_allowed(rmii_cut_allowed),
+    .close_allowed(rmii_close_allowed),
+    .rx_busy(rmii_rx_busy),
+    .tx_frames(rmii_tx_frames),
+    .tx_cut(rmii_tx_cut)
+  );
+
+  logic up_busy;
+
+  psl_tb_up_source u_up (
+    .up_clk(up_clk),
+    .up_rxd(up_rxd),
+    .busy(up_busy)
+  );
+
+  int audio_pair;
+
+  psl_tb_i2s u_i2s (
+    .bclk(i2s_bclk),
+    .ws(i2s_ws),
+    .sd(i2s_sd),
+    .pair_started(audio_pair)
+  );
+
+  int i2c_bytes;
+  logic [7:0] i2c_last_byte;
+
+  psl_tb_i2c_slave u_i2c (
+    .scl(i2c_scl),
+    .sda(i2c_sda),
+    .byte_count(i2c_bytes),
+    .last_byte(i2c_last_byte)
+  );
+
+  psl_tb_spi_master u_spi (
+    .sck(spi_sck),
+    .cs_n(spi_cs_n),
+    .mosi(spi_mosi),
+    .miso(spi_miso)
+  );
+
+  // model glue
+  logic audio_expected = 1'b0;
+
+  always @(audio_pair) begin
+    if (audio_expected && audio_pair >= 0) begin
+      u_board.expect_audio(audio_pair, 0);
+    end
+  end
+
+  always @(gpio) begin
+    u_board.gpio_change(gpio);
+  end
+
+  always @(i2c_bytes) begin
+    u_board.i2c_byte(i2c_last_byte);
+  end
+
+  // forwarded clocks keep their period, soft resets included
+  logic clocks_checked = 1'b0;
+  realtime rmii_clock_edge = 0;
+  realtime up_clock_edge = 0;
+  realtime link_clock_edge = 0;
+
+  always @(posedge rmii_ref_clk) begin
+    if (clocks_checked && rmii_clock_edge > 0 &&
+        ($realtime - rmii_clock_edge < 2.0 * link_period - 0.01 ||
+         $realtime - rmii_clock_edge > 2.0 * link_period + 0.01)) begin
+      fail($sformatf("rmii_ref_clk period %0.3f ns", $realtime - rmii_clock_edge));
+    end
+    rmii_clock_edge = $realtime;
+  end
+
+  always @(posedge up_clk) begin
+    if (clocks_checked && up_clock_edge > 0 &&
+        ($realtime - up_clock_edge < 2.0 * link_period - 0.01 ||
+         $realtime - up_clock_edge > 2.0 * link_period + 0.01)) begin
+      fail($sformatf("up_clk period %0.3f ns", $realtime - up_clock_edge));
+    end
+    up_clock_edge = $realtime;
+  end
+
+  always @(posedge link_txclk) begin
+    if (clocks_checked && link_clock_edge > 0 &&
+        ($realtime - link_clock_edge < link_period - 0.01 ||
+         $realtime - link_clock_edge > link_period + 0.01)) begin
+      fail($sformatf("link_txclk period %0.3f ns", $realtime - link_clock_edge));
+    end
+    link_clock_edge = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    if (clocks_checked && ($realtime - rmii_clock_edge > 3.0 * link_period ||
+                           $realtime - up_clock_edge > 3.0 * link_period ||
+                           $realtime - link_clock_edge > 2.0 * link_period)) begin
+      fail("a forwarded clock stopped");
+      rmii_clock_edge = $realtime;
+      up_clock_edge = $realtime;
+      link_clock_edge = $realtime;
+    end
+  end
+
+  // nothing but idle symbols while link_quiet is set
+  logic link_quiet = 1'b0;
+  int quiet_violations = 0;
+
+  always @(negedge link_clk) begin
+    if (link_quiet && link_txd !== 20'h0) begin
+      quiet_violations++;
+      if (quiet_violations == 1) begin
+        fail($sformatf("link: symbol %05h while the link must be quiet", link_txd));
+      end
+    end
+  end
+
+  // run control
+  string test_name;
+  longint watchdog_ns = 3_000_000;
+  logic finished = 1'b0;
+
+  task automatic finish_test();
+    finished = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $fatal(1, "test %s failed", test_name);
+    end
+  endtask
+
+  initial begin
+    #1;
+    forever begin
+      #1000;
+      if (!finished && $time > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running at %0d ns", test_name, $time));
+        finish_test();
+      end
+      if (!finished && error_count >= error_limit) begin
+        note("too many errors, stopping");
+        finish_test();
+      end
+    end
+  end
+
+  // registers
+  task automatic reg_write(input logic [6:0] address, input logic [31:0] data);
+    u_spi.write(address, data);
+  endtask
+
+  task automatic reg_read(input logic [6:0] address, output logic [31:0] data);
+    u_spi.read(address, data);
+  endtask
+
+  task automatic reg_check(input logic [6:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    u_spi.read(address, value);
+    if (((value ^ expected) & mask) != 32'h0) begin
+      fail($sformatf("register %02h (%s) reads %08h, expected %08h under mask %08h", address, what,
+                     value, expected, mask));
+    end
+  endtask
+
+  // the 40th SPI edge of the last write, when it takes effect
+  task automatic write_edge(input logic [6:0] address, input logic [31:0] data);
+    int edges;
+    edges = u_spi.final_edges;
+    fork
+      reg_write(address, data);
+    join_none
+    wait (u_spi.final_edges != edges);
+  endtask
+
+  // background traffic
+  logic video_on = 1'b0;
+  logic video_hold = 1'b0;
+  int video_frame = 0;
+  int video_lines = 6;
+  int video_pixels [8] = '{496, 496, 496, 496, 496, 496, 496, 496};
+
+  logic eth_on = 1'b0;
+  logic eth_hold = 1'b0;
+  int eth_frame = 0;
+  int eth_lengths [$] = '{60, 200, 60, 500, 61, 130, 62, 303};
+  int eth_index = 0;
+
+  logic up_on = 1'b0;
+  logic up_hold = 1'b0;
+  int up_frame = 0;
+  int up_lengths [$] = '{60, 300, 63, 700, 101};
+  int up_index = 0;
+
+  logic gpio_on = 1'b0;
+  int gpio_interval = 2000;
+  int gpio_pins [2] = '{0, 1};
+  int gpio_events = 0;
+  int group_next = 100;
+
+  task automatic camera_frame(input int lines, input int pixels [8], input int group);
+    for (int line = 0; line < lines; line++) begin
+      u_board.expect_video_line(video_frame, line, pixels[line % 8], group);
+    end
+    video_frame++;
+    u_camera.send_frame(video_frame - 1, lines, pixels);
+  endtask
+
+  initial begin
+    forever begin
+      wait (video_on && !video_hold && !camera_busy);
+      camera_frame(video_lines, video_pixels, 0);
+      repeat (16) @(posedge cam_pclk);
+    end
+  end
+
+  // rmii receive: frames of eth_byte(frame, i)
+  task automatic eth_send(input int length, input int fcs, input int error_at, input int group,
+                          input logic good);
+    for (int i = 0; i < length; i++) begin
+      u_rmii.frame[i] = eth_byte(eth_frame, i);
+      if (good) begin
+        u_board.expect_eth_byte(u_rmii.frame[i]);
+      end
+    end
+    if (good) begin
+      u_board.expect_eth_frame(length, group);
+    end
+    eth_frame++;
+    u_rmii.send(length, fcs, error_at);
+  endtask
+
+  initial begin
+    forever begin
+      wait (eth_on && !eth_hold && !rmii_rx_busy);
+      eth_send(eth_lengths[eth_index % eth_lengths.size()], 0, -1, 0, 1'b1);
+      eth_index++;
+    end
+  end
+
+  // upstream ethernet, paced to the rmii transmit line rate
+  task automatic up_send(input int length, input int bad_packet, input int skip_packet,
+                         input logic good);
+    if (good) begin
+      for (int i = 0; i < length; i++) begin
+        u_rmii.expect_byte(up_byte(up_frame, i));
+      end
+      u_rmii.expect_frame(length);
+    end
+    u_up.push_eth_frame(up_frame, length, bad_packet, skip_packet);
+    up_frame++;
+  endtask
+
+  initial begin
+    int length;
+    forever begin
+      wait (up_on && !up_hold);
+      length = up_lengths[up_index % up_lengths.size()];
+      up_index++;
+      up_send(length, -1, -1, 1'b1);
+      #((length + 24) * 80);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (gpio_on);
+      #(gpio_interval);
+      if (gpio_on) begin
+        gpio_value[gpio_pins[gpio_events % 2]] = ~gpio_value[gpio_pins[gpio_events % 2]];
+        gpio_events++;
+      end
+    end
+  end
+
+  task automatic start_audio(input real half_period);
+    u_i2s.half_period = half_period;
+    audio_expected = 1'b1;
+    fork
+      u_i2s.start(0);
+    join_none
+  endtask
+
+  task automatic stop_sources();
+    video_on = 1'b0;
+    eth_on = 1'b0;
+    up_on = 1'b0;
+    gpio_on = 1'b0;
+    u_i2s.run = 1'b0;
+  endtask
+
+  // wait for every queued packet and frame, then check that nothing is missing
+  task automatic drain(input int limit_ns);
+    longint deadline;
+    stop_sources();
+    wait (!camera_busy && !rmii_rx_busy);
+    deadline = $time + limit_ns;
+    while ($time < deadline && (u_board.queued(CLASS_VIDEO) > 0 || u_board.queued(CLASS_ETH) > 0 ||
+                             u_board.queued(CLASS_AUDIO) > 0 || u_rmii.pending() > 0 ||
+                             u_up.queued() > 0)) begin
+      #500;
+    end
+    #3000;
+    u_board.final_check(test_name);
+    if (u_rmii.pending() > 0) begin
+      fail($sformatf("%s: %0d rmii transmit frames never came", test_name, u_rmii.pending()));
+    end
+  endtask
+
+  task automatic report_traffic();
+    note($sformatf("traffic: video %0d packets (lost %0d), ethernet %0d packets in %0d frames (lost %0d), audio %0d (lost %0d), control %0d",
+                   u_board.received[CLASS_VIDEO], u_board.lost[CLASS_VIDEO],
+                   u_board.received[CLASS_ETH], u_board.eth_frames, u_board.lost[CLASS_ETH],
+                   u_board.received[CLASS_AUDIO], u_board.lost[CLASS_AUDIO],
+                   u_board.received[CLASS_CONTROL]));
+    note($sformatf("link: %0d fragments, %0d cuts, %0d of %0d symbols busy; rmii transmit %0d frames, %0d cut",
+                   u_board.fragments, u_board.cuts, link_busy, link_symbols, rmii_tx_frames,
+                   rmii_tx_cut));
+  endtask
+
+  task automatic reset_chip();
+    rst_n = 1'b0;
+    #203.1;
+    rst_n = 1'b1;
+    #500;
+    started = 1'b1;
+    #500;
+    clocks_checked = 1'b1;
+  endtask
+
+  // crc of the bench against the reference model's vectors
+  logic [31:0] crc_vectors [4096];
+
+  task automatic check_crc_vectors();
+    int index;
+    int count;
+    int records;
+    logic [31:0] crc;
+
+    foreach (crc_vectors[i]) crc_vectors[i] = 32'hFFFF_FFFF;
+    $readmemh("tests/cases/crc_words.mem", crc_vectors);
+    index = 0;
+    records = 0;
+    while (index < 4096 && crc_vectors[index] != 32'h0 && crc_vectors[index] < 32'd1024) begin
+      count = int'(crc_vectors[index]);
+      crc = 32'hFFFF_FFFF;
+      for (int i = 0; i < count; i++) begin
+        crc = crc_word(crc, crc_vectors[index + 1 + i]);
+      end
+      if (~crc != crc_vectors[index + 1 + count]) begin
+        fail($sformatf("crc vector %0d: bench gives %08h, model %08h", records, ~crc,
+                       crc_vectors[index + 1 + count]));
+      end
+      index += count + 2;
+      records++;
+    end
+    if (records == 0 || index >= 4096 || crc_vectors[index] != 32'h0) begin
+      fail("tests/cases/crc_words.mem is missing or malformed");
+    end
+  endtask
+
+  // status registers against the bench's own counts
+  task automatic check_status(input logic lossless);
+    logic [31:0] value;
+
+    reg_read(REG_VIDEO_STATUS, value);
+    note($sformatf("VIDEO_STATUS %08h", value));
+    if (lossless && value[15:0] != 16'(u_board.received[CLASS_VIDEO])) begin
+      fail($sformatf("VIDEO_STATUS queued %0d, %0d video packets arrived", value[15:0],
+                     u_board.received[CLASS_VIDEO]));
+    end
+    if (lossless && value[31:16] != 16'h0) begin
+      fail($sformatf("VIDEO_STATUS counts %0d dropped packets", value[31:16]));
+    end
+
+    reg_read(REG_ETH_STATUS, value);
+    note($sformatf("ETH_STATUS %08h", value));
+    if (lossless && value[15:0] != 16'(u_board.eth_frames)) begin
+      fail($sformatf("ETH_STATUS queued %0d, %0d frames arrived", value[15:0], u_board.eth_frames));
+    end
+    if (lossless && value[31:16] != 16'h0) begin
+      fail($sformatf("ETH_STATUS counts errors or drops: %08h", value));
+    end
+
+    reg_read(REG_UP_STATUS, value);
+    note($sformatf("UP_STATUS %08h", value));
+    if (lossless && value[15:0] != 16'(u_up.packets_sent)) begin
+      fail($sformatf("UP_STATUS accepted %0d, %0d packets sent", value[15:0], u_up.packets_sent));
+    end
+    if (lossless && value[31:16] != 16'h0) begin
+      fail($sformatf("UP_STATUS counts errors or drops: %08h", value));
+    end
+
+    reg_read(REG_LINK_STATUS, value);
+    note($sformatf("LINK_STATUS %08h", value));
+    if (lossless && value[15:0] != 16'(u_board.fragments - u_board.cuts)) begin
+      fail($sformatf("LINK_STATUS sent %0d, %0d packets arrived", value[15:0],
+                     u_board.fragments - u_board.cuts));
+    end
+    if (lossless && value[23:16] != 8'(u_board.cuts)) begin
+      fail($sformatf("LINK_STATUS cut %0d, %0d cuts arrived", value[23:16], u_board.cuts));
+    end
+    if (lossless && value[31:24] != 8'h0) begin
+      fail($sformatf("LINK_STATUS counts %0d underruns", value[31:24]));
+    end
+
+    reg_read(REG_EVENT_STATUS, value);
+    note($sformatf("EVENT_STATUS %08h", value));
+    if (lossless && value[15:0] != 16'(u_board.control_packets)) begin
+      fail($sformatf("EVENT_STATUS committed %0d, %0d control packets arrived", value[15:0],
+                     u_board.control_packets));
+    end
+  endtask
+
+  task automatic latency_figure(input logic print);
+    logic [31:0] value;
+    reg_read(REG_LATENCY, value);
+    if (value[7:0] == 8'd0 || value[7:0] > 8'd12) begin
+      fail($sformatf("LATENCY reads %0d cycles", value[7:0]));
+    end
+    if (print) begin
+      $display("FIGURE control_latency_cycles %0d", value[7:0]);
+    end else begin
+      note($sformatf("worst control latency %0d cycles", value[7:0]));
+    end
+  endtask
+
+  // peak workload
+  task automatic test_workload();
+    int work_ns;
+    longint busy_start;
+    longint symbols_start;
+
+    work_ns = 150000;
+    if ($value$plusargs("work_ns=%d", work_ns)) begin
+      note($sformatf("workload of %0d ns", work_ns));
+    end
+    watchdog_ns = work_ns + 200000;
+    gpio_drive = 4'b1111;
+    video_lines = 6;
+    video_pixels = '{496, 496, 496, 496, 496, 496, 496, 496};
+    start_audio(162.76);
+    video_on = 1'b1;
+    eth_on = 1'b1;
+    up_on = 1'b1;
+    gpio_on = 1'b1;
+    gpio_interval = 2000;
+    u_up.push_command(16'h0002, 16'h0050, 16'h00C3, 16'h0000, 32'h0);
+    #10000;
+    busy_start = link_busy;
+    symbols_start = link_symbols;
+    #(work_ns - 10000);
+    note($sformatf("link busy %0d of %0d symbols while the sources run", link_busy - busy_start,
+                   link_symbols - symbols_start));
+    drain(100000);
+    report_traffic();
+
+    $display("FIGURE video_packet_link_cycles %0d", u_board.video_worst_cycles);
+    note($sformatf("video packets: %0d uncut, %0d cut", u_board.video_uncut, u_board.video_cut));
+    if (u_board.video_uncut < 10) begin
+      fail($sformatf("only %0d uncut video packets", u_board.video_uncut));
+    end
+    latency_figure(1'b1);
+    check_status(1'b1);
+  endtask
+
+  // one soft reset in mid-traffic, then an access in the first cycles after it ends
+  task automatic test_reset(input int kind);
+    logic [31:0] reset_bit;
+    logic [3:0] classes;
+    int offsets [8] = '{0, 2, 4, 5, 6, 7, 8, 10};
+    int hits;
+    int hit_before;
+    int group;
+    int last_group;
+    int video_lost_before;
+    logic [31:0] value;
+
+    watchdog_ns = 400000;
+    reset_bit = 32'h1 << kind;
+    classes = (kind == 0) ? 4'b0001 : 4'b1111;
+    gpio_drive = 4'b1111;
+    video_lines = 3;
+    video_pixels = '{300, 301, 123, 300, 301, 123, 300, 301};
+    eth_lengths = '{60, 130, 61, 90, 62};
+    up_lengths = '{60, 140, 63, 100};
+    start_audio(40.0);
+    video_on = 1'b1;
+    eth_on = 1'b1;
+    up_on = 1'b1;
+    gpio_on = 1'b1;
+    gpio_interval = 1500;
+    #15000;
+
+    hits = 0;
+    video_lost_before = u_board.lost[CLASS_VIDEO];
+    foreach (offsets[iteration]) begin
+      u_board.open_loss(classes, kind != 0);
+      if (kind != 0) begin
+        u_rmii.open_loss();
+        link_cut_allowed = (kind == 1);
+        rmii_cut_allowed = (kind == 1);
+        link_close_allowed = (kind == 2);
+        rmii_close_allowed = (kind == 2);
+      end
+      hit_before = link_aborted + link_closed + rmii_tx_cut;
+      write_edge(REG_CONTROL, CONTROL_RESET | reset_bit);
+      #500;
+
+      // clear the ports, still in reset, so that the access can start right at the release
+      video_hold = 1'b1;
+      eth_hold = 1'b1;
+      up_hold = 1'b1;
+      if (kind != 1) begin
+        u_camera.stop = 1'b1;
+      end
+      wait (!camera_busy && !rmii_rx_busy);
+      while (u_up.queued() > 0) #100;
+      #200;
+      reg_check(REG_CONTROL, CONTROL_RESET | reset_bit, 32'hFF, "CONTROL in reset");
+
+      group = group_next;
+      group_next++;
+      write_edge(REG_CONTROL, CONTROL_RESET);
+      case (kind)
+        0: begin
+          repeat (offsets[iteration]) @(posedge cam_pclk);
+          fork
+            camera_frame(2, '{64, 63, 64, 63, 64, 63, 64, 63}, group);
+          join_none
+        end
+        1: begin
+          repeat (offsets[iteration]) @(posedge rmii_ref_clk);
+          fork
+            eth_send(70, 0, -1, group, 1'b1);
+          join_none
+          up_send(66, -1, -1, 1'b1);
+        end
+        default: begin
+          repeat (offsets[iteration]) @(posedge core_clk);
+          gpio_value[2] = ~gpio_value[2];
+          fork
+            eth_send(70, 0, -1, group, 1'b1);
+            camera_frame(2, '{64, 63, 64, 63, 64, 63, 64, 63}, group + 1000);
+          join_none
+          up_send(66, -1, -1, 1'b1);
+        end
+      endcase
+      last_group = group;
+      #1500;
+      u_board.close_loss(4'b1111);
+      u_rmii.close_loss();
+      link_cut_allowed = 1'b0;
+      rmii_cut_allowed = 1'b0;
+      link_close_allowed = 1'b0;
+      rmii_close_allowed = 1'b0;
+      wait (!camera_busy && !rmii_rx_busy);
+      video_hold = 1'b0;
+      eth_hold = 1'b0;
+      up_hold = 1'b0;
+      if (link_aborted + link_closed + rmii_tx_cut != hit_before) begin
+        hits++;
+      end
+      #6000;
+    end
+
+    #10000;
+    drain(100000);
+    report_traffic();
+    for (int g = last_group - 5; g <= last_group; g++) begin
+      note($sformatf("access %0d: %0d packets arrived", g,
+                     u_board.group_received(g) + u_board.group_received(g + 1000)));
+    end
+    if (u_board.group_received(last_group) + u_board.group_received(last_group + 1000) == 0) begin
+      fail("the last access, well after the reset, never arrived");
+    end
+    case (kind)
+      0: begin
+        if (u_board.lost[CLASS_VIDEO] == video_lost_before) begin
+          fail("the camera reset never cut a video packet");
+        end
+        reg_read(REG_VIDEO_STATUS, value);
+        if (value[31:16] == 16'h0) begin
+          fail("VIDEO_STATUS counts no dropped packet after camera resets");
+        end
+      end
+      default: begin
+        note($sformatf("%0d of %0d resets hit a packet or frame in flight", hits, $size(offsets)));
+        if (hits == 0) begin
+          fail("no reset hit a packet or frame in flight");
+        end
+      end
+    endcase
+    reg_check(REG_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL");
+    check_status(1'b0);
+  endtask
+
+  // memory test in mid-workload
+  task automatic test_bist();
+    logic [31:0] value;
+    int count_before [4];
+    longint started_at;
+
+    watchdog_ns = 3000000;
+    gpio_drive = 4'b0011;
+    u_board.state_mask = 4'b0011;
+    video_lines = 4;
+    video_pixels = '{496, 300, 496, 301, 496, 496, 496, 496};
+    start_audio(40.0);
+    video_on = 1'b1;
+    eth_on = 1'b1;
+    up_on = 1'b1;
+    gpio_on = 1'b1;
+    gpio_interval = 1500;
+    #20000;
+
+    u_board.open_loss(4'b1111, 1'b1);
+    u_rmii.open_loss();
+    link_close_allowed = 1'b1;
+    rmii_close_allowed = 1'b1;
+    up_hold = 1'b1;
+    write_edge(REG_BIST, 32'h1);
+    started_at = $time;
+    #3000;
+    link_quiet = 1'b1;
+    if (gpio[3:2] !== 2'b00) begin
+      fail($sformatf("gpio[3:2] is %b while the memory test runs", gpio[3:2]));
+    end
+
+    wait (gpio[3] === 1'b1 || gpio[2] === 1'b1);
+    note($sformatf("memory test ended after %0d ns", $time - started_at));
+    #100;
+    if (gpio[3:2] !== 2'b10) begin
+      fail($sformatf("memory test ends with gpio[3:2] = %b", gpio[3:2]));
+    end
+    reg_check(REG_BIST, 32'h0000_0601, 32'h0000_0F01, "BIST after the test");
+    #2000;
+
+    video_hold = 1'b1;
+    eth_hold = 1'b1;
+    wait (!camera_busy && !rmii_rx_busy);
+    for (int c = 0; c < 4; c++) begin
+      count_before[c] = u_board.received[c];
+    end
+    write_edge(REG_BIST, 32'h0);
+    link_quiet = 1'b0;
+    #1000;
+    if (gpio[3:2] !== 2'b11) begin
+      fail($sformatf("gpio[3:2] = %b after the memory test is left", gpio[3:2]));
+    end
+    u_board.close_loss(4'b1111);
+    u_rmii.close_loss();
+    link_close_allowed = 1'b0;
+    rmii_close_allowed = 1'b0;
+    video_hold = 1'b0;
+    eth_hold = 1'b0;
+    up_hold = 1'b0;
+    #25000;
+    drain(100000);
+    report_traffic();
+    for (int c = 0; c < 4; c++) begin
+      if (u_board.received[c] == count_before[c]) begin
+        fail($sformatf("no class %0d packet after the memory test", c));
+      end
+    end
+    reg_check(REG_BIST, 32'h0, 32'h0000_0F01, "BIST after leaving");
+  endtask
+
+  // the reference model's receive frames, sent as they are
+  logic [15:0] rmii_rx_file [16384];
+  logic [15:0] rmii_rx_expect_file [16384];
+
+  function automatic int load_records(input logic [15:0] records [16384], output int count);
+    int index;
+    index = 0;
+    count = 0;
+    while (index < 16384 && records[index] != 16'h0000 && records[index] != 16'hFFFF) begin
+      index += int'(records[index]) + 1;
+      count++;
+    end
+    return (index < 16384 && records[index] == 16'h0000) ? index : -1;
+  endfunction
+
+  task automatic play_rmii_file(output int expected);
+    int index;
+    int length;
+    int frames;
+
+    foreach (rmii_rx_file[i]) rmii_rx_file[i] = 16'hFFFF;
+    foreach (rmii_rx_expect_file[i]) rmii_rx_expect_file[i] = 16'hFFFF;
+    $readmemh("tests/cases/rmii_rx_frames.mem", rmii_rx_file);
+    $readmemh("tests/cases/rmii_rx_expect.mem", rmii_rx_expect_file);
+    if (load_records(rmii_rx_file, frames) <= 0 ||
+        load_records(rmii_rx_expect_file, expected) <= 0) begin
+      fail("tests/cases/rmii_rx_frames.mem or rmii_rx_expect.mem is missing or malformed");
+      expected = 0;
+      return;
+    end
+
+    index = 0;
+    while (rmii_rx_expect_file[index] != 16'h0000) begin
+      length = int'(rmii_rx_expect_file[index]);
+      for (int i = 0; i < length; i++) begin
+        u_board.expect_eth_byte(rmii_rx_expect_file[index + 1 + i][7:0]);
+      end
+      u_board.expect_eth_frame(length, 0);
+      index += length + 1;
+    end
+    index = 0;
+    while (rmii_rx_file[index] != 16'h0000) begin
+      length = int'(rmii_rx_file[index]);
+      for (int i = 0; i < length; i++) begin
+        u_rmii.frame[i] = rmii_rx_file[index + 1 + i][7:0];
+      end
+      u_rmii.send(length, 2, -1);
+      index += length + 1;
+    end
+    note($sformatf("rmii receive file: %0d frames, %0d expected", frames, expected));
+  endtask
+
+  // bad frames and packets never come out
+  task automatic test_errors();
+    logic [31:0] value;
+    logic [31:0] payload [62];
+    int bad_frames;
+    int eth_file_frames;
+
+    watchdog_ns = 900000;
+    gpio_drive = 4'b1111;
+
+    fork
+      begin
+        play_rmii_file(eth_file_frames);
+        eth_send(60, 0, -1, 0, 1'b1);
+        eth_send(100, 1, -1, 0, 1'b0);
+        eth_send(60, 0, -1, 0, 1'b1);
+        eth_send(200, 0, 50, 0, 1'b0);
+        eth_send(59, 0, -1, 0, 1'b0);
+        eth_send(60, 0, -1, 0, 1'b1);
+        eth_send(300, 1, -1, 0, 1'b0);
+        eth_send(301, 0, -1, 0, 1'b1);
+        eth_send(40, 0, -1, 0, 1'b0);
+        eth_send(64, 0, 63, 0, 1'b0);
+        eth_send(123, 0, -1, 0, 1'b1);
+      end
+      begin
+        up_send(300, -1, -1, 1'b1);
+        #30000;
+        up_send(300, 1, -1, 1'b0);
+        #30000;
+        up_send(300, -1, 1, 1'b0);
+        #30000;
+        up_send(600, -1, 1, 1'b0);
+        #60000;
+        for (int i = 0; i < 62; i++) payload[i] = 32'h1234_5678 + i;
+        u_up.push_packet(u_up.make_header(CLASS_VIDEO, 1'b1, 1'b1, 4, 0, 0), payload, 4, 32'h0);
+        u_up.push_packet(u_up.make_header(CLASS_ETH, 1'b1, 1'b1, 0, 0, 0), payload, 0, 32'h0);
+        u_up.seq[CLASS_ETH] = u_up.seq[CLASS_ETH] - 5'd1;
+        up_send(200, -1, -1, 1'b1);
+        #20000;
+        u_up.push_command(16'h0001, 16'h00F5, 16'h0, 16'h0, 32'h0000_8000);
+        up_send(100, -1, -1, 1'b1);
+        up_send(61, -1, -1, 1'b1);
+      end
+    join
+    drain(100000);
+    report_traffic();
+
+    // the model's frames hold 6 good ones, a bad FCS and a short frame
+    reg_read(REG_ETH_STATUS, value);
+    note($sformatf("ETH_STATUS %08h", value));
+    bad_frames = 8;
+    if (value[15:0] != 16'(5 + eth_file_frames) || value[23:16] < 8'd3 ||
+        int'(value[23:16]) + int'(value[31:24]) != bad_frames) begin
+      fail($sformatf("ETH_STATUS %08h after %0d good frames, 3 FCS errors and %0d bad frames", value,
+                     5 + eth_file_frames, bad_frames));
+    end
+    reg_read(REG_UP_STATUS, value);
+    note($sformatf("UP_STATUS %08h", value));
+    // the packet of the wrong class and the empty one count either as errors or as drops
+    if (value[23:16] < 8'd2 || value[31:24] < 8'd3 || int'(value[23:16]) + int'(value[31:24]) != 7)
+    begin
+      fail($sformatf("UP_STATUS %08h after 2 CRC errors, 3 broken frames and 2 bad headers", value));
+    end
+    reg_check(REG_GPIO, 32'h0, 32'hFF, "GPIO after a command with a bad CRC");
+    if (rmii_tx_frames != 4) begin
+      fail($sformatf("%0d rmii transmit frames, 4 expected", rmii_tx_frames));
+    end
+  endtask
+
+  // lone control packets over many clock phases, then control right behind audio
+  task automatic test_control_phase();
+    int lone;
+    int count_before;
+
+    watchdog_ns = 500000;
+    gpio_drive = 4'b1111;
+    #2000;
+    u_board.control_exact = 1'b1;
+    count_before = u_board.control_packets;
+    lone = 46;
+
+    // 116 core cycles apart, so that each event meets the link clock at a new phase
+    for (int i = 0; i < lone; i++) begin
+      #(1000.0 + core_period + 0.437);
+      gpio_value[0] = ~gpio_value[0];
+    end
+    #3000;
+    if (u_board.control_packets - count_before != lone) begin
+      fail($sformatf("%0d control packets for %0d lone events", u_board.control_packets - count_before,
+                     lone));
+    end
+    u_board.control_exact = 1'b0;
+
+    video_lines = 8;
+    video_pixels = '{496, 496, 496, 496, 496, 496, 496, 496};
+    video_on = 1'b1;
+    start_audio(30.0);
+    #10000;
+    for (int i = 0; i < 36; i++) begin
+      @(audio_pair);
+      #(60.0 + (i - 6) * core_period);
+      gpio_value[1] = ~gpio_value[1];
+    end
+    drain(100000);
+    report_traffic();
+    note($sformatf("%0d control packets right behind an audio packet that followed video",
+                   u_board.control_behind_audio));
+    if (u_board.control_behind_audio == 0) begin
+      fail("no control packet came right behind an audio packet that followed video");
+    end
+    latency_figure(1'b0);
+  endtask
+
+  // events closer than a control packet merge
+  task automatic test_control_burst();
+    int count_before;
+    int burst;
+    longint burst_start;
+    logic [31:0] value;
+
+    watchdog_ns = 300000;
+    gpio_drive = 4'b1111;
+    video_lines = 8;
+    video_pixels = '{496, 496, 496, 496, 496, 496, 496, 496};
+    video_on = 1'b1;
+    #10000;
+
+    for (int i = 0; i < 8; i++) begin
+      gpio_value = ~gpio_value;
+      #400;
+    end
+    #2000;
+    if (u_board.control_full_switches < 8) begin
+      fail($sformatf("%0d of 8 switches of all four pins came as one event",
+                     u_board.control_full_switches));
+    end
+
+    count_before = u_board.control_packets;
+    burst_start = $time;
+    for (int i = 0; i < 180; i++) begin
+      #(16.667);
+      gpio_value[0] = ~gpio_value[0];
+      if (i % 60 == 30) begin
+        gpio_value[3:1] = ~gpio_value[3:1];
+      end
+    end
+    #1000;
+    burst = u_board.control_packets - count_before;
+    note($sformatf("%0d control packets for the burst", burst));
+    if (burst < 2 || real'(burst) > ($time - burst_start) / (16.0 * core_period) + 2.0) begin
+      fail($sformatf("%0d control packets in %0d ns of events", burst, $time - burst_start));
+    end
+    #5000;
+    if (u_board.control_last_state !== gpio) begin
+      fail($sformatf("the last control packet shows %h, the pins are %h",
+                     u_board.control_last_state, gpio));
+    end
+    reg_read(REG_EVENT_STATUS, value);
+    note($sformatf("EVENT_STATUS %08h", value));
+    if (value[31:16] == 16'h0) begin
+      fail("EVENT_STATUS counts no merged event");
+    end
+    if (value[15:0] != 16'(u_board.control_packets)) begin
+      fail($sformatf("EVENT_STATUS committed %0d, %0d control packets arrived", value[15:0],
+                     u_board.control_packets));
+    end
+    drain(100000);
+    report_traffic();
+    latency_figure(1'b0);
+  endtask
+
+  // the reference model's upstream scenario
+  logic [7:0] up_file [65536];
+  logic [15:0] rmii_file [65536];
+
+  task automatic test_upstream();
+    int nibbles;
+    int index;
+    int frames;
+    int length;
+    int count;
+    logic [31:0] header;
+    logic [31:0] words [64];
+    logic [31:0] crc;
+    logic [15:0] half [4];
+    logic [3:0] pins_expected [$];
+    logic [7:0] gpio_last;
+    logic [6:0] i2c_address [$];
+    logic i2c_read [$];
+    logic [7:0] i2c_data [$];
+    int found;
+    int i2c_before;
+    int control_before;
+    logic [31:0] value;
+
+    watchdog_ns = 2500000;
+    foreach (up_file[i]) up_file[i] = 8'hFF;
+    foreach (rmii_file[i]) rmii_file[i] = 16'hFFFF;
+    $readmemh("tests/cases/up_stream.mem", up_file);
+    $readmemh("tests/cases/up_expect_rmii.mem", rmii_file);
+    nibbles = 0;
+    while (nibbles < 65536 && up_file[nibbles] <= 8'h0F) nibbles++;
+    if (nibbles == 0) begin
+      fail("tests/cases/up_stream.mem is missing or empty");
+      return;
+    end
+
+    // expected rmii transmit frames, FCS stripped where the file carries it
+    index = 0;
+    frames = 0;
+    while (index < 65536 && rmii_file[index] != 16'h0000 && rmii_file[index] != 16'hFFFF) begin
+      length = int'(rmii_file[index]);
+      crc = 32'hFFFF_FFFF;
+      for (int i = 0; i < length - 4; i++) begin
+        crc = crc_byte(crc, rmii_file[index + 1 + i][7:0]);
+      end
+      if (length > 4 && {rmii_file[index + length][7:0], rmii_file[index + length - 1][7:0],
+                         rmii_file[index + length - 2][7:0], rmii_file[index + length - 3][7:0]} ==
+                        ~crc) begin
+        count = length - 4;
+      end else begin
+        count = length;
+      end
+      for (int i = 0; i < count; i++) begin
+        u_rmii.expect_byte(rmii_file[index + 1 + i][7:0]);
+      end
+      u_rmii.expect_frame(count);
+      index += length + 1;
+      frames++;
+    end
+    if (index >= 65536 || rmii_file[index] != 16'h0000) begin
+      fail("tests/cases/up_expect_rmii.mem is missing or malformed");
+      return;
+    end
+
+    // commands, from the bench's own decoding of the stream
+    gpio_last = 8'h00;
+    index = 0;
+    while (index + 2 < nibbles) begin
+      if (up_file[index] == 8'h05 && up_file[index + 1] == 8'h0D) begin
+        index += 2;
+        header = 32'h0;
+        for (int n = 0; n < 8; n++) header[4*n +: 4] = up_file[index + n][3:0];
+        length = int'(header[20:15]);
+        count = 0;
+        crc = crc_word(32'hFFFF_FFFF, header);
+        index += 8;
+        while (count <= length && index + 8 <= nibbles) begin
+          words[count] = 32'h0;
+          for (int n = 0; n < 8; n++) words[count][4*n +: 4] = up_file[index + n][3:0];
+          if (count < length) crc = crc_word(crc, words[count]);
+          count++;
+          index += 8;
+        end
+        if (header[31:30] == 2'd3 && length == 2 && count == 3 && words[2] == ~crc) begin
+          half[0] = words[0][15:0];
+          half[1] = words[0][31:16];
+          half[2] = words[1][15:0];
+          half[3] = words[1][31:16];
+          case (half[0][3:0])
+            4'd1: begin
+              gpio_last = half[1][7:0];
+              pins_expected.push_back(~gpio_last[7:4] | (gpio_last[7:4] & gpio_last[3:0]));
+            end
+            4'd2: begin
+              i2c_address.push_back(half[1][6:0]);
+              i2c_read.push_back(1'b0);
+              i2c_data.push_back(half[2][7:0]);
+            end
+            4'd3: begin
+              i2c_address.push_back(half[1][6:0]);
+              i2c_read.push_back(1'b1);
+              i2c_data.push_back(u_i2c.read_value(half[1][6:0], 0));
+            end
+            default: ;
+          endcase
+        end
+      end else begin
+        index++;
+      end
+    end
+    note($sformatf("upstream scenario: %0d nibbles, %0d rmii frames, %0d gpio and %0d i2c commands",
+                   nibbles, frames, pins_expected.size(), i2c_address.size()));
+
+    // the pins are left to the chip and the pull-ups
+    gpio_drive = 4'b0000;
+    u_board.state_mask = 4'b0000;
+    #3000;
+    i2c_before = u_i2c.log_address.size();
+    control_before = u_board.control_i2c;
+    for (int i = 0; i < nibbles; i++) begin
+      u_up.push_nibble(up_file[i][3:0]);
+    end
+    while (u_up.queued() > 0) #1000;
+    while (u_i2c.finished - i2c_before < i2c_address.size() && $time < watchdog_ns - 100000) begin
+      #5000;
+    end
+    drain(100000);
+    report_traffic();
+
+    if (u_i2c.log_address.size() - i2c_before != i2c_address.size()) begin
+      fail($sformatf("%0d i2c transactions for %0d commands", u_i2c.log_address.size() - i2c_before,
+                     i2c_address.size()));
+    end else begin
+      foreach (i2c_address[i]) begin
+        if (u_i2c.log_address[i2c_before + i] != i2c_address[i] ||
+            u_i2c.log_read[i2c_before + i] != i2c_read[i] ||
+            u_i2c.log_data[i2c_before + i] != i2c_data[i]) begin
+          fail($sformatf("i2c transaction %0d: address %02h read %0d data %02h, expected %02h %0d %02h",
+                         i, u_i2c.log_address[i2c_before + i], u_i2c.log_read[i2c_before + i],
+                         u_i2c.log_data[i2c_before + i], i2c_address[i], i2c_read[i], i2c_data[i]));
+        end
+      end
+    end
+    if (i2c_address.size() > 0 && u_board.control_i2c == control_before) begin
+      fail("no control packet reported the i2c bytes of the commands");
+    end
+    if (i2c_address.size() > 0) begin
+      note($sformatf("i2c bit time %0d to %0d ns", u_i2c.bit_time_min, u_i2c.bit_time_max));
+      if (u_i2c.bit_time_min < 2000 || u_i2c.bit_time_max > 3200) begin
+        fail($sformatf("i2c bit time %0d to %0d ns, about 2500 expected", u_i2c.bit_time_min,
+                       u_i2c.bit_time_max));
+      end
+    end
+
+    // each commanded pin state shows up, in order
+    found = 0;
+    foreach (u_board.gpio_history[i]) begin
+      if (found < pins_expected.size() && u_board.gpio_history[i].value == pins_expected[found]) begin
+        found++;
+      end
+    end
+    if (found != pins_expected.size()) begin
+      fail($sformatf("%0d of %0d gpio commands showed on the pins", found, pins_expected.size()));
+    end
+    if (pins_expected.size() > 0 && gpio !== pins_expected[pins_expected.size() - 1]) begin
+      fail($sformatf("gpio pins %b after the last command, expected %b", gpio,
+                     pins_expected[pins_expected.size() - 1]));
+    end
+    reg_check(REG_GPIO, {24'h0, gpio_last}, 32'hFF, "GPIO after the commands");
+    reg_read(REG_UP_STATUS, value);
+    note($sformatf("UP_STATUS %08h", value));
+    if (value[23:16] != 8'd1 || value[31:24] != 8'd2) begin
+      fail($sformatf("UP_STATUS %08h, one CRC error and two dropped frames expected", value));
+    end
+  endtask
+
+  // register reset values and access
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] unused;
+    int count_before;
+    logic [6:0] unlisted [5] = '{7'h0D, 7'h0F, 7'h10, 7'h40, 7'h7F};
+    logic [6:0] status [5] = '{REG_VIDEO_STATUS, REG_ETH_STATUS, REG_UP_STATUS, REG_LINK_STATUS,
+                               REG_EVENT_STATUS};
+
+    watchdog_ns = 600000;
+    gpio_drive = 4'b1111;
+
+    // reset values
+    reg_check(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID");
+    reg_check(REG_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL");
+    reg_check(REG_BIST, 32'h0, 32'hFFFF_FFFF, "BIST");
+    reg_check(REG_BUDGET_VIDEO, 32'd2048, 32'hFFFF_FFFF, "BUDGET_VIDEO");
+    reg_check(REG_BUDGET_ETH, 32'd1024, 32'hFFFF_FFFF, "BUDGET_ETH");
+    reg_check(REG_BUDGET_AUDIO, 32'd256, 32'hFFFF_FFFF, "BUDGET_AUDIO");
+    reg_check(REG_GPIO, 32'h0, 32'hFFFF_FFFF, "GPIO");
+    reg_check(REG_EVENT_MASK, 32'h1F, 32'hFFFF_FFFF, "EVENT_MASK");
+    reg_check(REG_LATENCY, 32'h0, 32'hFFFF_FFFF, "LATENCY");
+    foreach (status[i]) begin
+      reg_check(status[i], 32'h0, 32'hFFFF_FFFF, "status");
+    end
+    foreach (unlisted[i]) begin
+      reg_check(unlisted[i], 32'h0, 32'hFFFF_FFFF, "unlisted");
+    end
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after a write");
+    foreach (status[i]) begin
+      reg_write(status[i], 32'hFFFF_FFFF);
+      reg_check(status[i], 32'h0, 32'hFFFF_FFFF, "status after a write");
+    end
+    reg_write(7'h0D, 32'hFFFF_FFFF);
+    reg_check(7'h0D, 32'h0, 32'hFFFF_FFFF, "unlisted after a write");
+    reg_write(REG_BIST, 32'hFFFF_FF00);
+    reg_check(REG_BIST, 32'h0, 32'hFFFF_FFFF, "BIST after writing read-only bits");
+
+    // writable fields
+    reg_write(REG_BUDGET_VIDEO, 32'hFFFF_FFFF);
+    reg_check(REG_BUDGET_VIDEO, 32'h0000_FFFF, 32'hFFFF_FFFF, "BUDGET_VIDEO");
+    reg_write(REG_BUDGET_VIDEO, 32'h1234_A55A);
+    reg_check(REG_BUDGET_VIDEO, 32'h0000_A55A, 32'hFFFF_FFFF, "BUDGET_VIDEO");
+    reg_write(REG_BUDGET_ETH, 32'hFFFF_5AA5);
+    reg_check(REG_BUDGET_ETH, 32'h0000_5AA5, 32'hFFFF_FFFF, "BUDGET_ETH");
+    reg_write(REG_BUDGET_AUDIO, 32'h8765_0F0F);
+    reg_check(REG_BUDGET_AUDIO, 32'h0000_0F0F, 32'hFFFF_FFFF, "BUDGET_AUDIO");
+    reg_check(REG_BUDGET_VIDEO, 32'h0000_A55A, 32'hFFFF_FFFF, "BUDGET_VIDEO");
+    reg_write(REG_EVENT_MASK, 32'hFFFF_FFFF);
+    reg_check(REG_EVENT_MASK, 32'h1F, 32'hFFFF_FFFF, "EVENT_MASK");
+    reg_write(REG_EVENT_MASK, 32'h0000_000A);
+    reg_check(REG_EVENT_MASK, 32'h0A, 32'hFFFF_FFFF, "EVENT_MASK");
+    reg_write(REG_CONTROL, 32'h0000_0050);
+    reg_check(REG_CONTROL, 32'h50, 32'hF7, "CONTROL");
+    reg_write(REG_CONTROL, 32'h0000_00A7);
+    reg_check(REG_CONTROL, 32'hA7, 32'hF7, "CONTROL with every domain in reset");
+    reg_write(REG_CONTROL, CONTROL_RESET);
+    reg_check(REG_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL");
+
+    // an abandoned transfer writes nothing
+    u_spi.transfer(1'b1, REG_BUDGET_ETH, 32'h0000_1111, unused, 39);
+    reg_check(REG_BUDGET_ETH, 32'h0000_5AA5, 32'hFFFF_FFFF, "BUDGET_ETH after an abandoned write");
+    u_spi.transfer(1'b0, REG_ID, 32'h0, unused, 20);
+    reg_check(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after an abandoned read");
+    reg_write(REG_BUDGET_VIDEO, 32'd2048);
+    reg_write(REG_BUDGET_ETH, 32'd1024);
+    reg_write(REG_BUDGET_AUDIO, 32'd256);
+
+    // gpio outputs, inputs and events
+    gpio_value = 4'b0000;
+    #2000;
+    u_board.event_mask = 4'b1010;
+    count_before = u_board.control_packets;
+    gpio_value[0] = 1'b1;
+    #2000;
+    if (u_board.control_packets != count_before) begin
+      fail("a masked gpio pin raised a control packet");
+    end
+    gpio_value[1] = 1'b1;
+    #2000;
+    if (u_board.control_packets != count_before + 1) begin
+      fail($sformatf("%0d control packets for one enabled gpio event",
+                     u_board.control_packets - count_before));
+    end
+    reg_check(REG_GPIO, 32'h0000_0300, 32'hFFFF_FFFF, "GPIO inputs");
+    reg_read(REG_LATENCY, value);
+    if (value[7:0] == 8'd0 || value[7:0] > 8'd12) begin
+      fail($sformatf("LATENCY reads %0d after a control packet", value[7:0]));
+    end
+    reg_check(REG_LATENCY, 32'h0, 32'hFFFF_FFFF, "LATENCY after its read");
+    reg_write(REG_EVENT_MASK, 32'h1F);
+    u_board.event_mask = 4'b1111;
+
+    // control_en low closes the event port, and events while it is closed are forgotten
+    reg_write(REG_CONTROL, 32'h0000_0070);
+    u_board.open_loss(4'b1000, 1'b0);
+    count_before = u_board.control_packets;
+    gpio_value[2] = 1'b1;
+    #2000;
+    if (u_board.control_packets != count_before) begin
+      fail("a gpio event raised a control packet with control_en low");
+    end
+    reg_write(REG_CONTROL, CONTROL_RESET);
+    u_board.close_loss(4'b1000);
+    gpio_value[3] = 1'b1;
+    #2000;
+    if (u_board.control_packets != count_before + 1) begin
+      fail("no control packet once control_en is set again");
+    end
+
+    gpio_drive = 4'b0000;
+    reg_write(REG_GPIO, 32'h0000_00A5);
+    #1000;
+    if (gpio !== 4'b0101) begin
+      fail($sformatf("gpio pins %b with value 0101 and enables 1010", gpio));
+    end
+    reg_check(REG_GPIO, 32'h0000_05A5, 32'hFFFF_FFFF, "GPIO");
+    reg_write(REG_GPIO, 32'hFFFF_FF5A);
+    #1000;
+    if (gpio !== 4'b1010) begin
+      fail($sformatf("gpio pins %b with value 1010 and enables 0101", gpio));
+    end
+    reg_check(REG_GPIO, 32'h0000_0A5A, 32'hFFFF_FFFF, "GPIO");
+    reg_write(REG_GPIO, 32'h0);
+    #1000;
+    if (gpio !== 4'b1111) begin
+      fail($sformatf("gpio pins %b with every output off", gpio));
+    end
+
+    // ingress enables
+    reg_write(REG_CONTROL, 32'h0000_00C0);
+    video_lines = 2;
+    video_pixels = '{64, 65, 64, 65, 64, 65, 64, 65};
+    u_camera.send_frame(video_frame, 2, video_pixels);
+    video_frame++;
+    eth_send(80, 0, -1, 0, 1'b0);
+    #5000;
+    reg_write(REG_CONTROL, CONTROL_RESET);
+    camera_frame(2, video_pixels, 0);
+    eth_send(80, 0, -1, 0, 1'b1);
+    drain(20000);
+    report_traffic();
+    if (u_board.received[CLASS_VIDEO] != 2 || u_board.eth_frames != 1) begin
+      fail("video or ethernet enable misbehaves");
+    end
+    reg_check(REG_VIDEO_STATUS, 32'd2, 32'h0000_FFFF, "VIDEO_STATUS");
+    reg_check(REG_ETH_STATUS, 32'd1, 32'h0000_FFFF, "ETH_STATUS");
+    check_status(1'b0);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    note($sformatf("test %s, core clock %0.3f ns", test_name, core_period));
+    check_crc_vectors();
+    reset_chip();
+    reg_check(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID");
+
+    case (test_name)
+      "workload": test_workload();
+      "reset_pix": test_reset(0);
+      "reset_link": test_reset(1);
+      "reset_datapath": test_reset(2);
+      "bist": test_bist();
+      "errors": test_errors();
+      "control_phase": test_control_phase();
+      "control_burst": test_control_burst();
+      "upstream": test_upstream();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
