@@ -1,7 +1,7 @@
 package psl_pkg;
 
   // queue sizing
-  parameter int DESC_DEPTH = 16;
+  parameter int DESC_DEPTH = 24;
 
   // traffic classes
   localparam logic [1:0] CLASS_VIDEO = 2'd0;
@@ -30,7 +30,6 @@ package psl_pkg;
   localparam logic [6:0] REG_ETH_STATUS = 7'h0A;
   localparam logic [6:0] REG_UP_STATUS = 7'h0B;
   localparam logic [6:0] REG_LINK_STATUS = 7'h0C;
-  localparam logic [6:0] REG_QUEUE_STATUS = 7'h0D;
   localparam logic [6:0] REG_EVENT_STATUS = 7'h0E;
 
   localparam logic [31:0] CHIP_ID = 32'h5053_4C01;
