@@ -142,3 +142,51 @@ Pin timing
 
 SPI, I2S, I2C, GPIO and ``rst_n`` are synchronized with two flops on the core clock. An I2S
 or SPI level must be stable for at least three core cycles (26 ns) to be seen.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register, queue or pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - SPI write to GPIO and an upstream GPIO command in the same core cycle
+     - the SPI write wins; the command's value is lost
+   * - a latency sample in the cycle in which a LATENCY read takes its value
+     - the read returns the old worst value and the sample is kept for the next read
+   * - a LATENCY read abandoned after its command byte
+     - the register is cleared as by a complete read
+   * - a write to a read-only register or an unlisted address
+     - ignored; the old value of the addressed register is shifted out on ``spi_miso``
+   * - SPI write to a budget register during traffic
+     - the new budget applies from the next scheduling choice; a packet in progress is not
+       affected
+   * - SPI write that clears an ingress enable during a packet
+     - the packetizer finishes or drops the packet at the next packet boundary and accepts
+       nothing after it
+   * - CONTROL soft reset during a packet
+     - as the specification's reset table gives; the port in front of the reset logic
+       accepts nothing until both sides of its FIFO are out of reset
+   * - BIST start during traffic
+     - ingress closes at packet boundaries, the packet on the scheduler finishes, the
+       datapath is reset (queued packets are lost), then the march runs; the datapath is
+       reset again when the march ends
+   * - BIST enable cleared during the march
+     - BIST_EN falls under the macro's rule, the datapath is reset, and BIST returns to idle
+       without done, pass or fail
+   * - a control descriptor while a video or Ethernet packet is being read
+     - the packet is cut after the reads already issued (at most two words); if no read of
+       the fragment has been issued yet or its last read has been issued, it is not cut and
+       control follows its CRC
+   * - a control descriptor while an audio packet is being read
+     - the audio packet completes, then control follows (at most 10 cycles in all)
+   * - two events within 16 core cycles
+     - one control packet carries both; changed bits are ORed and the state is the latest
+   * - two upstream packets of one Ethernet frame out of sequence
+     - the whole frame is discarded and counted once in UP_STATUS bits 31:24
+   * - an SPI write while ``spi_cs_n`` rises before the 40th edge
+     - the transfer is abandoned and nothing is written

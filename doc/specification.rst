@@ -177,8 +177,9 @@ next packet or is idle (all zero). A 64-word packet is 8 + 64 x 33 = 2,120 bits,
 The receiver hunts for a symbol whose bits 7:0 equal 0xD5 and then takes 33-bit words
 until an end flag, so every fragment is delimited for any payload, and a length field is
 never needed to find the end. The receiver stops taking words 64 words after a start code
-if no end flag has come, and after ``link_rst_n`` releases the gearbox sends at least 106
-idle symbols before its first start code. A receiver that was cut off in mid-fragment
+if no end flag has come. After ``link_rst_n`` releases, the link FIFO stays closed on both
+sides for 120 link cycles, so the gearbox sends at least 106 idle symbols before its first
+start code and the scheduler writes nothing the link could not drain. A receiver that was cut off in mid-fragment
 therefore gives up inside the idle run and finds the next start code. The receiver joins
 a continuation to the words it holds only when class, sequence and offset all match, and
 an uncut header of a class drops whatever it holds for that class.
@@ -322,7 +323,10 @@ is at most 12 cycles.
      - CRC word written
 
 The event sampler commits at most one control packet every 16 core cycles, so the reserve
-is whole again before the next control packet. The worst latency seen is held in the
+is whole again before the next control packet. While the link FIFO is closed (a link reset
+and its idle run) the control queue admits nothing, and events merge into one snapshot
+taken when the link is usable again. The latency of a control packet that waited through a
+link reset counts from the cycle the link became usable. The worst latency seen is held in the
 LATENCY register until it is read.
 
 Registers

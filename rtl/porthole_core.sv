@@ -444,6 +444,7 @@ module porthole_core (
   psl_event_ingress u_event_ingress (
     .clk(core_clk),
     .rst_n(dp_rst_n),
+    .core_rst_n(core_rst_n),
     .enable(control_enable),
     .gpio_s(gpio_s),
     .i2c_scl_s(i2c_scl_s),

@@ -72,6 +72,7 @@ module psl_downstream
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .link_ready(link_ready),
     .desc_push(desc_push),
     .desc_data(desc_data),
     .desc_free(desc_free),

@@ -21,17 +21,6 @@ module psl_link_egress (
 
   import psl_pkg::START_CODE;
 
-  // FIFO reset seen in the link domain
-  // rd_ready falls asynchronously when the core side resets, so decisions use a synchronized copy
-  logic fifo_ready;
-
-  psl_sync #(.WIDTH(1)) u_ready_sync (
-    .clk(clk),
-    .rst_n(rst_n),
-    .d(rd_ready),
-    .q(fifo_ready)
-  );
-
   // head word register
   logic head_valid;
   logic [33:0] head_word;
@@ -51,7 +40,6 @@ module psl_link_egress (
   logic [31:0] crc_inverse;
   logic [31:0] crc_next;
 
-  logic quiet_done;
   logic need_word;
   logic take_word;
   logic close_word;
@@ -64,12 +52,12 @@ module psl_link_egress (
   assign need_word = packet_open & (count < 6'd20);
   assign take_word = need_word & head_valid & ~head_start;
   assign close_word = need_word & ~take_word;
-  assign begin_packet = ~packet_open & (count == 6'd0) & head_valid & head_start & fifo_ready
-                        & quiet_done & (head_end | start_allowed);
+  assign begin_packet = ~packet_open & (count == 6'd0) & head_valid & head_start & rd_ready
+                        & (head_end | start_allowed);
   assign drop_word = ~packet_open & head_valid & ~head_start;
   assign consume = take_word | begin_packet | drop_word;
-  assign refill = (~head_valid | consume) & fifo_ready & (rd_level != 5'd0);
-  assign underrun = need_word & ~head_valid & fifo_ready;
+  assign refill = (~head_valid | consume) & rd_ready & (rd_level != 5'd0);
+  assign underrun = need_word & ~head_valid & rd_ready;
   assign rd_en = refill;
 
   // running CRC over the words sent
@@ -98,20 +86,6 @@ module psl_link_egress (
 
   assign appending = take_word | close_word | begin_packet;
   assign window = {20'd0, buffer} | (appending ? (52'(chunk) << count) : 52'd0);
-
-  // idle run after reset
-  // a receiver cut off in mid-fragment gives up within 106 symbols, so no start code goes out before then
-  logic [6:0] quiet_symbols;
-
-  assign quiet_done = quiet_symbols == 7'd106;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quiet_symbols <= '0;
-    end else if (!quiet_done) begin
-      quiet_symbols <= quiet_symbols + 7'd1;
-    end
-  end
 
   // start threshold, one cycle behind the FIFO, counting the head word when it stays
   logic head_stays;
@@ -165,14 +139,15 @@ module psl_link_egress (
     end else if (refill) begin
       head_valid <= 1'b1;
       head_word <= rd_data;
-    end else if (consume | ~fifo_ready) begin
+    end else if (consume | ~rd_ready) begin
       head_valid <= 1'b0;
     end
   end
 
   // underrun count
-  // an empty FIFO just before its reset shows up as fifo_ready falling two cycles later, so that
-  // case is not counted
+  // a write-side reset empties the FIFO at once, and rd_ready, synchronized in the FIFO, falls two
+  // cycles later. an underrun is therefore counted only if rd_ready is still high two cycles on,
+  // which keeps the packet closed by that reset out of the count.
   logic [1:0] underrun_delay;
   logic underrun_toggle;
 
@@ -182,10 +157,10 @@ module psl_link_egress (
       underrun_toggle <= 1'b0;
     end else begin
       underrun_delay <= {underrun_delay[0], underrun};
-      if (underrun_delay[1] & fifo_ready) begin
+      if (underrun_delay[1] & rd_ready) begin
         underrun_toggle <= ~underrun_toggle;
       end
-      assert (!(underrun_delay[1] && fifo_ready)) else $error("link FIFO underrun inside a packet");
+      assert (!(underrun_delay[1] && rd_ready)) else $error("link FIFO underrun inside a packet");
       assert (!(need_word && head_valid && head_start)) else $error("start mark inside a packet");
     end
   end

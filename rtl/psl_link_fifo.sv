@@ -41,21 +41,55 @@ module psl_link_fifo (
     .rst_n_out(rd_side_rst_n)
   );
 
+  // idle run after a link reset
+  // a receiver cut off in mid-fragment gives up within 106 symbols, so both sides stay closed for
+  // that long and the gearbox sends idle. the write side must stay closed too, because the
+  // scheduler's reserve lets control packets through on the premise that the link drains.
+  localparam int IDLE_RUN = 106;
+
+  logic [6:0] idle_symbols;
+  logic rd_open;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      idle_symbols <= '0;
+      rd_open <= 1'b0;
+    end else if (!rd_open) begin
+      idle_symbols <= idle_symbols + 7'd1;
+      rd_open <= idle_symbols == 7'(IDLE_RUN - 1);
+    end
+  end
+
   // ready reaches the logic through a synchronizer, so the other side's reset
   // is seen on this side's clock and never as an asynchronous change
+  logic wr_side_ready;
+  logic wr_side_open;
+  logic rd_side_ready;
+
   psl_sync u_wr_ready_sync (
     .clk(wr_clk),
     .rst_n(wr_rst_n),
     .d(wr_side_rst_n),
-    .q(lf_ready)
+    .q(wr_side_ready)
   );
+
+  psl_sync u_wr_open_sync (
+    .clk(wr_clk),
+    .rst_n(wr_rst_n),
+    .d(rd_open),
+    .q(wr_side_open)
+  );
+
+  assign lf_ready = wr_side_ready & wr_side_open;
 
   psl_sync u_rd_ready_sync (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
     .d(rd_side_rst_n),
-    .q(rd_ready)
+    .q(rd_side_ready)
   );
+
+  assign rd_ready = rd_side_ready & rd_open;
 
   function automatic logic [4:0] to_gray(input logic [4:0] value);
     return value ^ (value >> 1);

@@ -6,6 +6,7 @@ module psl_queue_manager
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic link_ready,
 
   // writer side
   input  logic [3:0] desc_push,
@@ -47,7 +48,14 @@ module psl_queue_manager
       .free(fifo_free)
     );
 
-    assign desc_free[c] = 5'(fifo_free);
+    // no control packet is admitted while the link is down. events merge into one snapshot
+    // taken when the link is usable again, so stale snapshots never pile up and leave back
+    // to back, closer than the 16-cycle spacing that the link FIFO reserve assumes.
+    if (c == CLASS_CONTROL) begin : g_link
+      assign desc_free[c] = link_ready ? 5'(fifo_free) : 5'd0;
+    end else begin : g_free
+      assign desc_free[c] = 5'(fifo_free);
+    end
 
     // a full descriptor FIFO drops the push, so the space is not taken either
     assign push_accepted = desc_push[c] & (fifo_free != '0);

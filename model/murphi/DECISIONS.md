@@ -28,7 +28,7 @@ Both models pass with these rules (`run_models.sh`: messages 50,454 states, pipe
 ## Resets
 
 15. On `link_rst_n` the packet in progress and every cut packet waiting for its continuation are discarded, and each class starts again with a new header (continuation = 0). Rule 8 keeps their sequence numbers from being reused.
-16. After `link_rst_n` releases, the gearbox sends at least 106 idle symbols before the first start code. A receiver stops taking words 64 words after a start code if no end flag has come. Together these let a receiver that was cut off in mid-fragment give up inside the idle run and find the next start code.
+16. After `link_rst_n` releases, the gearbox sends at least 106 idle symbols before the first start code (the RTL keeps the link FIFO closed on both sides for 120 link cycles, so the scheduler also waits). A receiver stops taking words 64 words after a start code if no end flag has come. Together these let a receiver that was cut off in mid-fragment give up inside the idle run and find the next start code.
 17. On `dp_rst_n` the gearbox closes a packet on the link with an end-flagged word carrying the inverted CRC, which can be the first word after the start code. The receiver drops that fragment.
 18. The receiver joins a continuation to the words it holds only when class, sequence and offset all match. An uncut header of a class drops whatever the receiver holds for that class.
 
