@@ -184,7 +184,12 @@ module psl_rmii_rx (
                 word <= {24'd0, delay[7:0]};
                 word_count <= 3'd1;
               end else begin
-                word[8*word_count[1:0] +: 8] <= delay[7:0];
+                case (word_count[1:0])
+                  2'd1: word[15:8] <= delay[7:0];
+                  2'd2: word[23:16] <= delay[7:0];
+                  2'd3: word[31:24] <= delay[7:0];
+                  default: word[7:0] <= delay[7:0];
+                endcase
                 word_count <= word_count + 3'd1;
               end
             end
