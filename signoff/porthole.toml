@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/flow/synth/porthole.v"
 def = "build/flow/final/porthole.def"
-gds = "build/flow/final/porthole.gds"
+gds = "build/flow/gds/porthole.gds"
 
 [[mode]]
 name = "func"
@@ -59,3 +59,10 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_pad_*/pad"]
 reason = "the 5 pF board load lies beyond the pads' own slew and capacitance limits (1.2 ns, 0.7 to 2.6 pF) but inside their delay tables, which reach 10 to 30 pF"
+
+# the layout is made with the flow platform's technology and cell views (its via rules and
+# TopMetal1 pitch differ from the kit's), and the pad cells come with them
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
