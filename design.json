@@ -90,6 +90,7 @@
    "+test=reset_pix",
    "+test=reset_link",
    "+test=reset_datapath",
+   "+test=reset_rmii",
    "+test=bist",
    "+test=errors",
    "+test=control_phase",

@@ -9,7 +9,11 @@ sends them to the companion PHY die over a 20-bit, 100 MHz link. Upstream, it de
 an I2C master and the GPIO outputs. The chip is one flat level, ``porthole``: the pad
 ring, the core logic (``porthole_core``) and six SRAMs.
 
-The core clock is 115 MHz (8.696 ns). The size target is about 31,000 cells after scan.
+The core clock is 115 MHz (8.696 ns). The requirements estimate about 31,000 cells after
+scan. The first synthesis counted 22,675 cells at ``DESC_DEPTH`` = 16 and 24,593 at 24,
+the largest accepted depth, which is therefore the one chosen (record ``runs/place-1.rst``).
+The planned size is corrected to about 25,000 cells, and nothing is added to reach the
+estimate.
 
 Clocks
 ------

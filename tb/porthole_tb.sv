@@ -124,7 +124,7 @@ module porthole_tb;
   longint link_last_start;
 
   psl_tb_link_monitor u_link (
-    .clk(link_clk),
+    .clk(link_txclk),
     .active(started),
     .link_txd(link_txd),
     .cut_allowed(link_cut_allowed),
@@ -288,6 +288,15 @@ module porthole_tb;
       end
     end
   end
+
+  // event on a gpio pin to the last symbol of its lone control packet: synchronizer, merge window,
+  // queue write, 12 cycles to the link FIFO, end mark seen by the link side and 7 symbols. the
+  // bound stays well below the 1 us between lone events, which a packet held for more words exceeds
+  localparam int LONE_CONTROL_NS = 800;
+
+  // end of a link reset (last spi edge) to the preamble of the next committed rmii transmit frame:
+  // the gap of 12 byte times (960 ns), plus the reset and read latency
+  localparam int RMII_RESTART_NS = 1600;
 
   // run control
   string test_name;
@@ -535,6 +544,21 @@ module porthole_tb;
     end
   endtask
 
+  // no link underrun without a reset. the last of three reads starts a core cycle later, so that the
+  // field is sampled at both cycle parities
+  task automatic check_no_underrun(input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 3; i++) begin
+      if (i == 2) begin
+        #(core_period);
+      end
+      reg_read(REG_LINK_STATUS, value);
+      if (value[31:24] != 8'h0) begin
+        fail($sformatf("LINK_STATUS %08h counts underruns %s", value, what));
+      end
+    end
+  endtask
+
   // status registers against the bench's own counts
   task automatic check_status(input logic lossless);
     logic [31:0] value;
@@ -576,8 +600,8 @@ module porthole_tb;
     if (lossless && value[23:16] != 8'(u_board.cuts)) begin
       fail($sformatf("LINK_STATUS cut %0d, %0d cuts arrived", value[23:16], u_board.cuts));
     end
-    if (lossless && value[31:24] != 8'h0) begin
-      fail($sformatf("LINK_STATUS counts %0d underruns", value[31:24]));
+    if (lossless) begin
+      check_no_underrun("in lossless traffic");
     end
 
     reg_read(REG_EVENT_STATUS, value);
@@ -652,7 +676,7 @@ module porthole_tb;
     int video_lost_before;
     logic [31:0] value;
 
-    watchdog_ns = 400000;
+    watchdog_ns = 600000;
     reset_bit = 32'h1 << kind;
     classes = (kind == 0) ? 4'b0001 : 4'b1111;
     gpio_drive = 4'b1111;
@@ -667,6 +691,15 @@ module porthole_tb;
     gpio_on = 1'b1;
     gpio_interval = 1500;
     #15000;
+
+    // upstream gpio commands with every output enable off, so the pins stay with the bench: one
+    // before the resets, then one behind each reset, which must reach the GPIO register
+    if (kind != 0) begin
+      u_up.push_command(16'h0001, 16'h000A, 16'h0, 16'h0, 32'h0);
+      while (u_up.queued() > 0) #100;
+      #2000;
+      reg_check(REG_GPIO, 32'h0A, 32'hFF, "GPIO after an upstream command");
+    end
 
     hits = 0;
     video_lost_before = u_board.lost[CLASS_VIDEO];
@@ -731,6 +764,17 @@ module porthole_tb;
       link_close_allowed = 1'b0;
       rmii_close_allowed = 1'b0;
       wait (!camera_busy && !rmii_rx_busy);
+
+      // a cut access can leave a false header, whose length the deframer skips, so the command
+      // follows after the longest such skip
+      if (kind != 0) begin
+        #11000;
+        u_up.push_command(16'h0001, 16'(iteration + 1), 16'h0, 16'h0, 32'h0);
+        while (u_up.queued() > 0) #100;
+        #2000;
+        reg_check(REG_GPIO, 32'(iteration + 1), 32'hFF,
+                  "GPIO after the first upstream command behind the reset");
+      end
       video_hold = 1'b0;
       eth_hold = 1'b0;
       up_hold = 1'b0;
@@ -768,6 +812,106 @@ module porthole_tb;
       end
     endcase
     reg_check(REG_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL");
+    check_status(1'b0);
+  endtask
+
+  // soft resets swept over rmii frames. link resets land early in a transmit frame, with the next
+  // one committed behind it, and in the first words of a receive frame. datapath resets land on
+  // every dibit of a transmit word. the frames hit may be lost or cut, but the next frame each way
+  // must arrive whole
+  task automatic test_reset_rmii();
+    int group;
+    int cut_before;
+    longint deadline;
+    realtime released_at;
+    realtime restart;
+    realtime worst_restart;
+
+    watchdog_ns = 900000;
+    gpio_drive = 4'b1111;
+    worst_restart = 0.0;
+    #3000;
+
+    for (int step = 0; step < 12; step++) begin
+      u_board.open_loss(4'b1111, 1'b1);
+      u_rmii.open_loss();
+      link_cut_allowed = 1'b1;
+      rmii_cut_allowed = 1'b1;
+      cut_before = rmii_tx_cut;
+      up_send(300, -1, -1, 1'b1);
+      u_rmii.close_loss();
+      up_send(64, -1, -1, 1'b1);
+      wait (rmii_tx_en === 1'b1);
+      #(100.0 + 20.0 * step);
+      group = group_next;
+      group_next++;
+      fork
+        begin
+          #(2800.0 - 80.0 * step);
+          eth_send(100, 0, -1, 0, 1'b1);
+          u_board.close_loss(4'b1111);
+          eth_send(64, 0, -1, group, 1'b1);
+        end
+      join_none
+      write_edge(REG_CONTROL, CONTROL_RESET | 32'h2);
+      #300;
+      write_edge(REG_CONTROL, CONTROL_RESET);
+      released_at = $realtime;
+      link_cut_allowed = 1'b0;
+      wait (rmii_tx_en === 1'b0);
+      rmii_cut_allowed = 1'b0;
+      if (rmii_tx_cut == cut_before) begin
+        fail($sformatf("link reset %0d missed the rmii transmit frame", step));
+      end
+
+      // the transmit reader drops the rest of the cut frame, so the committed frame behind it
+      // starts one inter-frame gap after the reset
+      deadline = $time + 20000;
+      while (rmii_tx_en !== 1'b1 && $time < deadline) #10;
+      restart = $realtime - released_at;
+      if (restart > worst_restart) begin
+        worst_restart = restart;
+      end
+      if (restart > RMII_RESTART_NS) begin
+        fail($sformatf("rmii transmit restarts %0.1f ns after link reset %0d ends", restart, step));
+      end
+      while ((u_rmii.pending() > 0 || u_board.group_received(group) == 0) && $time < deadline) begin
+        #200;
+      end
+      if (u_rmii.pending() > 0) begin
+        fail($sformatf("the rmii transmit frame queued behind link reset %0d never came", step));
+      end
+      if (u_board.group_received(group) == 0) begin
+        fail($sformatf("the rmii receive frame behind link reset %0d never arrived", step));
+      end
+    end
+
+    for (int step = 0; step < 16; step++) begin
+      u_board.open_loss(4'b1111, 1'b1);
+      u_rmii.open_loss();
+      link_close_allowed = 1'b1;
+      rmii_close_allowed = 1'b1;
+      cut_before = rmii_tx_cut;
+      up_send(100, -1, -1, 1'b1);
+      wait (rmii_tx_en === 1'b1);
+      #(600.0 + 20.0 * step + 3.1);
+      write_edge(REG_CONTROL, CONTROL_RESET | 32'h4);
+      #300;
+      reg_write(REG_CONTROL, CONTROL_RESET);
+      u_board.close_loss(4'b1111);
+      u_rmii.close_loss();
+      link_close_allowed = 1'b0;
+      rmii_close_allowed = 1'b0;
+      if (rmii_tx_cut == cut_before) begin
+        fail($sformatf("datapath reset %0d missed the rmii transmit frame", step));
+      end
+    end
+
+    note($sformatf("rmii transmit restarted at most %0.1f ns after a link reset", worst_restart));
+    up_send(64, -1, -1, 1'b1);
+    eth_send(64, 0, -1, 0, 1'b1);
+    drain(100000);
+    report_traffic();
     check_status(1'b0);
   endtask
 
@@ -962,12 +1106,17 @@ module porthole_tb;
     if (rmii_tx_frames != 4) begin
       fail($sformatf("%0d rmii transmit frames, 4 expected", rmii_tx_frames));
     end
+    check_no_underrun("after bad frames and packets");
   endtask
 
   // lone control packets over many clock phases, then control right behind audio
   task automatic test_control_phase();
     int lone;
     int count_before;
+    int count_event;
+    realtime event_at;
+    realtime waited;
+    realtime worst;
 
     watchdog_ns = 500000;
     gpio_drive = 4'b1111;
@@ -975,12 +1124,35 @@ module porthole_tb;
     u_board.control_exact = 1'b1;
     count_before = u_board.control_packets;
     lone = 46;
+    worst = 0.0;
+    waited = 0.0;
 
-    // 116 core cycles apart, so that each event meets the link clock at a new phase
+    // 116 core cycles apart, so that each event meets the link clock at a new phase. a lone
+    // packet leaves on its end mark alone, long before the next event. a one-word video packet
+    // now and then moves the control CRC words to other link FIFO entries
     for (int i = 0; i < lone; i++) begin
-      #(1000.0 + core_period + 0.437);
+      #(1000.0 + core_period + 0.437 - waited);
+      count_event = u_board.control_packets;
+      event_at = $realtime;
       gpio_value[0] = ~gpio_value[0];
+      while (u_board.control_packets == count_event && $realtime - event_at < LONE_CONTROL_NS) begin
+        #5;
+      end
+      waited = $realtime - event_at;
+      if (u_board.control_packets == count_event) begin
+        fail($sformatf("lone control packet %0d not on the link %0d ns after its event", i,
+                       LONE_CONTROL_NS));
+      end else if (waited > worst) begin
+        worst = waited;
+      end
+      if (i % 12 == 11) begin
+        camera_frame(1, '{2, 2, 2, 2, 2, 2, 2, 2}, 0);
+        while (u_board.queued(CLASS_VIDEO) > 0) #100;
+        waited = 0.0;
+        #500;
+      end
     end
+    note($sformatf("lone control packets on the link at most %0.1f ns after their events", worst));
     #3000;
     if (u_board.control_packets - count_before != lone) begin
       fail($sformatf("%0d control packets for %0d lone events", u_board.control_packets - count_before,
@@ -1006,6 +1178,7 @@ module porthole_tb;
       fail("no control packet came right behind an audio packet that followed video");
     end
     latency_figure(1'b0);
+    check_no_underrun("after lone and audio-bound control packets");
   endtask
 
   // events closer than a control packet merge
@@ -1064,6 +1237,7 @@ module porthole_tb;
     drain(100000);
     report_traffic();
     latency_figure(1'b0);
+    check_no_underrun("after control bursts");
   endtask
 
   // the reference model's upstream scenario
@@ -1087,7 +1261,9 @@ module porthole_tb;
     logic [7:0] i2c_data [$];
     int found;
     int i2c_before;
+    int stops_before;
     int control_before;
+    longint deadline;
     logic [31:0] value;
 
     watchdog_ns = 2500000;
@@ -1184,12 +1360,15 @@ module porthole_tb;
     u_board.state_mask = 4'b0000;
     #3000;
     i2c_before = u_i2c.log_address.size();
+    stops_before = u_i2c.stops;
     control_before = u_board.control_i2c;
+    u_i2c.stretch_ns = 3000;
     for (int i = 0; i < nibbles; i++) begin
       u_up.push_nibble(up_file[i][3:0]);
     end
     while (u_up.queued() > 0) #1000;
-    while (u_i2c.finished - i2c_before < i2c_address.size() && $time < watchdog_ns - 100000) begin
+    deadline = $time + 100000 * (i2c_address.size() + 1);
+    while (u_i2c.finished - i2c_before < i2c_address.size() && $time < deadline) begin
       #5000;
     end
     drain(100000);
@@ -1208,6 +1387,13 @@ module porthole_tb;
                          u_i2c.log_data[i2c_before + i], i2c_address[i], i2c_read[i], i2c_data[i]));
         end
       end
+    end
+    if (u_i2c.stops - stops_before != i2c_address.size()) begin
+      fail($sformatf("%0d STOP conditions for %0d i2c commands, the slave stretching SCL %0d times",
+                     u_i2c.stops - stops_before, i2c_address.size(), u_i2c.stretches));
+    end
+    if (i2c_address.size() > 0 && u_i2c.stretches == 0) begin
+      fail("the i2c slave never stretched SCL");
     end
     if (i2c_address.size() > 0 && u_board.control_i2c == control_before) begin
       fail("no control packet reported the i2c bytes of the commands");
@@ -1240,6 +1426,7 @@ module porthole_tb;
     if (value[23:16] != 8'd1 || value[31:24] != 8'd2) begin
       fail($sformatf("UP_STATUS %08h, one CRC error and two dropped frames expected", value));
     end
+    check_no_underrun("after the upstream scenario");
   endtask
 
   // register reset values and access
@@ -1267,6 +1454,7 @@ module porthole_tb;
     foreach (status[i]) begin
       reg_check(status[i], 32'h0, 32'hFFFF_FFFF, "status");
     end
+    check_no_underrun("after reset");
     foreach (unlisted[i]) begin
       reg_check(unlisted[i], 32'h0, 32'hFFFF_FFFF, "unlisted");
     end
@@ -1409,6 +1597,7 @@ module porthole_tb;
       "reset_pix": test_reset(0);
       "reset_link": test_reset(1);
       "reset_datapath": test_reset(2);
+      "reset_rmii": test_reset_rmii();
       "bist": test_bist();
       "errors": test_errors();
       "control_phase": test_control_phase();

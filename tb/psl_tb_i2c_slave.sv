@@ -17,6 +17,24 @@ module psl_tb_i2c_slave
   logic sda_low = 1'b0;
   assign sda = sda_low ? 1'b0 : 1'bz;
 
+  // clock stretching: with stretch_ns set, the slave holds SCL low for that long after the clock
+  // that ends each acknowledge, which covers the first bit of the next byte or the STOP
+  int stretch_ns = 0;
+  int stretches = 0;
+  logic scl_low = 1'b0;
+  logic stretch_request = 1'b0;
+  logic stretched = 1'b0;
+  assign scl = scl_low ? 1'b0 : 1'bz;
+
+  always @(posedge stretch_request) begin
+    scl_low = 1'b1;
+    stretches++;
+    #(stretch_ns);
+    stretched = 1'b1;
+    scl_low = 1'b0;
+    stretch_request = 1'b0;
+  end
+
   state_t state = IDLE;
   logic scl_last = 1'b1;
   logic sda_last = 1'b1;
@@ -71,10 +89,11 @@ module psl_tb_i2c_slave
         stops++;
       end
     end else if (scl === 1'b1 && scl_last !== 1'b1) begin
-      if (scl_rise > 0) begin
+      if (scl_rise > 0 && !stretched) begin
         if (bit_time_min == 0 || int'($time - scl_rise) < bit_time_min) bit_time_min = int'($time - scl_rise);
         if (int'($time - scl_rise) > bit_time_max) bit_time_max = int'($time - scl_rise);
       end
+      stretched = 1'b0;
       scl_rise = $time;
       if (state == RECEIVE) begin
         shift = {shift[6:0], sda === 1'b1};
@@ -107,6 +126,7 @@ module psl_tb_i2c_slave
         ACK_OUT: begin
           sda_low = 1'b0;
           bit_count = 0;
+          stretch_request = stretch_ns > 0;
           if (address_phase && reading) begin
             send_byte = read_value(address, data_index);
             sda_low = ~send_byte[7];
@@ -128,6 +148,7 @@ module psl_tb_i2c_slave
         end
         ACK_IN: begin
           seen_byte(send_byte);
+          stretch_request = stretch_ns > 0;
           if (data_index == 0) begin
             log_data[log_data.size()-1] = send_byte;
           end

@@ -84,7 +84,34 @@ module psl_tb_link_monitor
     state = HUNT;
   endtask
 
-  // symbols are launched on the rising edge and taken here on the falling one
+  // clk is the forwarded link_txclk. a symbol is launched on a rising edge and may change only
+  // within the 4.0 ns output budget after it, so the value at the falling edge is the one that the
+  // far end takes on the next rising edge
+  realtime rise_at = -1.0;
+  realtime period = 0.0;
+  int late_changes = 0;
+
+  always @(posedge clk) begin
+    if (rise_at >= 0.0) begin
+      period = $realtime - rise_at;
+    end
+    rise_at = $realtime;
+  end
+
+  // a change in the same time step as a rising edge that this block has not seen yet is on time.
+  // a link reset drives idle symbols at once, off the clock, where the bench expects a cut
+  always @(link_txd) begin
+    realtime since;
+    since = $realtime - rise_at;
+    if (active && rise_at >= 0.0 && period > 0.0 && since > 4.001 && since < period - 0.001 &&
+        !(cut_allowed && link_txd === 20'h0)) begin
+      late_changes++;
+      if (late_changes == 1) begin
+        fail($sformatf("link: link_txd changed %0.3f ns after the rising edge of link_txclk", since));
+      end
+    end
+  end
+
   always @(negedge clk) begin
     logic [19:0] symbol;
     int take;

@@ -112,17 +112,26 @@ module psl_tb_rmii_phy
     void'(expect_droppable.pop_front());
   endfunction
 
-  // true when the first count bytes of the head frame equal got[]
+  // true when the first count bytes of the head frame equal got[]; a frame cut inside its FCS
+  // carries the first bytes of the good FCS
   function automatic logic head_matches(input logic [7:0] got [2048], input int count,
                                         input logic whole);
+    logic [31:0] crc;
     if (expect_length.size() == 0) begin
       return 1'b0;
     end
-    if (whole ? count != expect_length[0] : count > expect_length[0]) begin
+    if (whole ? count != expect_length[0] : count > expect_length[0] + 4) begin
       return 1'b0;
     end
-    for (int i = 0; i < count; i++) begin
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < count && i < expect_length[0]; i++) begin
       if (got[i] != expect_store[i]) begin
+        return 1'b0;
+      end
+      crc = crc_byte(crc, expect_store[i]);
+    end
+    for (int i = expect_length[0]; i < count; i++) begin
+      if (got[i] != ~crc[8*(i-expect_length[0]) +: 8]) begin
         return 1'b0;
       end
     end
