@@ -61,7 +61,8 @@ named by their ``+test=`` argument.
      - Every asynchronous FIFO carries start and end marks and resets on both sides.
        Writers rewind to their last commit, readers restart at a start mark, RMII
        transmit ends a cut frame with a bad FCS, the camera waits for VSYNC.
-     - ``reset_pix``, ``reset_link``, ``reset_datapath``
+     - ``reset_pix``, ``reset_link``, ``reset_datapath``, ``reset_rmii`` (link resets inside
+       RMII frames in both directions)
    * - R7
      - Macros block Metal1 to Metal4 and leave no vertical track, so no net crosses a
        horizontal SRAM row. The first floorplan put 450 nets through a 69 um gap.

@@ -140,6 +140,10 @@ Pin timing
      - ``rmii_ref_clk`` rising
      - output delay 0 to 8 ns
 
+While CONTROL.link_reset is set, ``link_txd`` is held at idle (zero). It goes to idle
+when the reset asserts, which is not aligned to ``link_txclk``, so the symbol in flight at
+that moment can be cut short. ``link_txclk``, ``rmii_ref_clk`` and ``up_clk`` keep running.
+
 SPI, I2S, I2C, GPIO and ``rst_n`` are synchronized with two flops on the core clock. An I2S
 or SPI level must be stable for at least three core cycles (26 ns) to be seen.
 
