@@ -108,7 +108,8 @@ What each reset does to traffic in flight:
   waiting for its continuation are discarded, their SRAM space is released, and the next
   packet starts with a new header. RMII receive drops the frame in progress, and the
   Ethernet packetizer rewinds to its last commit. RMII transmit stops driving TX_EN at
-  once; the transmit reader drops the rest of that frame. The deframer hunts for a start
+  once; the transmit reader drops the rest of that frame, and every committed frame that
+  had not begun on the wire is sent after the release. The deframer hunts for a start
   code after release, and the upstream writer rewinds to its last commit.
 * ``dp_rst_n``: every downstream and upstream queue is emptied (pointers and descriptors).
   The gearbox, if a packet is on the link, ends it with a closing word whose CRC is the

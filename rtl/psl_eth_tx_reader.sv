@@ -22,12 +22,21 @@ module psl_eth_tx_reader #(
   input  logic out_ready
 );
 
+  localparam int DEPTH = 1 << (FREE_BITS - 1);
+
   logic busy;
   logic first;
   logic [9:0] words_left;
   logic [1:0] last_bytes;
   logic issue;
   logic [1:0] in_flight;
+
+  // frame progress on the transmit side
+  logic [FREE_BITS-1:0] written;
+  logic taken;
+  logic [2:0] taken_delay;
+  logic started;
+  logic pushed;
 
   // read pipeline, one stage per cycle of SRAM latency
   logic fetch_valid;
@@ -43,8 +52,13 @@ module psl_eth_tx_reader #(
   assign in_flight = 2'(fetch_valid) + 2'(capture_valid) + 2'(write_valid);
   assign issue = busy && out_ready && words_left != 10'd0 && out_free > FREE_BITS'(in_flight);
 
-  // a reset of the transmit side drops the rest of the frame and frees it
-  assign frame_done = busy && (!out_ready || (write_valid && write_end));
+  // the first word has left the FIFO once fewer of the frame's words remain there than were written
+  assign taken = busy && (FREE_BITS + 1)'(out_free) + (FREE_BITS + 1)'(written) > (FREE_BITS + 1)'(DEPTH);
+  assign pushed = words_left == 10'd0 && in_flight == 2'd0;
+
+  // a frame is freed only once RMII transmit has begun it. a reset of the transmit side then drops
+  // the rest of a frame on the wire, and a frame that had not begun is read again from its start
+  assign frame_done = busy && started && (!out_ready || pushed || (write_valid && write_end));
 
   assign out_en = write_valid && out_ready;
   assign out_data = {write_start, write_end, last_bytes, ue_rd_data};
@@ -66,6 +80,9 @@ module psl_eth_tx_reader #(
       write_valid <= 1'b0;
       write_start <= 1'b0;
       write_end <= 1'b0;
+      written <= '0;
+      taken_delay <= '0;
+      started <= 1'b0;
     end else if (!out_ready) begin
       busy <= 1'b0;
       ue_rd_en <= 1'b0;
@@ -73,12 +90,26 @@ module psl_eth_tx_reader #(
       capture_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
+      // a reset of the FIFO's read side empties the write side at once but lowers ready two
+      // cycles later, so the free count is believed three cycles late
+      taken_delay <= {taken_delay[1:0], taken};
+      if (taken_delay[2]) begin
+        started <= 1'b1;
+      end
+
+      if (out_en && written <= FREE_BITS'(DEPTH)) begin
+        written <= written + 1'b1;
+      end
+
       if (!busy && frame_valid) begin
         busy <= 1'b1;
         first <= 1'b1;
         words_left <= 10'((frame_bytes + 12'd3) >> 2);
         last_bytes <= frame_bytes[1:0];
         ue_rd_addr <= frame_addr;
+        written <= '0;
+        taken_delay <= '0;
+        started <= 1'b0;
       end else if (frame_done) begin
         busy <= 1'b0;
       end
