@@ -73,7 +73,15 @@ module psl_desc_fifo #(
   end
 
   assign head_valid = count != '0;
-  assign head_data = entry[read_index];
+  // an explicit select, so an index past the last entry reads zero rather than unknown
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_index == IW'(i)) begin
+        head_data = entry[i];
+      end
+    end
+  end
   assign free = CW'(DEPTH) - count;
 
 endmodule

@@ -9,7 +9,8 @@ module psl_reset_sync (
   logic raw_n;
   logic [1:0] stage;
 
-  assign raw_n = rst_n & soft_rst_n;
+  // soft resets come from scan flops, so test mode keeps them off the chain while shifting
+  assign raw_n = rst_n & (soft_rst_n | test_mode);
 
   always_ff @(posedge clk or negedge raw_n) begin
     if (!raw_n) begin
