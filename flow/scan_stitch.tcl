@@ -79,8 +79,8 @@ foreach inst [$block getInsts] {
     incr gates
 }
 
-# registers of a synchronizer are its stages (stage[i]); any but the last must not end a chain,
-# because the scan output would then read a flop that may be metastable in function
+# synchronizers keep their flops in stage[i]; a stage other than the last must feed the next stage
+# alone, so it never ends a chain, where it would also drive the scan tap
 set flops {}
 set sync_last {}
 foreach inst [$block getInsts] {
@@ -201,7 +201,7 @@ for {set bit 0} {$bit < $chain_count} {incr bit} {
         }
     }
     if {$tap eq ""} {
-        error "scan: no scan tap for chain $bit"
+        error "scan: no scan tap for chain $bit; placement repair removes the taps unless they are dont_touch"
     }
     lappend taps $tap
 }

@@ -1,0 +1,50 @@
+include tools/flow.mk
+include tools/equiv.mk
+include tools/checks.mk
+
+PYTHON ?= python3
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset
+
+all: place
+
+# protocol models, outside CI
+model:
+	bash model/murphi/run_models.sh
+
+# reference model and its vectors
+test-model:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+vectors:
+	$(PYTHON) model/make_vectors.py
+
+# lock, design, bench and mutants
+function:
+	signoff run signoff/porthole.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# constraints and taps on the placed design
+early: place
+	signoff run signoff/porthole.toml --early $(FLOW)/detail_place/porthole.def --out $(SIGNOFF_OUT)/early
+
+ci:
+	bash scripts/ci.sh
+
+# the workload at depth 8 and at the chosen depth carry the same traffic
+depth-check:
+	bash scripts/depth_check.sh
+
+# floorplan and scan targets on the placed design
+check-targets: place
+	$(PYTHON) scripts/check_targets.py --def $(FLOW)/detail_place/porthole.def --scan-def $(FLOW)/scan/porthole.def \
+	    --chains $(FLOW)/scan_stitch/scan_chains.json --floorplan $(FLOW)/floorplan/floorplan.json
+
+# shift through every chain of the placed netlist
+scan-shift: place
+	$(PYTHON) scripts/scan_shift_sim.py --def $(FLOW)/detail_place/porthole.def \
+	    --chains $(FLOW)/scan_stitch/scan_chains.json --build build/scan_shift
+
+# no control output unknown after reset, in a four-state simulation of the RTL
+x-after-reset:
+	$(PYTHON) scripts/x_after_reset.py --simulator "$(FOUR_STATE_SIM)" --build build/x_after_reset

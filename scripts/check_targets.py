@@ -1,0 +1,519 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+
+# targets
+UTILIZATION = 0.52
+KEEP_OUT = 250.0
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+CHAINS = 8
+
+# the generator rounds the core height up to a whole row (0.2 points at most), and the frozen core
+# then carries RTL fixes of about 1% of the cell and SRAM area before the figure moves 0.5 points
+UTILIZATION_TOLERANCE = 0.005
+
+PAD_SIDES = {
+    "west": ["cam_data[%d]" % bit for bit in range(16)] + ["cam_hsync", "cam_vsync", "cam_de", "cam_pclk"],
+    "east": ["link_txd[%d]" % bit for bit in range(20)] + ["link_txclk"],
+    "south": ["up_rxd[%d]" % bit for bit in range(4)] + ["up_clk", "i2s_bclk", "i2s_ws", "i2s_sd",
+                                                         "i2c_scl", "i2c_sda"]
+    + ["gpio[%d]" % bit for bit in range(4)],
+    "north": ["spi_sck", "spi_cs_n", "spi_mosi", "spi_miso", "core_clk", "link_clk", "rst_n",
+              "test_mode", "scan_en", "rmii_ref_clk", "rmii_txd[0]", "rmii_txd[1]", "rmii_tx_en",
+              "rmii_rxd[0]", "rmii_rxd[1]", "rmii_crs_dv", "rmii_rx_er"],
+}
+SUPPLY_PADS = {
+    "sg13g2_IOPadVdd": {"west": 1, "east": 1, "south": 1, "north": 2},
+    "sg13g2_IOPadVss": {"west": 1, "east": 1, "south": 1, "north": 2},
+    "sg13g2_IOPadIOVdd": {"west": 1, "east": 1, "south": 1, "north": 1},
+    "sg13g2_IOPadIOVss": {"west": 1, "east": 1, "south": 1, "north": 1},
+}
+
+# SRAM rows by wrapper: the north row faces its pins down into the band, the south row up
+SRAM_ROWS = {
+    "u_sram_eth": "north",
+    "u_sram_up_eth": "north",
+    "u_sram_video": "south",
+    "u_sram_audio": "south",
+    "u_sram_up_control": "south",
+    "u_sram_control": "island",
+}
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+INVERTING = re.compile(r"^sg13g2_inv")
+NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL " + message)
+
+
+def read_lef(paths):
+    masters = {}
+    sites = {}
+    for path in paths:
+        name = None
+        pin = None
+        site = None
+        properties = False
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words or properties and words[:2] != ["END", "PROPERTYDEFINITIONS"]:
+                    continue
+                properties = words[0] == "PROPERTYDEFINITIONS"
+                if words[0] == "SITE" and name is None:
+                    site = words[1]
+                elif site and words[0] == "SIZE":
+                    sites[site] = (float(words[1]), float(words[3]))
+                elif site and words[0] == "END":
+                    site = None
+                elif words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"class": "", "size": (0.0, 0.0), "pins": {}, "pin_y": []}
+                elif name is None:
+                    continue
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    masters[name]["pins"][pin] = "INOUT"
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+                elif words[0] == "CLASS" and pin is None:
+                    masters[name]["class"] = words[1]
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "DIRECTION" and pin:
+                    masters[name]["pins"][pin] = words[1]
+                elif words[0] == "RECT" and pin and masters[name]["class"] == "BLOCK":
+                    masters[name]["pin_y"].append((float(words[2]) + float(words[4])) / 2)
+    return masters, sites
+
+
+def statements(text, section):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [part.strip() for part in re.split(r";\s*\n", match.group(1)) if part.strip().startswith("-")]
+
+
+def read_def(path, sites):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)",
+                                               text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        width, height = sites[match.group(1)]
+        x, y, count_x, count_y, step_x, step_y = (int(v) / units for v in match.groups()[1:])
+        rows.append((x, y, x + (count_x - 1) * step_x + width, y + (count_y - 1) * step_y + height))
+    components = {}
+    for statement in statements(text, "COMPONENTS"):
+        words = statement.split()
+        place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
+        components[words[1]] = {"master": words[2],
+                                "place": (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4))
+                                if place else None}
+    # pad nets are special in the flow's DEF, so connections come from both sections; wiring
+    # counts only in regular nets, because special ones carry the supplies on TopMetal
+    nets = {}
+    wiring = {}
+    for section in ("SPECIALNETS", "NETS"):
+        for statement in statements(text, section):
+            name = statement.split()[1]
+            head = statement.split("+", 1)[0]
+            pins = [pin for pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if pin[0] != "*"]
+            nets[name] = nets.get(name, []) + pins
+            if section == "NETS":
+                wiring[name] = set(re.findall(r"\b(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)", statement[len(head):]))
+    blockages = []
+    for statement in statements(text, "BLOCKAGES"):
+        kind = re.match(r"-\s*(LAYER\s+\w+|PLACEMENT)", statement).group(1)
+        soft = "SOFT" in statement or "PARTIAL" in statement
+        for box in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+            blockages.append((kind.split()[-1], soft, [int(v) / units for v in box]))
+    return {"die": die, "rows": rows, "components": components, "nets": nets, "wiring": wiring,
+            "blockages": blockages}
+
+
+def box_of(component, masters):
+    x, y, orientation = component["place"]
+    width, height = masters[component["master"]]["size"]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] + 1e-3 and outer[1] <= inner[1] + 1e-3 \
+        and outer[2] >= inner[2] - 1e-3 and outer[3] >= inner[3] - 1e-3
+
+
+def check_utilization(scan_design, placed, masters, core, keep_out):
+    cell_area = 0.0
+    sram_area = 0.0
+    for name, component in scan_design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            fail("utilization: no LEF view of %s" % component["master"])
+            return
+        width, height = master["size"]
+        if master["class"] == "BLOCK":
+            sram_area += width * height
+        elif master["class"] == "CORE" and not NOT_COUNTED.match(component["master"]):
+            cell_area += width * height
+    usable = (core[2] - core[0]) * (core[3] - core[1]) - KEEP_OUT * KEEP_OUT
+    utilization = (cell_area + sram_area) / usable
+    print("utilization %.2f%% (cells after scan %.0f um2, SRAMs %.0f um2, core less keep-out %.0f um2)"
+          % (100 * utilization, cell_area, sram_area, usable))
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail("utilization %.2f%% is off the target of %.0f%% by more than %.1f points"
+             % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+
+    placed_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                      for c in placed["components"].values()
+                      if masters[c["master"]]["class"] == "CORE" and not NOT_COUNTED.match(c["master"]))
+    print("placed cells with placement buffers: %.2f%% (not a target)" % (100 * (placed_area + sram_area) / usable))
+
+
+def check_keep_out(design, masters, keep_out):
+    inside = [name for name, component in design["components"].items()
+              if component["place"] and masters[component["master"]]["class"] in ("CORE", "BLOCK")
+              and overlaps(box_of(component, masters), keep_out)]
+    if inside:
+        fail("keep-out holds %d cells, among them %s" % (len(inside), ", ".join(sorted(inside)[:5])))
+    for layer in SIGNAL_LAYERS:
+        if not any(kind == layer and covers(box, keep_out) for kind, soft, box in design["blockages"]):
+            fail("keep-out has no routing blockage on %s" % layer)
+    if not any(kind == "PLACEMENT" and not soft and covers(box, keep_out) for kind, soft, box in design["blockages"]):
+        fail("keep-out has no hard placement blockage")
+    print("keep-out %.1f %.1f %.1f %.1f: %d cells inside" % (*keep_out, len(inside)))
+
+
+def side_of(box, die):
+    distances = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+    return min(distances, key=distances.get)
+
+
+def check_pads(design, masters):
+    pad_signal = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if pin == "pad" and instance != "PIN":
+                pad_signal[instance] = net
+    seen = {}
+    supplies = {master: {} for master in SUPPLY_PADS}
+    for name, component in design["components"].items():
+        master = component["master"]
+        if masters.get(master, {}).get("class") != "PAD" or not master.startswith("sg13g2_IOPad"):
+            continue
+        side = side_of(box_of(component, masters), design["die"])
+        if master in SUPPLY_PADS:
+            supplies[master][side] = supplies[master].get(side, 0) + 1
+        elif name in pad_signal:
+            seen[pad_signal[name]] = (side, name)
+        else:
+            fail("pad %s connects to no port" % name)
+    for side, signals in PAD_SIDES.items():
+        for signal in signals:
+            if signal not in seen:
+                fail("no pad for %s" % signal)
+            elif seen[signal][0] != side:
+                fail("pad %s (%s) stands on the %s side, planned on the %s" % (seen[signal][1], signal, seen[signal][0], side))
+    extra = set(seen) - {signal for signals in PAD_SIDES.values() for signal in signals}
+    if extra:
+        fail("pads the plan lacks: %s" % ", ".join(sorted(extra)))
+    for master, counts in SUPPLY_PADS.items():
+        if supplies[master] != counts:
+            fail("%s pads by side %s, planned %s" % (master, supplies[master], counts))
+    print("pads: %d signal pads, supply pads %s" % (len(seen), {m: sum(c.values()) for m, c in supplies.items()}))
+
+
+def check_srams(design, masters, core):
+    found = {}
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if not master or master["class"] != "BLOCK":
+            continue
+        wrapper = next((w for w in SRAM_ROWS if ".%s." % w in "." + name), None)
+        if wrapper is None:
+            fail("SRAM %s belongs to no planned row" % name)
+            continue
+        found[wrapper] = name
+        orientation = component["place"][2]
+        box = box_of(component, masters)
+
+        # pins on the lower half of the macro's own view face south when placed N
+        width, height = master["size"]
+        low = sum(1 for y in master["pin_y"] if y < height / 2) > len(master["pin_y"]) / 2
+        facing = {("N", True): "south", ("N", False): "north", ("FS", True): "north", ("FS", False): "south"}.get(
+            (orientation, low))
+        row = SRAM_ROWS[wrapper]
+        planned = {"north": ("N", "south"), "south": ("FS", "north")}.get(row)
+        if facing is None:
+            fail("SRAM %s is placed %s, neither R0 nor MX" % (name, orientation))
+        elif planned and (orientation, facing) != planned:
+            fail("SRAM %s in the %s row is placed %s with pins facing %s, planned %s facing %s"
+                 % (name, row, orientation, facing, *planned))
+        if row == "north" and core[3] - box[3] > 10.0:
+            fail("SRAM %s stands %.1f um below the core's north edge" % (name, core[3] - box[3]))
+        if row == "south" and box[1] - core[1] > 10.0:
+            fail("SRAM %s stands %.1f um above the core's south edge" % (name, box[1] - core[1]))
+        print("SRAM %-44s %-6s %-2s pins facing %s" % (name, row, orientation, facing))
+    for wrapper in SRAM_ROWS:
+        if wrapper not in found:
+            fail("no SRAM for %s" % wrapper)
+
+
+def check_layers(design, flow):
+    settings = []
+    for path in sorted(glob.glob(os.path.join(flow, "*.tcl"))):
+        for line in open(path):
+            if line.strip().startswith("set_routing_layers"):
+                match = re.search(r"-signal\s+(\S+)", line)
+                settings.append((os.path.basename(path), match.group(1) if match else ""))
+    if not settings:
+        fail("no set_routing_layers in %s" % flow)
+    for path, layers in settings:
+        if layers != "%s-%s" % (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]):
+            fail("%s routes signals on %s" % (path, layers or "an unstated range"))
+    off = {net: sorted(layers - set(SIGNAL_LAYERS)) for net, layers in design["wiring"].items()
+           if layers - set(SIGNAL_LAYERS)}
+    if off:
+        fail("%d signal nets routed off Metal1 to Metal5, among them %s" % (len(off), sorted(off)[:3]))
+    print("routing layers: %s in %s; %d nets wired" % (
+        ", ".join(sorted(set(layers for path, layers in settings))), ", ".join(path for path, layers in settings),
+        sum(1 for layers in design["wiring"].values() if layers)))
+
+
+def sync_stages(design_file):
+    design = json.load(open(design_file))
+    root = os.path.dirname(os.path.abspath(design_file))
+    names = set()
+    for path in design["files"]:
+        text = open(os.path.join(root, path)).read()
+        names.update(re.findall(r"^\s*psl_(?:reset_)?sync\b\s*(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", text, re.M | re.S))
+    if not names:
+        fail("no synchronizer instances found in the RTL of %s" % design_file)
+    return names
+
+
+def check_chains(design, masters, chain_file, design_file):
+    definition = json.load(open(chain_file))
+    chains = definition["chains"]
+    components = design["components"]
+    driver = {}
+    loads = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if instance == "PIN":
+                continue
+            direction = masters[components[instance]["master"]]["pins"].get(pin, "INOUT")
+            if direction == "OUTPUT":
+                driver[net] = (instance, pin)
+            loads[(instance, pin)] = net
+
+    # the cell and pin behind a pin, through buffers and inverter pairs
+    def source(instance, pin):
+        inverted = False
+        for depth in range(64):
+            net = loads.get((instance, pin))
+            if net is None or net not in driver:
+                return None
+            instance, pin = driver[net]
+            master = components[instance]["master"]
+            if not PASS_THROUGH.match(master):
+                return (instance, pin, inverted)
+            inverted ^= bool(INVERTING.match(master))
+            pin = "A"
+        return None
+
+    def pad_output(port):
+        for instance, pin in design["nets"].get(port, []):
+            if pin == "pad":
+                return (instance, "p2c", False)
+        return None
+
+    # clock domains: the core clock pad and the test clock muxes
+    def domain(instance):
+        pin = "CLK"
+        for depth in range(64):
+            found = source(instance, pin)
+            if found is None:
+                return None
+            instance, pin, inverted = found
+            master = components[instance]["master"]
+            if master == "sg13g2_slgcp_1":
+                pin = "CLK"
+                continue
+            if found == pad_output("core_clk"):
+                return "core"
+            match = re.search(r"u_clocks_resets\.u_(pix|link|ref)_mux\.", instance)
+            return match.group(1) if match else None
+        return None
+
+    flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdfrbp")}
+    scan_en = pad_output("scan_en")
+    off_enable = [name for name in flops if source(name, "SCE") != scan_en]
+    off_enable += [name for name, component in components.items()
+                   if component["master"] == "sg13g2_slgcp_1" and source(name, "SCE") != scan_en]
+    if off_enable:
+        fail("%d scan flops or clock gates have their test enable off scan_en, among them %s"
+             % (len(off_enable), sorted(off_enable)[:3]))
+
+    # stages of a synchronizer other than its last
+    sync_names = sync_stages(design_file)
+    pattern = re.compile(r"^(.*?(?:^|\.)(\w+))\.stage\\?\[(\d+)\\?\]")
+    last_stage = {}
+    for name in flops:
+        match = pattern.match(name)
+        if match and match.group(2) in sync_names:
+            last_stage[match.group(1)] = max(last_stage.get(match.group(1), 0), int(match.group(3)))
+
+    def early_stage(name):
+        match = pattern.match(name)
+        return bool(match and match.group(1) in last_stage and int(match.group(3)) < last_stage[match.group(1)])
+
+    if len(chains) != CHAINS or sorted(chain["chain"] for chain in chains) != list(range(CHAINS)):
+        fail("%d chains defined, planned %d numbered 0 to %d" % (len(chains), CHAINS, CHAINS - 1))
+    placed = set()
+    lengths = {}
+    domain_of = {name: domain(name) for name in flops}
+    for chain in chains:
+        index = chain["chain"]
+        registers = chain["registers"]
+        label = "chain %d" % index
+        if chain["scan_in"] != "cam_data[%d]" % index or chain["scan_out"] != "link_txd[%d]" % index:
+            fail("%s enters on %s and leaves on %s" % (label, chain["scan_in"], chain["scan_out"]))
+        if len(registers) != chain["length"] or not registers:
+            fail("%s lists %d registers for a length of %d" % (label, len(registers), chain["length"]))
+            continue
+        unknown = [name for name in registers if name not in flops]
+        if unknown:
+            fail("%s names %d registers that are no scan flops, among them %s" % (label, len(unknown), unknown[:3]))
+            continue
+        twice = placed.intersection(registers)
+        if twice:
+            fail("%s repeats registers of another chain, among them %s" % (label, sorted(twice)[:3]))
+        placed.update(registers)
+        domains = {domain_of[name] for name in registers}
+        if domains != {chain["domain"]}:
+            fail("%s is defined in the %s domain but holds registers of %s"
+                 % (label, chain["domain"], ", ".join(sorted(str(d) for d in domains))))
+        lengths.setdefault(chain["domain"], []).append(len(registers))
+
+        # the wiring in the layout follows the definition
+        expected = pad_output(chain["scan_in"])
+        for name in registers:
+            if source(name, "SCD") != expected:
+                fail("%s breaks at %s, whose scan input is not %s" % (label, name, expected and expected[0]))
+                break
+            expected = (name, "Q", False)
+        else:
+            if chain["tap"] not in components or source(chain["tap"], "A") != expected:
+                fail("%s does not end on its scan tap %s" % (label, chain["tap"]))
+        if early_stage(registers[-1]):
+            fail("%s ends on %s, a synchronizer stage other than the last" % (label, registers[-1]))
+        print("chain %d %-4s %4d registers, last %s" % (index, chain["domain"], len(registers), registers[-1]))
+
+    missing = flops - placed
+    if missing:
+        fail("%d scan flops are in no chain, among them %s" % (len(missing), sorted(missing)[:3]))
+    if None in domain_of.values():
+        fail("%d flops have a clock from no known domain" % list(domain_of.values()).count(None))
+
+    # balance: no chain longer than the best split of the domains allows
+    sizes = {}
+    for name, value in domain_of.items():
+        sizes[value] = sizes.get(value, 0) + 1
+    counts = {name: 1 for name in sizes}
+    for extra in range(CHAINS - len(counts)):
+        worst = max(counts, key=lambda name: sizes[name] / counts[name])
+        counts[worst] += 1
+    best = max(-(-sizes[name] // counts[name]) for name in sizes)
+    longest = max((max(values) for values in lengths.values()), default=0)
+    if longest > best:
+        fail("longest chain has %d registers where the domains allow %d" % (longest, best))
+    for name, values in lengths.items():
+        if max(values) - min(values) > 1:
+            fail("chains of the %s domain differ by more than one register: %s" % (name, values))
+    print("chains: longest %d, best split of the domains %d" % (longest, best))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--scan-def", required=True, help="DEF after the scan swap, before placement")
+    parser.add_argument("--chains", required=True, help="chain definition (scan_chains.json)")
+    parser.add_argument("--floorplan", required=True, help="floorplan figures (floorplan.json)")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--flow", default="flow", help="folder of the flow's scripts and settings")
+    args = parser.parse_args()
+
+    lefs = [os.path.join(PLATFORM, "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef")]
+    lefs += sorted(glob.glob(os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_*.lef")))
+    try:
+        masters, sites = read_lef(lefs)
+        placed = read_def(args.def_path, sites)
+        scan_design = read_def(args.scan_def, sites)
+        generator = open(os.path.join(args.flow, "floorplan.py")).read()
+        figures = json.load(open(args.floorplan))
+    except (OSError, AttributeError, ValueError, KeyError, IndexError) as error:
+        sys.exit("check targets: can't read the inputs: %s: %s" % (type(error).__name__, error))
+    if not placed["components"] or not placed["rows"] or not scan_design["components"]:
+        sys.exit("check targets: a DEF holds no components or rows")
+    unknown = {c["master"] for c in list(placed["components"].values()) + list(scan_design["components"].values())
+               if c["master"] not in masters}
+    if unknown:
+        sys.exit("check targets: no LEF view of %s" % ", ".join(sorted(unknown)))
+
+    # the generator's own settings
+    for name, target in (("UTILIZATION", UTILIZATION), ("KEEP_OUT", KEEP_OUT)):
+        match = re.search(r"^%s\s*=\s*([\d.]+)" % name, generator, re.M)
+        if not match or abs(float(match.group(1)) - target) > 1e-9:
+            fail("floorplan generator sets %s to %s, the target is %s" % (name, match and match.group(1), target))
+
+    # the core as the floorplan set it; the DEF's rows must lie inside it
+    core = (figures["core_origin_um"][0], figures["core_origin_um"][1],
+            figures["core_origin_um"][0] + figures["core_um"][0], figures["core_origin_um"][1] + figures["core_um"][1])
+    outside = [row for row in placed["rows"] if not covers(core, row)]
+    if outside:
+        fail("%d rows stand outside the core" % len(outside))
+    keep_out = (core[0], core[3] - KEEP_OUT, core[0] + KEEP_OUT, core[3])
+    print("core %.2f %.2f %.2f %.2f (%.1f x %.1f um)" % (*core, core[2] - core[0], core[3] - core[1]))
+
+    checks = [
+        lambda: check_utilization(scan_design, placed, masters, core, keep_out),
+        lambda: check_keep_out(placed, masters, keep_out),
+        lambda: check_pads(placed, masters),
+        lambda: check_srams(placed, masters, core),
+        lambda: check_layers(placed, args.flow),
+        lambda: check_chains(placed, masters, args.chains, args.design),
+    ]
+    for check in checks:
+        try:
+            check()
+        except (OSError, KeyError, ValueError, TypeError) as error:
+            fail("a check could not run: %s: %s" % (type(error).__name__, error))
+    if failures:
+        sys.exit("check targets: %d misses" % len(failures))
+    print("check targets: every target met")
+
+
+if __name__ == "__main__":
+    main()

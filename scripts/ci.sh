@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# every landing: function checks, the flow through placement, equivalence,
+# constraints on the placed design and the floorplan targets
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+steps=(test-model function x-after-reset place equiv early check-targets scan-shift)
+passed=0
+failed=0
+failures=()
+
+for step in "${steps[@]}"; do
+  echo "=== $step"
+  start=$(date +%s)
+  if make --no-print-directory "$step"; then
+    passed=$((passed + 1))
+    echo "=== $step passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$step")
+    echo "=== $step FAILED in $(( $(date +%s) - start )) s"
+  fi
+done
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
