@@ -32,6 +32,8 @@ $(EQUIV)/net/porthole.v: $(FLOW)/detail_place/porthole.def
 # the job runs in its own folder with its inputs one folder below; functional mode only, so
 # scan_en and test_mode are held low, and the scan taps, which only the test-mode mux reads, need
 # no port removed; with three asynchronous clocks the pulse rule is off
+# an x of the RTL may take any value, because a descriptor FIFO of 24 entries reads x past its end
+# where the netlist reads whatever its decoder gives
 $(EQUIV)/job.yaml: tools/equiv.mk
 	@mkdir -p $(@D)
 	printf '%s\n' \
@@ -42,7 +44,7 @@ $(EQUIV)/job.yaml: tools/equiv.mk
 	    'verilog_design2_top: porthole' \
 	    'liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]' \
 	    'mode: replace' \
-	    'golden_x: free' \
+	    'golden_x: dont_care' \
 	    'coarse_cells: true' \
 	    'three_state: logic' \
 	    'clock: [core_clk, link_clk, cam_pclk]' \
