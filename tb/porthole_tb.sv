@@ -181,6 +181,20 @@ module porthole_tb;
     .tx_cut(rmii_tx_cut)
   );
 
+  // edges of rmii_tx_en, for the positions of link resets in a transmit frame
+  int rmii_tx_starts = 0;
+  realtime rmii_tx_rise = 0;
+  realtime rmii_tx_fall = 0;
+
+  always @(posedge rmii_tx_en) begin
+    rmii_tx_starts++;
+    rmii_tx_rise = $realtime;
+  end
+
+  always @(negedge rmii_tx_en) begin
+    rmii_tx_fall = $realtime;
+  end
+
   logic up_busy;
 
   psl_tb_up_source u_up (
@@ -815,10 +829,133 @@ module porthole_tb;
     check_status(1'b0);
   endtask
 
-  // soft resets swept over rmii frames. link resets land early in a transmit frame, with the next
-  // one committed behind it, and in the first words of a receive frame. datapath resets land on
-  // every dibit of a transmit word. the frames hit may be lost or cut, but the next frame each way
-  // must arrive whole
+  // write's last spi edge to the link reset in the reference domain
+  localparam real RESET_AIM_NS = 40.0;
+
+  real late_positions [] = '{9.5, 7.25, 6.0, 5.5, 4.75, 4.1, 3.6, 3.0, 2.4, 1.8, 1.1, 0.6, 0.19,
+                             -0.3, -1.5, -3.5, -6.0, -8.5, -10.5, -11.8};
+
+  // link resets aimed at byte times before the end of the FCS, negative ones into the inter-frame
+  // gap. the 64-byte frame committed behind must come out whole once, after the release, and the
+  // frame hit only as a bare prefix
+  task automatic late_resets(input real positions []);
+    int length;
+    int frames_before;
+    int cut_before;
+    int starts_before;
+    int reached [3];
+    logic cut;
+    longint deadline;
+    realtime frame_start;
+    realtime frame_end;
+    realtime reset_edge;
+    realtime released_at;
+    realtime latency;
+    real position;
+    real latency_low;
+    real latency_high;
+    string outcome;
+
+    reached = '{0, 0, 0};
+    latency_low = 1.0e9;
+    latency_high = 0.0;
+    foreach (positions[step]) begin
+      while (rmii_tx_en !== 1'b0 || u_rmii.pending() > 0) #100;
+      length = 100 + step % 4;
+      u_rmii.open_loss();
+      up_send(length, -1, -1, 1'b1);
+      u_rmii.close_loss();
+      up_send(64, -1, -1, 1'b1);
+      wait (rmii_tx_en === 1'b1);
+      frame_start = $realtime;
+      frame_end = frame_start + 80.0 * (12 + length);
+      frames_before = rmii_tx_frames;
+      cut_before = rmii_tx_cut;
+      #(frame_end - frame_start - 80.0 * positions[step] - RESET_AIM_NS - 80.0 * u_spi.half_period);
+      if (u_up.queued() > 0) begin
+        fail($sformatf("late link reset %0d: the frame behind is not committed in time", step));
+      end
+      rmii_cut_allowed = 1'b1;
+      write_edge(REG_CONTROL, CONTROL_RESET | 32'h2);
+      reset_edge = $realtime;
+      #300;
+      cut = rmii_tx_cut != cut_before;
+      if (cut) begin
+        latency = rmii_tx_fall - reset_edge;
+        position = (frame_end - rmii_tx_fall) / 80.0;
+        latency_low = (latency < latency_low) ? latency : latency_low;
+        latency_high = (latency > latency_high) ? latency : latency_high;
+        if (latency < 0.0 || latency > 16.0 * core_period) begin
+          fail($sformatf("late link reset %0d: rmii_tx_en falls %0.1f ns after the write", step,
+                         latency));
+        end
+      end else begin
+        // a reset in the last dibit after the model sampled it also leaves the frame whole
+        if (rmii_tx_fall < frame_end - 1.0) begin
+          position = (frame_end - rmii_tx_fall) / 80.0;
+        end else begin
+          position = (frame_end - reset_edge - RESET_AIM_NS) / 80.0;
+        end
+        if (rmii_tx_frames != frames_before + 1 || rmii_tx_fall < frame_end - 20.0 ||
+            rmii_tx_fall > frame_end + 1.0) begin
+          fail($sformatf("late link reset %0d neither cut the frame nor found it whole", step));
+        end
+      end
+      write_edge(REG_CONTROL, CONTROL_RESET);
+      released_at = $realtime;
+      rmii_cut_allowed = 1'b0;
+      if (rmii_tx_rise > frame_start) begin
+        fail($sformatf("late link reset %0d: the frame behind began before the release", step));
+      end
+      if (cut && position > 4.0) begin
+        reached[0]++;
+        outcome = "cut in its data";
+      end else if (cut) begin
+        reached[1]++;
+        outcome = "cut in its FCS";
+      end else if (position < 0.0) begin
+        reached[2]++;
+        outcome = "whole, reset in the gap";
+      end else begin
+        outcome = "whole";
+      end
+      note($sformatf("late link reset %0d: %0.2f byte times before the end of a %0d-byte frame, %s",
+                     step, position, length, outcome));
+
+      // the committed frame comes out whole, once
+      deadline = $time + 20000;
+      while (u_rmii.pending() > 0 && $time < deadline) #100;
+      if (u_rmii.pending() > 0) begin
+        fail($sformatf("the frame behind late link reset %0d never came", step));
+        u_rmii.open_loss();
+        u_rmii.close_loss();
+      end else if (rmii_tx_rise < released_at) begin
+        fail($sformatf("the frame behind late link reset %0d was not sent after the release",
+                       step));
+      end
+      starts_before = rmii_tx_starts;
+      #2000;
+      if (rmii_tx_starts != starts_before) begin
+        fail($sformatf("a frame follows the one behind late link reset %0d", step));
+      end
+      if (rmii_tx_frames != frames_before + (cut ? 1 : 2)) begin
+        fail($sformatf("late link reset %0d: %0d whole frames", step,
+                       rmii_tx_frames - frames_before));
+      end
+    end
+    note($sformatf("late link resets: %0d in the last data bytes, %0d in the FCS, %0d in the gap",
+                   reached[0], reached[1], reached[2]));
+    note($sformatf("rmii_tx_en fell %0.1f to %0.1f ns after the last spi edge", latency_low,
+                   latency_high));
+    if (reached[0] == 0 || reached[1] == 0 || reached[2] == 0) begin
+      fail("the late link resets missed the data, FCS or gap of the frame");
+    end
+  endtask
+
+  // soft resets swept over rmii frames. link resets land early in a transmit frame and in the first
+  // words of a receive frame, then in the last bytes, the FCS and the gap of a transmit frame, each
+  // with the next one committed behind it. datapath resets land on every dibit of a transmit word.
+  // the frames hit may be lost or cut, but the next frame each way must arrive whole
   task automatic test_reset_rmii();
     int group;
     int cut_before;
@@ -827,7 +964,7 @@ module porthole_tb;
     realtime restart;
     realtime worst_restart;
 
-    watchdog_ns = 900000;
+    watchdog_ns = 1600000;
     gpio_drive = 4'b1111;
     worst_restart = 0.0;
     #3000;
@@ -885,6 +1022,9 @@ module porthole_tb;
         fail($sformatf("the rmii receive frame behind link reset %0d never arrived", step));
       end
     end
+
+    // late link resets
+    late_resets(late_positions);
 
     for (int step = 0; step < 16; step++) begin
       u_board.open_loss(4'b1111, 1'b1);

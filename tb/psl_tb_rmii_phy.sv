@@ -211,8 +211,9 @@ module psl_tb_rmii_phy
         if (expect_length.size() > 0) drop_head();
       end
     end else if ((closed && close_allowed) || cut_allowed) begin
-      // a frame ended early by a reset: its bytes must still be those of a queued frame
-      count = closed ? count - 4 : count;
+      // a frame ended early by a reset: its bytes must still be those of a queued frame. only a
+      // datapath reset may close it with the inverted FCS, a link reset leaves a bare prefix
+      count = (closed && close_allowed) ? count - 4 : count;
       matched = 1'b0;
       while (!matched && expect_length.size() > 0) begin
         matched = head_matches(got, count, 1'b0);
