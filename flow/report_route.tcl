@@ -1,0 +1,73 @@
+source flow/corners.tcl
+source flow/slacks.tcl
+source $::env(FLOW_HOOKS)
+read_db $::env(FLOW_IN).odb
+set ::clock_tree_built 1
+read_sdc constraints/porthole_$::env(REPORT_MODE).sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set out $::env(FLOW_OUT)
+set mode $::env(REPORT_MODE)
+
+# timing on the extracted wires
+extract_for_timing
+
+write_slacks [clock_slacks] $out/slacks_$mode.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/paths_$mode.txt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $out/hold_paths_$mode.txt
+if {$mode ne "func"} {
+    exit
+}
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner >> $out/latency.txt
+    report_clock_skew -corner $corner >> $out/skew.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+
+# each SRAM's clock pins no later than the clocks of its capture registers, by the mean of the
+# early and late arrival at each corner
+set failed 0
+set file [open $out/sram_clocks.txt w]
+puts $file [format "%-45s %-6s %10s %10s" sram corner sram_clock capture]
+foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_2P_*"] {
+    set name [get_full_name $sram]
+    set wrapper [join [lrange [split $name .] 0 end-2] .]
+    set captures [get_cells "$wrapper.?_rdata*"]
+    if {![llength $captures]} {
+        error "report: no capture registers for $name"
+    }
+    foreach corner {slow fast} {
+        set latest [tcl::mathfunc::max {*}[lmap pin {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+            clock_arrival [get_pins $name/$pin] core_clk $corner
+        }]]
+        set earliest [tcl::mathfunc::min {*}[lmap register $captures {
+            clock_arrival [get_pins [get_full_name $register]/CLK] core_clk $corner
+        }]]
+        set verdict [expr {$latest <= $earliest ? "" : "  LATE"}]
+        if {$verdict ne ""} {
+            incr failed
+        }
+        puts $file [format "%-45s %-6s %10.3f %10.3f%s" $name $corner $latest $earliest $verdict]
+    }
+}
+close $file
+
+# size and wiring
+report_design_area > $out/area.txt
+set cells 0
+set fill 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        incr fill
+    } else {
+        incr cells
+    }
+}
+set file [open $out/area.txt a]
+puts $file "instances $cells, fill cells $fill"
+close $file
+check_routing $out/drc.rpt
+check_antennas -report_file $out/antennas.txt
+
+if {$failed} {
+    error "report: $failed SRAM clocks arrive after their capture registers' clocks"
+}
