@@ -1,4 +1,5 @@
-# synthesis runs on gatesyn, layout steps on laypnr, pictures on openroad
+# synthesis runs on gatesyn, layout steps on laypnr, the placement picture on openroad, and the
+# layout stream, seal ring, fill and routed picture on klayout
 include flow/config.mk
 
 FLOW := build/flow
@@ -7,7 +8,8 @@ SDC := $(wildcard constraints/*.sdc)
 KIT_TCL := flow/kit.tcl
 STAMP = python3 flow/stamp.py $@
 LAYPNR = laypnr -exit
-.PHONY: synth floorplan scan pdn global_place place report_place flow_clean FORCE
+.PHONY: synth floorplan scan pdn global_place scan_stitch detail_place place report_place flow_clean FORCE
+.PHONY: cts global_route detail_route final route gds report_route signoff_full
 
 # synthesis
 $(FLOW)/synth/inputs.sha: FORCE
@@ -31,7 +33,7 @@ floorplan: $(FLOW)/floorplan/porthole.def
 # each later stage reads the database of the one before
 define stage
 $(FLOW)/$(1)/inputs.sha: $(FLOW)/$(2)/porthole.def FORCE
-	@$$(STAMP) $(FLOW)/$(2)/porthole.def flow/$(1).tcl $(KIT_TCL) $(SDC) --env $(3)
+	@$$(STAMP) $(FLOW)/$(2)/porthole.def flow/$(1).tcl $(KIT_TCL) $(SDC) $(4) --env $(3)
 $(FLOW)/$(1)/porthole.def: $(FLOW)/$(1)/inputs.sha
 	FLOW_IN=$(FLOW)/$(2)/porthole FLOW_OUT=$(FLOW)/$(1)/porthole \
 	    $(LAYPNR) flow/$(1).tcl > $(FLOW)/$(1)/$(1).log 2>&1 || (tail -20 $(FLOW)/$(1)/$(1).log; exit 1)
@@ -40,7 +42,8 @@ endef
 $(eval $(call stage,scan,floorplan,FLOW_THREADS))
 $(eval $(call stage,pdn,scan,FLOW_THREADS))
 $(eval $(call stage,global_place,pdn,FLOW_THREADS PLACE_DENSITY))
-$(eval $(call stage,detail_place,global_place,FLOW_THREADS))
+$(eval $(call stage,scan_stitch,global_place,FLOW_THREADS))
+$(eval $(call stage,detail_place,scan_stitch,FLOW_THREADS))
 place: detail_place $(FLOW)/synth/unit_cells.txt
 
 # placed timing, congestion, crossing nets and a picture
@@ -55,6 +58,55 @@ $(FLOW)/report_place/timing.txt: $(FLOW)/report_place/inputs.sha
 	IMAGE_DEF=$(FLOW)/detail_place/porthole.def IMAGE_OUT=$(@D)/placement.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
 report_place: place $(FLOW)/report_place/timing.txt
+
+# clock tree, routing and the final database; these stages time the slow and fast corners together,
+# and the layout scripts reach laypnr's own commands through the hooks
+CORNERS_TCL := flow/corners.tcl
+FLOW_HOOKS := tools/layout_hooks.tcl
+export FLOW_HOOKS
+$(eval $(call stage,cts,detail_place,FLOW_THREADS,$(CORNERS_TCL) $(FLOW_HOOKS)))
+$(eval $(call stage,global_route,cts,FLOW_THREADS,$(CORNERS_TCL) flow/slacks.tcl))
+$(eval $(call stage,detail_route,global_route,FLOW_THREADS,$(CORNERS_TCL)))
+$(eval $(call stage,final,detail_route,FLOW_THREADS,$(CORNERS_TCL) flow/slacks.tcl $(FLOW_HOOKS)))
+route: final
+
+# layout: cells from their own views, seal ring and fill, streamed by klayout
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+$(FLOW)/gds/inputs.sha: $(FLOW)/final/porthole.def FORCE
+	@$(STAMP) $< flow/stream.py --env FLOW_THREADS
+$(FLOW)/gds/porthole.gds: $(FLOW)/gds/inputs.sha
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    $$(awk '/^DIEAREA/ {print "-rd width=" $$7 / 1000, "-rd height=" $$8 / 1000}' $(FLOW)/final/porthole.def) \
+	    -rd output=$(CURDIR)/$(@D)/sealring.gds > $(@D)/sealring.log 2>&1 \
+	    || (tail -20 $(@D)/sealring.log; exit 1)
+	$(KLAYOUT_PYTHON) flow/stream.py --def $(FLOW)/final/porthole.def --seal $(@D)/sealring.gds --out $@.part \
+	    --threads $(FLOW_THREADS) > $(@D)/stream.log 2>&1 || (grep -v "No mapping" $(@D)/stream.log | tail -20; exit 1)
+	mv $@.part $@
+gds: $(FLOW)/gds/porthole.gds
+
+# routed timing by mode and corner on extracted wires, SRAM clocks, trunks, counts and a picture
+$(FLOW)/report_route/inputs.sha: $(FLOW)/final/porthole.def FORCE
+	@$(STAMP) $< flow/report_route.tcl flow/slacks.tcl flow/check_trunks.py flow/picture.py $(CORNERS_TCL) \
+	    $(FLOW_HOOKS) $(SDC) --env FLOW_THREADS
+$(FLOW)/report_route/summary.txt: $(FLOW)/report_route/inputs.sha $(FLOW)/gds/porthole.gds
+	rm -f $(@D)/latency.txt $(@D)/skew.txt
+	for mode in func shift bist; do \
+	    REPORT_MODE=$$mode FLOW_IN=$(FLOW)/final/porthole FLOW_OUT=$(@D) \
+	        $(LAYPNR) flow/report_route.tcl > $(@D)/report_$$mode.log 2>&1 || (tail -20 $(@D)/report_$$mode.log; exit 1) || exit 1; \
+	done
+	python3 flow/check_trunks.py --def $(FLOW)/final/porthole.def > $(@D)/trunks.txt || (cat $(@D)/trunks.txt; exit 1)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/picture.py --gds $(FLOW)/gds/porthole.gds --out $(@D)/layout.png
+	(sed -n '/Final congestion report/,/GRT-9011/p' $(FLOW)/global_route/global_route.log; \
+	 echo "router markers $$(grep -c 'violation type' $(@D)/drc.rpt)"; \
+	 grep "Found .* violations" $(@D)/report_func.log; \
+	 cat $(@D)/area.txt; grep "density" $(FLOW)/gds/stream.log; cat $(@D)/trunks.txt) > $@.part
+	mv $@.part $@
+report_route: $(FLOW)/report_route/summary.txt
+
+# the whole sign-off, from the top of the repository
+signoff_full: $(FLOW)/gds/porthole.gds
+	signoff run signoff/porthole.toml --out build/signoff/porthole
 
 flow_clean:
 	rm -rf $(FLOW)
