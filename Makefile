@@ -5,7 +5,7 @@ include tools/checks.mk
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset
+.PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps
 
 all: place
 
@@ -48,3 +48,13 @@ scan-shift: place
 # no control output unknown after reset, in a four-state simulation of the RTL
 x-after-reset:
 	$(PYTHON) scripts/x_after_reset.py --simulator "$(FOUR_STATE_SIM)" --build build/x_after_reset
+
+# electromigration on the sign-off run's supply currents, at 1.25 times the workload
+IR_RUN ?= $(SIGNOFF_OUT)/porthole
+
+em:
+	$(PYTHON) scripts/check_em.py --ir $(IR_RUN)/ir --write build/power
+
+# ir drop and electromigration maps, with small copies for doc/
+power-maps:
+	$(PYTHON) scripts/power_maps.py --ir $(IR_RUN)/ir --out build/power --doc doc

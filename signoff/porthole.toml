@@ -66,3 +66,9 @@ reason = "the 5 pF board load lies beyond the pads' own slew and capacitance lim
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
 netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+# the grid is fed only through the five core pad pairs: one feed point on each pad's strap
+# where it lies over the pad
+[power]
+sources.VDD = [["TopMetal2", 2420.0, 1193.0], ["TopMetal2", 2080.0, 2420.0], ["TopMetal2", 730.0, 2420.0], ["TopMetal2", 1416.0, 300.0], ["TopMetal2", 300.0, 1576.0]]
+sources.VSS = [["TopMetal1", 2410.0, 1280.0], ["TopMetal1", 2188.0, 2410.0], ["TopMetal1", 838.0, 2410.0], ["TopMetal1", 1553.0, 310.0], ["TopMetal1", 310.0, 1650.0]]
