@@ -1,4 +1,4 @@
-include = "signoff/porthole.limits.toml"
+include = ["signoff/porthole.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 3
 

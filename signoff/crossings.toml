@@ -1,0 +1,69 @@
+# asynchronous pins, each through a two-flop synchronizer on the core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_mosi", "spi_sck"]
+to = ["u_core.u_spi_sync.stage"]
+reason = "SPI is oversampled on the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["i2c_scl", "i2c_sda", "spi_cs_n"]
+to = ["u_core.u_idle_high_sync.stage"]
+reason = "I2C lines and SPI chip select are oversampled; they are synchronized inverted so that the reset value reads as idle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["i2s_bclk", "i2s_sd", "i2s_ws"]
+to = ["u_core.u_i2s_sync.stage"]
+reason = "I2S is oversampled on the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gpio"]
+to = ["u_core.u_gpio_sync.stage"]
+reason = "GPIO inputs are asynchronous pins"
+
+# gray pointers, the underrun toggle and the link FIFO's open flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_eth_ingress.u_fifo.rd_gray", "u_core.u_eth_ingress.u_fifo.wr_gray", "u_core.u_link_egress.underrun_toggle", "u_core.u_link_fifo.rd_gray", "u_core.u_link_fifo.rd_open", "u_core.u_link_fifo.wr_gray", "u_core.u_upstream.u_link_fifo.rd_gray", "u_core.u_upstream.u_link_fifo.wr_gray", "u_core.u_upstream.u_tx_fifo.rd_gray", "u_core.u_upstream.u_tx_fifo.wr_gray", "u_core.u_video_ingress.u_fifo.rd_gray", "u_core.u_video_ingress.u_fifo.wr_gray"]
+reason = "FIFO pointers cross in Gray code, one bit changing per step; the underrun pulse crosses as a toggle; rd_open is a level that changes once per link reset"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clocks_resets.u_core_reset.stage", "u_core.u_clocks_resets.u_divider_reset.stage", "u_core.u_clocks_resets.u_dp_reset.stage", "u_core.u_clocks_resets.u_link_reset.stage", "u_core.u_clocks_resets.u_pix_reset.stage", "u_core.u_clocks_resets.u_ref_reset.stage"]
+modes = ["func", "bist"]
+reason = "the chip reset asserts asynchronously and is released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clocks_resets.link_request", "u_core.u_clocks_resets.pix_request", "u_core.u_clocks_resets.u_dp_reset.stage[1]", "u_core.u_clocks_resets.u_link_reset.stage[1]", "u_core.u_clocks_resets.u_pix_reset.stage[1]", "u_core.u_clocks_resets.u_ref_reset.stage[1]"]
+modes = ["func", "bist"]
+reason = "soft resets, and each FIFO side's reset into the other side, assert asynchronously and release through that side's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every reset synchronizer passes rst_n straight through and every soft reset is held off, so scan controls each flop's reset from the pad; all flops then run on the core_clk pad"
+
+# FIFO words, read only where the synchronized write pointer says they are written
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_fifo.mem"]
+to = ["u_core.u_link_egress.head_word", "u_core.u_link_egress.start_allowed"]
+reason = "link FIFO words are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_eth_ingress.u_fifo.mem", "u_core.u_upstream.u_link_fifo.mem", "u_core.u_upstream.u_tx_fifo.mem", "u_core.u_video_ingress.u_fifo.mem"]
+reason = "FIFO words are read only below the synchronized write pointer"
+
+# the camera port's HSYNC pin is kept for the sensor's standard pinout, but DE frames
+# every line, so the packer never reads it
+[[allow]]
+what = "unread_input"
+names = ["cam_hsync"]
+reason = "DE frames each line, so the camera packer needs no HSYNC"
