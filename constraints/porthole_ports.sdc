@@ -1,9 +1,9 @@
 source /opt/signoff/sdc.tcl
 
-# camera port
+# camera port, against cam_pclk at its pin, as the sensor times its outputs
 set camera [get_ports {cam_data[*] cam_hsync cam_vsync cam_de}]
-set_input_delay {*}[at_mean_arrival pix_clk] -max 4.7 $camera
-set_input_delay {*}[at_mean_arrival pix_clk] -min 0.0 $camera
+set_input_delay -clock pix_clk -max 4.7 $camera
+set_input_delay -clock pix_clk -min 0.0 $camera
 
 # downstream link, against the forwarded transmit clock
 set link [get_ports {link_txd[*]}]

@@ -8,14 +8,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/porthole_board.sdc
-source /opt/signoff/sdc.tcl
-
-# tester inputs, scan data and scan enable among them
+# tester inputs change 10 ns after core_clk at its pin, scan data and scan enable among them
 set tester_inputs [get_ports {cam_* up_rxd[*] i2s_* i2c_* gpio[*] spi_sck spi_cs_n spi_mosi rst_n scan_en rmii_rxd[*] rmii_crs_dv rmii_rx_er}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 10.0 $tester_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $tester_inputs
+set_input_delay -clock core_clk -max 10.0 $tester_inputs
+set_input_delay -clock core_clk -min 10.0 $tester_inputs
 
 # tester strobes, scan data out among them
 set tester_outputs [all_outputs]
-set_output_delay {*}[at_mean_arrival core_clk] -max 10.0 $tester_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $tester_outputs
+set_output_delay -clock core_clk -max 10.0 $tester_outputs
+set_output_delay -clock core_clk -min 0.0 $tester_outputs

@@ -49,11 +49,12 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# scan shift at 25 MHz: the chains enter and leave through the functional pads
+# scan shift at 25 MHz: the chains enter and leave through the functional pads; the tester
+# drives its inputs 10 ns after the clock edge and strobes outputs 10 ns before the next one
 [[timing.port]]
 name = ["cam_*", "up_rxd*", "i2s_*", "i2c_*", "gpio*", "spi_*", "rst_n", "scan_en", "rmii_*", "link_txd*", "link_txclk", "up_clk"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [10.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]
