@@ -44,8 +44,12 @@ TILE = 400.0
 SEAL_SPACE = 5.0
 
 
+# the platform's stream settings, with the LEF views named by full path, since the technology's
+# own paths count from the DEF's folder and a DEF read without its technology LEF loses its vias
 def read_design(def_path):
-    options = db.LoadLayoutOptions()
+    technology = db.Technology()
+    technology.load(os.path.join(PLATFORM, "sg13g2.lyt"))
+    options = technology.load_layout_options
     config = options.lefdef_config
     config.map_file = os.path.join(PLATFORM, "sg13g2.map")
     config.read_lef_with_def = False
@@ -230,11 +234,19 @@ def main():
     top = layout.top_cell()
     check_cells(layout, top)
 
-    # signal vias, which a DEF read without its technology LEF loses silently
-    vias = {name: region_of(layout, top, layer).count() for name, layer in VIAS.items()}
+    # the signal wiring's vias, which are the technology LEF's (Via1_XY and the like), on every cut
+    # layer from Via1 to Via4
+    vias = dict.fromkeys(VIAS, 0)
+    for instance in top.each_inst():
+        if not instance.cell.name.startswith("VIA_Via"):
+            continue
+        for name, layer in VIAS.items():
+            index = layout.find_layer(*layer)
+            if index is not None and not instance.cell.shapes(index).is_empty():
+                vias[name] += 1
     print("stream: vias %s" % ", ".join("%s %d" % item for item in vias.items()))
     if min(vias.values()) == 0:
-        sys.exit("stream: a via layer is empty")
+        sys.exit("stream: no routed via on a cut layer")
 
     add_seal_ring(layout, top, args.seal)
     inside = region_of(layout, top, EDGESEAL).holes()
