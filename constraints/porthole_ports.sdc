@@ -5,6 +5,15 @@ set camera [get_ports {cam_data[*] cam_hsync cam_vsync cam_de}]
 set_input_delay -clock pix_clk -max 4.7 $camera
 set_input_delay -clock pix_clk -min 0.0 $camera
 
+# the camera pins that double as scan inputs reach the chains' first flops, in every domain,
+# through scan data pins that no flop selects while scan_en is 0; such a path is bounded like
+# the other slow inputs and has no hold check (before the scan flops exist nothing matches)
+set scan_heads [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_heads] > 0} {
+    set_max_delay 16.0 -ignore_clock_latency -from $camera -to $scan_heads
+    set_false_path -hold -from $camera -to $scan_heads
+}
+
 # downstream link, against the forwarded transmit clock
 set link [get_ports {link_txd[*]}]
 set_output_delay {*}[at_mean_arrival link_fwd_clk] -max 4.0 $link
