@@ -1,0 +1,51 @@
+Runs
+====
+
+Each run that decided something has its own record in this folder. Slacks are the worst over the
+clocks' own paths at the slow corner (setup) and over both corners (hold), in ns, with the total
+negative slack after them. Crossings that no constraint bounds are left out of the figures and
+named in the records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - cells
+     - setup WNS, TNS
+     - hold WNS, TNS
+     - overflow
+     - router markers
+     - area (um2)
+   * - place-1
+     - detailed placement, ideal clocks
+     - 22,675
+     - +0.63, 0
+     - -0.60, -64.5
+     - 0
+     - not routed
+     - not recorded
+   * - route-1
+     - final database, GDS and sign-off
+     - 24,599 (32,454 placed)
+     - +0.463, 0
+     - +0.064, 0
+     - 0
+     - 0
+     - 1,338,529
+   * - route-2
+     - final database, GDS and sign-off of layout and timing
+     - 24,530 (31,807 placed)
+     - +0.397, 0
+     - +0.053, 0
+     - 0
+     - 0
+     - 1,329,787
+   * - route-3
+     - final database, GDS and sign-off, frozen RTL
+     - 24,524 (31,986 placed)
+     - +1.111, 0
+     - -0.234, -7.39 in shift (func +0.074, 0)
+     - 0
+     - 0
+     - 1,331,621

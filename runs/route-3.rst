@@ -1,0 +1,66 @@
+route-3: the frozen RTL with port budgets counted from the pin
+==============================================================
+
+route-3 rebuilt the chip from synthesis at the frozen RTL, with the constraints that route-1's
+sign-off asked for: the camera inputs and the tester ports in ``shift`` counted from the clock
+at the pin, and the paths from the camera pins into the scan chains' first flops bounded by the
+slow-input bound. The flow is otherwise route-2's (port pins on Metal5, the GatPoly fill bars
+past their Activ ends). A first attempt stopped in the global-route check: the hold repair on
+the camera inputs pushed the scan-input paths 0.30 ns past a one-period bound, which the second
+attempt replaced by the 16 ns bound of the other slow inputs.
+
+The netlist has 24,524 cells at ``DESC_DEPTH`` = 24 and eight chains (core 1,108 x 4 and 1,109,
+pix 369, link 167, ref 633 flops). The routed chip has 31,986 instances besides 87,371 fill
+cells, 54% of the core, and 1,935 mm of signal wire.
+
+.. list-table:: Routed timing on extracted wires, worst slack (ns), total negative slack and failing ends
+   :header-rows: 1
+
+   * - mode, clock
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+   * - ``func`` ``core_clk``
+     - +1.111
+     - +5.388
+     - +0.194
+     - +0.074
+   * - ``func`` ``pix_clk``
+     - +3.040
+     - +4.446
+     - +0.419
+     - +0.142
+   * - ``func`` ``link_clk`` with ``link_fwd_clk``
+     - +2.213
+     - +4.226
+     - +0.455
+     - +0.089
+   * - ``func`` ``ref_clk`` with the RMII and upstream clocks
+     - +4.183
+     - +7.193
+     - +0.435
+     - +0.146
+   * - ``func`` crossings and ports
+     - +2.706, +4.300
+     - +6.184, +6.739
+     - 
+     - 
+   * - ``shift`` ``core_clk``
+     - +2.475
+     - +6.355
+     - -0.234, -7.39, 104 ends
+     - -0.110, -3.65, 121 ends
+
+``bist`` equals ``func``. Against route-2, ``core_clk`` setup rose from +0.397 to +1.111 ns.
+
+The ``shift`` hold misses are all at SRAM inputs, for example from
+``u_upstream.u_writer.uc_wr_data[13]`` into the upstream control queue. The layout's repair
+runs on the flow's constraints, which leave ``test_mode`` free and time the functional clocks
+only, so it never sees the test-mode clock arrivals at the macros. The fix is a hold repair
+stage under the ``shift`` constraints on the routed database; it is not done yet.
+
+Global routing ended with no overflow (6.5% of tracks, busiest area 82%), the detailed router left
+0 markers in the final database and the antenna check found 0 violations. The ``core_clk`` and
+``link_clk`` trunks run 406 and 424 um on their rule. Each SRAM's clock arrives 0.25 to 0.47 ns
+ahead of its capture registers at the slow corner.
