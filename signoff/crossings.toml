@@ -29,6 +29,15 @@ scheme = "synchroniser"
 from = ["u_core.u_eth_ingress.u_fifo.rd_gray", "u_core.u_eth_ingress.u_fifo.wr_gray", "u_core.u_link_egress.underrun_toggle", "u_core.u_link_fifo.rd_gray", "u_core.u_link_fifo.rd_open", "u_core.u_link_fifo.wr_gray", "u_core.u_upstream.u_link_fifo.rd_gray", "u_core.u_upstream.u_link_fifo.wr_gray", "u_core.u_upstream.u_tx_fifo.rd_gray", "u_core.u_upstream.u_tx_fifo.wr_gray", "u_core.u_video_ingress.u_fifo.rd_gray", "u_core.u_video_ingress.u_fifo.wr_gray"]
 reason = "FIFO pointers cross in Gray code, one bit changing per step; the underrun pulse crosses as a toggle; rd_open is a level that changes once per link reset"
 
+# camera pins: their paths into the scan chains' first flops carry a maximum delay, so the check
+# takes the pins as asynchronous, although their functional paths end on pix_clk flops timed
+# under the camera input delay
+[[crossing]]
+scheme = "other"
+from = ["cam_data", "cam_de", "cam_vsync"]
+modes = ["func", "bist"]
+reason = "synchronous to cam_pclk and captured by pix_clk flops under the camera input delay; only their scan-input paths, unused while scan_en is 0, are bounded by a maximum delay"
+
 # resets
 [[crossing]]
 scheme = "reset"
