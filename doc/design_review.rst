@@ -94,8 +94,8 @@ named by their ``+test=`` argument.
      - Each word is sent as 33 bits with an end flag, after an 8-bit start code, so every
        fragment is delimited for any payload. A 64-word packet is 2,120 bits, exactly 106
        symbols.
-     - link decoder in every bench run; ``workload`` with pixel data that imitates the
-       start code and end flag
+     - link decoder in every bench run, on pseudo-random pixel data in which every nonzero
+       byte value occurs, the start code among them
    * - S2
      - An upstream Ethernet frame that lost a T-packet to a CRC error would be joined from
        the remaining fragments and sent on RMII with a valid FCS.

@@ -485,3 +485,11 @@ Test structure
 Every flop is a scan flop in one of eight chains, each within one clock domain. In test
 mode the chains enter on ``cam_data[7:0]`` and leave on ``link_txd[7:0]``. Clock gates take
 their test enable from ``scan_en``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 13a3554, with ``DESC_DEPTH`` = 24 and 24,524 cells after
+synthesis (run route-3). The core outline that 52% utilization gives, 1,951 x 1,206 um, is
+derived in the floorplan chapter. A later change to the RTL needs a reason from a report, a
+review finding or a failing test.
