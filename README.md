@@ -59,8 +59,10 @@ The rows of `signoff/pending`, each with its figure:
 Known weaknesses that no check fails: the bench checks the link output timing as changes
 within 4.0 ns of `link_txclk`, stricter than the SDC; a link reset within one REF_CLK cycle
 after RMII transmit raises TX_EN drops the next frame instead of resending it (a window of
-about 15 ns a frame); three mutants survive (`psl_mbist` wait count, `psl_rmii_rx` overflow
-flag, `psl_queue_manager` control free count), two of them shown equivalent by reasoning.
+about 15 ns a frame); four mutants survive (`psl_mbist` wait count, `psl_rmii_rx` overflow
+flag, `psl_queue_manager` control free count, the divider reset synchronizer's output), two of
+them shown equivalent by reasoning and one touching the divider's phase after reset, which the
+specification does not fix.
 
 ## Using the repository
 
