@@ -135,7 +135,8 @@ and TopMetal1 and TopMetal2 to 47.0 and 41.6%. A GatPoly bar overhangs its Activ
 at both ends (rule GFil.j asks 0.18 um).
 Metal2 fill is denser than the other metals because the SRAMs and pads hold little Metal2. The
 small squares go only where the large ones don't fit, mostly between the routes of the logic
-band, whose 800 um windows otherwise held 21 to 24% of Metal2 and Metal3. Metal fill also keeps
+band, whose 800 um windows otherwise held 21 to 24% of Metal2 and Metal3. Each tile also works
+out the large squares of its neighbours, so that its small squares keep their space to them. Metal fill also keeps
 1.0 um (TopMetal 4.9 um) from the TRANS marking layer.
 
 Checks
@@ -160,7 +161,11 @@ Checks
        there, or over 5 um of wire on other layers
    * - GDS vias
      - ``flow/stream.py``
-     - a via layer of the streamed design is empty, as when the DEF is read without its LEF
+     - the signal wiring has no via on one of Via1 to Via4, as when the DEF is read without its
+       technology LEF
+   * - fill shapes
+     - ``flow/stream.py``
+     - the merged fill of a layer is narrower, wider or closer than the kit's filler rules allow
 
 The routed reports (``make report_route``) time the ``func``, ``shift`` and ``bist`` modes on
 extracted wires and write each clock's worst and total negative slack at both corners, the router

@@ -43,6 +43,12 @@ SMALL_METAL_FILL = {"size": (1.2, 1.2), "pitch": (2.0, 2.0), "space": 0.42}
 TILE = 400.0
 SEAL_SPACE = 5.0
 
+# least width, greatest width and least space of the merged fill of each layer, as the kit's
+# filler rules give them
+FILL_RULES = {ACTIV: (1.0, 5.0, 0.42), GATPOLY: (0.7, 5.0, 0.8)}
+FILL_RULES.update({layer: (1.0, 5.0, 0.42) for name, layer in METALS.items() if not name.startswith("Top")})
+FILL_RULES.update({layer: (5.0, 10.0, 3.0) for name, layer in METALS.items() if name.startswith("Top")})
+
 
 # the platform's stream settings, with the LEF views named by full path, since the technology's
 # own paths count from the DEF's folder and a DEF read without its technology LEF loses its vias
@@ -190,20 +196,26 @@ class Filler:
         trans = self.layer(TRANS, near)
         for name, layer in METALS.items():
             top = name.startswith("Top")
-            patterns = [TOP_METAL_FILL] if top else [METAL_FILL, SMALL_METAL_FILL]
+            large = TOP_METAL_FILL if top else METAL_FILL
             if name == "Metal2":
-                patterns[0] = DENSE_METAL_FILL
+                large = DENSE_METAL_FILL
             allowed = open_metal - self.layer((layer[0], NO_FILL), near)
             if name in ("Metal1", "Metal2", "Metal3", "Metal4"):
                 allowed -= self.macros & db.Region(near)
-            obstacles = self.layer(layer, near)
-            placed = db.Region()
-            for pattern in patterns:
-                more = grid(box, pattern, dbu).inside(allowed)
-                more = clear_of(more, obstacles + placed, pattern["space"], dbu)
-                more = clear_of(more, passiv, 3.0, dbu)
-                more = clear_of(more, trans, 4.9 if top else 1.0, dbu)
-                placed += more
+            drawn_metal = self.layer(layer, near)
+
+            def accepted(candidates, pattern, obstacles):
+                candidates = candidates.inside(allowed)
+                candidates = clear_of(candidates, obstacles, pattern["space"], dbu)
+                candidates = clear_of(candidates, passiv, 3.0, dbu)
+                return clear_of(candidates, trans, 4.9 if top else 1.0, dbu)
+
+            placed = accepted(grid(box, large, dbu), large, drawn_metal)
+
+            # small squares keep their space to the large ones of the neighbouring tiles too
+            if not top:
+                around = accepted(grid(near, large, dbu), large, drawn_metal)
+                placed += accepted(grid(box, SMALL_METAL_FILL, dbu), SMALL_METAL_FILL, drawn_metal + around)
             shapes[layer] = placed
         return shapes, drawn
 
@@ -272,6 +284,19 @@ def main():
                 area_sum += (box[2] - box[0]) * (box[3] - box[1])
             count += len(boxes.get(layer, []))
         print("stream: %-9s %7d fill shapes, density %.1f%%" % (name, count, 100.0 * area_sum / chip))
+
+    # the fill of neighbouring tiles must not merge into shapes that break the filler rules
+    faults = []
+    for layer, (least, most, space) in FILL_RULES.items():
+        merged = db.Region(top.shapes(layout.layer(layer[0], FILL)))
+        merged.merge()
+        narrow = merged.width_check(int(round(least / layout.dbu))).count()
+        wide = merged.with_bbox_max(int(round(most / layout.dbu)) + 1, None).count()
+        close = merged.space_check(int(round(space / layout.dbu))).count()
+        if narrow or wide or close:
+            faults.append("%d/%d: %d narrow, %d wide, %d close" % (layer[0], FILL, narrow, wide, close))
+    if faults:
+        sys.exit("stream: fill breaks the filler rules: " + "; ".join(faults))
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False

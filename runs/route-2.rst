@@ -82,6 +82,25 @@ The two crossings without an exception stay as in route-1 (-7.077 ns, 2 ends, at
      - 37.5 and 45.3%
      - 39.3 and 46.7%
 
+Sign-off
+--------
+
+A sign-off of routing, antenna, slack, drc and lvs (``--only``) on this database passed routing,
+antenna and lvs. Slack failed on the same two crossings without an exception as route-1 (-7.06 ns
+at slow, now into ``u_link_fifo.u_wr_ptr_sync.stage[0][3]``, the ``link_clk`` chain's first
+register). The density deck found nothing: every layer is inside its global range, and no
+800 um window is under its minimum, and GFil.j is clean. The extra rules found 7,100 MxFil.a1 and
+MxFil.b markers (metal fill narrower than 1.0 um or closer than 0.42 um) and the main rules 921
+MxFil.a2 markers (wider than 5 um), all on the lines between fill tiles: a small square of one
+tile touched a large square of the next, which the tile had not seen. The small
+squares now keep their space to the large squares of the neighbouring tiles too, the stream now
+checks the merged fill of every layer against the filler rules, and the GDS was streamed again
+from the same database. That check counts exactly the deck's 1,044, 84, 1,149, 1,218 and 1,355
+narrow and 345, 476, 413, 527 and 489 close markers on Metal1 to Metal5 of the first stream, and
+none on the second. The kit's extra deck that holds those rules (the sign-off's ``extra5.drc``),
+run again on the second stream, found only the 12 Slt.c markers on the grid's pad straps, which
+remain. The main deck was not run again on it.
+
 Measured on the route-2 GDS, the four 800 um windows over the logic band that failed M2Fil.h
 and M3Fil.h in route-1 hold 25.7 to 30.2% of Metal2 and 25.8 to 28.0% of Metal3, against the
 minimum of 25%, so the margin is thin at the west end. The stream with the small squares still
