@@ -5,7 +5,7 @@ include tools/checks.mk
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps
+.PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
 
 all: place
 
@@ -58,3 +58,6 @@ em:
 # ir drop and electromigration maps, with small copies for doc/
 power-maps:
 	$(PYTHON) scripts/power_maps.py --ir $(IR_RUN)/ir --out build/power --doc doc
+
+# the whole sign-off run on the routed chip, and the own checks that read it
+signoff: signoff_full em
