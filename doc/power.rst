@@ -329,9 +329,12 @@ below to ``doc/``, together with ``doc/power_maps.txt``, which names the run:
 Running the checks
 ------------------
 
-The figures in this document come from ``build/signoff/power_ir``, a run of the power and ir checks
-alone on the final layout (sha256 01beda4b48cbcac1) with the feed points above. The whole sign-off
-run of the same layout reports the same power figures.
+The figures in the tables come from ``build/signoff/power_ir``, a run of the power and ir checks
+alone on the route-1 layout (sha256 01beda4b48cbcac1) with the feed points above. The whole sign-off
+run of the same layout reports the same power figures. On the route-3 layout the whole sign-off
+run's ir check passed with 1.99 mV (0.17%) on VDD and 2.40 mV (0.20%) on VSS at the workload,
+2.49 and 3.00 mV at 1.25 times, and ``make em`` on its currents found a worst ratio of 0.31 on VDD
+and 0.44 on VSS. The maps are drawn from that route-3 run (``doc/power_maps.txt``).
 
 Both scripts read the ``ir`` folder of a sign-off run and the layout, LEF list and report that the
 run keeps beside it. ``make em`` runs the electromigration check, writes every checked wire and via

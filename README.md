@@ -32,8 +32,8 @@ table of runs and a record of each.
 | throughput at `DESC_DEPTH` 8 | unchanged | same traffic and figures as at 24 | `make depth-check` |
 | size | about 31,000 cells after scan (estimate) | 24,524 at `DESC_DEPTH` 24; the specification's size is corrected | route-3 synthesis |
 | utilization | 52% | 51.9% at the floorplan, 54% routed with repair | route-3 |
-| static IR drop at 1.25 x workload | 2% per rail (1.6% locked at the workload) | sign-off ir passes; 0.22% VDD, 0.25% VSS at 1.25 x (typical corner, estimate) | route-3 sign-off; figures route-1 |
-| supply EM at 1.25 x workload | half the LEF DC limit | worst 0.44 of it | `make em` on route-1 |
+| static IR drop at 1.25 x workload | 2% per rail (1.6% locked at the workload) | sign-off ir passes; 0.21% VDD, 0.25% VSS at 1.25 x (typical corner, estimate) | route-3 sign-off |
+| supply EM at 1.25 x workload | half the LEF DC limit | worst 0.44 of it (typical-corner currents, estimate) | `make em` on route-3 |
 | clock trunks | 2x width and spacing, Metal4 and Metal5 | core_clk 406 um, link_clk 424 um on the rule | route-3 |
 | signal layers | Metal1 to Metal5 | sign-off routing 6 of 6 | route-3 sign-off |
 | LVS | clean | 25 of 25 | route-3 sign-off |
