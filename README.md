@@ -13,8 +13,8 @@ which drive RMII transmit, an I2C master and the GPIO outputs. The chip is one f
 
 **Status: not signed off.** The chip is routed to a GDS with seal ring and fill (run route-3,
 on the frozen RTL), and the whole sign-off run on it passed every check except four: `grid`
-(the I/O supply nets), `electrical` (a fault of the check on bidirectional ports), `drc` (metal
-fill and TopMetal slits) and `record`. Each stands in `signoff/pending` with its figure and
+(the I/O supply nets), `electrical` (a fault of the check on bidirectional ports), `drc`
+(slits in the TopMetal pad straps) and `record`. Each stands in `signoff/pending` with its figure and
 cause. The chip is flat, so the sign-off's timing is its flat timing.
 
 ## Targets and results
@@ -37,7 +37,7 @@ table of runs and a record of each.
 | clock trunks | 2x width and spacing, Metal4 and Metal5 | core_clk 406 um, link_clk 424 um on the rule | route-3 |
 | signal layers | Metal1 to Metal5 | sign-off routing 6 of 6 | route-3 sign-off |
 | LVS | clean | 25 of 25 | route-3 sign-off |
-| DRC | clean, no waiver | open, see below | route-2 |
+| DRC | clean, no waiver | 12 slit markers on the TopMetal pad straps; everything else clean | route-3, re-streamed GDS |
 | bench, coverage, mutants | pass, 90%, 85% and 70% | 11 runs pass; lines 96.8%, branches 94.8%; mutants 26 of 30 and 20 of 20 | route-3 sign-off |
 | BIST on the final netlist | passes | every bench run, `bist` included, passes on the routed netlist (gatesim 22 of 22) | route-3 sign-off |
 | equivalence | proved | placed netlist equal to the RTL; sign-off equiv and rtl pass | `make equiv`, route-3 sign-off |
@@ -52,8 +52,9 @@ The rows of `signoff/pending`, each with its figure:
 * `electrical` `capacitance`: a fault of the check (`tool:`). On the six bidirectional ports it
   holds the locked 5 pF board load against the 1.2 pF limit of the locked board driver model,
   which is outside the chip. The pads' own pins carry 5.29 pF inside their delay tables.
-* `drc`: the metal fill of route-2 broke the fill rules' width and spacing (M1Fil to M4Fil) and
-  the TopMetal pad straps wider than 30 um need slits (Slt.c.TM1, Slt.c.TM2).
+* `drc`: 12 markers, all on the grid's TopMetal pad straps, which are 34 to 82 um wide and need
+  slits above 30 um (Slt.c.TM1 5, Slt.c.TM2 7). The main, density and other extra decks found
+  nothing on route-3's GDS, re-streamed with the fixed fill; one extra deck had not finished.
 * `record`: no whole run has been recorded into `runs/signoff.csv`.
 
 Known weaknesses that no check fails: the bench checks the link output timing as changes
