@@ -92,3 +92,11 @@ asynchronous; with an entry for them it passed (17 of 17, run on the same layout
    * - ``record``
      - no row in ``runs/signoff.csv``
      - no run has been recorded yet
+   * - ``drc``
+     - 12 markers: Slt.c.TM1 5, Slt.c.TM2 7
+     - the grid's TopMetal pad straps are 34 to 82 um wide, and above 30 um they need slits
+
+The whole run was stopped in its DRC, because its GDS had been streamed before the fill fix of
+route-2's record (small fill squares kept clear of the neighbouring tiles). The GDS was streamed
+again from the same final database and DRC ran alone on it (``--only drc``). The main deck, the
+density rules and five of the six extra decks found nothing but the slit markers above.
