@@ -99,4 +99,4 @@ asynchronous; with an entry for them it passed (17 of 17, run on the same layout
 The whole run was stopped in its DRC, because its GDS had been streamed before the fill fix of
 route-2's record (small fill squares kept clear of the neighbouring tiles). The GDS was streamed
 again from the same final database and DRC ran alone on it (``--only drc``). The main deck, the
-density rules and five of the six extra decks found nothing but the slit markers above.
+density rules and the extra decks found nothing but the slit markers above (60 minutes).

@@ -53,8 +53,8 @@ The rows of `signoff/pending`, each with its figure:
   holds the locked 5 pF board load against the 1.2 pF limit of the locked board driver model,
   which is outside the chip. The pads' own pins carry 5.29 pF inside their delay tables.
 * `drc`: 12 markers, all on the grid's TopMetal pad straps, which are 34 to 82 um wide and need
-  slits above 30 um (Slt.c.TM1 5, Slt.c.TM2 7). The main, density and other extra decks found
-  nothing on route-3's GDS, re-streamed with the fixed fill; one extra deck had not finished.
+  slits above 30 um (Slt.c.TM1 5, Slt.c.TM2 7). The main, density and extra decks found
+  nothing else on route-3's GDS, re-streamed with the fixed fill (DRC run alone, 60 minutes).
 * `record`: no whole run has been recorded into `runs/signoff.csv`.
 
 Known weaknesses that no check fails: the bench checks the link output timing as changes
