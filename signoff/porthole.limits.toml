@@ -92,3 +92,8 @@ max = 106
 [[goal]]
 figure = "bench_control_latency_cycles"
 max = 12
+
+# outline at RTL freeze: the pad-limited die, 2,720 um square
+[[goal]]
+figure = "die_area_um2"
+max = 7398400
