@@ -6,7 +6,7 @@ models before the scheduler is written. ``messages.m`` follows the link as the r
 sees it, one word at a time. ``pipeline.m`` follows the scheduler, the SRAM read pipeline,
 the framer and the write side of the link FIFO, one core clock edge at a time. Both are
 kept at the smallest size at which a control packet can meet every other kind of traffic.
-The rules they led to are listed in ``model/murphi/DECISIONS.md`` and below.
+The rules they led to are listed under Rules decided below.
 
 ``make model`` runs ``model/murphi/run_models.sh``, which needs the ``rumur`` package. The
 verifiers are compiled with ``-O2 -mcx16``, run with four threads and a time limit of five
@@ -121,109 +121,179 @@ control queue, which are replaced by fixed ready times.
 Rules decided
 -------------
 
+Both models pass with the rules below, and each counterexample in the next section returns when
+the one rule named beside it is undone. Cycle numbers count core clock edges from the edge at
+which the control descriptor becomes valid (edge 0).
+
 Cut and drain:
 
-* A video or Ethernet fragment is cut only after at least one of its reads has been issued
-  and while at least one word of the packet is unread. A packet whose last read has been
-  issued is not cut.
-* In the cycle in which the scheduler first sees a control descriptor it still issues the
-  active packet's read. At the next edge it registers control and stops issuing video and
-  Ethernet reads.
-* Every issued read drains into the cut fragment (at most two words), then the fragment CRC
-  is written, then the control header. The saved offset is the count of reads issued.
-* The framer holds up to two assembled control words until their slot.
+1. A video or Ethernet fragment is cut only after at least one of its payload reads has been
+   issued, and only while at least one payload word of the packet is still unread. A packet
+   whose last read has been issued is not cut. It closes with its own CRC and the control
+   packet follows.
+2. In the cycle in which the scheduler first sees a control descriptor it still issues the
+   active packet's read, because the registered choice drives the address. At the next edge it
+   registers control and issues no further video or Ethernet reads.
+3. Every read already issued drains into the cut fragment. That is at most two words, one
+   sampled by the macro and one in the capture register, and they are written at the next two
+   edges. The fragment CRC follows, then the control header. No issued word is dropped.
+4. The saved offset of the cut packet is its count of reads issued at the cut, which equals the
+   words written, because every issued read drains.
+5. The framer holds up to two assembled control words until their slot. Control reads start in
+   the cycle after the choice, whatever the drain.
 
 Continuation:
 
-* A video, Ethernet or audio packet or continuation is chosen only when the framer owes no
-  word, or owes one that it writes at that edge.
-* A cut packet resumes before the next descriptor of its class, with continuation = 1, the
-  saved offset and the first header's other fields.
-* The sequence number advances when a packet's first fragment starts. A packet discarded on a
-  reset keeps its number.
+6. A video, Ethernet or audio packet or continuation is chosen only when the framer owes no
+   word, or owes one word that it writes at that edge. Otherwise the first payload word
+   reaches the capture register while the framer is still writing the previous packet, and is
+   lost.
+7. A cut packet resumes before the next descriptor of its class, in its class's turn (audio,
+   Ethernet, then video, after the budget rule). Its header has continuation = 1 and offset =
+   the saved offset, and repeats the first header's other fields, the sequence number
+   included.
+8. The sequence number of a class advances when a packet's first fragment starts. A packet
+   discarded on a reset keeps its number, which is not given to the next packet.
 
-Link FIFO reserve, with *free* the write side's free count and *in flight* every word the
-framer owes other than control words (headers, payload words in the read pipeline and CRC
-words):
+Link FIFO reserve:
 
-* a video or Ethernet read is issued only if *free* >= 5 + *in flight* + 1,
-* a video or Ethernet fragment is chosen only if *free* >= 5 + *in flight* + 2,
-* an audio packet is chosen only if *free* >= 5 + *in flight* + 4, and its reads are then
-  never held back,
-* control is never throttled,
-* the FIFO depth less 5 must be at least the gearbox start level (16 - 5 >= 8).
+9. Words in flight are the words that the framer owes the link FIFO other than control words:
+   headers not yet written, payload words in the read pipeline and CRC words not yet written.
+10. A video or Ethernet payload read is issued only if *free* >= 5 + *in flight* + 1. *Free* is
+    the write side's free count, whose pops arrive up to three cycles late, and 5 covers one
+    fragment CRC and the four words of a control packet.
+11. A video or Ethernet fragment (new packet or continuation) is chosen only if *free* >= 5 +
+    *in flight* + 2, so that its header and first payload word both fit. Its first read is then
+    never held back, and rule 1 never makes a control packet wait.
+12. An audio packet is chosen only if *free* >= 5 + *in flight* + 4 (header, two words and
+    CRC), and its reads are then never held back.
+13. Control is never throttled. With these rules one control packet always fits, even if the
+    link takes no word at all. A second control packet 16 cycles later fits because the link
+    takes at least eight words in that time.
+14. The link FIFO depth less the base of 5 must be at least the gearbox start level (16 - 5 >=
+    8). With a base of 10 a long video packet stops below eight words and the gearbox never
+    starts.
 
 Resets:
 
-* On ``link_rst_n`` the packet in progress and every cut packet are discarded, and every
-  class starts again with an uncut header.
-* After ``link_rst_n`` releases, the gearbox sends at least 106 idle symbols before the first
-  start code, and a receiver gives up on a fragment 64 words after its start code. 106
-  symbols carry 2,120 bits, more than the 64 words (2,112 bits) of the longest fragment.
-* The receiver joins a continuation only when class, sequence and offset match what it
-  holds, and drops what it holds for a class when an uncut header of that class arrives.
+15. On ``link_rst_n`` the packet in progress and every cut packet waiting for its continuation
+    are discarded, and each class starts again with an uncut header. Rule 8 keeps their
+    sequence numbers from being reused.
+16. After ``link_rst_n`` releases, the gearbox sends at least 106 idle symbols before the first
+    start code. The RTL keeps the link FIFO closed on both sides for 120 link cycles, so the
+    scheduler waits as well. A receiver stops taking words 64 words after a start code if no
+    end flag has come. 106 symbols carry 2,120 bits, more than the 2,112 bits of the longest
+    fragment (64 words), so a receiver that was cut off in mid-fragment gives up inside the idle
+    run and finds the next start code.
+17. On ``dp_rst_n`` the gearbox closes a packet on the link with an end-flagged word that
+    carries the inverted CRC, which can be the first word after the start code. The receiver
+    drops that fragment.
+18. The receiver joins a continuation to the words it holds only when class, sequence and
+    offset all match. An uncut header of a class drops whatever the receiver holds for that
+    class.
 
-The worst control latency found is 10 cycles, when the control descriptor becomes valid at
-the edge at which a two-word audio packet is chosen. A cut with one word to drain takes 8.
+The worst control latency in the pipeline model is 10 cycles, when the control descriptor
+becomes valid at the edge at which a two-word audio packet is chosen. A cut with one word to
+drain takes 8.
 
 Counterexamples
 ---------------
 
-Each counterexample was found while the models were written and was reproduced on the final
-models by undoing the one rule that removed it. Each is a test case for the testbench.
+Each counterexample was found while the models were written. Each is a test case for the
+testbench.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 14 40 8 30
 
    * - case
+     - model
      - trace
+     - rule
      - test
    * - M1
+     - messages
      - A link reset cuts off an Ethernet fragment after its header and one word. A receiver
-       without a word limit reads the idle symbols as zero words, then reads the next start
-       code inside the old fragment and ends it at a false end flag.
+       as first specified, without a word limit, reads the idle symbols as zero words, then
+       reads the next start code inside the old fragment and ends it at a false end flag.
+     - 16
      - Link reset at word 31 of a 64-word packet. At least 106 idle symbols precede the next
        start code, and a receiver with the 64-word limit decodes the next packet.
    * - M2
+     - messages
      - The idle run after the reset is one word shorter than the longest fragment. Same
        false end.
+     - 16
      - As M1, with the shortest link reset the CONTROL register gives.
    * - M3
+     - messages
      - Video packet 0 is cut after one word, a link reset discards it during the control
-       packet, and the first fragment of packet 1 is corrupted. A receiver that matches on
-       offset alone joins packet 1's continuation to packet 0's word.
-     - Link reset while a cut video packet waits, then a corrupted first fragment. The
-       continuation's sequence differs from the discarded packet's.
-   * - M4, P1
+       packet, and the first fragment of packet 1 is corrupted. Packet 1's continuation
+       (offset 1) matches the one word held for packet 0, and packet 0 is delivered with a
+       word of packet 1.
+     - 8, 18
+     - Link reset while a cut video packet waits, then a corrupted first fragment of the
+       next packet. The continuation's sequence differs from the discarded packet's.
+   * - M4
+     - messages
+     - A cut with no payload word in the fragment: a header followed by a CRC.
+     - 1
+     - Control descriptor valid one cycle after a video header choice. The fragment has at
+       least one payload word.
+   * - P1
+     - pipeline
      - A control descriptor valid at the edge after a video choice cuts the fragment before
-       any read: a header followed by a CRC.
-     - Control descriptor valid 0 to 3 cycles after a video or Ethernet choice. Every
-       fragment has a payload word.
+       any read is issued, which leaves it empty.
+     - 1
+     - As M4, cycle-exact in the testbench: control valid 0, 1, 2 and 3 cycles after a video
+       or Ethernet choice.
    * - P2
-     - With a stalled link, a reserve that counts only payload reads misses the previous
-       packet's CRC and the next Ethernet header, and the control CRC meets a full FIFO.
-     - Control valid 1 to 3 cycles after a video or Ethernet choice with the FIFO at the
-       reserve. No write is refused.
+     - pipeline, stalled link
+     - A reserve that counts only payload words in the read pipeline misses the previous
+       packet's CRC and the next Ethernet header, which are still owed, and the control CRC
+       meets a full link FIFO.
+     - 9
+     - Control valid one to three cycles after a video or Ethernet header choice, with the
+       FIFO held at the reserve. No write is refused.
    * - P3
-     - A fragment chosen with room for its header only. Its first read is held back, the
-       fragment cannot be cut, and the control CRC is written after 13 cycles.
+     - pipeline
+     - A fragment is chosen with room for its header only. Its first read is held back, no
+       cut is allowed (rule 1), and with the link draining at its full rate the control CRC
+       is written after 13 cycles.
+     - 11
      - Control valid one cycle after a continuation is chosen with the FIFO at the reserve.
        Latency at most 12.
    * - P4
+     - pipeline
      - A link that never drains leaves no room for a second control packet 16 cycles after
-       the first. The reserve covers one packet, and the link drain restores it.
+       the first. This is a limit of the reserve, not a fault: the reserve carries one
+       control packet and the link drain restores it.
+     - 13
      - Workload run with control packets 16 cycles apart under full-rate video.
-   * - P5, P6
-     - With a stalled link, an unthrottled header, or a reserve without the fragment CRC,
-       meets a full FIFO at the control CRC.
+   * - P5
+     - pipeline, stalled link
+     - Video and Ethernet headers are not held back. The header uses the reserve and the
+       control CRC meets a full FIFO.
+     - 11
+     - As P2.
+   * - P6
+     - pipeline, stalled link
+     - A reserve without the fragment CRC (base 4) meets a full FIFO at the control CRC after
+       a cut.
+     - 10
      - Cut with the FIFO at the reserve.
    * - P7
-     - A reserve of 10 stops the video packet at five words, below the gearbox start level,
-       and nothing moves.
-     - Assertion on the FIFO depth, reserve and start level in the RTL.
+     - pipeline
+     - A reserve base of 10 stops a 10-word video packet at five words, below the gearbox
+       start level, and nothing moves.
+     - 14
+     - Elaboration check in the scheduler on its parameters (``LINK_DEPTH - RESERVE_BASE >=
+       GEARBOX_START``).
    * - P8
+     - pipeline
      - A continuation chosen while the framer still owes a control word and CRC loses its
        first payload word from the capture register.
+     - 6
      - Continuation chosen right after a control packet. Every payload word arrives.
 
 Reference model
