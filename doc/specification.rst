@@ -490,6 +490,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 13a3554, with ``DESC_DEPTH`` = 24 and 24,524 cells after
-synthesis (run route-3). The core outline that 52% utilization gives, 1,951 x 1,206 um, is
-derived in the floorplan chapter. A later change to the RTL needs a reason from a report, a
+synthesis (run route-3). The outline is fixed with it: a die of 2,720 x 2,720 um and a core of
+1,951.20 x 1,273.86 um at (384.00, 721.98) um, which the frozen netlist fills to 51.84%. The
+Floorplan document derives both. A later change to the RTL needs a reason from a report, a
 review finding or a failing test.
