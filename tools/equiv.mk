@@ -8,7 +8,7 @@ EQUIV_RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)".*/\1/p' design.json)
 EQUIV_PADS := tests/cases/equiv_pads.v
 EQUIV_BOXES := tests/cases/equiv_pad_boxes.v
 EQUIV_BOX_CELLS := sg13g2_IOPadInOut16mA sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
-EQUIV_DROP := sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 \
+EQUIV_DROP := bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 \
     sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 \
     sg13g2_decap_4 sg13g2_decap_8
 .PHONY: equiv

@@ -1,5 +1,5 @@
-# synthesis runs on gatesyn, layout steps on laypnr, the placement picture on openroad, and the
-# layout stream, seal ring, fill and routed picture on klayout
+# synthesis runs on gatesyn and layout steps on laypnr; openroad draws the placement picture and
+# the heat maps, and klayout streams the layout with seal ring and fill and draws the routed pictures
 include flow/config.mk
 
 FLOW := build/flow
@@ -9,7 +9,7 @@ KIT_TCL := flow/kit.tcl
 STAMP = python3 flow/stamp.py $@
 LAYPNR = laypnr -exit
 .PHONY: synth floorplan scan pdn global_place scan_stitch detail_place place report_place flow_clean FORCE
-.PHONY: cts global_route detail_route final route gds report_route signoff_full
+.PHONY: cts global_route detail_route final eco route gds report_route signoff_full
 
 # synthesis
 $(FLOW)/synth/inputs.sha: FORCE
@@ -65,37 +65,40 @@ CORNERS_TCL := flow/corners.tcl
 FLOW_HOOKS := tools/layout_hooks.tcl
 export FLOW_HOOKS
 $(eval $(call stage,cts,detail_place,FLOW_THREADS,$(CORNERS_TCL) $(FLOW_HOOKS)))
-$(eval $(call stage,global_route,cts,FLOW_THREADS,$(CORNERS_TCL) flow/slacks.tcl))
-$(eval $(call stage,detail_route,global_route,FLOW_THREADS,$(CORNERS_TCL)))
+$(eval $(call stage,global_route,cts,FLOW_THREADS,$(CORNERS_TCL) flow/slacks.tcl $(FLOW_HOOKS)))
+$(eval $(call stage,detail_route,global_route,FLOW_THREADS,$(CORNERS_TCL) $(FLOW_HOOKS)))
 $(eval $(call stage,final,detail_route,FLOW_THREADS,$(CORNERS_TCL) flow/slacks.tcl $(FLOW_HOOKS)))
-route: final
+
+# the last timing misses, repaired on the routed database by eco.tcl; its output is the layout
+$(eval $(call stage,eco,final,FLOW_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS,$(CORNERS_TCL) flow/slacks.tcl $(FLOW_HOOKS)))
+route: eco
 
 # layout: cells from their own views, seal ring and fill, streamed by klayout
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-$(FLOW)/gds/inputs.sha: $(FLOW)/final/porthole.def FORCE
+$(FLOW)/gds/inputs.sha: $(FLOW)/eco/porthole.def FORCE
 	@$(STAMP) $< flow/stream.py --env FLOW_THREADS
 $(FLOW)/gds/porthole.gds: $(FLOW)/gds/inputs.sha
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    $$(awk '/^DIEAREA/ {print "-rd width=" $$7 / 1000, "-rd height=" $$8 / 1000}' $(FLOW)/final/porthole.def) \
+	    $$(awk '/^DIEAREA/ {print "-rd width=" $$7 / 1000, "-rd height=" $$8 / 1000}' $(FLOW)/eco/porthole.def) \
 	    -rd output=$(CURDIR)/$(@D)/sealring.gds > $(@D)/sealring.log 2>&1 \
 	    || (tail -20 $(@D)/sealring.log; exit 1)
-	$(KLAYOUT_PYTHON) flow/stream.py --def $(FLOW)/final/porthole.def --seal $(@D)/sealring.gds --out $@.part \
+	$(KLAYOUT_PYTHON) flow/stream.py --def $(FLOW)/eco/porthole.def --seal $(@D)/sealring.gds --out $@.part \
 	    --threads $(FLOW_THREADS) > $(@D)/stream.log 2>&1 || (grep -v "No mapping" $(@D)/stream.log | tail -20; exit 1)
 	mv $@.part $@
 gds: $(FLOW)/gds/porthole.gds
 
 # routed timing by mode and corner on extracted wires, SRAM clocks, trunks, counts and a picture
-$(FLOW)/report_route/inputs.sha: $(FLOW)/final/porthole.def FORCE
+$(FLOW)/report_route/inputs.sha: $(FLOW)/eco/porthole.def FORCE
 	@$(STAMP) $< flow/report_route.tcl flow/slacks.tcl flow/check_trunks.py flow/picture.py $(CORNERS_TCL) \
 	    $(FLOW_HOOKS) $(SDC) --env FLOW_THREADS
 $(FLOW)/report_route/summary.txt: $(FLOW)/report_route/inputs.sha $(FLOW)/gds/porthole.gds
 	rm -f $(@D)/latency.txt $(@D)/skew.txt
 	for mode in func shift bist; do \
-	    REPORT_MODE=$$mode FLOW_IN=$(FLOW)/final/porthole FLOW_OUT=$(@D) \
+	    REPORT_MODE=$$mode FLOW_IN=$(FLOW)/eco/porthole FLOW_OUT=$(@D) \
 	        $(LAYPNR) flow/report_route.tcl > $(@D)/report_$$mode.log 2>&1 || (tail -20 $(@D)/report_$$mode.log; exit 1) || exit 1; \
 	done
-	python3 flow/check_trunks.py --def $(FLOW)/final/porthole.def > $(@D)/trunks.txt || (cat $(@D)/trunks.txt; exit 1)
+	python3 flow/check_trunks.py --def $(FLOW)/eco/porthole.def > $(@D)/trunks.txt || (cat $(@D)/trunks.txt; exit 1)
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/picture.py --gds $(FLOW)/gds/porthole.gds --out $(@D)/layout.png
 	(sed -n '/Final congestion report/,/GRT-9011/p' $(FLOW)/global_route/global_route.log; \
 	 echo "router markers $$(grep -c 'violation type' $(@D)/drc.rpt)"; \
@@ -103,6 +106,13 @@ $(FLOW)/report_route/summary.txt: $(FLOW)/report_route/inputs.sha $(FLOW)/gds/po
 	 cat $(@D)/area.txt; grep "density" $(FLOW)/gds/stream.log; cat $(@D)/trunks.txt) > $@.part
 	mv $@.part $@
 report_route: $(FLOW)/report_route/summary.txt
+
+# pictures for a run's record: the routed layout with a core corner, the placed density and the
+# routing congestion, written to runs/RUN-*.png (make run_pictures RUN=route-4)
+.PHONY: run_pictures
+run_pictures: $(FLOW)/gds/porthole.gds $(FLOW)/detail_place/porthole.def $(FLOW)/global_route/porthole.def
+	@test -n "$(RUN)" || (echo "run_pictures: name the run, e.g. RUN=route-4"; exit 1)
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) flow/run_pictures.sh $(RUN) $(FLOW) runs
 
 # the whole sign-off, from the top of the repository
 signoff_full: $(FLOW)/gds/porthole.gds
