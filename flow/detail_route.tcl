@@ -1,4 +1,5 @@
 source flow/corners.tcl
+read_corners
 read_db $::env(FLOW_IN).odb
 set ::clock_tree_built 1
 read_sdc constraints/porthole_flow.sdc

@@ -1,9 +1,8 @@
 source flow/corners.tcl
 source flow/slacks.tcl
-source $::env(FLOW_HOOKS)
+read_corner_libraries
 read_db $::env(FLOW_IN).odb
-set ::clock_tree_built 1
-read_sdc constraints/porthole_flow.sdc
+read_modes {func shift bist}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal1-Metal5
 set out [file dirname $::env(FLOW_OUT)]
@@ -50,11 +49,15 @@ puts "final: $removed overlapping supply vias removed"
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
 
-# ports: each pin was put on its pad's pin at the top layer, TopMetal2, which no signal may use; the
-# pad's pin has the same rectangle on Metal5, so the port moves there
+# signal ports: each pin was put on its bond pad at the top layer, TopMetal2, which no signal may
+# use; the bond pad has the same square on Metal5, so the port moves there, while the supplies keep
+# theirs on TopMetal2
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set moved 0
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         set boxes {}
         foreach box [$bpin getBoxes] {
@@ -77,15 +80,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "final: $moved port pins moved to Metal5"
 
-# setup and hold on extracted wires, repaired where they miss with the fill cells taken out
-extract_for_timing
+# setup and hold of the sign-off's modes at both corners on the extracted wires, repaired where
+# they miss
+read_corner_parasitics [extract_nominal $out] $out
 write_slacks [clock_slacks] $out/slacks_before_repair.txt
-remove_fillers
-repair_routed 0.05
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-extract_for_timing
+set touched [repair_routed_round $out 0.0 0.05]
+puts "final: $touched nets routed again after repair"
+read_corner_parasitics [extract_nominal $out] $out
 write_slacks [clock_slacks] $out/slacks.txt
 
 # the router's own check of the finished wiring

@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/slacks.tcl
+read_corners
 read_db $::env(FLOW_IN).odb
 set ::clock_tree_built 1
 read_sdc constraints/porthole_flow.sdc

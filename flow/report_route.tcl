@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/slacks.tcl
-source $::env(FLOW_HOOKS)
+read_corners
 read_db $::env(FLOW_IN).odb
 set ::clock_tree_built 1
 read_sdc constraints/porthole_$::env(REPORT_MODE).sdc
@@ -8,8 +8,17 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set out $::env(FLOW_OUT)
 set mode $::env(REPORT_MODE)
 
-# timing on the extracted wires
-extract_for_timing
+# every clock is propagated, as the sign-off does after reading a mode's constraints; the shift
+# constraints never call the port helper that propagates them in the other modes, and with ideal
+# clocks this report counted 104 hold misses at the SRAM inputs that the sign-off passes
+set_propagated_clock [all_clocks]
+
+# timing on the extracted wires of each corner; the three modes' sessions share one extraction
+set nominal $out/nominal.spef
+if {![file exists $nominal] || [file mtime $nominal] < [file mtime $::env(FLOW_IN).odb]} {
+    set nominal [extract_nominal $out]
+}
+read_corner_parasitics $nominal $out
 
 write_slacks [clock_slacks] $out/slacks_$mode.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/paths_$mode.txt

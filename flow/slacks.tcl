@@ -41,9 +41,9 @@ proc merge_sums {sums} {
     return [list $worst $total $count]
 }
 
-# setup and hold at each corner: each clock with the clocks derived from it, the crossings between
-# them that max_delay bounds, crossings that no exception bounds, the unclocked ports that max_delay
-# bounds, and the reset recovery paths
+# setup and hold in each scene (a corner, or a mode at a corner): each clock with the clocks derived
+# from it, the crossings between them that max_delay bounds, crossings that no exception bounds,
+# the unclocked ports that max_delay bounds, and the reset recovery paths
 set clock_families {
     core_clk {core_clk}
     pix_clk {pix_clk}
@@ -52,23 +52,24 @@ set clock_families {
 }
 proc clock_slacks {} {
     global clock_families
-    set families {}
-    foreach {clock family} $clock_families {
-        if {[llength [get_clocks -quiet $clock]]} {
-            dict set families $clock [get_clocks -quiet $family]
-        }
-    }
     set table {}
-    foreach corner {slow fast} {
+    foreach scene [dict keys $::scenes] {
+        set_scene $scene
+        set families {}
+        foreach {clock family} $clock_families {
+            if {[llength [get_clocks -quiet $clock]]} {
+                dict set families $clock [get_clocks -quiet $family]
+            }
+        }
         foreach side {max min} {
             set bounded {}
             set unbounded {}
             dict for {launch launch_clocks} $families {
                 dict for {capture capture_clocks} $families {
-                    set sums [slack_sums -path_delay $side -corner $corner -from $launch_clocks -to $capture_clocks]
+                    set sums [slack_sums -path_delay $side -scenes $scene -from $launch_clocks -to $capture_clocks]
                     dict unset sums asynchronous
                     if {$launch eq $capture} {
-                        dict set table $corner $launch $side [merge_sums [dict values $sums]]
+                        dict set table $scene $launch $side [merge_sums [dict values $sums]]
                         continue
                     }
                     dict for {group sum} $sums {
@@ -80,18 +81,18 @@ proc clock_slacks {} {
                     }
                 }
             }
-            dict set table $corner crossings $side [merge_sums $bounded]
-            dict set table $corner unbounded $side [merge_sums $unbounded]
+            dict set table $scene crossings $side [merge_sums $bounded]
+            dict set table $scene unbounded $side [merge_sums $unbounded]
             set ports {}
             foreach direction {-from -to} objects {all_inputs all_outputs} {
-                set sums [slack_sums -path_delay $side -corner $corner $direction [$objects]]
+                set sums [slack_sums -path_delay $side -scenes $scene $direction [$objects]]
                 if {[dict exists $sums "path delay"]} {
                     lappend ports [dict get $sums "path delay"]
                 }
             }
-            dict set table $corner ports $side [merge_sums $ports]
-            dict set table $corner resets $side \
-                [merge_sums [dict values [slack_sums -path_delay $side -corner $corner -path_group asynchronous]]]
+            dict set table $scene ports $side [merge_sums $ports]
+            dict set table $scene resets $side \
+                [merge_sums [dict values [slack_sums -path_delay $side -scenes $scene -path_group asynchronous]]]
         }
     }
     return $table
@@ -99,12 +100,12 @@ proc clock_slacks {} {
 
 proc write_slacks {table path} {
     set file [open $path w]
-    puts $file [format "%-6s %-10s %9s %10s %6s %9s %10s %6s" corner clock setup_wns setup_tns fails hold_wns hold_tns fails]
-    dict for {corner clocks} $table {
+    puts $file [format "%-10s %-10s %9s %10s %6s %9s %10s %6s" scene clock setup_wns setup_tns fails hold_wns hold_tns fails]
+    dict for {scene clocks} $table {
         dict for {clock sides} $clocks {
             lassign [dict get $sides max] setup setup_total setup_count
             lassign [dict get $sides min] hold hold_total hold_count
-            puts $file [format "%-6s %-10s %9s %10.3f %6d %9s %10.3f %6d" $corner $clock $setup $setup_total \
+            puts $file [format "%-10s %-10s %9s %10.3f %6d %9s %10.3f %6d" $scene $clock $setup $setup_total \
                 $setup_count $hold $hold_total $hold_count]
         }
     }

@@ -1,0 +1,91 @@
+source flow/corners.tcl
+read_corner_libraries
+read_db $::env(FLOW_IN).odb
+read_modes {func shift bist}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal1-Metal5
+set out [file dirname $::env(FLOW_OUT)]
+
+# an end misses below these margins, and each round of repair aims 10 ps further, so that the
+# neighbours that the router moves keep their slack
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+
+# worst slack and misses of each scene, and the core's broken limits; returns the number of misses
+proc scene_slacks {path} {
+    global setup_margin hold_margin
+    set file [open $path w]
+    puts $file [format "%-12s %9s %6s %9s %6s" scene setup_wns misses hold_wns misses]
+    set misses 0
+    foreach scene [dict keys $::scenes] {
+        set row [list $scene]
+        foreach side {max min} margin [list $setup_margin $hold_margin] {
+            with_output_to_variable text {
+                report_checks -path_delay $side -scene $scene -format end -group_path_count 100000 \
+                    -endpoint_path_count 1 -digits 3
+            }
+            set worst ""
+            set count 0
+            foreach {match slack} [regexp -all -inline -line {\s(-?[\d.]+) \((?:MET|VIOLATED)\)\s*$} $text] {
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < $margin} {
+                    incr count
+                }
+            }
+            lappend row $worst $count
+            incr misses $count
+        }
+        puts $file [format "%-12s %9s %6d %9s %6d" {*}$row]
+    }
+    set limits [core_limit_violations]
+    puts $file "core limit violations: [llength $limits] [lrange $limits 0 9]"
+    close $file
+    return [expr {$misses + [llength $limits]}]
+}
+
+# the sign-off's figures: every mode at both corners on the extracted wires
+read_corner_parasitics [extract_nominal $out] $out
+set misses [scene_slacks $out/slacks_before.txt]
+puts "eco: $misses misses before repair"
+
+# the router's own count of markers, so that a repair adds none
+proc router_markers {report} {
+    check_routing $report
+    set file [open $report]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+    return $count
+}
+
+# rounds of repair, each routed and extracted again
+set round 0
+if {$misses && $rounds} {
+    set markers_before [router_markers $out/drc_before.rpt]
+}
+while {$misses && $round < $rounds} {
+    incr round
+    set touched [repair_routed_round $out [expr {$setup_margin + 0.01}] [expr {$hold_margin + 0.01}]]
+    puts "eco: round $round routed $touched nets again"
+    read_corner_parasitics [extract_nominal $out] $out
+    set misses [scene_slacks $out/slacks_round$round.txt]
+    puts "eco: $misses misses after round $round"
+}
+if {$round} {
+    set markers [router_markers $out/drc.rpt]
+    set antennas [check_antennas -report_file $out/antennas.txt]
+    puts "eco: $markers router markers ($markers_before before), $antennas antenna violations"
+    if {$markers > $markers_before || $antennas} {
+        write_db $out/missed.odb
+        error "eco: the repair left $markers router markers ($markers_before before) and $antennas antenna violations"
+    }
+}
+if {$misses} {
+    write_db $out/missed.odb
+    error "eco: $misses misses remain after $round rounds"
+}
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
