@@ -1,5 +1,5 @@
 source flow/corners.tcl
-source $::env(FLOW_HOOKS)
+read_corners
 read_db $::env(FLOW_IN).odb
 read_sdc constraints/porthole_flow.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -34,7 +34,7 @@ proc pin_name {iterm} {
 # the pad pin on the core side of a port: p2c for an input, c2p for an output
 proc pad_pin {port pin} {
     foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "pad"} {
+        if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
             return [[$iterm getInst] findITerm $pin]
         }
     }

@@ -8,7 +8,6 @@ import re
 import sys
 
 # targets
-UTILIZATION = 0.52
 KEEP_OUT = 250.0
 HALO = 40.0
 CAPTURE_ROWS = 4
@@ -16,7 +15,16 @@ MACRO_GAP = 40.0
 NORTH_OPENING = 250.0
 SEAL_OFFSET = 140.0
 PAD_GAP = 3.0
+
+# bond pads in front of each pad cell, between the ring and the seal ring, with every port and
+# supply terminal on its bond pad
+BONDPAD_OFFSET = (5.0, -70.0)
 DIE_GRID = 10.0
+
+# outline frozen with the RTL (commit 13a3554): die, core origin and core size in um
+FROZEN_DIE = 2720.0
+FROZEN_CORE_ORIGIN = (384.0, 721.98)
+FROZEN_CORE_SIZE = (1951.2, 1273.86)
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -289,20 +297,20 @@ def main():
     longest = max(len(order) for order in PAD_ORDER.values())
     side = longest * pad_width + (longest + 1) * PAD_GAP
     die = snap(side + 2 * (corner + SEAL_OFFSET), DIE_GRID, up=True)
+    if abs(die - FROZEN_DIE) > 1e-6:
+        sys.exit("floorplan: the pads need a die of %.1f um, the frozen outline is %.1f um" % (die, FROZEN_DIE))
     opening = die - 2 * (SEAL_OFFSET + pad_depth)
 
-    # core: width from the north row and its opening, height from the utilization
+    # core: the frozen outline; the width it was sized by is the north row and its opening
     def size(wrapper):
         return masters[srams[wrapper][1]]["size"]
 
     north_length = sum(size(w)[0] for w in NORTH_ROW) + MACRO_GAP * (len(NORTH_ROW) - 1)
     south_length = sum(size(w)[0] for w in SOUTH_ROW) + MACRO_GAP * (len(SOUTH_ROW) - 1)
-    core_width = snap(max(KEEP_OUT + HALO + north_length + NORTH_OPENING, south_length + HALO),
-                      SITE_WIDTH, up=True)
-    core_area = (cell_area + sram_area) / UTILIZATION + KEEP_OUT * KEEP_OUT
-    core_height = snap(core_area / core_width, ROW_HEIGHT, up=True)
-    core_x = snap((die - core_width) / 2, SITE_WIDTH)
-    core_y = snap((die - core_height) / 2, ROW_HEIGHT)
+    core_width, core_height = FROZEN_CORE_SIZE
+    core_x, core_y = FROZEN_CORE_ORIGIN
+    if core_width < max(KEEP_OUT + HALO + north_length + NORTH_OPENING, south_length + HALO):
+        sys.exit("floorplan: the frozen core is too narrow for the SRAM rows")
     utilization = (cell_area + sram_area) / (core_width * core_height - KEEP_OUT * KEEP_OUT)
     if core_width > opening or core_height > opening:
         sys.exit("floorplan: core %.1f x %.1f um does not fit the ring opening of %.1f um"
@@ -410,7 +418,8 @@ def main():
     for row in pad_rows.values():
         out("place_io_fill -row %s %s" % (row, " ".join(IO_FILLERS)))
     out("connect_by_abutment")
-    out("place_io_terminals [get_pins -of_objects [get_cells -filter \"ref_name =~ sg13g2_IOPad*\"] -filter \"name == pad\"]")
+    out("place_bondpad -bond bondpad_70x70 -offset {%.1f %.1f} [get_cells -filter \"ref_name =~ sg13g2_IOPad*\"]"
+        % BONDPAD_OFFSET)
     out("remove_io_rows")
     out("")
     out("# sram rows and the control queue island")

@@ -9,12 +9,13 @@ set_thread_count $::env(FLOW_THREADS)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
 foreach sram $srams {
     read_lef $kit/sg13g2_sram/lef/$sram.lef
 }
 
 # slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach sram $srams {
     read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib

@@ -50,7 +50,57 @@ set cut_space [expr {[lindex [[dict get $layer_rules TopVia2] getSpacing] 0] - $
 set bottom_enclosure [lindex [[dict get $layer_rules TopMetal1] getEnclosure] 0]
 set top_enclosure [lindex [[dict get $layer_rules TopMetal2] getEnclosure] 0]
 set enclosure [expr {max($bottom_enclosure, $top_enclosure)}]
+
+proc pad_strap_vias {swire shapes} {
+    global via_rule cut cut_space bottom_enclosure top_enclosure enclosure
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set pairs {}
+    for {set i 0} {$i < [llength $shapes]} {incr i} {
+        foreach other [lrange $shapes [expr {$i + 1}] end] {
+            lappend pairs [list [lindex $shapes $i] $other]
+        }
+    }
+    foreach pair $pairs {
+        lassign $pair first second
+        lassign $first layer_a ax0 ay0 ax1 ay1
+        lassign $second layer_b bx0 by0 bx1 by1
+        set x0 [expr {max($ax0, $bx0)}]
+        set y0 [expr {max($ay0, $by0)}]
+        set x1 [expr {min($ax1, $bx1)}]
+        set y1 [expr {min($ay1, $by1)}]
+        if {$layer_a eq $layer_b || $x1 <= $x0 || $y1 <= $y0} {
+            continue
+        }
+        set columns [expr {($x1 - $x0 - 2 * $enclosure + $cut_space) / ($cut + $cut_space)}]
+        set rows [expr {($y1 - $y0 - 2 * $enclosure + $cut_space) / ($cut + $cut_space)}]
+        set name pad_strap_via_${rows}x${columns}
+        set via [$block findVia $name]
+        if {$via eq "NULL"} {
+            set params [odb::dbViaParams]
+            $params setBottomLayer [$tech findLayer TopMetal1]
+            $params setCutLayer [$tech findLayer TopVia2]
+            $params setTopLayer [$tech findLayer TopMetal2]
+            $params setXCutSize $cut
+            $params setYCutSize $cut
+            $params setXCutSpacing $cut_space
+            $params setYCutSpacing $cut_space
+            $params setXBottomEnclosure $bottom_enclosure
+            $params setYBottomEnclosure $bottom_enclosure
+            $params setXTopEnclosure $top_enclosure
+            $params setYTopEnclosure $top_enclosure
+            $params setNumCutRows $rows
+            $params setNumCutCols $columns
+            set via [odb::dbVia_create $block $name]
+            $via setViaGenerateRule $via_rule
+            $via setViaParams $params
+        }
+        odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+    }
+}
+
 set strap_count 0
+set strap_table {}
 foreach pad [$block getInsts] {
     set master [[$pad getMaster] getName]
     if {![dict exists $feed_pads $master]} {
@@ -170,68 +220,39 @@ foreach pad [$block getInsts] {
         error "no room for a supply strap from [$pad getName]"
     }
 
+    # straps of at most 25 um side by side, so that no supply wire needs slits (30 um), with the
+    # 5 um spacing of wide TopMetal lines between them
+    set strap_max [ord::microns_to_dbu 25.0]
+    set strap_gap [ord::microns_to_dbu 6.0]
+    set count [expr {int(ceil(double($hi - $lo + $strap_gap) / ($strap_max + $strap_gap)))}]
+    set strap_width [expr {(($hi - $lo - ($count - 1) * $strap_gap) / $count) / 10 * 10}]
     set swire [odb::dbSWire_create $net ROUTED]
-    set pieces {}
-    if {$step_layer} {
-        lappend pieces [list TopMetal1 $start [expr {$edge + $inward * [ord::microns_to_dbu 20.0]}]]
-    }
-    lappend pieces [list $strap_layer $strap_start $end]
-    set shapes [list [list [[$ring getTechLayer] getName] [$ring xMin] [$ring yMin] [$ring xMax] [$ring yMax]]]
-    foreach piece $pieces {
-        lassign $piece layer from to
-        set a [expr {min($from, $to)}]
-        set b [expr {max($from, $to)}]
-        set rect [expr {$upright ? [list $lo $a $hi $b] : [list $a $lo $b $hi]}]
-        odb::dbSBox_create $swire [$tech findLayer $layer] {*}$rect STRIPE
-        lappend shapes [list $layer {*}$rect]
-    }
-
-    # a via array wherever two of these shapes meet on different layers
-    set pairs {}
-    for {set i 0} {$i < [llength $shapes]} {incr i} {
-        foreach other [lrange $shapes [expr {$i + 1}] end] {
-            lappend pairs [list [lindex $shapes $i] $other]
+    for {set strap 0} {$strap < $count} {incr strap} {
+        set strap_lo [expr {$lo + $strap * ($strap_width + $strap_gap)}]
+        set strap_hi [expr {$strap_lo + $strap_width}]
+        set pieces {}
+        if {$step_layer} {
+            lappend pieces [list TopMetal1 $start [expr {$edge + $inward * [ord::microns_to_dbu 20.0]}]]
         }
-    }
-    foreach pair $pairs {
-        lassign $pair first second
-        lassign $first layer_a ax0 ay0 ax1 ay1
-        lassign $second layer_b bx0 by0 bx1 by1
-        set x0 [expr {max($ax0, $bx0)}]
-        set y0 [expr {max($ay0, $by0)}]
-        set x1 [expr {min($ax1, $bx1)}]
-        set y1 [expr {min($ay1, $by1)}]
-        if {$layer_a eq $layer_b || $x1 <= $x0 || $y1 <= $y0} {
-            continue
+        lappend pieces [list $strap_layer $strap_start $end]
+        set shapes [list [list [[$ring getTechLayer] getName] [$ring xMin] [$ring yMin] [$ring xMax] [$ring yMax]]]
+        foreach piece $pieces {
+            lassign $piece layer from to
+            set a [expr {min($from, $to)}]
+            set b [expr {max($from, $to)}]
+            set rect [expr {$upright ? [list $strap_lo $a $strap_hi $b] : [list $a $strap_lo $b $strap_hi]}]
+            odb::dbSBox_create $swire [$tech findLayer $layer] {*}$rect STRIPE
+            lappend shapes [list $layer {*}$rect]
         }
-        set columns [expr {($x1 - $x0 - 2 * $enclosure + $cut_space) / ($cut + $cut_space)}]
-        set rows [expr {($y1 - $y0 - 2 * $enclosure + $cut_space) / ($cut + $cut_space)}]
-        set name pad_strap_via_${rows}x${columns}
-        set via [$block findVia $name]
-        if {$via eq "NULL"} {
-            set params [odb::dbViaParams]
-            $params setBottomLayer [$tech findLayer TopMetal1]
-            $params setCutLayer [$tech findLayer TopVia2]
-            $params setTopLayer [$tech findLayer TopMetal2]
-            $params setXCutSize $cut
-            $params setYCutSize $cut
-            $params setXCutSpacing $cut_space
-            $params setYCutSpacing $cut_space
-            $params setXBottomEnclosure $bottom_enclosure
-            $params setYBottomEnclosure $bottom_enclosure
-            $params setXTopEnclosure $top_enclosure
-            $params setYTopEnclosure $top_enclosure
-            $params setNumCutRows $rows
-            $params setNumCutCols $columns
-            set via [odb::dbVia_create $block $name]
-            $via setViaGenerateRule $via_rule
-            $via setViaParams $params
-        }
-        odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+        pad_strap_vias $swire $shapes
+        incr strap_count
     }
-    incr strap_count
+    lappend strap_table [list [$pad getName] $net_name $side $count [ord::dbu_to_microns $strap_width]]
 }
-puts "pdn: $strap_count core supply pads strapped to the ring"
+puts "pdn: $strap_count straps from the core supply pads to the ring"
+foreach row $strap_table {
+    puts "pdn: strap [join $row { }]"
+}
 
 # every supply shape joined, from the pads to the SRAM straps and the rails
 check_power_grid -net VDD -floorplanning -dont_require_terminals

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # scan enable as it leaves its pad
 set scan_en ""
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
         set scan_en [[[$iterm getInst] findITerm p2c] getNet]
     }
 }

@@ -20,7 +20,7 @@ proc pad_of_port {block port} {
         error "scan: no port $port"
     }
     foreach iterm [[$bterm getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "pad"} {
+        if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
             return [$iterm getInst]
         }
     }

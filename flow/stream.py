@@ -60,7 +60,7 @@ def read_design(def_path):
     config.map_file = os.path.join(PLATFORM, "sg13g2.map")
     config.read_lef_with_def = False
     config.lef_files = [os.path.join(PLATFORM, "lef", name)
-                        for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef")]
+                        for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
     config.lef_files += [os.path.join(KIT, "sg13g2_sram", "lef", name + ".lef") for name in SRAMS]
     config.produce_cell_outlines = False
     config.produce_placement_blockages = False
@@ -69,7 +69,7 @@ def read_design(def_path):
     config.produce_blockages = False
 
     # cells come from their own layouts, never from the LEF abstracts
-    views = [os.path.join(PLATFORM, "gds", name) for name in ("sg13g2_stdcell.gds", "sg13g2_io.gds")]
+    views = [os.path.join(PLATFORM, "gds", name) for name in ("sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds")]
     views += [os.path.join(KIT, "sg13g2_sram", "gds", name + ".gds") for name in SRAMS]
     cells = db.Layout()
     for path in views:

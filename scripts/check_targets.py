@@ -15,8 +15,12 @@ KEEP_OUT = 250.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS = 8
 
-# the generator rounds the core height up to a whole row (0.2 points at most), and the frozen core
-# then carries RTL fixes of about 1% of the cell and SRAM area before the figure moves 0.5 points
+# outline frozen with the RTL: die side, core origin and size in um
+FROZEN_DIE = 2720.0
+FROZEN_CORE = (384.0, 721.98, 1951.2, 1273.86)
+
+# the frozen core carries RTL fixes of about 1% of the cell and SRAM area before the figure
+# moves 0.5 points
 UTILIZATION_TOLERANCE = 0.005
 
 PAD_SIDES = {
@@ -214,7 +218,7 @@ def check_pads(design, masters):
     pad_signal = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
-            if pin == "pad" and instance != "PIN":
+            if pin == "pad" and instance != "PIN" and not instance.startswith("IO_BOND_"):
                 pad_signal[instance] = net
     seen = {}
     supplies = {master: {} for master in SUPPLY_PADS}
@@ -345,7 +349,8 @@ def check_chains(design, masters, chain_file, design_file):
 
     def pad_output(port):
         for instance, pin in design["nets"].get(port, []):
-            if pin == "pad":
+            master = design["components"].get(instance, {}).get("master", "")
+            if pin == "pad" and master.startswith("sg13g2_IOPad"):
                 return (instance, "p2c", False)
         return None
 
@@ -465,7 +470,7 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts and settings")
     args = parser.parse_args()
 
-    lefs = [os.path.join(PLATFORM, "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef")]
+    lefs = [os.path.join(PLATFORM, "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
     lefs += sorted(glob.glob(os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_*.lef")))
     try:
         masters, sites = read_lef(lefs)
@@ -483,14 +488,24 @@ def main():
         sys.exit("check targets: no LEF view of %s" % ", ".join(sorted(unknown)))
 
     # the generator's own settings
-    for name, target in (("UTILIZATION", UTILIZATION), ("KEEP_OUT", KEEP_OUT)):
-        match = re.search(r"^%s\s*=\s*([\d.]+)" % name, generator, re.M)
-        if not match or abs(float(match.group(1)) - target) > 1e-9:
-            fail("floorplan generator sets %s to %s, the target is %s" % (name, match and match.group(1), target))
+    match = re.search(r"^KEEP_OUT\s*=\s*([\d.]+)", generator, re.M)
+    if not match or abs(float(match.group(1)) - KEEP_OUT) > 1e-9:
+        fail("floorplan generator sets KEEP_OUT to %s, the target is %s" % (match and match.group(1), KEEP_OUT))
 
-    # the core as the floorplan set it; the DEF's rows must lie inside it
-    core = (figures["core_origin_um"][0], figures["core_origin_um"][1],
-            figures["core_origin_um"][0] + figures["core_um"][0], figures["core_origin_um"][1] + figures["core_um"][1])
+    # die and core of the placed DEF against the frozen outline
+    die = placed["die"]
+    if any(abs(a - b) > 1e-3 for a, b in zip(die, (0.0, 0.0, FROZEN_DIE, FROZEN_DIE))):
+        fail("die %s differs from the frozen %.1f um square" % (die, FROZEN_DIE))
+    x0, y0, width, height = FROZEN_CORE
+    core = (x0, y0, x0 + width, y0 + height)
+    row_box = (min(r[0] for r in placed["rows"]), min(r[1] for r in placed["rows"]),
+               max(r[2] for r in placed["rows"]), max(r[3] for r in placed["rows"]))
+    # rows are cut away under the SRAM halos at the east end, so only three edges are held
+    if any(abs(row_box[i] - core[i]) > 1e-3 for i in (0, 1, 3)) or row_box[2] > core[2] + 1e-3:
+        fail("rows span %.2f %.2f %.2f %.2f, the frozen core is %.2f %.2f %.2f %.2f" % (*row_box, *core))
+    planned = (figures["core_origin_um"][0], figures["core_origin_um"][1], figures["core_um"][0], figures["core_um"][1])
+    if any(abs(a - b) > 1e-3 for a, b in zip(planned, FROZEN_CORE)):
+        fail("the floorplan's core %s differs from the frozen %s" % (planned, FROZEN_CORE))
     outside = [row for row in placed["rows"] if not covers(core, row)]
     if outside:
         fail("%d rows stand outside the core" % len(outside))

@@ -275,7 +275,7 @@ def main():
 def make_maps(arguments):
     run = os.path.dirname(os.path.abspath(arguments.ir))
     layout = arguments.layout or os.path.join(run, "layout", "final.def")
-    lefs = [os.path.join(os.path.dirname(arguments.lef), name) for name in ("sg13g2_stdcell.lef", "sg13g2_io.lef")]
+    lefs = [os.path.join(os.path.dirname(arguments.lef), name) for name in ("sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
     floorplan = read_floorplan(layout, lefs, arguments.macro_lef_folder)
     fields, caption = describe_run(arguments.ir, os.path.join(run, "report.json"))
     nets = arguments.power + arguments.ground

@@ -174,13 +174,13 @@ def run(command, log, cwd=None):
 def write_netlist(def_path, build):
     script = os.path.join(build, "write_netlist.tcl")
     lefs = [os.path.join(PLATFORM, "lef", name)
-            for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef")]
+            for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
     lefs += [os.path.join(KIT, "sg13g2_sram", "lef", name + ".lef") for name in SRAMS]
     with open(script, "w") as out:
         for lef in lefs:
             out.write("read_lef %s\n" % lef)
         out.write("read_def %s\n" % os.path.abspath(def_path))
-        out.write("write_verilog %s\n" % os.path.join(build, "porthole.v"))
+        out.write("write_verilog -remove_cells {bondpad_70x70} %s\n" % os.path.join(build, "porthole.v"))
     run(["openroad", "-exit", "-no_init", "-threads", "4", script],
         os.path.join(build, "write_netlist.log"))
     return os.path.join(build, "porthole.v")
