@@ -6,6 +6,7 @@ PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
+.PHONY: check-targets-final scan-shift-final trunks
 
 all: place
 
@@ -20,9 +21,9 @@ test-model:
 vectors:
 	$(PYTHON) model/make_vectors.py
 
-# lock, design, bench and mutants
+# lock, design, bench, coverage and mutants
 function:
-	signoff run signoff/porthole.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/porthole.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design
 early: place
@@ -45,6 +46,19 @@ scan-shift: place
 	$(PYTHON) scripts/scan_shift_sim.py --def $(FLOW)/detail_place/porthole.def \
 	    --chains $(FLOW)/scan_stitch/scan_chains.json --build build/scan_shift
 
+# the same two checks on the final database
+check-targets-final: route
+	$(PYTHON) scripts/check_targets.py --def $(FLOW)/eco/porthole.def --scan-def $(FLOW)/scan/porthole.def \
+	    --chains $(FLOW)/scan_stitch/scan_chains.json --floorplan $(FLOW)/floorplan/floorplan.json
+
+scan-shift-final: route
+	$(PYTHON) scripts/scan_shift_sim.py --def $(FLOW)/eco/porthole.def \
+	    --chains $(FLOW)/scan_stitch/scan_chains.json --build build/scan_shift_final
+
+# core and link clock trunks on their width and spacing rule
+trunks: route
+	$(PYTHON) flow/check_trunks.py --def $(FLOW)/eco/porthole.def
+
 # no control output unknown after reset, in a four-state simulation of the RTL
 x-after-reset:
 	$(PYTHON) scripts/x_after_reset.py --simulator "$(FOUR_STATE_SIM)" --build build/x_after_reset
@@ -59,5 +73,8 @@ em:
 power-maps:
 	$(PYTHON) scripts/power_maps.py --ir $(IR_RUN)/ir --out build/power --doc doc
 
-# the whole sign-off run on the routed chip, and the own checks that read it
-signoff: signoff_full em
+# from a clean checkout: the chip to GDS, the whole sign-off and every own check of a target;
+# SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_FLAGS ?=
+signoff:
+	bash scripts/signoff.sh $(SIGNOFF_FLAGS)
