@@ -92,6 +92,7 @@
    "+test=reset_datapath",
    "+test=reset_rmii",
    "+test=bist",
+   "+test=bist_fault",
    "+test=errors",
    "+test=control_phase",
    "+test=control_burst",

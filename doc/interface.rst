@@ -53,7 +53,8 @@ All signal pads are 3.3 V I/O cells. Inputs use ``sg13g2_IOPadIn``, outputs
      - south
      - out
      - 
-     - 50 MHz upstream clock to the line PHY
+     - 50 MHz upstream clock to the line PHY, held low during reset and started in the phase
+       that the specification gives
    * - ``i2s_bclk``, ``i2s_ws``, ``i2s_sd``
      - south
      - in
@@ -103,7 +104,8 @@ All signal pads are 3.3 V I/O cells. Inputs use ``sg13g2_IOPadIn``, outputs
      - north
      - out
      - 
-     - 50 MHz RMII REF_CLK
+     - 50 MHz RMII REF_CLK, held low during reset and started in the phase that the
+       specification gives
    * - ``rmii_txd[1:0]``, ``rmii_tx_en``
      - north
      - out

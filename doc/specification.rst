@@ -117,6 +117,19 @@ What each reset does to traffic in flight:
   the wire, ends it with an inverted FCS. The camera packer waits for the next VSYNC.
 * ``rst_n``: everything, including the divider and the registers.
 
+Divided clock after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low the divider register is held at 0, so ``rmii_ref_clk`` and
+``up_clk`` are low. The divider leaves reset through its own two-flop synchronizer on
+``link_clk``. Counting the rising edges of ``link_clk`` from the first one after ``rst_n``
+rises, the divided clock first rises on the third edge and then on every second edge (the
+fifth, the seventh and so on), each time behind the divider register, its clock mux and the
+output pad. ``rmii_ref_clk`` and ``up_clk`` are the same clock and rise together. When
+``rst_n`` rises within the setup and hold window of a ``link_clk`` edge, the synchronizer
+can take either that edge or the next, and the whole sequence then comes one ``link_clk``
+period later. Soft resets do not move the phase.
+
 T-packet format
 ---------------
 

@@ -22,8 +22,11 @@ sdc = ["constraints/porthole_bist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the audio queue's SRAM, the only 256x32 instance, runs the kit's model behind a wrapper that
+# the bench can give a stuck data bit on port A for the bist_fault run
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/psl_tb_sram_256x32.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

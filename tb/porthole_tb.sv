@@ -290,6 +290,56 @@ module porthole_tb;
     end
   end
 
+  // phase of the divided clock: low while rst_n is low, then rising on the third rising edge of
+  // link_clk after rst_n rises and on every second one after that. link_clk edges are counted
+  // from the first one that sees rst_n high
+  realtime reset_asserted = 0;
+  realtime reset_released = 0;
+  int link_rises = 0;
+  realtime link_rise_at = 0;
+  realtime divided_first_rise = 0;
+  int rmii_clock_rises = 0;
+  int up_clock_rises = 0;
+
+  always @(posedge link_clk) begin
+    if (rst_n === 1'b1) begin
+      link_rises++;
+      link_rise_at = $realtime;
+    end
+  end
+
+  function automatic void divided_rise(input string pin, inout int rises);
+    // a netlist starts from random flop values, which its first link_clk edges clear
+    if (rst_n !== 1'b1) begin
+      if ($realtime - reset_asserted > 3.0 * link_period) begin
+        fail($sformatf("%s rises while rst_n is low", pin));
+      end
+      return;
+    end
+    rises++;
+    if (rises == 1) begin
+      divided_first_rise = $realtime;
+    end
+    if (link_rises != 2 * rises + 1 || $realtime - link_rise_at > 0.01) begin
+      fail($sformatf("%s rise %0d comes %0.3f ns after link_clk rising edge %0d since the reset, not on edge %0d",
+                     pin, rises, $realtime - link_rise_at, link_rises, 2 * rises + 1));
+    end
+  endfunction
+
+  always @(posedge rmii_ref_clk) begin
+    divided_rise("rmii_ref_clk", rmii_clock_rises);
+  end
+
+  always @(posedge up_clk) begin
+    divided_rise("up_clk", up_clock_rises);
+  end
+
+  task automatic check_divided_low(input string when);
+    if (rmii_ref_clk !== 1'b0 || up_clk !== 1'b0) begin
+      fail($sformatf("rmii_ref_clk %b and up_clk %b %s; both must be low", rmii_ref_clk, up_clk, when));
+    end
+  endtask
+
   // nothing but idle symbols while link_quiet is set
   logic link_quiet = 1'b0;
   int quiet_violations = 0;
@@ -519,12 +569,26 @@ module porthole_tb;
 
   task automatic reset_chip();
     rst_n = 1'b0;
-    #203.1;
+    reset_asserted = $realtime;
+    link_rises = 0;
+    rmii_clock_rises = 0;
+    up_clock_rises = 0;
+    #(3.0 * link_period + 0.1);
+    check_divided_low("three link_clk periods into the reset");
+    #(203.1 - 3.0 * link_period - 0.1);
+    check_divided_low("when rst_n rises");
     rst_n = 1'b1;
+    reset_released = $realtime;
     #500;
     started = 1'b1;
     #500;
     clocks_checked = 1'b1;
+    if (rmii_clock_rises == 0 || up_clock_rises == 0) begin
+      fail("rmii_ref_clk or up_clk never rose after the reset");
+    end else begin
+      note($sformatf("rmii_ref_clk and up_clk first rose %0.1f ns after rst_n",
+                     divided_first_rise - reset_released));
+    end
   endtask
 
   // crc of the bench against the reference model's vectors
@@ -1055,10 +1119,19 @@ module porthole_tb;
     check_status(1'b0);
   endtask
 
-  // memory test in mid-workload
-  task automatic test_bist();
+  // memory test in mid-workload. with fault set, one read data bit of the audio queue memory's
+  // port A is held at 1, which only the march's reads on port A see
+  int pass_pin_rises = 0;
+
+  always @(posedge gpio[3]) begin
+    pass_pin_rises++;
+  end
+
+  task automatic test_bist(input logic fault);
     logic [31:0] value;
+    logic [1:0] result;
     int count_before [4];
+    int rises_before;
     longint started_at;
 
     watchdog_ns = 3000000;
@@ -1074,6 +1147,11 @@ module porthole_tb;
     gpio_interval = 1500;
     #20000;
 
+    if (fault) begin
+      audio_sram_stuck_high = 32'h0001_0000;
+      note("audio queue memory: port A read data bit 16 stuck at 1");
+    end
+    result = fault ? 2'b01 : 2'b10;
     u_board.open_loss(4'b1111, 1'b1);
     u_rmii.open_loss();
     link_close_allowed = 1'b1;
@@ -1086,15 +1164,25 @@ module porthole_tb;
     if (gpio[3:2] !== 2'b00) begin
       fail($sformatf("gpio[3:2] is %b while the memory test runs", gpio[3:2]));
     end
+    rises_before = pass_pin_rises;
 
     wait (gpio[3] === 1'b1 || gpio[2] === 1'b1);
     note($sformatf("memory test ended after %0d ns", $time - started_at));
     #100;
-    if (gpio[3:2] !== 2'b10) begin
-      fail($sformatf("memory test ends with gpio[3:2] = %b", gpio[3:2]));
+    if (gpio[3:2] !== result) begin
+      fail($sformatf("memory test ends with gpio[3:2] = %b, %b expected", gpio[3:2], result));
+      if (fault && gpio[3:2] === 2'b10) begin
+        note("the stuck bit needs the bench's own model of RM_IHPSG13_2P_256x32_c2_bm_bist");
+      end
     end
-    reg_check(REG_BIST, 32'h0000_0601, 32'h0000_0F01, "BIST after the test");
+    reg_check(REG_BIST, fault ? 32'h0000_0A01 : 32'h0000_0601, 32'h0000_0F01, "BIST after the test");
     #2000;
+    if (gpio[3:2] !== result) begin
+      fail($sformatf("gpio[3:2] = %b before the memory test is left, %b expected", gpio[3:2], result));
+    end
+    if (fault && pass_pin_rises != rises_before) begin
+      fail("pass rose on gpio[3] in a memory test with a stuck bit");
+    end
 
     video_hold = 1'b1;
     eth_hold = 1'b1;
@@ -1104,9 +1192,31 @@ module porthole_tb;
     end
     write_edge(REG_BIST, 32'h0);
     link_quiet = 1'b0;
+    audio_sram_stuck_high = 32'h0;
     #1000;
     if (gpio[3:2] !== 2'b11) begin
       fail($sformatf("gpio[3:2] = %b after the memory test is left", gpio[3:2]));
+    end
+
+    // a second march, cleared halfway, ends with neither pass nor fail
+    if (fault) begin
+      write_edge(REG_BIST, 32'h1);
+      #3000;
+      link_quiet = 1'b1;
+      rises_before = pass_pin_rises;
+      reg_check(REG_BIST, 32'h0000_0101, 32'h0000_0F01, "BIST in the march");
+      #40000;
+      if (gpio[3:2] !== 2'b00 || pass_pin_rises != rises_before) begin
+        fail($sformatf("gpio[3:2] = %b in the march, after %0d rises of gpio[3]", gpio[3:2],
+                       pass_pin_rises - rises_before));
+      end
+      write_edge(REG_BIST, 32'h0);
+      link_quiet = 1'b0;
+      #1000;
+      reg_check(REG_BIST, 32'h0, 32'h0000_0F01, "BIST after a march cut short");
+      if (gpio[3:2] !== 2'b11) begin
+        fail($sformatf("gpio[3:2] = %b after a march cut short", gpio[3:2]));
+      end
     end
     u_board.close_loss(4'b1111);
     u_rmii.close_loss();
@@ -1738,7 +1848,8 @@ module porthole_tb;
       "reset_link": test_reset(1);
       "reset_datapath": test_reset(2);
       "reset_rmii": test_reset_rmii();
-      "bist": test_bist();
+      "bist": test_bist(1'b0);
+      "bist_fault": test_bist(1'b1);
       "errors": test_errors();
       "control_phase": test_control_phase();
       "control_burst": test_control_burst();

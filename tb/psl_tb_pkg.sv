@@ -46,6 +46,9 @@ package psl_tb_pkg;
   int error_count = 0;
   int error_limit = 25;
 
+  // read data bits of the audio queue memory's port A held at 1, in the bench's own model of it
+  logic [31:0] audio_sram_stuck_high = 32'h0;
+
   function automatic void fail(input string message);
     error_count++;
     $display("[%0d ns] ERROR %s", $time, message);
