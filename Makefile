@@ -1,12 +1,13 @@
 include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/views.mk
 
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
-.PHONY: check-targets-final scan-shift-final trunks
+.PHONY: check-targets-final scan-shift-final trunks pad-order
 
 all: place
 
@@ -58,6 +59,11 @@ scan-shift-final: route
 # core and link clock trunks on their width and spacing rule
 trunks: route
 	$(PYTHON) flow/check_trunks.py --def $(FLOW)/eco/porthole.def
+
+# bonding order and bond pad centres of the final layout, for doc/pad_order.rst
+PAD_ORDER_RUN ?= $(FLOW)/eco
+pad-order: route
+	$(PYTHON) flow/pad_order.py --def $(FLOW)/eco/porthole.def --out doc/pad_order.rst --run $(PAD_ORDER_RUN)
 
 # no control output unknown after reset, in a four-state simulation of the RTL
 x-after-reset:

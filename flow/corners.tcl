@@ -175,6 +175,16 @@ proc repair_routed_round {out setup_margin hold_margin} {
         incr touched
     }
     global_route -end_incremental
+
+    # the incremental session also removes the wires of nets whose cells were only resized
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr touched
+        }
+    }
     if {$touched} {
         detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $out/drc.rpt -verbose 1
     }

@@ -60,11 +60,40 @@ proc router_markers {report} {
     return $count
 }
 
+# markers that an earlier stage left: the wires of their nets go, and the router draws them again
+set markers_before [router_markers $out/drc_before.rpt]
+if {$markers_before} {
+    set file [open $out/drc_before.rpt]
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        lappend names $name
+    }
+    close $file
+    set block [ord::get_db_block]
+    remove_fillers
+    global_route -start_incremental
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $out/drc_cleanup.rpt -verbose 1
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    set markers_before [router_markers $out/drc_before.rpt]
+    puts "eco: $markers_before router markers after routing their nets again"
+    if {$markers_before} {
+        write_db $out/missed.odb
+        error "eco: $markers_before router markers remain from the stages before"
+    }
+    read_corner_parasitics [extract_nominal $out] $out
+    set misses [scene_slacks $out/slacks_after_cleanup.txt]
+}
+
 # rounds of repair, each routed and extracted again
 set round 0
-if {$misses && $rounds} {
-    set markers_before [router_markers $out/drc_before.rpt]
-}
 while {$misses && $round < $rounds} {
     incr round
     set touched [repair_routed_round $out [expr {$setup_margin + 0.01}] [expr {$hold_margin + 0.01}]]
