@@ -71,8 +71,8 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
 
-# the grid is fed only through the five core pad pairs: one feed point on each pad's strap
-# where it lies over the pad
+# the grid is fed only through the five core pad pairs: one feed point on each pad strap where
+# it lies over its pad
 [power]
-sources.VDD = [["TopMetal2", 2420.0, 1193.0], ["TopMetal2", 2080.0, 2420.0], ["TopMetal2", 730.0, 2420.0], ["TopMetal2", 1416.0, 300.0], ["TopMetal2", 300.0, 1576.0]]
-sources.VSS = [["TopMetal1", 2410.0, 1280.0], ["TopMetal1", 2188.0, 2410.0], ["TopMetal1", 838.0, 2410.0], ["TopMetal1", 1553.0, 310.0], ["TopMetal1", 310.0, 1650.0]]
+sources.VDD = [["TopMetal2", 2420.00, 1169.33], ["TopMetal2", 2420.00, 1192.99], ["TopMetal2", 2420.00, 1216.65], ["TopMetal2", 2056.33, 2420.00], ["TopMetal2", 2079.99, 2420.00], ["TopMetal2", 2103.65, 2420.00], ["TopMetal2", 706.33, 2420.00], ["TopMetal2", 729.99, 2420.00], ["TopMetal2", 753.65, 2420.00], ["TopMetal2", 1392.33, 300.00], ["TopMetal2", 1415.99, 300.00], ["TopMetal2", 1439.65, 300.00], ["TopMetal2", 300.00, 1552.33], ["TopMetal2", 300.00, 1575.99], ["TopMetal2", 300.00, 1599.65]]
+sources.VSS = [["TopMetal1", 2410.00, 1253.98], ["TopMetal1", 2410.00, 1279.98], ["TopMetal1", 2410.00, 1305.98], ["TopMetal1", 2175.50, 2410.00], ["TopMetal1", 2200.50, 2410.00], ["TopMetal1", 825.50, 2410.00], ["TopMetal1", 850.50, 2410.00], ["TopMetal1", 1543.00, 310.00], ["TopMetal1", 1563.00, 310.00], ["TopMetal1", 310.00, 1629.66], ["TopMetal1", 310.00, 1650.98], ["TopMetal1", 310.00, 1672.30]]
