@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and again later by a
-second reading of the plan. Each row gives the failing case, its severity, the fix now in
+second reading of the plan. Rows T1 to T12 come from a third reading, of the routed chip
+and its scripts. Each row gives the failing case, its severity, the fix now in
 the design (or the reason for none) and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument.
 
@@ -116,3 +117,84 @@ named by their ``+test=`` argument.
      - medium
      - The divider is reset only by ``rst_n`` and keeps running through every soft reset.
      - ``reset_link`` and ``reset_datapath`` check both clocks' periods
+   * - T1
+     - A reading of route-3's layout: the TopMetal1 and TopMetal2 straps from the core
+       supply pads to the ring are single wires 34 to 82 um wide, and the kit wants slits
+       in any TopMetal wire over 30 um (12 markers, Slt.c.TM1 and Slt.c.TM2).
+     - medium
+     - Each pad feeds the ring over two or three straps of at most 25 um, 6 um apart, each
+       with its own via arrays (``flow/pdn.tcl``).
+     - sign-off ``drc`` on run route-4, and ``make em`` for the narrower straps
+   * - T2
+     - The I/O supplies IOVDD and IOVSS have no terminal in the database, so the sign-off's
+       grid check finds no feed point (``fed/IOVDD``, ``fed/IOVSS``).
+     - medium
+     - The pad ring now carries bond pads, and every port and supply, the I/O supplies
+       included, has its terminal on its own bond pad.
+     - sign-off ``grid`` and ``lvs`` on run route-4
+   * - T3
+     - The layout had no bond pads at all: no pad opening in front of any of the 90 pads,
+       so the GDS could not be bonded.
+     - high
+     - A 70 um bond pad stands in front of each pad cell, between the ring and the seal
+       ring (``place_bondpad`` in the floorplan).
+     - sign-off ``lvs`` and ``drc`` on run route-4, ``doc/pad_order.rst`` from its database
+   * - T4
+     - The check ``electrical`` holds the locked 5 pF board load against the locked board
+       driver's own 1.2 pF limit on the six bidirectional ports.
+     - low
+     - None in the design: no cell that the limits allow as a board driver reaches 5 pF.
+       The pads' own pins are held to their tables under ``[[timing.macro_pin]]``.
+     - ``signoff/pending`` row (a fault of the check)
+   * - T5
+     - The flow's routed report showed 104 hold misses at the slow corner and 121 at the
+       fast corner into SRAM inputs in ``shift``, which the sign-off's timing did not see.
+     - medium
+     - The cause was the flow: ideal clocks in its shift report, the kit's later cell views
+       and its own extraction. The flow now propagates clocks in every mode, reads the
+       sign-off's cell views and extracts as the sign-off does; both timers agree within
+       6 ps on every end of route-3.
+     - run route-4 (flow report against sign-off ``slack``), ``flow/eco.tcl``
+   * - T6
+     - The floorplan script recomputed the core height from the netlist, so the outline
+       was not frozen and the documents gave another size.
+     - medium
+     - The die and core are constants of the floorplan script from RTL freeze, derived once
+       in the floorplan chapter; the target check holds the DEF to them.
+     - ``make check-targets`` and ``make check-targets-final``
+   * - T7
+     - ``make signoff`` ran only the command and the EM check.
+     - medium
+     - It now rebuilds to GDS and runs the command whole and every own check of a target,
+       failing when any fails.
+     - ``make signoff`` (``scripts/signoff.sh``)
+   * - T8
+     - CI ran no coverage after RTL freeze.
+     - low
+     - The function step of ``make ci`` runs ``coverage``.
+     - ``make ci``
+   * - T9
+     - The phase of the divided clock after ``rst_n`` was not specified, so a mutant of the
+       divider's reset synchronizer survived.
+     - medium
+     - The specification gives the phase; every bench run checks it at ``rmii_ref_clk`` and
+       ``up_clk``.
+     - every bench run, sign-off ``mutants``
+   * - T10
+     - No run showed the memory test failing on a memory fault.
+     - medium
+     - The ``bist_fault`` run holds one read bit of the audio SRAM at 1 and expects fail on
+       ``gpio[2]``.
+     - ``bist_fault`` on RTL and in the sign-off's ``gatesim`` on the final netlist
+   * - T11
+     - The Murphi models' decisions stood in a Markdown note outside the documents.
+     - low
+     - They are part of the models chapter.
+     - ``doc/models.rst``
+   * - T12
+     - Run records carried only a small picture, in which rows and straps can't be seen,
+       and no density or congestion map.
+     - low
+     - ``make run_pictures`` draws the routed layout at 3,000 pixels with a core corner, the
+       placed density and the routing congestion of a run.
+     - records route-3 and route-4 in ``runs/``

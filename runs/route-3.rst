@@ -57,8 +57,10 @@ cells, 54% of the core, and 1,935 mm of signal wire.
 The flow's own ``shift`` report shows hold misses at SRAM inputs, for example from
 ``u_upstream.u_writer.uc_wr_data[13]`` into the upstream control queue. The sign-off's timing
 on its own extraction passed every setup and hold item in every mode and corner (below), so
-the misses are an artefact of the flow's report, which reads the database with the flow's
-parasitics. They are left as a note, not as an open item.
+the misses were left as a note. Run route-4 found their cause in the flow: its ``shift`` report
+kept the clocks ideal, read the kit's later cell views and used the router's own extraction.
+Timed as the sign-off does, the path from ``uc_wr_data[13]`` reads +0.274 ns (slow) and
++0.080 ns (fast) in both timers.
 
 Global routing ended with no overflow (6.5% of tracks, busiest area 82%), the detailed router left
 0 markers in the final database and the antenna check found 0 violations. The ``core_clk`` and
@@ -100,3 +102,14 @@ The whole run was stopped in its DRC, because its GDS had been streamed before t
 route-2's record (small fill squares kept clear of the neighbouring tiles). The GDS was streamed
 again from the same final database and DRC ran alone on it (``--only drc``). The main deck, the
 density rules and the extra decks found nothing but the slit markers above (60 minutes).
+
+Pictures
+--------
+
+Drawn afterwards from route-3's databases by ``make run_pictures RUN=route-3``: the routed
+layout (``route-3-layout.png``, 3,000 pixels across, with a core corner beside an SRAM in
+``route-3-corner.png``), the placed density in 20 um bins (``route-3-density.png``, fullest bin
+87.4%) and the routing congestion of a fresh global route of the global-route database
+(``route-3-congestion.png``, no overflow; openroad's own global route, which spreads usage over
+the layers differently from the router's, so it shows where congestion lies rather than the
+router's exact figures).

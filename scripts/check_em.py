@@ -548,6 +548,8 @@ def run_lefs(run):
 def report(arguments, results, problems, order):
     print(f"electromigration: {len(results)} supply wires and vias of {', '.join(arguments.nets)}, "
           f"currents times {arguments.scale:g}, against {arguments.margin:g} of the LEF's DCCURRENTDENSITY")
+    print("half the LEF limit is the specification's bound for a 125 C junction and 15 years powered; "
+          "the LEF's own figures hold for 105 C and 11 years")
     print()
     print(f"{'net':<5} {'kind':<5} {'layer':<10} {'location (um)':<28} {'size':<11} {'current mA':>11} {'allowed mA':>11} {'ratio':>7}")
     for item in sorted(results, key=lambda item: -item["ratio"])[:arguments.worst]:
