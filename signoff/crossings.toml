@@ -69,10 +69,3 @@ reason = "link FIFO words are read only below the synchronized write pointer"
 scheme = "qualified"
 from = ["u_core.u_eth_ingress.u_fifo.mem", "u_core.u_upstream.u_link_fifo.mem", "u_core.u_upstream.u_tx_fifo.mem", "u_core.u_video_ingress.u_fifo.mem"]
 reason = "FIFO words are read only below the synchronized write pointer"
-
-# the camera port's HSYNC pin is kept for the sensor's standard pinout, but DE frames
-# every line, so the packer never reads it
-[[allow]]
-what = "unread_input"
-names = ["cam_hsync"]
-reason = "DE frames each line, so the camera packer needs no HSYNC"
