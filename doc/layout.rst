@@ -87,16 +87,32 @@ The ``final`` stage works on the routed database.
 * Where a pad strap's TopVia2 array overlaps the grid's via at a stripe's end on the ring, the
   smaller array is removed, because the metal of both already joins the larger one. The router
   reported these as 100 cut markers on TopVia2 in five places, and none remain.
-* The port pins, which the floorplan puts on the pad pin's top layer (TopMetal2), move to the pad
-  pin's rectangle on Metal5, because no signal may use a layer above Metal5.
-* Setup and hold are repaired on extracted wires with a hold margin of 0.05 ns, with the fill
-  cells taken out and put back afterwards.
+* The signal ports, which the floorplan puts on the bond pads' top layer (TopMetal2), move to
+  the bond pad's square on Metal5, because no signal may use a layer above Metal5. The supply
+  terminals stay on TopMetal2.
+* Setup and hold are repaired on extracted wires with a hold margin of 0.05 ns in the sign-off's
+  three modes at both corners, with the fill cells taken out and put back afterwards. New and
+  resized cells are legalized with the others locked, and every net whose pins changed, or whose
+  wires the incremental global route removed, is routed again.
+
+The ``eco`` stage (``flow/eco.tcl``) reads the final database and gives the layout. It first
+routes again the nets of any router marker that an earlier stage left, then times the six scenes
+and, where an end misses by more than ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` (0 by default),
+runs up to ``ECO_ROUNDS`` repair rounds of the same kind, extracting after each. It fails if a
+miss remains or a round adds router markers or antenna violations, and passes the database on
+unchanged when nothing misses.
+
+Every routed stage times the chip as the sign-off does: clocks propagated in every mode, the
+flow platform's standard-cell views, wires extracted by openroad's extractor from a DEF with the
+kit's rule set, wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, and
+the inputs of a gate timed as switching apart. On route-3's database every end then agreed with
+the sign-off's timing within 6 ps (run route-4).
 
 GDS
 ---
 
-The GDS is streamed from the final DEF with the flow platform's layer map, each cell taken from
-its own layout (standard cells, pads and the three SRAM views). The kit's seal ring for the
+The GDS is streamed from the ECO stage's DEF with the flow platform's layer map, each cell taken from
+its own layout (standard cells, pads, bond pads and the three SRAM views). The kit's seal ring for the
 2,720 um die and the fill are added to the top cell ``porthole`` alone. The fill is drawn in
 tiles of 400 um on one grid for the whole die, inside the seal ring. Activ and GatPoly fill keep
 1.1 um from every cell outline and from the drawn device layers, and 1.5 um from the wells. Metal
