@@ -12,15 +12,17 @@ junction and 15 years powered. Static drop scales with current, so the sign-off'
 holds 1.6% at the workload's power, which is 2% at 1.25 times. Electromigration is not judged by
 the sign-off, so ``scripts/check_em.py`` judges it from the sign-off's current files.
 
-Every power, drop and current figure below is an estimate. The power comes from the typical corner
-(1.20 V, 25 C) of the cell and SRAM Liberty, the SRAMs draw their current at their LEF pins as
-abstract views, and glitch power is left out.
+The figures in this document come from run route-4, the layout of release 1.0. Every power,
+drop and current figure is an estimate. The power comes from the typical corner (1.20 V, 25 C)
+of the cell and SRAM Liberty, the SRAMs draw their current at their LEF pins as abstract views,
+and glitch power is left out.
 
 Grid
 ----
 
 ``flow/pdn.tcl`` builds the grid, whose geometry is set out in the Floorplan document (section
-Power grid). The table lists what carries current, with the via arrays as the layout has them.
+Power grid). The table lists what carries current, with the via arrays counted in the route-4
+layout over both nets.
 
 .. list-table:: Supply grid of VDD and VSS
    :header-rows: 1
@@ -31,12 +33,12 @@ Power grid). The table lists what carries current, with the via arrays as the la
      - pitch or count
    * - pad straps, VDD
      - TopMetal2
-     - 65 um
-     - one per pad
+     - 17.66 um, 6 um apart
+     - three per pad
    * - pad straps, VSS
      - TopMetal1, stepping to TopMetal2 on the east and west sides
-     - 34 to 44 um (53 to 54 um on TopMetal2)
-     - one per pad
+     - 20 um east, 19 um north, 14 um south, 15.32 um west, 6 um apart
+     - three per pad east and west, two north and south
    * - core ring, VSS inside and VDD outside
      - TopMetal1 east and west, TopMetal2 north and south
      - 10 um, 5 um apart
@@ -53,22 +55,33 @@ Power grid). The table lists what carries current, with the via arrays as the la
      - Metal5
      - 2 um
      - 30 um, over each SRAM
-   * - stacked vias, follow-pin to TopMetal1 stripe
+   * - stacked vias, follow-pin to TopMetal1 stripe or ring
      - Via1 to Via4, TopVia1
-     - 1 x 10 cuts each, 1 x 4 on TopVia1
-     - 5,746
+     - 1 x 10 cuts each, 1 x 4 on TopVia1 (1 x 24 and 1 x 11 under the ring)
+     - 5,746 (550 under the ring)
    * - SRAM pin vias
      - Via4 onto the Metal4 pins, TopVia1 up to the stripes
      - 4 x 6 or 4 x 9 cuts, 1 x 4
      - 2,480 and 497
-   * - ring and stripe crossings, pad straps
+   * - ring corners and stripe crossings
      - TopVia2
-     - 2 x 2 to 5 x 5 cuts, 5 x 17 to 36 x 7 at the pads
-     - 767
+     - 2 x 2 to 5 x 5 cuts
+     - 759
+   * - pad straps
+     - TopVia2
+     - 8 x 5 cuts on VDD, 5 x 7 to 10 x 7 on VSS
+     - 24
+
+A VDD strap joins the ring on its own layer on the north and south sides, and through one
+8 x 5 array on the east and west sides. A VSS strap lands on the TopMetal2 ring through one
+array on the north (5 x 9) and south (5 x 7). On the east and west sides it has two, one where
+it steps up to TopMetal2 just outside the pad (10 x 7 east, 7 x 7 west) and one on the
+TopMetal1 ring (10 x 5 east, 7 x 5 west).
 
 The layout has no block pins on VDD and VSS, so the sign-off needs its feed points. They are
 given in ``[power] sources`` of ``signoff/porthole.toml``, one point on each pad strap where it
-lies over its pad. The solver holds a square of the strap's width there at the ideal supply.
+lies over its pad, 15 on VDD and 12 on VSS. The solver holds a square of the strap's width there
+at the ideal supply. The table gives them per pad, each point on the centre line of its strap.
 
 .. list-table:: Feed points (um)
    :header-rows: 1
@@ -77,52 +90,52 @@ lies over its pad. The solver holds a square of the strap's width there at the i
      - VDD, TopMetal2
      - VSS, TopMetal1
    * - east
-     - (2420, 1193)
-     - (2410, 1280)
+     - x = 2420, y = 1169.33, 1192.99, 1216.65
+     - x = 2410, y = 1253.98, 1279.98, 1305.98
    * - north, east pair
-     - (2080, 2420)
-     - (2188, 2410)
+     - y = 2420, x = 2056.33, 2079.99, 2103.65
+     - y = 2410, x = 2175.50, 2200.50
    * - north, west pair
-     - (730, 2420)
-     - (838, 2410)
+     - y = 2420, x = 706.33, 729.99, 753.65
+     - y = 2410, x = 825.50, 850.50
    * - south
-     - (1416, 300)
-     - (1553, 310)
+     - y = 300, x = 1392.33, 1415.99, 1439.65
+     - y = 310, x = 1543.00, 1563.00
    * - west
-     - (300, 1576)
-     - (310, 1650)
+     - x = 300, y = 1552.33, 1575.99, 1599.65
+     - x = 310, y = 1629.66, 1650.98, 1672.30
 
 Workload power
 --------------
 
 The sign-off runs the testbench's workload on the routed netlist, with parasitics extracted from
-the final layout, and all 119,313 pins are annotated. The pads draw their own power from the pad
-ring, so the grid carries the remaining 29.51 mW, which is 24.6 mA at 1.2 V and 30.7 mA at 1.25
+the final layout, and all 118,533 pins are annotated. The pads draw their own power from the pad
+ring, so the grid carries the remaining 26.58 mW, which is 22.1 mA at 1.2 V and 27.7 mA at 1.25
 times.
 
-.. list-table:: Power of the workload, typical corner (estimate)
+.. list-table:: Power of the workload on route-4, typical corner (estimate)
    :header-rows: 1
 
    * - figure
      - value
    * - total (``power_mw``)
-     - 63.38 mW
+     - 60.46 mW
    * - pads
-     - 33.87 mW
+     - 33.88 mW
    * - clock network
-     - 10.79 mW
+     - 7.88 mW
    * - sequential cells
-     - 16.87 mW
+     - 16.83 mW
    * - combinational cells
-     - 1.29 mW
+     - 1.30 mW
    * - SRAMs
      - 0.56 mW
    * - leakage
-     - 0.010 mW
+     - 0.009 mW
    * - core, carried by the grid
-     - 29.51 mW
+     - 26.58 mW
    * - workload length
-     - 279.8 us, 17.7 uJ
+     - 279.8 us, 16.9 uJ
 
 Static IR drop
 --------------
@@ -131,7 +144,7 @@ The solver takes the grid from the final DEF with the technology LEF's resistanc
 instance's power at its supply pins, and holds the feed points at the ideal supply. The pad cells,
 bond wires and package are outside the figure.
 
-.. list-table:: Worst static drop (estimate)
+.. list-table:: Worst static drop on route-4 (estimate)
    :header-rows: 1
 
    * - rail
@@ -140,18 +153,19 @@ bond wires and package are outside the figure.
      - limit at 1.25 times
      - where (um)
    * - VDD
-     - 2.09 mV (0.17%)
-     - 2.61 mV (0.22%)
+     - 1.99 mV (0.17%)
+     - 2.49 mV (0.21%)
      - 24 mV (2%)
-     - ``_27494_`` at (1675.6, 1278.0)
+     - ``_30630_`` at (1879.2, 1414.1)
    * - VSS
-     - 2.43 mV (0.20%)
-     - 3.04 mV (0.25%)
+     - 2.26 mV (0.19%)
+     - 2.83 mV (0.24%)
      - 24 mV (2%)
-     - ``_30168_`` at (1743.4, 1251.5)
+     - ``_33659_`` at (1535.6, 1235.9)
 
-The worst drop lies in the band east of the control queue, far from every pad strap. Both rails
-stay under an eighth of the limit.
+Both worst points lie in the middle of the logic band, far from every pad strap. The VSS point
+is 50 um south of the control queue's east end, and the VDD point 310 um east of that queue.
+Both rails stay under an eighth of the limit.
 
 Electromigration
 ----------------
@@ -200,7 +214,7 @@ file, on a line that it cannot parse and on a via segment that matches no via ar
      - 10 mA per cut
      - 5 mA per cut
 
-.. list-table:: Worst wire or via per layer, both rails, at 1.25 times (estimate)
+.. list-table:: Worst wire or via per layer on route-4, both rails, at 1.25 times (estimate)
    :header-rows: 1
 
    * - layer
@@ -210,91 +224,98 @@ file, on a line that it cannot parse and on a via segment that matches no via ar
      - allowed
      - ratio
    * - Metal1
-     - 394,629
-     - VSS cell pin, 0.26 um, at (2287.8, 1281.0)
-     - 0.058 mA
+     - 380,478
+     - VSS cell pin, 0.26 um, at (2293.1, 1659.4)
+     - 0.040 mA
      - 0.130 mA
-     - 0.44
+     - 0.31
    * - Via1
      - 5,746
-     - VSS stack, 10 cuts, at (2024.0, 1024.4)
-     - 0.050 mA
+     - VSS stack, 10 cuts, at (674.0, 1220.9)
+     - 0.044 mA
      - 2.0 mA
-     - 0.025
+     - 0.022
    * - Metal2
-     - 1,650
-     - VSS via pad, 0.29 um
-     - 0.009 mA
+     - 1,660
+     - VSS via pad under the east ring, 0.29 um, at (2342.7, 1606.5)
+     - 0.004 mA
      - 0.29 mA
-     - 0.030
+     - 0.012
    * - Via2, Via3
      - 5,746 each
      - as Via1
-     - 0.050 mA
+     - 0.044 mA
      - 2.0 mA
-     - 0.025
+     - 0.022
    * - Metal3
-     - 2,702
-     - VSS bus of the pad ring beside the west VSS pad
-     - 0.024 mA
+     - 2,712
+     - VDD rail of the pad ring at the south-west corner, 1 um, at (309.0, 324.0)
+     - 0.052 mA
      - 1.0 mA
-     - 0.024
+     - 0.052
    * - Metal4
-     - 4,608
-     - VDD pin of the Ethernet queue, 4.42 um
-     - 0.172 mA
-     - 4.42 mA
-     - 0.039
+     - 4,618
+     - as Metal3
+     - 0.046 mA
+     - 1.0 mA
+     - 0.046
    * - Via4
      - 8,226
      - as Via1
-     - 0.050 mA
+     - 0.044 mA
      - 2.0 mA
-     - 0.025
+     - 0.022
    * - Metal5
-     - 7,415
+     - 7,425
      - VSS SRAM strap, 2 um, at (851.3, 1988.1)
-     - 0.119 mA
+     - 0.106 mA
      - 2.0 mA
-     - 0.060
+     - 0.053
    * - TopVia1
      - 6,243
-     - VSS SRAM strap to stripe, 4 cuts
-     - 0.253 mA
+     - VSS SRAM strap to stripe, 4 cuts, at (854.0, 1988.8)
+     - 0.224 mA
      - 2.8 mA
-     - 0.090
-   * - TopMetal1
-     - 7,148
-     - VDD ring beside the east pad, 10 um
-     - 4.34 mA
-     - 75 mA
-     - 0.058
-   * - TopVia2
-     - 767
-     - VSS stripe crossing, 4 cuts, at (2294.0, 1282.0)
-     - 0.72 mA
-     - 20 mA
-     - 0.036
-   * - TopMetal2
-     - 6,741
-     - VSS stripe, 4 um, at (2293.0, 1282.0)
-     - 2.56 mA
-     - 32 mA
      - 0.080
+   * - TopMetal1
+     - 7,179
+     - VDD ring beside the east pad, 10 um, at (2361.2, 1226.9)
+     - 3.98 mA
+     - 75 mA
+     - 0.053
+   * - TopVia2
+     - 783
+     - VSS stripe crossing, 4 cuts, at (2294.0, 1282.0)
+     - 0.64 mA
+     - 20 mA
+     - 0.032
+   * - TopMetal2
+     - 7,021
+     - VSS stripe, 4 um, at (2298.0, 1282.0)
+     - 2.36 mA
+     - 32 mA
+     - 0.074
 
-Every supply wire and via passes, with a worst ratio of 0.34 on VDD and 0.44 on VSS. The highest
-ratios are on Metal1 beside the east VSS pad, where the follow-pins run 47 um from the last VSS
-stripe (x = 2294 um) to the ring. The worst follow-pin segment there carries 0.091 mA in 0.44 um, a
-ratio of 0.41. The worst cell pins lie beside the stacked vias of that stripe, where the solver lets
-current enter the follow-pin through a cell's own pin. The top layers are used at under a tenth of
-their allowance, because the ring and straps are sized for drop.
+Every supply wire and via passes, with a worst ratio of 0.29 on VDD and 0.31 on VSS. The
+highest ratios are on Metal1, most of them in the eastern third of the logic band. The worst
+items are cell pins of 0.26 um, through which the solver lets follow-pin current pass beside a
+stripe's stacked vias (the VSS stripe at x = 2294 um for the worst one). The worst follow-pin
+segment carries 0.062 mA in 0.44 um beside the stacked vias of the VSS stripe at x = 2204 um, a
+ratio of 0.28. The top layers are used at under a tenth of their allowance, because the ring
+and straps are sized for drop.
+
+Each pad's whole current runs in its two or three straps, so the split straps carry the highest
+current per wire of the grid, in metal 14 to 20 um wide. They stay far below the layer's worst:
+the worst TopMetal1 and TopMetal2 items are 4 um stripes (0.053 and 0.074), and the worst
+TopVia2 array is a stripe crossing (0.032), so every strap and every strap's via array lies
+below these ratios at 1.25 times.
 
 The kit's process specification (SG13G2 Process Specification, section 2.15, Maximum Current
 Densities) gives the same limits for 0.01% failures in 11 years at 105 C. Derated by Black's
 equation with a current exponent of 2, a junction at 125 C for 15 years allows 0.50 of them for
 an activation energy of 0.7 eV and 0.43 for 0.9 eV. Half the limit therefore covers the
-requirement's conditions only up to about 0.7 eV. The worst ratio here, 0.44, leaves room for
-either case.
+requirement's conditions only up to about 0.7 eV. The worst ratio here, 0.31 of half the limit,
+is 0.16 of the LEF's figure and leaves room for either case.
 
 Maps
 ----
@@ -304,37 +325,40 @@ squares over the die, each square showing the worst value in it. Pads of the cor
 SRAMs are outlined. The drop maps are scaled to the largest fraction of the limit (a half, a
 quarter or an eighth) that still holds the worst drop, and the electromigration maps run from
 0.0001 to 1 on a logarithmic scale. Full-size maps are written to ``build/power``, and the copies
-below to ``doc/``, together with ``doc/power_maps.txt``, which names the run:
+below to ``doc/``, together with ``doc/power_maps.txt``, which names the run.
+
+The maps below come from the whole sign-off run of route-4 (release 1.0). Its layout and
+configuration are those of the run behind the tables, so the maps show the same figures.
 
 .. include:: power_maps.txt
 
 .. figure:: ir_vdd.png
 
-   Static drop on VDD at 1.25 times the workload's power, from the run named above (estimate).
+   Static drop on VDD at 1.25 times the workload's power, route-4 (estimate).
 
 .. figure:: ir_vss.png
 
-   Static drop on VSS at 1.25 times the workload's power, from the run named above (estimate).
+   Static drop on VSS at 1.25 times the workload's power, route-4 (estimate).
 
 .. figure:: em_vdd.png
 
-   VDD current at 1.25 times the workload over half the LEF limit, from the run named above
-   (estimate).
+   VDD current at 1.25 times the workload over half the LEF limit, route-4 (estimate).
 
 .. figure:: em_vss.png
 
-   VSS current at 1.25 times the workload over half the LEF limit, from the run named above
-   (estimate).
+   VSS current at 1.25 times the workload over half the LEF limit, route-4 (estimate).
 
 Running the checks
 ------------------
 
-The figures in the tables come from ``build/signoff/power_ir``, a run of the power and ir checks
-alone on the route-1 layout (sha256 01beda4b48cbcac1) with the feed points above. The whole sign-off
-run of the same layout reports the same power figures. On the route-3 layout the whole sign-off
-run's ir check passed with 1.99 mV (0.17%) on VDD and 2.40 mV (0.20%) on VSS at the workload,
-2.49 and 3.00 mV at 1.25 times, and ``make em`` on its currents found a worst ratio of 0.31 on VDD
-and 0.44 on VSS. The maps are drawn from that route-3 run (``doc/power_maps.txt``).
+The figures in the tables come from ``build/signoff/ir4``, a sign-off run on the route-4 layout
+(``build/flow/eco/porthole.def``, sha256 aa901789a07af93c) with the 27 feed points above. That
+run judged the ir check alone, which passed with 0.166% on VDD and 0.189% on VSS against its
+1.6%. The power table sums the instance power that the run wrote (``power/instances.tsv``) in
+the groups of the sign-off's power check, with the sequential cells and the clock network taken
+from ``power/clocks.log``. The same sums give the power check's own figures on route-1
+(``build/signoff/power_ir``). ``make em IR_RUN=build/signoff/ir4`` passed on the run's currents
+with a worst ratio of 0.3100.
 
 Both scripts read the ``ir`` folder of a sign-off run and the layout, LEF list and report that the
 run keeps beside it. ``make em`` runs the electromigration check, writes every checked wire and via
@@ -345,11 +369,14 @@ to ``build/power/VDD.em.csv`` and ``build/power/VSS.em.csv``, and exits non-zero
 What is not covered:
 
 * Currents come from the typical corner. At the fast corner's 1.32 V the switching current rises
-  by about a tenth, and leakage at 125 C by far more, but leakage is 0.03% of the core's power
+  by about a tenth, and leakage at 125 C by far more, but leakage is 0.04% of the core's power
   here.
 * The pads' own supply current flows in the pad ring, outside this grid, and is not checked.
 * Current is spread evenly over the cuts of a via array, so crowding at the ends of an array is
   not seen. The via ratios stay under 0.1.
+* The solver meshes a wide wire as parallel branches in places, and each branch is judged
+  against the whole wire's width, so the current of a wide wire split into branches is read
+  low. The pad straps, the widest wires, are the ones where this matters.
 * Pin shapes drawn as polygons in a LEF are not read, so a segment on one is held to the
   minimum width.
 * Only the DC average limit is checked. Peak and RMS currents of the signal wires are outside

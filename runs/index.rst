@@ -49,3 +49,11 @@ named in the records.
      - 0
      - 0
      - 1,331,621
+   * - route-4
+     - final database, ECO stage, GDS with bond pads, whole sign-off
+     - 24,530 (32,083 placed)
+     - +1.159, 0
+     - +0.053, 0 (every mode)
+     - 0
+     - 0
+     - 1,320,080
