@@ -185,3 +185,70 @@ beside an SRAM, where the rows can be told apart), ``route-4-density.png`` (plac
 20 um bins, fullest bin 88.1%, none full) and ``route-4-congestion.png`` (a fresh global route
 in openroad, which spreads usage over the layers differently from the router: 28 of 29,336
 bins at 100%, no overflow).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout with an empty build folder
+(commit 2e19c51 for the layout; the sign-off configuration of commit 450976e, which changes only
+``signoff/``). The layout was built once more there and its final DEF equals the one of the main
+build byte for byte. Two whole runs were stopped before the one that counts, each on a fault of
+the configuration that a partial run had already shown:
+
+* the old feed points, three of which lay between the split straps (``ir`` stopped, above);
+* the ``[[allow]]`` entry for the unread ``cam_hsync`` input, which matched no finding any more:
+  the pin's net now reaches a bond pad, which has no Liberty view, so the structure check takes
+  it as possibly read. The entry was removed.
+
+A DRC run alone on the main build's GDS (``--only drc``, 80 minutes) had shown that the slit
+markers were gone and that the kit's recommended rule Pad.fR marks 1,044 places where a bond pad
+meets its I/O cell, which the sign-off does not count. The pending rows for the slits were then
+removed.
+
+The counted run ended in SIGNOFF OPEN after 88 minutes: 28 checks passed and ``electrical``
+stayed open on its ``tool:`` row (six bidirectional ports, 5.29 pF against the board driver
+model's 1.2 pF, every mode and corner). Every own check passed: targets and scan shift on the
+final database, trunks, four-state reset, depth, routed reports, EM (worst 0.31) and the maps.
+Its figures are in ``runs/signoff.csv``.
+
+.. list-table:: Sign-off of route-4 against route-3
+   :header-rows: 1
+
+   * - check
+     - route-3
+     - route-4
+   * - ``grid``
+     - 2 open (``fed/IOVDD``, ``fed/IOVSS``)
+     - 11 of 11
+   * - ``drc``
+     - 12 markers (Slt.c.TM1 5, Slt.c.TM2 7)
+     - 3 of 3, no marker counted
+   * - ``lvs``
+     - 25 of 25
+     - 26 of 26
+   * - ``slack``
+     - 63 of 63
+     - 63 of 63, setup +1.160 (func, slow), hold +0.053 (fast)
+   * - ``bench``, ``gatesim``
+     - 11 runs, 22 of 22
+     - 12 runs (``bist_fault`` added), 24 of 24
+   * - ``coverage``, ``mutants``
+     - 96.8% and 94.8%; 26 of 30
+     - 97.1% and 95.3%; 27 of 30
+   * - ``ir`` at the workload
+     - 0.17% VDD, 0.20% VSS
+     - 0.17% VDD, 0.19% VSS
+   * - ``power``
+     - 61.40 mW (summed from its instance power; the run stopped before its report)
+     - 60.46 mW
+   * - ``electrical``
+     - open, ``tool:``
+     - open, ``tool:``
+   * - ``record``
+     - open
+     - written (15 figures)
+
+A trial of bond pads moved 7 um out with a metal neck to each I/O cell, which would clear the
+Pad.fR markers, was begun on the main build and left: global routing then took the pads' outer
+nets for routable nets through the pad ring until they were marked special, and the router's
+checker took a Metal2 neck and the bond pad's pin for one wire over Metal2's 30 um maximum width.
