@@ -351,14 +351,12 @@ configuration are those of the run behind the tables, so the maps show the same 
 Running the checks
 ------------------
 
-The figures in the tables come from ``build/signoff/ir4``, a sign-off run on the route-4 layout
-(``build/flow/eco/porthole.def``, sha256 aa901789a07af93c) with the 27 feed points above. That
-run judged the ir check alone, which passed with 0.166% on VDD and 0.189% on VSS against its
-1.6%. The power table sums the instance power that the run wrote (``power/instances.tsv``) in
-the groups of the sign-off's power check, with the sequential cells and the clock network taken
-from ``power/clocks.log``. The same sums give the power check's own figures on route-1
-(``build/signoff/power_ir``). ``make em IR_RUN=build/signoff/ir4`` passed on the run's currents
-with a worst ratio of 0.3100.
+The figures in the tables come from release 1.0's whole sign-off run on route-4 (``make
+signoff`` from a clean checkout, layout ``build/flow/eco/porthole.def``, sha256
+aa901789a07af93c) with the 27 feed points above. Its power check passed (5 of 5) with 60.46 mW
+and every pin annotated, and its ir check passed with 0.166% on VDD and 0.189% on VSS against
+its 1.6%. ``make em`` on its currents passed with a worst ratio of 0.3100, and ``make
+power-maps`` drew the maps.
 
 Both scripts read the ``ir`` folder of a sign-off run and the layout, LEF list and report that the
 run keeps beside it. ``make em`` runs the electromigration check, writes every checked wire and via

@@ -7,94 +7,151 @@ the PHY die over a 20-bit, 100 MHz link. A preemptive scheduler lets a control p
 video or Ethernet packet at a word boundary, so that it reaches the link FIFO within 12 core
 cycles. Upstream it deframes a 4-bit, 50 MHz link into an Ethernet queue and a control queue,
 which drive RMII transmit, an I2C master and the GPIO outputs. The chip is one flat level,
-`porthole`: a 90-pad ring, the core logic (`porthole_core`) and six SRAMs.
+`porthole`: a 90-pad ring with bond pads, the core logic (`porthole_core`) and six SRAMs, on a
+2,720 x 2,720 um die.
 
-![routed chip, run route-3](doc/porthole.png)
+**Release 1.0** is the layout of run route-4, built from a clean checkout of commit `@COMMIT@`
+by `make signoff`.
 
-**Status: not signed off.** The chip is routed to a GDS with seal ring and fill (run route-3,
-on the frozen RTL), and the whole sign-off run on it passed every check except four: `grid`
-(the I/O supply nets), `electrical` (a fault of the check on bidirectional ports), `drc`
-(slits in the TopMetal pad straps) and `record`. Each stands in `signoff/pending` with its figure and
-cause. The chip is flat, so the sign-off's timing is its flat timing.
+![routed chip, run route-4](doc/porthole.png)
+
+**Status: not signed off.** The chip is routed to a GDS with bond pads, seal ring and fill (run
+route-4, on the frozen RTL), and `make signoff` from a clean checkout ended in SIGNOFF OPEN: 28
+checks passed, DRC and LVS among them, and one stayed open, `electrical`, on a fault of the
+check (a `tool:` row of `signoff/pending`). Every own check of a target passed. The release run
+(`signoff run signoff/porthole.toml --release`) @RELEASE@ The chip is flat, so the sign-off's
+timing is its flat timing.
 
 ## Targets and results
 
-Figures come from the runs named; route-3 is the layout built at commit `9d39a16` from the RTL frozen at commit `13a3554`, and its sign-off ran with the configuration of commit `716f8ab`. `runs/index.rst` has the
-table of runs and a record of each.
+Figures come from release 1.0's whole sign-off run (`make signoff`, recorded in
+`runs/signoff.csv`) and its own checks, on the layout of run route-4 built from commit
+`@COMMIT@`, unless another source is named. The RTL is the one frozen at commit `13a3554`.
+`runs/index.rst` has the table of runs and a record of each.
 
-| target (requirements) | limit | result | run |
+| target (requirements) | limit | result | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.696 ns) | setup and hold met in func, shift and bist at slow, typical and fast (sign-off slack 63 of 63); flow report +1.111 ns setup slow, +0.074 ns hold fast | route-3 sign-off |
-| link, ref, pixel clocks | 100, 50, 96 MHz | met; flow report +2.213, +4.183, +3.040 ns setup slow | route-3 sign-off |
-| port budgets, uncertainty, 5% derate | as locked | sign-off sdc 31 of 31, clocks 27 of 27 | route-3 sign-off |
+| core clock | 115 MHz (8.696 ns) | met in func, shift and bist at slow, typical and fast (sign-off slack 63 of 63): setup +1.160 ns (func, slow), hold +0.053 ns (fast) | release sign-off |
+| link, ref, pixel clocks | 100, 50, 96 MHz | met; flow report +2.375, +4.003, +3.320 ns setup at the slow corner | release sign-off, `make report_route` |
+| port budgets, uncertainty, 5% derate | as locked | sign-off sdc 31 of 31, clocks 27 of 27, constrained 26 of 26, exceptions 3 of 3 | release sign-off |
 | uncut 256-byte video packet | at most 106 link cycles | 106 | bench `workload` |
 | control packet to link FIFO | at most 12 core cycles | 8 (worst seen; RTL assertion on every packet) | bench `workload` |
-| throughput at `DESC_DEPTH` 8 | unchanged | same traffic and figures as at 24 | `make depth-check` |
-| size | about 31,000 cells after scan (estimate) | 24,524 at `DESC_DEPTH` 24; the specification's size is corrected | route-3 synthesis |
-| utilization | 52% | 51.9% at the floorplan, 54% routed with repair | route-3 |
-| static IR drop at 1.25 x workload | 2% per rail (1.6% locked at the workload) | sign-off ir passes; 0.21% VDD, 0.25% VSS at 1.25 x (typical corner, estimate) | route-3 sign-off |
-| supply EM at 1.25 x workload | half the LEF DC limit | worst 0.44 of it (typical-corner currents, estimate) | `make em` on route-3 |
-| clock trunks | 2x width and spacing, Metal4 and Metal5 | core_clk 406 um, link_clk 424 um on the rule | route-3 |
-| signal layers | Metal1 to Metal5 | sign-off routing 6 of 6 | route-3 sign-off |
-| LVS | clean | 25 of 25 | route-3 sign-off |
-| DRC | clean, no waiver | 12 slit markers on the TopMetal pad straps; everything else clean | route-3, re-streamed GDS |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | 11 runs pass; lines 96.8%, branches 94.8%; mutants 26 of 30 and 20 of 20 | route-3 sign-off |
-| BIST on the final netlist | passes | every bench run, `bist` included, passes on the routed netlist (gatesim 22 of 22) | route-3 sign-off |
-| equivalence | proved | placed netlist equal to the RTL; sign-off equiv and rtl pass | `make equiv`, route-3 sign-off |
-| full scan, 8 chains | shift through every chain | 8 chains of 167 to 1,109 flops shift clean | `make scan-shift` |
+| throughput at `DESC_DEPTH` 8 | unchanged | same traffic and figures as at 24 | `make depth-check` in `make signoff` |
+| size | about 31,000 cells after scan (estimate) | 24,506 cells (6,710 registers) at `DESC_DEPTH` 24; the specification's size is corrected | release sign-off |
+| die outline | at most 7,398,400 um2 (goal) | 2,720 x 2,720 um, 7,398,400 um2 | release sign-off goals 3 of 3 |
+| utilization | 52%, core fixed at RTL freeze | 51.84% at the floorplan in the frozen 1,951.20 x 1,273.86 um core; 53.1% routed with repair | `make check-targets-final`, release sign-off |
+| static IR drop at 1.25 x workload | 2% per rail (1.6% locked at the workload) | 0.21% VDD, 0.24% VSS at 1.25 x; sign-off ir 0.19% at the workload (typical corner, estimate) | release sign-off, `make power-maps` |
+| supply EM at 1.25 x workload | half the LEF DC limit (125 C, 15 years) | worst 0.31 of it (typical-corner currents, estimate) | `make em` in `make signoff` |
+| power at the workload | | 60.46 mW, 33.88 mW of it in the pads (typical corner, estimate) | release sign-off |
+| clock trunks | 2x width and spacing, Metal4 and Metal5 | core_clk 406 um, link_clk 424 um on the rule | `make trunks` in `make signoff` |
+| signal layers | Metal1 to Metal5 | sign-off routing 6 of 6, 0 router markers, no signal wire on TopMetal1 or TopMetal2 | release sign-off |
+| LVS | clean | 26 of 26 | release sign-off |
+| DRC | clean, no waiver | main, density and extra decks clean (3 of 3); see the note on Pad.fR below | release sign-off |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; lines 97.1%, branches 95.3%; mutants 27 of 30 (90%) and 20 of 20 | release sign-off |
+| BIST on the final netlist | passes, fail shown on `gpio[2]` | every bench run passes on the routed netlist (gatesim 24 of 24): `bist` shows pass on `gpio[3]`, `bist_fault` fail on `gpio[2]` | release sign-off |
+| equivalence | proved | placed netlist equal to the RTL; sign-off equiv 6 of 6 and rtl 6 of 6 | `make equiv` in CI, release sign-off |
+| full scan, 8 chains | shift through every chain | 8 chains of 167 to 1,109 flops shift clean on the final database | `make scan-shift-final` in `make signoff` |
+| floorplan and scan targets | as planned | pad sides, macro rows and orientation, keep-out, layers, chains, outline met on the final database | `make check-targets-final` in `make signoff` |
 
 ## Open items
 
-The rows of `signoff/pending`, each with its figure:
+The one row of `signoff/pending`:
 
-* `grid` `fed/IOVDD` and `fed/IOVSS`: the I/O supplies run only inside the pad cells' ring and
-  have no wire in the database on which a feed point could stand.
-* `electrical` `capacitance`: a fault of the check (`tool:`). On the six bidirectional ports it
-  holds the locked 5 pF board load against the 1.2 pF limit of the locked board driver model,
-  which is outside the chip. The pads' own pins carry 5.29 pF inside their delay tables.
-* `drc`: 12 markers, all on the grid's TopMetal pad straps, which are 34 to 82 um wide and need
-  slits above 30 um (Slt.c.TM1 5, Slt.c.TM2 7). The main, density and extra decks found
-  nothing else on route-3's GDS, re-streamed with the fixed fill (DRC run alone, 60 minutes).
-* `record`: no whole run has been recorded into `runs/signoff.csv`.
+* `electrical` `capacitance`, a fault of the check (`tool:`). On the six bidirectional ports
+  (`gpio[3:0]`, `i2c_scl`, `i2c_sda`) it holds the locked 5 pF board load (5.29 pF seen) against
+  the 1.2 pF limit of the locked board driver model `sg13g2_buf_4`, a cell outside the chip. No
+  cell that the limits allow as a board driver reaches 5 pF (`sg13g2_buf_16` reaches 4.8 pF).
+  The chip's side is covered by the pads' own pins: listed under `[[timing.macro_pin]]`, they are
+  held by the same check to their delay tables, which reach 10 pF, and those items pass.
 
-Known weaknesses that no check fails: the bench checks the link output timing as changes
-within 4.0 ns of `link_txclk`, stricter than the SDC; a link reset within one REF_CLK cycle
-after RMII transmit raises TX_EN drops the next frame instead of resending it (a window of
-about 15 ns a frame); four mutants survive (`psl_mbist` wait count, `psl_rmii_rx` overflow
-flag, `psl_queue_manager` control free count, the divider reset synchronizer's output), two of
-them shown equivalent by reasoning and one touching the divider's phase after reset, which the
-specification does not fix.
+The kit's recommended rule Pad.fR (7 um of metal leaving a bond pad) marks 1,044 places where a
+bond pad meets its I/O cell, because the cell's own pin strip is 3 um deep before a gap to its
+I/O ring. The sign-off counts no marker inside the I/O cells and bond pads. A neck of metal
+between a bond pad moved 7 um out and its cell would clear them; it was begun and left out of the
+layout, because the router's checker takes a Metal2 neck and the bond pad's pin for one wire over
+Metal2's 30 um maximum width.
+
+Known weaknesses that no check fails:
+
+* The bench checks the link output timing as changes within 4.0 ns of `link_txclk`, stricter
+  than the SDC.
+* A link reset within one REF_CLK cycle after RMII transmit raises TX_EN drops the next frame
+  instead of resending it (a window of about 15 ns a frame).
+* Three of the sign-off's mutants survive. Two are equivalent: in `psl_rmii_rx` the mutated
+  state bit changes only the overflow branch, which a preamble flag that is set only in the
+  preamble state keeps from acting (a k-induction proof outside the repository agreed), and
+  in `psl_queue_manager` the control class's free count is only compared with 4, while at most
+  96 of its 256 halfwords are ever in use. The third, a wait count in `psl_mbist`, changes how
+  long the ingress ports stay closed when BIST is disabled during its two-cycle entry state;
+  the specification states no bound for that, so no test can fail it.
+* The structure check reads the bond pad cells without a Liberty view and so takes any pin
+  net that reaches a bond pad as possibly read; `cam_hsync`, which the packer never reads, is
+  therefore no longer reported as an unread input.
+* Electromigration and drop rest on typical-corner currents and abstract SRAM views, and the
+  pads' own supply current in the I/O ring is not analysed.
+* Synthesis maps with the kit's standard-cell Liberty, while the layout and the sign-off time
+  with the flow platform's earlier revision of it.
 
 ## Using the repository
 
 The test command is `make ci`, which CI runs through `.ci/run`. It checks the lock, the
-design description, every bench run and the mutants with the sign-off command, runs the
-reference model's tests and a four-state reset check, takes the chip through synthesis, floorplan,
-scan and placement, proves the placed netlist equal to the RTL, runs the early sign-off on the
-placed design and checks the floorplan and scan targets and a shift through every chain.
+design description, every bench run, coverage and the mutants with the sign-off command, runs
+the reference model's tests and a four-state reset check, takes the chip through synthesis,
+floorplan, scan and placement, proves the placed netlist equal to the RTL, runs the early
+sign-off on the placed design and checks the floorplan and scan targets and a shift through
+every chain.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks above (about 10 minutes) |
+| `make ci` | the checks above (about 11 minutes) |
 | `make place` | RTL to the placed database in `build/flow/detail_place` |
-| `make report_route` | the routed database, the GDS with seal ring and fill, and the routed reports |
-| `make signoff_full` | the whole sign-off run on the routed chip (about 90 minutes, most of it DRC) |
+| `make gds` | the clock tree, routing, final repair and ECO stage, and the GDS with bond pads, seal ring and fill |
+| `make report_route` | the routed timing by mode and corner, trunks, counts and the layout picture |
+| `make signoff` | from a clean checkout: the chip to GDS, the whole sign-off and every own check of a target (about 2.5 hours, most of it DRC); `SIGNOFF_FLAGS=--record` records the figures |
+| `make views` | the hand-off views into `build/views`, each read back |
+| `make pad-order` | `doc/pad_order.rst` from the final layout |
+| `make run_pictures RUN=name` | layout, density and congestion pictures of a run into `runs/` |
 | `make em power-maps` | electromigration check and the drop and current maps from the last sign-off run |
 | `make model` | the Murphi models of the link protocol (outside CI; needs the `rumur` package) |
 | `make depth-check` | the workload at `DESC_DEPTH` 8 and at the chosen depth |
+
+`make signoff` runs, besides the sign-off command: the floorplan and scan target check and the
+shift through every chain on the final database, the clock trunk check, the four-state reset
+check, the depth check, the routed reports, and after the command the electromigration check
+and the maps. It fails when any of them fails or the command's verdict is neither PASS nor OPEN.
 
 The project needs the machine's `signoff` command, which is the sign-off; only SIGNOFF PASS
 signs the chip off. The synthesis, layout, simulation and equivalence tools, their versions and
 which step each runs are in `tools/README.rst`. `build/` holds every result and is not committed.
 
-Documents, in `doc/`: `specification.rst` (the design, formats, registers, resets and the
-control schedule), `interface.rst` (pins, pin timing, and what happens where requests meet),
-`design_review.rst` (review findings and the tests that cover them), `models.rst` (the protocol
-models), `floorplan.rst`, `layout.rst` and `power.rst` (with the drop and current maps).
+## Hand-off views
 
-## RTL freeze
+`make views` writes these into `build/views/` from the ECO stage's database and reads each back
+(`build/views/readback.txt`; results in `doc/integration.rst`).
 
-The RTL is frozen at commit `13a3554` with `DESC_DEPTH` = 24 and 24,524 cells after synthesis (route-3).
-The core outline that 52% utilization gives, 1,951 x 1,206 um, is derived in
-`doc/floorplan.rst`. Later RTL changes need a reason from a report, a review finding or a
+| view | file | corner and mode |
+|---|---|---|
+| GDS with bond pads, seal ring and fill | `porthole.gds` | |
+| chip LEF: outline, bond pad pins, obstructions | `porthole.lef` | |
+| timing models | `porthole_func_slow_1p08V_125C.lib`, `porthole_func_typ_1p20V_25C.lib`, `porthole_func_fast_1p32V_m40C.lib` | `func` mode, each corner in a session of its own |
+| netlist without and with physical-only cells | `porthole.v`, `porthole_physical.v` | |
+| SPEF | `porthole_slow_1p08V_125C.spef`, `porthole_typ_1p20V_25C.spef`, `porthole_fast_1p32V_m40C.spef` | the kit's one rule set; wire capacitance x 1.12 (max RC), x 1 and x 0.88 (min RC) |
+| SDC as the timer writes it | `porthole_func.sdc`, `porthole_shift.sdc`, `porthole_bist.sdc`, with the sources in `constraints/` | each mode |
+
+## Outline and RTL freeze
+
+The RTL is frozen at commit `13a3554` with `DESC_DEPTH` = 24 (24,524 cells after synthesis in
+route-3, 24,530 in route-4). The outline is fixed with it, as constants of
+`flow/floorplan.py`: a die of 2,720 x 2,720 um (7.40 mm2) and a core of 1,951.20 x 1,273.86 um
+(2.49 mm2) at (384.00, 721.98) um, which the frozen netlist fills to 51.84%. The floorplan
+chapter derives both. Later RTL changes need a reason from a report, a review finding or a
 failing test.
+
+## Documents
+
+In `doc/`: `specification.rst` (the design, formats, registers, resets and the control
+schedule), `interface.rst` (pins, pin timing, and what happens where requests meet),
+`design_review.rst` (review findings and the tests that cover them), `models.rst` (the protocol
+models), `floorplan.rst`, `layout.rst`, `power.rst` (with the drop and current maps),
+`integration.rst` (integration notes) and `pad_order.rst` (the pads in bonding order, generated
+by `flow/pad_order.py`).
