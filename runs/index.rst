@@ -16,6 +16,7 @@ named in the records.
      - hold WNS, TNS
      - overflow
      - router markers
+     - DRC markers (kit decks)
      - area (um2)
    * - place-1
      - detailed placement, ideal clocks
@@ -24,6 +25,7 @@ named in the records.
      - -0.60, -64.5
      - 0
      - not routed
+     - not run
      - not recorded
    * - route-1
      - final database, GDS and sign-off
@@ -32,6 +34,7 @@ named in the records.
      - +0.064, 0
      - 0
      - 0
+     - 451,700 (fill 451,688, slit 12)
      - 1,338,529
    * - route-2
      - final database, GDS and sign-off of layout and timing
@@ -40,6 +43,7 @@ named in the records.
      - +0.053, 0
      - 0
      - 0
+     - 8,033 on the first stream (fill 8,021, slit 12); 12 slit on the second
      - 1,329,787
    * - route-3
      - final database, GDS and sign-off, frozen RTL
@@ -48,6 +52,7 @@ named in the records.
      - -0.234, -7.39 in shift (func +0.074, 0)
      - 0
      - 0
+     - 12 (slit)
      - 1,331,621
    * - route-4
      - final database, ECO stage, GDS with bond pads, whole sign-off
@@ -56,4 +61,5 @@ named in the records.
      - +0.053, 0 (every mode)
      - 0
      - 0
+     - 0 counted (1,044 Pad.fR inside the I/O cells, not counted)
      - 1,320,080

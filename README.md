@@ -10,8 +10,9 @@ which drive RMII transmit, an I2C master and the GPIO outputs. The chip is one f
 `porthole`: a 90-pad ring with bond pads, the core logic (`porthole_core`) and six SRAMs, on a
 2,720 x 2,720 um die.
 
-**Release 1.0** is the layout of run route-4, built from a clean checkout of commit `@COMMIT@`
-by `make signoff`.
+**Release 1.0** is the layout of run route-4, built from a clean checkout by `make signoff` at
+commit `450976e` (the layout's scripts there equal those of `2e19c51`, where the checkout's build
+began).
 
 ![routed chip, run route-4](doc/porthole.png)
 
@@ -26,7 +27,7 @@ timing is its flat timing.
 
 Figures come from release 1.0's whole sign-off run (`make signoff`, recorded in
 `runs/signoff.csv`) and its own checks, on the layout of run route-4 built from commit
-`@COMMIT@`, unless another source is named. The RTL is the one frozen at commit `13a3554`.
+`450976e`, unless another source is named. The RTL is the one frozen at commit `13a3554`.
 `runs/index.rst` has the table of runs and a record of each.
 
 | target (requirements) | limit | result | source |
