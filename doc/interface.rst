@@ -183,7 +183,8 @@ The table gives the outcome wherever two requests can meet on one register, queu
        reset again when the march ends
    * - BIST enable cleared during the march
      - BIST_EN falls under the macro's rule, the datapath is reset, and BIST returns to idle
-       without done, pass or fail
+       without done, pass or fail; the ingress ports reopen on the core clock edge that the
+       specification's memory test section gives for the step the write meets
    * - a control descriptor while a video or Ethernet packet is being read
      - the packet is cut after the reads already issued (at most two words); if no read of
        the fragment has been issued yet or its last read has been issued, it is not cut and

@@ -492,6 +492,45 @@ the datapath is reset again. While BIST.enable stays 1, ``gpio[3]`` shows pass a
 ``gpio[2]`` shows fail (both low while busy). Writing 0 releases the pins and reopens the
 ingress ports.
 
+The controller enters the test in three steps before the march. It waits for the scheduler
+to finish the packet in flight (one cycle when the scheduler is idle), asserts the datapath
+reset and holds it for four cycles (the reset step), and then spends two cycles in the entry,
+in which BIST_EN rises while the datapath reset is still held.
+
+Core clock rising edges after a write that clears BIST.enable are counted from edge 1, the
+first rising edge of ``core_clk`` after the 40th rising edge of ``spi_sck``. The write takes
+effect on edge 4, where ``gpio[3:2]`` are released. When the ingress ports accept traffic
+again depends only on the step that the controller is in between edges 4 and 5, as the
+table gives. An edge in the table is the one on which the signal changes. A change on ``gpio[1:0]`` that reaches the pin
+before the edge in the last column is lost.
+
+.. list-table:: Ports after BIST.enable is cleared
+   :header-rows: 1
+
+   * - step between edges 4 and 5
+     - ingress enables return
+     - datapath reset ends
+     - first ``gpio[1:0]`` change that is an event
+   * - waiting for the scheduler, or done
+     - edge 6
+     - not reset
+     - after edge 4
+   * - reset step
+     - edge 6
+     - edge 9
+     - after edge 8
+   * - entry or march
+     - edge 12
+     - edge 15
+     - after edge 14
+
+The camera, RMII and I2S ports are held by the same enables and datapath reset, behind their
+own synchronizers. If the write lands in the six cycles of datapath reset that follow a
+completed march, that reset runs to its end, the ports accept traffic when it ends, and the
+controller returns to idle without done. Because one SPI write outlasts the reset step and
+the entry, edge 4 can fall in them only while a packet in flight holds the wait, for
+instance one that a stopped ``link_clk`` keeps from leaving.
+
 Test structure
 --------------
 

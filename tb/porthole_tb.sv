@@ -25,10 +25,16 @@ module porthole_tb;
     end
   end
 
+  // link_hold stops link_clk low, and its release gives a rising edge at once
+  logic link_hold = 1'b0;
+
   initial begin
     #1.3;
     forever begin
       #(link_period / 2.0);
+      if (!link_clk && link_hold) begin
+        wait (!link_hold);
+      end
       link_clk = ~link_clk;
     end
   end
@@ -1127,6 +1133,129 @@ module porthole_tb;
     pass_pin_rises++;
   end
 
+  // one spi write outlasts the test's entry, so a packet held on the stopped link keeps the
+  // test waiting for the scheduler until link_clk restarts, restart_edge core edges after
+  // edge 1 (the first core edge after the 40th spi_sck edge of the clearing write). pins 0,
+  // 1 and 2 change after edges 7, 13 and 14, and accepted shows which of them made an event
+  task automatic bist_abort_point(input int restart_edge, output logic [2:0] accepted);
+    int pixels [8] = '{40, 40, 40, 40, 40, 40, 40, 40};
+    int writes_seen;
+    int edge_one;
+    realtime aligned_at;
+
+    link_hold = 1'b1;
+    #(3.0 * link_period);
+    camera_frame(1, pixels, 0);
+    #2000;
+    write_edge(REG_BIST, 32'h1);
+    wait (!u_spi.busy);
+    #1000;
+
+    // the clearing write starts 3 ns after a core edge, so edge 1 is known in advance
+    @(posedge core_clk);
+    aligned_at = $realtime;
+    #3;
+    edge_one = int'($ceil((3.0 + 80.0 * u_spi.half_period) / core_period));
+    writes_seen = u_spi.final_edges;
+    u_board.control_changed_recent = 4'h0;
+    fork
+      reg_write(REG_BIST, 32'h0);
+      begin
+        repeat (edge_one + restart_edge - 1) @(posedge core_clk);
+        #2.0;
+        link_hold = 1'b0;
+      end
+    join_none
+    wait (u_spi.final_edges != writes_seen);
+    @(posedge core_clk);
+    if ($realtime - aligned_at - edge_one * core_period > 0.1 ||
+        $realtime - aligned_at - edge_one * core_period < -0.1) begin
+      fail($sformatf("edge 1 of the clearing write is %0.3f ns after the aligned edge",
+                     $realtime - aligned_at));
+    end
+
+    for (int n = 1; n < 15; n++) begin
+      #(core_period / 2.0);
+      case (n)
+        3: if (gpio[3:2] !== 2'b00) fail($sformatf("gpio[3:2] = %b before edge 4", gpio[3:2]));
+        4: if (gpio[3:2] !== 2'b11) fail($sformatf("gpio[3:2] = %b after edge 4", gpio[3:2]));
+        6: begin
+          gpio_value[2] = 1'b1;
+          gpio_drive[2] = 1'b1;
+        end
+        7: gpio_value[0] = ~gpio_value[0];
+        13: gpio_value[1] = ~gpio_value[1];
+        14: gpio_value[2] = 1'b0;
+        default: ;
+      endcase
+      @(posedge core_clk);
+    end
+    #4000;
+    accepted = {u_board.control_changed_recent[0], u_board.control_changed_recent[1],
+                u_board.control_changed_recent[2]};
+
+    // pin 2 back to its pull-up level before the next test drives it
+    gpio_value[2] = 1'b1;
+    #2000;
+    gpio_drive[2] = 1'b0;
+  endtask
+
+  // each point restarts link_clk one core cycle earlier, so edge 4 meets the wait for the
+  // scheduler (111 accepted), the four cycles of entry reset (011), then the entry and the
+  // march (001)
+  localparam int ABORT_POINTS = 11;
+  localparam int ABORT_FIRST_RESTART = -20;
+
+  task automatic bist_abort_sweep();
+    logic [2:0] accepted [ABORT_POINTS];
+    int position;
+    int waiting;
+    int resetting;
+    int later;
+    string seen;
+
+    u_board.open_loss(4'b1111, 1'b1);
+    u_rmii.open_loss();
+    link_close_allowed = 1'b1;
+    rmii_close_allowed = 1'b1;
+    clocks_checked = 1'b0;
+    for (int i = 0; i < ABORT_POINTS; i++) begin
+      bist_abort_point(ABORT_FIRST_RESTART - i, accepted[i]);
+    end
+
+    seen = "";
+    foreach (accepted[i]) begin
+      seen = {seen, $sformatf(" %03b", accepted[i])};
+    end
+    note($sformatf("BIST cleared in its entry, pins accepted:%s", seen));
+    position = 0;
+    waiting = 0;
+    resetting = 0;
+    later = 0;
+    while (position < ABORT_POINTS && accepted[position] == 3'b111) begin
+      waiting++;
+      position++;
+    end
+    while (position < ABORT_POINTS && accepted[position] == 3'b011) begin
+      resetting++;
+      position++;
+    end
+    while (position < ABORT_POINTS && accepted[position] == 3'b001) begin
+      later++;
+      position++;
+    end
+    if (position != ABORT_POINTS || waiting == 0 || resetting != 4 || later < 3) begin
+      fail($sformatf("BIST cleared in its entry: pins accepted%s, %s", seen,
+                     "expected 111 at first, then four 011 and at least three 001"));
+    end
+
+    clocks_checked = 1'b1;
+    u_board.close_loss(4'b1111);
+    u_rmii.close_loss();
+    link_close_allowed = 1'b0;
+    rmii_close_allowed = 1'b0;
+  endtask
+
   task automatic test_bist(input logic fault);
     logic [31:0] value;
     logic [1:0] result;
@@ -1137,6 +1266,9 @@ module porthole_tb;
     watchdog_ns = 3000000;
     gpio_drive = 4'b0011;
     u_board.state_mask = 4'b0011;
+    if (!fault) begin
+      bist_abort_sweep();
+    end
     video_lines = 4;
     video_pixels = '{496, 300, 496, 301, 496, 496, 496, 496};
     start_audio(40.0);

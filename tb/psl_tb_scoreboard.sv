@@ -95,6 +95,7 @@ module psl_tb_scoreboard
   logic [31:0] control_last_stamp = 32'h0;
   logic stamp_known = 1'b0;
   logic [3:0] control_changed_union = 4'h0;
+  logic [3:0] control_changed_recent = 4'h0;
   int control_full_switches = 0;
   int control_i2c = 0;
 
@@ -482,6 +483,7 @@ module psl_tb_scoreboard
     end
     control_last_state = state;
     control_last_stamp = stamp;
+    control_changed_recent |= changed;
     stamp_known = 1'b1;
     control_have_state = 1'b1;
     control_last_time = $time;
