@@ -63,3 +63,12 @@ named in the records.
      - 0
      - 0 counted (1,044 Pad.fR inside the I/O cells, not counted)
      - 1,320,080
+   * - release-1.0
+     - release run (``--release``) on route-4's layout: SIGNOFF FAIL on the open ``electrical`` row
+     - 24,506 (sign-off's count)
+     - +1.160, 0
+     - +0.053, 0
+     - 0
+     - 0
+     - 0 counted, extra rules left out at a release
+     - 656,822 cells and 663,258 SRAMs

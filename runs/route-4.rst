@@ -211,6 +211,46 @@ model's 1.2 pF, every mode and corner). Every own check passed: targets and scan
 final database, trunks, four-state reset, depth, routed reports, EM (worst 0.31) and the maps.
 Its figures are in ``runs/signoff.csv``.
 
+The check lines of the counted run, as printed:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    6 of 6 items passed, 56 s
+   PASS  antenna      1 of 1 items passed, 144 s
+   PASS  placement    3 of 3 items passed, 177 s
+   PASS  equiv        6 of 6 items passed, 182 s
+   PASS  crossings    17 of 17 items passed, 241 s
+   PASS  grid         11 of 11 items passed, 327 s
+   PASS  bench        17 of 17 items passed, 364 s
+   PASS  coverage     3 of 3 items passed, 415 s
+   PASS  macros       15 of 15 items passed, 540 s
+   PASS  parasitics   3 of 3 items passed, 550 s
+   OPEN  electrical   19 of 28 items passed, 552 s
+   PASS  routing      6 of 6 items passed, 629 s
+   PASS  gatesim      24 of 24 items passed, 704 s
+   PASS  exceptions   3 of 3 items passed, 756 s
+   PASS  constrained  26 of 26 items passed, 758 s
+   PASS  clocks       27 of 27 items passed, 758 s
+   PASS  corners      15 of 15 items passed, 759 s
+   PASS  slack        63 of 63 items passed, 759 s
+   PASS  power        5 of 5 items passed, 760 s
+   PASS  sdc          31 of 31 items passed, 779 s
+   PASS  mutants      2 of 2 items passed, 1106 s
+   PASS  ir           2 of 2 items passed, 1295 s
+   PASS  rtl          6 of 6 items passed, 1346 s
+   PASS  lvs          26 of 26 items passed, 2000 s
+   PASS  drc          3 of 3 items passed, 4992 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN porthole (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, 
+
 .. list-table:: Sign-off of route-4 against route-3
    :header-rows: 1
 

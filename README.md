@@ -20,7 +20,8 @@ began).
 route-4, on the frozen RTL), and `make signoff` from a clean checkout ended in SIGNOFF OPEN: 28
 checks passed, DRC and LVS among them, and one stayed open, `electrical`, on a fault of the
 check (a `tool:` row of `signoff/pending`). Every own check of a target passed. The release run
-(`signoff run signoff/porthole.toml --release`) @RELEASE@ The chip is flat, so the sign-off's
+(`signoff run signoff/porthole.toml --release`) then ran once on the same layout and gave SIGNOFF FAIL, because a release allows no open item and
+the `electrical` row is one; 29 checks passed there (`runs/release-1.0.rst`). The chip is flat, so the sign-off's
 timing is its flat timing.
 
 ## Targets and results
@@ -78,13 +79,15 @@ Known weaknesses that no check fails:
   than the SDC.
 * A link reset within one REF_CLK cycle after RMII transmit raises TX_EN drops the next frame
   instead of resending it (a window of about 15 ns a frame).
-* Three of the sign-off's mutants survive. Two are equivalent: in `psl_rmii_rx` the mutated
-  state bit changes only the overflow branch, which a preamble flag that is set only in the
-  preamble state keeps from acting (a k-induction proof outside the repository agreed), and
-  in `psl_queue_manager` the control class's free count is only compared with 4, while at most
-  96 of its 256 halfwords are ever in use. The third, a wait count in `psl_mbist`, changes how
-  long the ingress ports stay closed when BIST is disabled during its two-cycle entry state;
-  the specification states no bound for that, so no test can fail it.
+* Two of the sign-off's 30 mutants survive, both equivalent. In `psl_rmii_rx` the mutated state
+  bit changes only the overflow branch, which a preamble flag that is set only in the preamble
+  state keeps from acting (a k-induction proof outside the repository agreed). In
+  `psl_queue_manager` the control class's free count is only compared with 4, while at most 96
+  of its 256 halfwords are ever in use. Release 1.0's run still had a third, a wait count in
+  `psl_mbist`; after the release the specification gained the ports' reopening time after BIST
+  is disabled in each step of the controller, and the `bist` run sweeps it, so a sign-off run
+  of the function checks on the later commit catches it (mutants 28 of 30, lines 97.6%, branches
+  95.7%).
 * The structure check reads the bond pad cells without a Liberty view and so takes any pin
   net that reaches a bond pad as possibly read; `cam_hsync`, which the packer never reads, is
   therefore no longer reported as an unread input.
