@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and again later by a
-second reading of the plan. Rows T1 to T12 come from a third reading, of the routed chip
+second reading of the plan. Rows T1 to T14 come from a third reading, of the routed chip
 and its scripts. Each row gives the failing case, its severity, the fix now in
 the design (or the reason for none) and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument.
@@ -198,3 +198,18 @@ named by their ``+test=`` argument.
      - ``make run_pictures`` draws the routed layout at 3,000 pixels with a core corner, the
        placed density and the routing congestion of a run.
      - records route-3 and route-4 in ``runs/``
+   * - T13
+     - The bond pads abut their I/O cells, whose pin strip is 3 um deep before a gap to the
+       I/O ring, so the kit's recommended rule Pad.fR (7 um of metal leaving a bond pad) marks
+       1,044 places.
+     - low
+     - None in release 1.0: the sign-off counts no marker inside the I/O cells and bond pads.
+       Bond pads 7 um further out with a metal neck would clear them; a trial stopped on the
+       router checker's Metal2 width rule.
+     - sign-off ``drc`` note on run route-4
+   * - T14
+     - A mutant of ``psl_mbist``'s wait count survived, because the specification gave no time
+       at which the ingress ports reopen when BIST is disabled during its entry.
+     - low
+     - The specification gives the reopening edge for each step of the controller.
+     - ``bist`` (the abort sweep with the link clock held), sign-off ``mutants``
