@@ -78,6 +78,14 @@ name = ["rmii_txd*", "rmii_tx_en"]
 modes = ["func", "bist"]
 output_ns = [0.0, 8.0]
 
+# bidirectional lines: the board's other driver of each line must drive the line that it shares
+# with the pad, so it is a 16x buffer, which a pad port allows above drive 8, and the line's load
+# is 4 pF, within that driver's own 4.8 pF limit with the pad's pin
+[[timing.port]]
+name = ["gpio*", "i2c_scl", "i2c_sda"]
+driver = "sg13g2_buf_16"
+load_ff = 4000
+
 # board drivers and loads
 [[timing.port]]
 name = ["*"]
@@ -97,3 +105,8 @@ max = 12
 [[goal]]
 figure = "die_area_um2"
 max = 7398400
+
+# core outline at RTL freeze: 1,951.20 x 1,273.86 um
+[[goal]]
+figure = "core_area_um2"
+max = 2485556
