@@ -2,7 +2,8 @@
 FLOW ?= build/flow
 EQUIV := build/equiv
 EQUIV_KIT := $(realpath $(PDK_ROOT))/ihp-sg13g2/libs.ref
-EQUIV_LIBS := $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+EQUIV_PLATFORM := $(realpath $(FLOW_HOME))/platforms/ihp-sg13g2
+EQUIV_LIBS := $(EQUIV_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach size,512x32 256x32 256x16,$(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 EQUIV_RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)".*/\1/p' design.json)
 EQUIV_PADS := tests/cases/equiv_pads.v

@@ -48,11 +48,16 @@ place: detail_place $(FLOW)/synth/unit_cells.txt
 
 # placed timing, congestion, crossing nets and a picture
 $(FLOW)/report_place/inputs.sha: $(FLOW)/detail_place/porthole.def FORCE
-	@$(STAMP) $< flow/report_place.tcl flow/image.tcl flow/floorplan.py $(KIT_TCL) $(SDC) --env FLOW_THREADS
+	@$(STAMP) $< flow/report_place.tcl flow/place_slacks.tcl flow/slacks.tcl flow/image.tcl flow/floorplan.py \
+	    $(KIT_TCL) $(CORNERS_TCL) $(FLOW_HOOKS) $(SDC) --env FLOW_THREADS
 $(FLOW)/report_place/timing.txt: $(FLOW)/report_place/inputs.sha
 	FLOW_IN=$(FLOW)/detail_place/porthole FLOW_OUT=$(@D) \
 	    $(LAYPNR) flow/report_place.tcl > $(@D)/report_place.log 2>&1 || (tail -20 $(@D)/report_place.log; exit 1)
 	sed -n '/Final congestion report/,/Total wirelength/p' $(@D)/report_place.log > $(@D)/congestion.txt
+	for mode in func shift bist; do \
+	    FLOW_IN=$(FLOW)/detail_place/porthole FLOW_OUT=$(@D) REPORT_MODE=$$mode \
+	        $(LAYPNR) flow/place_slacks.tcl > $(@D)/slacks_$$mode.log 2>&1 || (tail -20 $(@D)/slacks_$$mode.log; exit 1) || exit 1; \
+	done
 	python3 flow/floorplan.py --report $(FLOW)/detail_place/porthole.def --figures $(FLOW)/floorplan/floorplan.json \
 	    > $(@D)/rows.txt
 	IMAGE_DEF=$(FLOW)/detail_place/porthole.def IMAGE_OUT=$(@D)/placement.png QT_QPA_PLATFORM=offscreen \

@@ -1,17 +1,19 @@
 set out $::env(SYNTH_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
 set_thread_count $::env(FLOW_THREADS)
 
-# slow corner; the cells come first because the first library sets the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# slow corner, with the standard-cell views and technology that layout and sign-off read; the cells
+# come first because the first library sets the units
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach sram $srams {
     read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 
 # pads stand only where the RTL puts them, and scan flops replace the flops after the floorplan
 set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2}
