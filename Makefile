@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
-.PHONY: check-targets-final scan-shift-final trunks pad-order
+.PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions
 
 all: place
 
@@ -78,6 +78,31 @@ em:
 # ir drop and electromigration maps, with small copies for doc/
 power-maps:
 	$(PYTHON) scripts/power_maps.py --ir $(IR_RUN)/ir --out build/power --doc doc
+
+# standard cells whose views differ between the flow platform's revision and the kit's, with their
+# instances in the synthesized netlist
+LIBERTY_OLD := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+LIBERTY_NEW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+liberty-revisions: synth
+	$(PYTHON) flow/compare_liberty.py $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+	    --corner $(corner) $(LIBERTY_OLD)_$(corner).lib $(LIBERTY_NEW)_$(corner).lib) \
+	    --used $(FLOW)/synth/porthole.v --rst runs/liberty_revisions.rst > build/liberty_revisions.txt
+	cat build/liberty_revisions.txt
+
+# supply currents at the fast corner: power and drop from the sign-off command in a configuration
+# of its own, then electromigration and the maps on its currents
+FAST_RUN ?= $(SIGNOFF_OUT)/porthole_fast
+power-fast:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/porthole_fast.toml --only power,ir --out $(FAST_RUN) 2>&1 | tee $(FAST_RUN).log
+	grep -q '^PASS  power' $(FAST_RUN).log
+	grep -q '^PASS  ir' $(FAST_RUN).log
+
+em-fast:
+	$(PYTHON) scripts/check_em.py --ir $(FAST_RUN)/ir --write build/power_fast
+
+power-maps-fast:
+	$(PYTHON) scripts/power_maps.py --ir $(FAST_RUN)/ir --out build/power_fast --doc doc/fast --volts 1.32 --corner fast
 
 # from a clean checkout: the chip to GDS, the whole sign-off and every own check of a target;
 # SIGNOFF_FLAGS takes --record or --release

@@ -258,6 +258,7 @@ def main():
     parser.add_argument("--power", nargs="+", default=["VDD"])
     parser.add_argument("--ground", nargs="*", default=["VSS"])
     parser.add_argument("--volts", type=float, default=1.2, help="supply of the corner that the run analysed")
+    parser.add_argument("--corner", default="typical", help="the run's power corner, for the titles")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--drop-limit", type=float, default=2.0, help="percent of the supply at the scaled power")
     parser.add_argument("--margin", type=float, default=0.5)
@@ -299,7 +300,7 @@ def make_maps(arguments):
         labels = [(fraction, f"{fraction * top_mv:.2f} mV") for fraction in (0.0, 0.25, 0.5, 0.75)]
         labels.append((1.0, f"{top_mv:.2f} mV ({100 * top_mv / limit_mv:g}% OF LIMIT)" if top_mv < limit_mv else f"{limit_mv:.1f} mV (LIMIT)"))
         values = numpy.column_stack([points[:, :2], drop * arguments.scale / top_mv])
-        title = (f"{net} STATIC IR DROP", f"AT {arguments.scale:g}x WORKLOAD POWER")
+        title = (f"{net} STATIC IR DROP", f"AT {arguments.scale:g}x WORKLOAD POWER, {arguments.corner.upper()} CORNER")
         lines = [f"WORST {scaled:.2f} mV ({100 * scaled / arguments.volts / 1e3:.2f}%), LIMIT {limit_mv:.1f} mV",
                  f"{len(points)} PINS, WORST PER {bin_size(floorplan):.1f} um SQUARE"]
         for folder, zoom in ((arguments.out, 4), (arguments.doc, 2)):
@@ -318,7 +319,7 @@ def make_maps(arguments):
                        f"over {len(items)} wires and vias")
         values = numpy.array([((item["x0"] + item["x1"]) / 2, (item["y0"] + item["y1"]) / 2, item["ratio"]) for item in items])
         labels = [(0.0, "0.0001"), (0.25, "0.001"), (0.5, "0.01"), (0.75, "0.1"), (1.0, "1 (LIMIT)")]
-        title = (f"{net} ELECTROMIGRATION", f"AT {arguments.scale:g}x WORKLOAD CURRENT")
+        title = (f"{net} ELECTROMIGRATION", f"AT {arguments.scale:g}x WORKLOAD CURRENT, {arguments.corner.upper()} CORNER")
         lines = [f"RATIO TO {arguments.margin:g} x LEF DC LIMIT, WORST {worst['ratio']:.3f} ON {worst['layer'].upper()}",
                  f"{len(items)} WIRES AND VIAS, WORST PER {bin_size(floorplan):.1f} um SQUARE"]
         for folder, zoom in ((arguments.out, 4), (arguments.doc, 2)):
@@ -328,7 +329,7 @@ def make_maps(arguments):
         stream.write("The maps were drawn by scripts/power_maps.py from this sign-off run:\n\n")
         for key, value in fields.items():
             stream.write(f":{key}: {value}\n")
-        stream.write(f":scale: currents and drops times {arguments.scale:g}, supply {arguments.volts:g} V\n")
+        stream.write(f":scale: currents and drops times {arguments.scale:g}, supply {arguments.volts:g} V, {arguments.corner} corner\n")
         stream.write("\n")
         for line in summary:
             stream.write(f"* {line}\n")

@@ -27,7 +27,7 @@ run() {
 
 # the layout; nothing below can run without it
 echo "=== build"
-if ! make --no-print-directory synth gds; then
+if ! make --no-print-directory synth report_place gds; then
   echo "signoff: the chip did not build"
   exit 1
 fi
@@ -53,6 +53,11 @@ esac
 # electromigration and the drop maps read the command's supply currents
 run em make --no-print-directory em
 run power-maps make --no-print-directory power-maps
+
+# the same at the fast corner's supply currents
+run power-fast make --no-print-directory power-fast
+run em-fast make --no-print-directory em-fast
+run power-maps-fast make --no-print-directory power-maps-fast
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
