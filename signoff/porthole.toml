@@ -62,7 +62,7 @@ output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]
 name = ["u_pad_*/pad"]
-reason = "the 5 pF board load lies beyond the pads' own slew and capacitance limits (1.2 ns, 0.7 to 2.6 pF) but inside their delay tables, which reach 10 to 30 pF"
+reason = "the board loads, 5 pF on outputs and 4 pF on the bidirectional lines, lie beyond the pads' own slew and capacitance limits (1.2 ns, 0.7 to 2.6 pF) but inside their delay tables, which reach 10 to 30 pF"
 
 # the layout is made with the flow platform's technology and cell views (its via rules and
 # TopMetal1 pitch differ from the kit's), and the pad cells come with them
