@@ -1,16 +1,16 @@
 name,figure,value
 porthole,bench_control_latency_cycles,8
 porthole,bench_video_packet_link_cycles,106
-porthole,cell_area_um2,656822
+porthole,cell_area_um2,658371
 porthole,core_area_um2,2.48556e+06
 porthole,die_area_um2,7.3984e+06
-porthole,excepted_endpoints,3196
+porthole,excepted_endpoints,3200
 porthole,exceptions,16
-porthole,hold_slack_ns,0.053447
+porthole,hold_slack_ns,0.051702
 porthole,max_delays_ns,32.696
 porthole,period_ns,8.696
-porthole,power_mw,60.4555
-porthole,setup_slack_ns,1.15961
-porthole,synth_cells,24506
-porthole,timed_endpoints,65050
-porthole,wire_length_um,1.9382e+06
+porthole,power_mw,60.2873
+porthole,setup_slack_ns,0.710111
+porthole,synth_cells,24517
+porthole,timed_endpoints,65052
+porthole,wire_length_um,1.95169e+06
