@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
-.PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions
+.PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions pad-currents
 
 all: place
 
@@ -97,6 +97,11 @@ power-fast:
 	signoff run signoff/porthole_fast.toml --only power,ir --out $(FAST_RUN) 2>&1 | tee $(FAST_RUN).log
 	grep -q '^PASS  power' $(FAST_RUN).log
 	grep -q '^PASS  ir' $(FAST_RUN).log
+
+# current of each core supply pad, at the typical and the fast corner
+pad-currents:
+	$(PYTHON) scripts/pad_currents.py --ir $(IR_RUN)/ir
+	$(PYTHON) scripts/pad_currents.py --ir $(FAST_RUN)/ir
 
 em-fast:
 	$(PYTHON) scripts/check_em.py --ir $(FAST_RUN)/ir --write build/power_fast
