@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again later by a
-second reading of the plan. Rows T1 to T14 come from a third reading, of the routed chip
-and its scripts. Each row gives the failing case, its severity, the fix now in
-the design (or the reason for none) and the test or run that covers it. Bench runs are
-named by their ``+test=`` argument.
+The plan was reviewed against the requirements before design work, and again later by a second
+reading of the plan. Rows T1 to T14 come from a third reading, of the routed chip and its
+scripts, and T15 and T16 from the record of release 1.0. Each row gives the failing case, its
+severity, the fix now in the design (or the reason for none) and the test or run that covers it.
+Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -140,12 +140,16 @@ named by their ``+test=`` argument.
        ring (``place_bondpad`` in the floorplan).
      - sign-off ``lvs`` and ``drc`` on run route-4, ``doc/pad_order.rst`` from its database
    * - T4
-     - The check ``electrical`` holds the locked 5 pF board load against the locked board
-       driver's own 1.2 pF limit on the six bidirectional ports.
-     - low
-     - None in the design: no cell that the limits allow as a board driver reaches 5 pF.
-       The pads' own pins are held to their tables under ``[[timing.macro_pin]]``.
-     - ``signoff/pending`` row (a fault of the check)
+     - Release 1.0 listed the check ``electrical`` as at fault (a ``tool:`` row) on the six
+       bidirectional ports, at 5.29 pF against the 1.2 pF limit of the board driver
+       ``sg13g2_buf_4``. The check was right. The fault was in the limits' one board model,
+       which put on a bidirectional line a 5 pF load that the line's own board driver cannot
+       drive.
+     - medium
+     - The limits now give the six lines a board model of their own, a ``sg13g2_buf_16`` and
+       4 pF, and the board constraints apply it in every mode, the flow's included. The row is
+       gone from ``signoff/pending``.
+     - sign-off ``electrical`` 28 of 28 on run route-5 (release 1.1)
    * - T5
      - The flow's routed report showed 104 hold misses at the slow corner and 121 at the
        fast corner into SRAM inputs in ``shift``, which the sign-off's timing did not see.
@@ -213,3 +217,17 @@ named by their ``+test=`` argument.
      - low
      - The specification gives the reopening edge for each step of the controller.
      - ``bist`` (the abort sweep with the link clock held), sign-off ``mutants``
+   * - T15
+     - Synthesis mapped with the kit's standard-cell views (revision 0.1.4), while layout and
+       sign-off timed with the flow platform's revision 0.1.3. Ten cells differ in timing, by
+       at most 14.7 ps.
+     - low
+     - Synthesis and the equivalence reference read the platform's views and technology, so
+       one set times the netlist from mapping to sign-off.
+     - ``make liberty-revisions``, run route-5 (before and after)
+   * - T16
+     - Drop and electromigration rested on typical-corner supply currents alone.
+     - medium
+     - ``signoff/porthole_fast.toml`` runs the sign-off's ``power`` and ``ir`` at the fast
+       corner, and ``make signoff`` checks electromigration and draws the maps on its currents.
+     - ``make power-fast em-fast power-maps-fast`` in ``make signoff`` (release 1.1)

@@ -12,16 +12,17 @@ junction and 15 years powered. Static drop scales with current, so the sign-off'
 holds 1.6% at the workload's power, which is 2% at 1.25 times. Electromigration is not judged by
 the sign-off, so ``scripts/check_em.py`` judges it from the sign-off's current files.
 
-The figures in this document come from run route-4, the layout of release 1.0. Every power,
-drop and current figure is an estimate. The power comes from the typical corner (1.20 V, 25 C)
-of the cell and SRAM Liberty, the SRAMs draw their current at their LEF pins as abstract views,
-and glitch power is left out.
+The figures in this document come from run route-5, the layout of release 1.1. Every power,
+drop and current figure is an estimate. Power and currents come from the cell, pad and SRAM
+Liberty at the typical corner (1.20 V, 25 C), which the sign-off judges, and again at the fast
+corner (1.32 V, -40 C), where the switching current is highest. The SRAMs draw their current at
+their LEF pins as abstract views, and glitch power is left out.
 
 Grid
 ----
 
 ``flow/pdn.tcl`` builds the grid, whose geometry is set out in the Floorplan document (section
-Power grid). The table lists what carries current, with the via arrays counted in the route-4
+Power grid). The table lists what carries current, with the via arrays counted in the route-5
 layout over both nets.
 
 .. list-table:: Supply grid of VDD and VSS
@@ -109,63 +110,131 @@ Workload power
 --------------
 
 The sign-off runs the testbench's workload on the routed netlist, with parasitics extracted from
-the final layout, and all 118,533 pins are annotated. The pads draw their own power from the pad
-ring, so the grid carries the remaining 26.58 mW, which is 22.1 mA at 1.2 V and 27.7 mA at 1.25
-times.
+the final layout, and all 118,863 pins are annotated. The pads draw their own power from the pad
+ring, so the grid carries the rest: 26.41 mW at the typical corner, which is 22.0 mA at 1.2 V
+and 27.5 mA at 1.25 times, and 32.24 mW at the fast corner, 24.4 mA at 1.32 V and 30.5 mA at
+1.25 times. The fast corner's figures come from ``signoff/porthole_fast.toml``, which runs the
+sign-off's ``power`` and ``ir`` with ``[power] corner`` at ``fast_1p32V_m40C`` and every other
+setting and limit of the release configuration.
 
-.. list-table:: Power of the workload on route-4, typical corner (estimate)
+.. list-table:: Power of the workload on route-5 (estimate)
    :header-rows: 1
 
    * - figure
-     - value
+     - typical corner
+     - fast corner
    * - total (``power_mw``)
-     - 60.46 mW
+     - 60.29 mW
+     - 73.34 mW
    * - pads
-     - 33.88 mW
+     - 33.87 mW
+     - 41.10 mW
    * - clock network
-     - 7.88 mW
+     - 7.73 mW
+     - 9.53 mW
    * - sequential cells
-     - 16.83 mW
+     - 16.82 mW
+     - 20.37 mW
    * - combinational cells
      - 1.30 mW
+     - 1.58 mW
    * - SRAMs
      - 0.56 mW
+     - 0.76 mW
    * - leakage
      - 0.009 mW
+     - 0.021 mW
    * - core, carried by the grid
-     - 26.58 mW
-   * - workload length
+     - 26.41 mW
+     - 32.24 mW
+   * - workload length, energy
      - 279.8 us, 16.9 uJ
+     - 279.8 us, 20.5 uJ
+
+The core current enters through the two or three straps of each core supply pad. The table gives
+each pad's current at 1.25 times the workload, summed over its feed points
+(``scripts/pad_currents.py``, ``make pad-currents``).
+
+.. list-table:: Current of each core supply pad at 1.25 times the workload, route-5 (estimate)
+   :header-rows: 1
+
+   * - pad
+     - VDD typical
+     - VDD fast
+     - VSS typical
+     - VSS fast
+   * - east
+     - 7.70 mA
+     - 8.54 mA
+     - 9.27 mA
+     - 10.28 mA
+   * - north, west pair
+     - 3.59 mA
+     - 3.98 mA
+     - 3.54 mA
+     - 3.93 mA
+   * - north, east pair
+     - 4.85 mA
+     - 5.38 mA
+     - 3.91 mA
+     - 4.33 mA
+   * - south
+     - 5.22 mA
+     - 5.80 mA
+     - 4.16 mA
+     - 4.62 mA
+   * - west
+     - 6.15 mA
+     - 6.83 mA
+     - 6.64 mA
+     - 7.37 mA
+   * - all five
+     - 27.5 mA
+     - 30.5 mA
+     - 27.5 mA
+     - 30.5 mA
 
 Static IR drop
 --------------
 
 The solver takes the grid from the final DEF with the technology LEF's resistances, draws each
 instance's power at its supply pins, and holds the feed points at the ideal supply. The pad cells,
-bond wires and package are outside the figure.
+bond wires and package are outside the figure. The limit is 2% of the corner's supply at 1.25
+times.
 
-.. list-table:: Worst static drop on route-4 (estimate)
+.. list-table:: Worst static drop on route-5 (estimate)
    :header-rows: 1
 
-   * - rail
+   * - rail, corner
      - at the workload
      - at 1.25 times
      - limit at 1.25 times
      - where (um)
-   * - VDD
-     - 1.99 mV (0.17%)
-     - 2.49 mV (0.21%)
-     - 24 mV (2%)
-     - ``_30630_`` at (1879.2, 1414.1)
-   * - VSS
-     - 2.26 mV (0.19%)
+   * - VDD, typical
+     - 2.07 mV (0.17%)
+     - 2.59 mV (0.22%)
+     - 24 mV
+     - ``_28131_`` at (1667.4, 1330.2)
+   * - VSS, typical
+     - 2.27 mV (0.19%)
      - 2.83 mV (0.24%)
-     - 24 mV (2%)
-     - ``_33659_`` at (1535.6, 1235.9)
+     - 24 mV
+     - ``clkbuf_leaf_0__00340_`` at (1453.2, 1265.9)
+   * - VDD, fast
+     - 2.29 mV (0.17%)
+     - 2.86 mV (0.22%)
+     - 26.4 mV
+     - ``_28131_`` at (1667.4, 1330.2)
+   * - VSS, fast
+     - 2.50 mV (0.19%)
+     - 3.13 mV (0.24%)
+     - 26.4 mV
+     - ``clkbuf_4_2_0__00340_`` at (1512.2, 1198.7)
 
-Both worst points lie in the middle of the logic band, far from every pad strap. The VSS point
-is 50 um south of the control queue's east end, and the VDD point 310 um east of that queue.
-Both rails stay under an eighth of the limit.
+The worst points lie in the middle of the logic band, far from every pad strap. At the fast
+corner the current rises by about a tenth, and so does the drop in millivolts, while the higher
+supply keeps the drop at the same fraction of it. Both rails stay under an eighth of the limit
+at both corners.
 
 Electromigration
 ----------------
@@ -214,108 +283,122 @@ file, on a line that it cannot parse and on a via segment that matches no via ar
      - 10 mA per cut
      - 5 mA per cut
 
-.. list-table:: Worst wire or via per layer on route-4, both rails, at 1.25 times (estimate)
+.. list-table:: Worst wire or via per layer on route-5, both rails, at 1.25 times (estimate)
    :header-rows: 1
 
    * - layer
      - items
-     - worst
+     - worst at the typical corner
      - current
      - allowed
      - ratio
+     - ratio at the fast corner
    * - Metal1
-     - 380,478
-     - VSS cell pin, 0.26 um, at (2293.1, 1659.4)
-     - 0.040 mA
+     - 380,363
+     - VSS cell pin, 0.26 um, at (2013.8, 1281.7)
+     - 0.043 mA
      - 0.130 mA
-     - 0.31
+     - 0.33
+     - 0.37
    * - Via1
      - 5,746
-     - VSS stack, 10 cuts, at (674.0, 1220.9)
-     - 0.044 mA
+     - VSS stack, 10 cuts, at (1934.0, 1485.5)
+     - 0.045 mA
      - 2.0 mA
      - 0.022
+     - 0.025
    * - Metal2
      - 1,660
-     - VSS via pad under the east ring, 0.29 um, at (2342.7, 1606.5)
+     - VSS via pad under the west ring, 0.29 um, at (370.7, 1402.4)
      - 0.004 mA
      - 0.29 mA
-     - 0.012
+     - 0.014
+     - 0.015
    * - Via2, Via3
      - 5,746 each
      - as Via1
-     - 0.044 mA
+     - 0.045 mA
      - 2.0 mA
      - 0.022
+     - 0.025
    * - Metal3
      - 2,712
-     - VDD rail of the pad ring at the south-west corner, 1 um, at (309.0, 324.0)
-     - 0.052 mA
+     - VDD rail of the pad ring at the south-west corner, 1 um, at (309.0, 322.5)
+     - 0.050 mA
      - 1.0 mA
-     - 0.052
+     - 0.050
+     - 0.056
    * - Metal4
      - 4,618
      - as Metal3
-     - 0.046 mA
+     - 0.044 mA
      - 1.0 mA
-     - 0.046
+     - 0.044
+     - 0.049
    * - Via4
      - 8,226
      - as Via1
-     - 0.044 mA
+     - 0.045 mA
      - 2.0 mA
      - 0.022
+     - 0.025
    * - Metal5
      - 7,425
      - VSS SRAM strap, 2 um, at (851.3, 1988.1)
-     - 0.106 mA
+     - 0.110 mA
      - 2.0 mA
-     - 0.053
+     - 0.055
+     - 0.061
    * - TopVia1
      - 6,243
      - VSS SRAM strap to stripe, 4 cuts, at (854.0, 1988.8)
-     - 0.224 mA
+     - 0.233 mA
      - 2.8 mA
-     - 0.080
+     - 0.083
+     - 0.092
    * - TopMetal1
      - 7,179
-     - VDD ring beside the east pad, 10 um, at (2361.2, 1226.9)
-     - 3.98 mA
+     - VDD ring beside the east pad, 10 um, at (2361.2, 1221.5)
+     - 3.86 mA
      - 75 mA
-     - 0.053
+     - 0.051
+     - 0.057
    * - TopVia2
      - 783
      - VSS stripe crossing, 4 cuts, at (2294.0, 1282.0)
-     - 0.64 mA
+     - 0.62 mA
      - 20 mA
-     - 0.032
+     - 0.031
+     - 0.035
    * - TopMetal2
      - 7,021
-     - VSS stripe, 4 um, at (2298.0, 1282.0)
-     - 2.36 mA
+     - VSS stripe, 4 um, at (2293.0, 1282.0)
+     - 2.28 mA
      - 32 mA
-     - 0.074
+     - 0.071
+     - 0.079
 
-Every supply wire and via passes, with a worst ratio of 0.29 on VDD and 0.31 on VSS. The
-highest ratios are on Metal1, most of them in the eastern third of the logic band. The worst
-items are cell pins of 0.26 um, through which the solver lets follow-pin current pass beside a
-stripe's stacked vias (the VSS stripe at x = 2294 um for the worst one). The worst follow-pin
-segment carries 0.062 mA in 0.44 um beside the stacked vias of the VSS stripe at x = 2204 um, a
-ratio of 0.28. The top layers are used at under a tenth of their allowance, because the ring
-and straps are sized for drop.
+Every supply wire and via passes at both corners. At the typical corner the worst ratio is 0.26
+on VDD and 0.33 on VSS, and on the fast corner's currents 0.28 and 0.37. The highest ratios are
+on Metal1, most of them in the eastern third of the logic band. The worst item is a cell pin of
+0.26 um at (2013.8, 1281.7) um, through which the solver lets follow-pin current pass beside the
+stacked vias of a VSS stripe. The worst follow-pin segment carries 0.060 mA (0.066 mA at the fast
+corner) in 0.44 um beside the stacked vias of the VSS stripe at x = 2204 um, a ratio of 0.27
+(0.30). The top layers are used at under a tenth of their allowance, because the ring and
+straps are sized for drop.
 
 Each pad's whole current runs in its two or three straps, so the split straps carry the highest
 current per wire of the grid, in metal 14 to 20 um wide. They stay far below the layer's worst:
-the worst TopMetal1 and TopMetal2 items are 4 um stripes (0.053 and 0.074), and the worst
-TopVia2 array is a stripe crossing (0.032), so every strap and every strap's via array lies
-below these ratios at 1.25 times.
+the worst TopMetal1 and TopMetal2 items are a 10 um ring segment and a 4 um stripe (0.057 and
+0.079 at the fast corner), and the worst TopVia2 array is a stripe crossing (0.035), so every
+strap and every strap's via array lies below these ratios at 1.25 times.
 
 The kit's process specification (SG13G2 Process Specification, section 2.15, Maximum Current
 Densities) gives the same limits for 0.01% failures in 11 years at 105 C. Derated by Black's
 equation with a current exponent of 2, a junction at 125 C for 15 years allows 0.50 of them for
 an activation energy of 0.7 eV and 0.43 for 0.9 eV. Half the limit therefore covers the
-requirement's conditions only up to about 0.7 eV. The worst ratio here, 0.31 of half the limit,
-is 0.16 of the LEF's figure and leaves room for either case.
+requirement's conditions only up to about 0.7 eV. The worst ratio here, 0.37 of half the limit
+on the fast corner's currents, is 0.18 of the LEF's figure and leaves room for either case.
 
 Maps
 ----
@@ -327,48 +410,77 @@ quarter or an eighth) that still holds the worst drop, and the electromigration 
 0.0001 to 1 on a logarithmic scale. Full-size maps are written to ``build/power``, and the copies
 below to ``doc/``, together with ``doc/power_maps.txt``, which names the run.
 
-The maps below come from the whole sign-off run of route-4 (release 1.0). Its layout and
-configuration are those of the run behind the tables, so the maps show the same figures.
+The maps below come from release 1.1's whole sign-off run on route-5, at the typical corner, and
+from the fast-corner run that ``make signoff`` makes after it on the same layout. Their layout
+and configuration are those of the runs behind the tables, so the maps show the same figures.
 
 .. include:: power_maps.txt
 
 .. figure:: ir_vdd.png
 
-   Static drop on VDD at 1.25 times the workload's power, route-4 (estimate).
+   Static drop on VDD at 1.25 times the workload's power, typical corner, route-5 (estimate).
 
 .. figure:: ir_vss.png
 
-   Static drop on VSS at 1.25 times the workload's power, route-4 (estimate).
+   Static drop on VSS at 1.25 times the workload's power, typical corner, route-5 (estimate).
 
 .. figure:: em_vdd.png
 
-   VDD current at 1.25 times the workload over half the LEF limit, route-4 (estimate).
+   VDD current at 1.25 times the workload over half the LEF limit, typical corner, route-5
+   (estimate).
 
 .. figure:: em_vss.png
 
-   VSS current at 1.25 times the workload over half the LEF limit, route-4 (estimate).
+   VSS current at 1.25 times the workload over half the LEF limit, typical corner, route-5
+   (estimate).
+
+.. include:: fast/power_maps.txt
+
+.. figure:: fast/ir_vdd.png
+
+   Static drop on VDD at 1.25 times the workload's power, fast corner, route-5 (estimate).
+
+.. figure:: fast/ir_vss.png
+
+   Static drop on VSS at 1.25 times the workload's power, fast corner, route-5 (estimate).
+
+.. figure:: fast/em_vdd.png
+
+   VDD current at 1.25 times the workload over half the LEF limit, fast corner, route-5
+   (estimate).
+
+.. figure:: fast/em_vss.png
+
+   VSS current at 1.25 times the workload over half the LEF limit, fast corner, route-5
+   (estimate).
 
 Running the checks
 ------------------
 
-The figures in the tables come from release 1.0's whole sign-off run on route-4 (``make
-signoff`` from a clean checkout, layout ``build/flow/eco/porthole.def``, sha256
-aa901789a07af93c) with the 27 feed points above. Its power check passed (5 of 5) with 60.46 mW
-and every pin annotated, and its ir check passed with 0.166% on VDD and 0.189% on VSS against
-its 1.6%. ``make em`` on its currents passed with a worst ratio of 0.3100, and ``make
-power-maps`` drew the maps.
+The typical-corner figures come from release 1.1's whole sign-off run on route-5 (``make
+signoff`` from a clean checkout at commit 5e20dee, layout ``build/flow/eco/porthole.def``,
+sha256 5f004386377ab70b; the first clean run at 8065f4f built the same layout and gave the same
+figures) with the 27 feed points above. Its power check passed (5 of 5) with
+60.29 mW and every pin annotated, and its ir check passed with 0.172% on VDD and 0.189% on VSS
+against its 1.6%. ``make em`` on its currents passed with a worst ratio of 0.3281, and ``make
+power-maps`` drew the maps. In the same ``make signoff``, ``make power-fast`` ran
+``signoff/porthole_fast.toml`` on the same layout (``power`` 5 of 5 with 73.34 mW, ``ir`` 2 of 2
+with 0.174% and 0.190% of 1.32 V), ``make em-fast`` passed on its currents with a worst ratio of
+0.3663, and ``make power-maps-fast`` drew the fast-corner maps into ``doc/fast/``.
 
 Both scripts read the ``ir`` folder of a sign-off run and the layout, LEF list and report that the
 run keeps beside it. ``make em`` runs the electromigration check, writes every checked wire and via
 to ``build/power/VDD.em.csv`` and ``build/power/VSS.em.csv``, and exits non-zero on a failure.
 ``make power-maps`` redraws the maps. Both take the whole sign-off run by default, and
-``IR_RUN=build/signoff/NAME`` points them at another run.
+``IR_RUN=build/signoff/NAME`` points them at another run. ``make em-fast`` and ``make
+power-maps-fast`` do the same on the fast-corner run (``build/signoff/porthole_fast``, written to
+``build/power_fast``).
 
 What is not covered:
 
-* Currents come from the typical corner. At the fast corner's 1.32 V the switching current rises
-  by about a tenth, and leakage at 125 C by far more, but leakage is 0.04% of the core's power
-  here.
+* Currents come from the typical and the fast corner. The slow corner's leakage at 125 C is
+  higher than either, but leakage is under 0.1% of the core's power here, and its switching
+  current is the lowest of the three.
 * The pads' own supply current flows in the pad ring, outside this grid, and is not checked.
 * Current is spread evenly over the cuts of a via array, so crowding at the ends of an array is
   not seen. The via ratios stay under 0.1.
