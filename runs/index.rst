@@ -72,3 +72,23 @@ named in the records.
      - 0
      - 0 counted, extra rules left out at a release
      - 656,822 cells and 663,258 SRAMs
+   * - route-5
+     - release 1.1's layout: the bidirectional lines' board model, synthesis on the platform's
+       cell views, whole sign-off
+     - 24,541 (32,256 placed)
+     - +0.710, 0
+     - +0.052, 0 (every mode)
+     - 0
+     - 0
+     - 0 counted (1,044 Pad.fR inside the I/O cells, not counted)
+     - 1,321,630
+   * - release-1.1
+     - release run (``--release``) on route-5's layout, after a second clean ``make signoff``
+       at 5e20dee (same layout): SIGNOFF PASS, 30 checks, none open
+     - 24,517 (sign-off's count)
+     - +0.710, 0
+     - +0.052, 0
+     - 0
+     - 0
+     - 0 counted, extra rules left out at a release
+     - 658,371 cells and 663,258 SRAMs
