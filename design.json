@@ -91,11 +91,11 @@
    "+test=reset_link",
    "+test=reset_datapath",
    "+test=reset_rmii",
+   "+test=reset_rmii_window",
    "+test=bist",
    "+test=bist_fault",
    "+test=errors",
-   "+test=control_phase",
-   "+test=control_burst",
+   "+test=control_phase,control_burst",
    "+test=upstream",
    "+test=registers"
   ],

@@ -371,6 +371,7 @@ module porthole_tb;
   // run control
   string test_name;
   longint watchdog_ns = 3_000_000;
+  longint test_started_ns = 0;
   logic finished = 1'b0;
 
   task automatic finish_test();
@@ -388,7 +389,7 @@ module porthole_tb;
     #1;
     forever begin
       #1000;
-      if (!finished && $time > watchdog_ns) begin
+      if (!finished && $time - test_started_ns > watchdog_ns) begin
         fail($sformatf("watchdog: test %s still running at %0d ns", test_name, $time));
         finish_test();
       end
@@ -1123,6 +1124,363 @@ module porthole_tb;
     drain(100000);
     report_traffic();
     check_status(1'b0);
+  endtask
+
+  // link resets around the rise of rmii_tx_en. each point sends a lead frame, whose start fixes the
+  // phase of the rest, a spacer frame whose length picks the phase of the aimed frame against
+  // core_clk, the aimed frame and the frame behind it. the reset write is timed to assert the reset
+  // on a chosen core_clk edge, from one REF_CLK period before the aimed frame raises TX_EN to one
+  // period after
+  localparam int WINDOW_LEAD = 60;
+  localparam int WINDOW_SPACER = 64;
+  localparam int WINDOW_SPACERS = 5;
+  localparam int WINDOW_AIMED = 61;
+  localparam int WINDOW_BEHIND = 62;
+  localparam real WINDOW_NS = 20.0;
+  localparam real WINDOW_STEP_NS = 2.0;
+  localparam int WINDOW_POINTS_MAX = 60;
+
+  // lead frames start 2,100 REF_CLK cycles apart, so that their phase against core_clk creeps by
+  // about 0.06 ns a point and one of the spacer lengths lands the next reset close to 2 ns above
+  // the last
+  localparam real WINDOW_PERIOD_NS = 42000.0;
+
+  function automatic real frame_ns(input int bytes);
+    return 2.0 * link_period * (32 + 4 * (bytes + 4));
+  endfunction
+
+  function automatic string signed_ns(input real value);
+    if (value < 0.0) begin
+      return $sformatf("-%0.2f", -value);
+    end
+    return $sformatf("+%0.2f", value);
+  endfunction
+
+  function automatic string frame_name(input int bytes);
+    case (bytes)
+      WINDOW_LEAD: return "lead";
+      WINDOW_AIMED: return "aimed";
+      WINDOW_BEHIND: return "behind";
+      default: begin
+        if (bytes >= WINDOW_SPACER && bytes < WINDOW_SPACER + WINDOW_SPACERS) begin
+          return "spacer";
+        end
+        return $sformatf("%0d-byte", bytes);
+      end
+    endcase
+  endfunction
+
+  function automatic string frame_list(input int lengths [$]);
+    string text;
+    if (lengths.size() == 0) begin
+      return "nothing";
+    end
+    text = frame_name(lengths[0]);
+    for (int i = 1; i < lengths.size(); i++) begin
+      text = {text, ", ", frame_name(lengths[i])};
+    end
+    return text;
+  endfunction
+
+  task automatic wait_tx_starts(input int count, input int limit_ns);
+    longint deadline;
+    deadline = $time + limit_ns;
+    while (rmii_tx_starts < count && $time < deadline) #10;
+  endtask
+
+  // the link reset write launched 3 ns after a core_clk edge asserts the reset a whole number of
+  // core cycles later. that number and the gap between frames come from a frame cut in its data
+  task automatic window_calibrate(output real gap_ns, output int latency);
+    int starts;
+    realtime first_rise;
+    realtime launch_at;
+    real cycles;
+
+    starts = rmii_tx_starts;
+    up_send(WINDOW_LEAD, -1, -1, 1'b1);
+    u_rmii.loss_open = 1'b1;
+    up_send(WINDOW_AIMED, -1, -1, 1'b1);
+    u_rmii.loss_open = 1'b0;
+    wait_tx_starts(starts + 1, 40000);
+    first_rise = rmii_tx_rise;
+    wait_tx_starts(starts + 2, 40000);
+    if (rmii_tx_starts != starts + 2) begin
+      fail("rmii window: the calibration frames never came");
+      gap_ns = 0.0;
+      latency = 0;
+      return;
+    end
+    gap_ns = rmii_tx_rise - rmii_tx_fall;
+    if (rmii_tx_fall - first_rise - frame_ns(WINDOW_LEAD) > 0.01 ||
+        rmii_tx_fall - first_rise - frame_ns(WINDOW_LEAD) < -0.01) begin
+      fail($sformatf("rmii window: a %0d-byte frame holds TX_EN for %0.3f ns, not %0.3f", WINDOW_LEAD,
+                     rmii_tx_fall - first_rise, frame_ns(WINDOW_LEAD)));
+    end
+
+    #1000;
+    rmii_cut_allowed = 1'b1;
+    @(posedge core_clk);
+    launch_at = $realtime;
+    #3;
+    reg_write(REG_CONTROL, CONTROL_RESET | 32'h2);
+    cycles = (rmii_tx_fall - launch_at) / core_period;
+    latency = int'($floor(cycles + 0.5));
+    if (rmii_tx_en !== 1'b0 || rmii_tx_fall < launch_at) begin
+      fail("rmii window: TX_EN stays high through the calibration link reset");
+      latency = 0;
+    end else if (cycles - real'(latency) > 0.001 || cycles - real'(latency) < -0.001) begin
+      fail($sformatf("rmii window: the calibration link reset cut TX_EN %0.3f ns after its launch edge, between core_clk edges",
+                     rmii_tx_fall - launch_at));
+      latency = 0;
+    end
+    write_edge(REG_CONTROL, CONTROL_RESET);
+    rmii_cut_allowed = 1'b0;
+    #2000;
+    note($sformatf("rmii window: TX_EN low for %0.1f ns between frames, link reset on core edge %0d after the write's launch",
+                   gap_ns, latency));
+  endtask
+
+  task automatic window_point(input int point, input real gap_ns, input int latency,
+                              inout realtime lead_rise, inout real offsets [$],
+                              inout real failed [$]);
+    int starts;
+    int whole_at;
+    int matched_at;
+    int spacer;
+    int aimed_starts;
+    int wanted [$];
+    int got [$];
+    logic chosen;
+    logic hit;
+    longint deadline;
+    realtime edge_at;
+    realtime aimed_rise;
+    realtime spacer_rise;
+    realtime reset_at;
+    realtime launch_at;
+    realtime released_at;
+    real low;
+    real high;
+    real offset;
+    real achieved;
+    real candidate;
+    string problem;
+    string outcome;
+
+    while (rmii_tx_en !== 1'b0 || u_up.queued() > 0) #100;
+    if (lead_rise + WINDOW_PERIOD_NS > $realtime) begin
+      #(lead_rise + WINDOW_PERIOD_NS - $realtime);
+    end
+    starts = rmii_tx_starts;
+    up_send(WINDOW_LEAD, -1, -1, 1'b1);
+    wait_tx_starts(starts + 1, 20000);
+    if (rmii_tx_starts != starts + 1) begin
+      fail($sformatf("rmii window point %0d: the lead frame never came", point));
+      return;
+    end
+    lead_rise = rmii_tx_rise;
+
+    // the highest reachable offset at most one step above the last point, else the lowest above it
+    if (offsets.size() == 0) begin
+      low = -WINDOW_NS - WINDOW_STEP_NS;
+      high = -WINDOW_NS;
+    end else begin
+      low = offsets[$] + 0.05;
+      high = offsets[$] + WINDOW_STEP_NS;
+    end
+    @(posedge core_clk);
+    edge_at = $realtime;
+    chosen = 1'b0;
+    spacer = WINDOW_SPACER;
+    offset = 0.0;
+    aimed_rise = 0;
+    for (int pass = 0; pass < 2 && !chosen; pass++) begin
+      for (int length = WINDOW_SPACER; length < WINDOW_SPACER + WINDOW_SPACERS; length++) begin
+        realtime rise;
+        rise = lead_rise + frame_ns(WINDOW_LEAD) + gap_ns + frame_ns(length) + gap_ns;
+        for (int k = int'($floor((rise + low - edge_at) / core_period));
+             k <= int'($ceil((rise + high + 2.0 * WINDOW_NS - edge_at) / core_period)); k++) begin
+          candidate = edge_at + k * core_period - rise;
+          if (candidate > low && (pass == 1 || candidate <= high) &&
+              (candidate > 0.05 || candidate < -0.05) &&
+              (!chosen || (pass == 0 ? candidate > offset : candidate < offset))) begin
+            chosen = 1'b1;
+            offset = candidate;
+            spacer = length;
+            aimed_rise = rise;
+          end
+        end
+      end
+    end
+    reset_at = aimed_rise + offset;
+    launch_at = reset_at - latency * core_period;
+
+    up_send(spacer, -1, -1, 1'b1);
+    u_rmii.loss_open = 1'b1;
+    up_send(WINDOW_AIMED, -1, -1, 1'b1);
+    up_send(WINDOW_BEHIND, -1, -1, 1'b1);
+    u_rmii.loss_open = 1'b0;
+
+    // launch on the planned core edge
+    #(launch_at - $realtime - core_period / 2.0);
+    @(posedge core_clk);
+    spacer_rise = lead_rise + frame_ns(WINDOW_LEAD) + gap_ns;
+    if ($realtime - launch_at > 0.01 || $realtime - launch_at < -0.01) begin
+      fail($sformatf("rmii window point %0d: the reset write starts %0.3f ns off its core edge", point,
+                     $realtime - launch_at));
+      return;
+    end
+    if (rmii_tx_starts != starts + 2 || rmii_tx_rise - spacer_rise > 0.01 ||
+        rmii_tx_rise - spacer_rise < -0.01) begin
+      fail($sformatf("rmii window point %0d: the spacer frame began %0.3f ns after the lead, %0.3f expected",
+                     point, rmii_tx_rise - lead_rise, spacer_rise - lead_rise));
+      return;
+    end
+    rmii_cut_allowed = 1'b1;
+    #3;
+    fork
+      reg_write(REG_CONTROL, CONTROL_RESET | 32'h2);
+    join_none
+
+    // where the reset landed
+    #(reset_at - $realtime + 1.0);
+    whole_at = u_rmii.whole_lengths.size();
+    matched_at = rmii_tx_frames;
+    aimed_starts = rmii_tx_starts;
+    hit = rmii_tx_starts == starts + 3;
+    problem = "";
+    if (rmii_tx_en !== 1'b0) begin
+      problem = "TX_EN still high 1 ns after the link reset";
+    end else if (hit && (rmii_tx_rise - aimed_rise > 0.01 || rmii_tx_rise - aimed_rise < -0.01 ||
+                         rmii_tx_fall - reset_at > 0.01 || rmii_tx_fall - reset_at < -0.01)) begin
+      problem = $sformatf("TX_EN rose %0.3f ns and fell %0.3f ns after the planned rise", rmii_tx_rise - aimed_rise,
+                          rmii_tx_fall - aimed_rise);
+    end else if (hit && offset < 0.0) begin
+      problem = "the aimed frame began before its planned rise";
+    end else if (!hit && offset > 0.0) begin
+      problem = "the aimed frame had not begun at its planned rise";
+    end else if (rmii_tx_starts > starts + 3) begin
+      problem = $sformatf("%0d frames began where 3 were sent", rmii_tx_starts - starts);
+    end
+    achieved = hit ? rmii_tx_fall - rmii_tx_rise : offset;
+    if (problem != "") begin
+      fail($sformatf("rmii window point %0d: link reset at %s ns from the aimed frame's TX_EN rise: %s",
+                     point, signed_ns(offset), problem));
+      failed.push_back(offset);
+      offsets.push_back(offset);
+      wait (!u_spi.busy);
+      write_edge(REG_CONTROL, CONTROL_RESET);
+      rmii_cut_allowed = 1'b0;
+      #20000;
+      u_rmii.open_loss();
+      u_rmii.close_loss();
+      return;
+    end
+
+    wait (!u_spi.busy);
+    #200;
+    write_edge(REG_CONTROL, CONTROL_RESET);
+    released_at = $realtime;
+    rmii_cut_allowed = 1'b0;
+
+    // frames after the release: the aimed one if it had not begun, then the one behind
+    if (!hit) begin
+      wanted.push_back(WINDOW_AIMED);
+    end
+    wanted.push_back(WINDOW_BEHIND);
+    deadline = $time + 20000;
+    while ($time < deadline && (u_rmii.whole_lengths.size() - whole_at < wanted.size() ||
+                                u_rmii.whole_lengths[$] != WINDOW_BEHIND)) begin
+      #200;
+    end
+    #2000;
+    while (rmii_tx_en !== 1'b0) #100;
+    #100;
+    for (int i = whole_at; i < u_rmii.whole_lengths.size(); i++) begin
+      got.push_back(u_rmii.whole_lengths[i]);
+    end
+
+    problem = "";
+    if (got != wanted) begin
+      if (hit && WINDOW_AIMED inside {got}) begin
+        problem = "the cut frame was sent again";
+      end else if (!hit && !(WINDOW_AIMED inside {got})) begin
+        problem = "the aimed frame, not yet begun, was lost";
+      end else if (!(WINDOW_BEHIND inside {got})) begin
+        problem = "the committed frame behind was lost";
+      end else begin
+        problem = "frames out of order";
+      end
+      problem = $sformatf("%s (after the release came %s, expected %s)", problem, frame_list(got),
+                          frame_list(wanted));
+    end else if (rmii_tx_frames - matched_at != wanted.size()) begin
+      problem = $sformatf("%0d of %0d frames after the release carry the queued bytes",
+                          rmii_tx_frames - matched_at, wanted.size());
+    end else if (rmii_tx_starts - aimed_starts != wanted.size() || rmii_tx_rise < released_at) begin
+      problem = $sformatf("%0d frames began after the reset for %0d whole ones", rmii_tx_starts - aimed_starts,
+                          wanted.size());
+    end
+    offsets.push_back(achieved);
+    outcome = "not begun";
+    if (hit) begin
+      outcome = "cut";
+    end
+    note($sformatf("rmii window point %0d: link reset at %s ns from TX_EN rising (spacer %0d bytes), aimed frame %s; after the release: %s",
+                   point, signed_ns(achieved), spacer, outcome, frame_list(got)));
+    if (problem != "") begin
+      fail($sformatf("rmii window point %0d: link reset at %s ns from the aimed frame's TX_EN rise: %s",
+                     point, signed_ns(achieved), problem));
+      failed.push_back(achieved);
+    end
+    u_rmii.open_loss();
+    u_rmii.close_loss();
+  endtask
+
+  // link resets stepped through one REF_CLK period on each side of the rise of TX_EN
+  task automatic test_reset_rmii_window();
+    real gap_ns;
+    int latency;
+    realtime lead_rise;
+    real offsets [$];
+    real failed [$];
+    real widest;
+    string text;
+
+    watchdog_ns = 3000000;
+    gpio_drive = 4'b1111;
+    #3000;
+    window_calibrate(gap_ns, latency);
+    if (latency == 0) begin
+      return;
+    end
+    lead_rise = 0;
+    for (int point = 0; point < WINDOW_POINTS_MAX && error_count < error_limit &&
+                        (offsets.size() == 0 || offsets[$] < WINDOW_NS); point++) begin
+      window_point(point, gap_ns, latency, lead_rise, offsets, failed);
+    end
+
+    widest = 0.0;
+    for (int i = 1; i < offsets.size(); i++) begin
+      if (offsets[i] - offsets[i-1] > widest) begin
+        widest = offsets[i] - offsets[i-1];
+      end
+    end
+    note($sformatf("rmii window: %0d link resets from %s to %s ns, steps of at most %0.2f ns",
+                   offsets.size(), signed_ns(offsets[0]), signed_ns(offsets[$]), widest));
+    if (offsets.size() == 0 || offsets[0] > -WINDOW_NS || offsets[$] < WINDOW_NS ||
+        widest > WINDOW_STEP_NS + 0.001) begin
+      fail($sformatf("rmii window: the link resets do not cover %0.0f to %0.0f ns in steps of %0.1f ns",
+                     -WINDOW_NS, WINDOW_NS, WINDOW_STEP_NS));
+    end
+    if (failed.size() > 0) begin
+      text = "";
+      foreach (failed[i]) begin
+        text = {text, " ", signed_ns(failed[i])};
+      end
+      note($sformatf("rmii window: %0d of %0d link resets fail, at%s ns", failed.size(), offsets.size(), text));
+    end
+    drain(20000);
+    report_traffic();
   endtask
 
   // memory test in mid-workload. with fault set, one read data bit of the audio queue memory's
@@ -1965,7 +2323,30 @@ module porthole_tb;
     check_status(1'b0);
   endtask
 
+  task automatic run_test(input string name);
+    test_started_ns = $time;
+    case (name)
+      "workload": test_workload();
+      "reset_pix": test_reset(0);
+      "reset_link": test_reset(1);
+      "reset_datapath": test_reset(2);
+      "reset_rmii": test_reset_rmii();
+      "reset_rmii_window": test_reset_rmii_window();
+      "bist": test_bist(1'b0);
+      "bist_fault": test_bist(1'b1);
+      "errors": test_errors();
+      "control_phase": test_control_phase();
+      "control_burst": test_control_burst();
+      "upstream": test_upstream();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // a run may name several tests, separated by commas, which follow one another on the same chip
   initial begin
+    string name;
+
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1974,21 +2355,15 @@ module porthole_tb;
     reset_chip();
     reg_check(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID");
 
-    case (test_name)
-      "workload": test_workload();
-      "reset_pix": test_reset(0);
-      "reset_link": test_reset(1);
-      "reset_datapath": test_reset(2);
-      "reset_rmii": test_reset_rmii();
-      "bist": test_bist(1'b0);
-      "bist_fault": test_bist(1'b1);
-      "errors": test_errors();
-      "control_phase": test_control_phase();
-      "control_burst": test_control_burst();
-      "upstream": test_upstream();
-      "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    name = "";
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.substr(i, i) == ",") begin
+        run_test(name);
+        name = "";
+      end else begin
+        name = {name, test_name.substr(i, i)};
+      end
+    end
     finish_test();
   end
 

@@ -144,6 +144,9 @@ module psl_tb_rmii_phy
   int gap = GAP_CYCLES;
   int seen_frames = 0;
 
+  // byte count of every frame that ends with a good FCS, in the order sent
+  int whole_lengths [$];
+
   initial begin
     tx_frames = 0;
     tx_cut = 0;
@@ -193,6 +196,7 @@ module psl_tb_rmii_phy
     closed = (count >= 4) && (fcs == crc);
 
     if (good) begin
+      whole_lengths.push_back(count - 4);
       matched = 1'b0;
       while (!matched && expect_length.size() > 0) begin
         matched = head_matches(got, count - 4, 1'b1);
