@@ -52,6 +52,8 @@ SRAM_ROWS = {
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 INVERTING = re.compile(r"^sg13g2_inv")
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
+SPARE = re.compile(r"(^|\.)spare")
+TIE = re.compile(r"^sg13g2_tie(hi|lo)")
 
 failures = []
 
@@ -317,6 +319,43 @@ def sync_stages(design_file):
     return names
 
 
+# spare cells of a metal-only fix: every input on a tie cell, every output open
+def check_spares(design, masters, driver):
+    components = design["components"]
+    spares = {name for name in components if SPARE.search(name)}
+    pins_of = {}
+
+    def master_name(name):
+        return components[name]["master"]
+
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if instance in spares:
+                pins_of.setdefault(instance, {})[pin] = net
+    loose = []
+    for name in sorted(spares):
+        master = masters[components[name]["master"]]
+        connected = pins_of.get(name, {})
+        for pin, direction in master["pins"].items():
+            net = connected.get(pin)
+            if direction == "INPUT":
+                source = driver.get(net)
+                if source is None or not TIE.match(components[source[0]]["master"]):
+                    loose.append("%s/%s" % (name, pin))
+            elif direction == "OUTPUT" and net is not None and len(design["nets"][net]) > 1:
+                # a kit's tie cell feeds the kit's own inputs and nothing else
+                loads = [load for load in design["nets"][net] if load != (name, pin)]
+                if not TIE.match(master_name(name)) or any(load[0] not in spares for load in loads):
+                    loose.append("%s/%s" % (name, pin))
+    if loose:
+        fail("%d spare cell pins are not tied or not open, among them %s" % (len(loose), loose[:3]))
+    kinds = {}
+    for name in spares:
+        kinds[components[name]["master"]] = kinds.get(components[name]["master"], 0) + 1
+    print("spares: %d cells%s" % (len(spares), "".join(", %d %s" % (count, master) for master, count in sorted(kinds.items()))))
+    return spares
+
+
 def check_chains(design, masters, chain_file, design_file):
     definition = json.load(open(chain_file))
     chains = definition["chains"]
@@ -372,7 +411,9 @@ def check_chains(design, masters, chain_file, design_file):
             return match.group(1) if match else None
         return None
 
-    flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdfrbp")}
+    spares = check_spares(design, masters, driver)
+    flops = {name for name, component in components.items()
+             if component["master"].startswith("sg13g2_sdfrbp") and name not in spares}
     scan_en = pad_output("scan_en")
     off_enable = [name for name in flops if source(name, "SCE") != scan_en]
     off_enable += [name for name, component in components.items()
