@@ -18,17 +18,23 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 
-# the patch: its cells in one colour and its nets in another
+# the patch: the cells that the layout stage lists as added, spares aside, in one colour and its
+# nets in another
 set boxes {}
-foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]]} {
-        gui::highlight_inst [$inst getName] 2
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+set file [open $::env(IMAGE_CELLS)]
+foreach line [split [read $file] \n] {
+    lassign [regexp -all -inline {\S+} $line] kind name
+    if {$kind ne "added" || [string match spare_* $name]} {
+        continue
     }
+    set inst [$block findInst $name]
+    gui::highlight_inst [$inst getName] 2
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+close $file
 if {![llength $boxes]} {
-    error "no patch cell (eco_*) in $::env(IMAGE_DEF)"
+    error "no added cell in $::env(IMAGE_CELLS)"
 }
 foreach net [$block getNets] {
     if {[string match eco_* [$net getName]]} {
@@ -40,7 +46,6 @@ set x0 [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $marg
 set y0 [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $margin) / double($micron)}]
 set x1 [expr {([tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $margin) / double($micron)}]
 set y1 [expr {([tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $margin) / double($micron)}]
-set size [expr {max(($x1 - $x0) / 60.0, 1.5)}]
 add_label -position [list [expr {$x0 + 1}] [expr {$y0 + 1}]] -anchor "bottom left" -color white -size 16 \
     "patch cells (cyan) and nets (magenta), $run DEF, drawn by flow/eco_image.tcl"
 save_image -width 1600 -area [list $x0 $y0 $x1 $y1] {*}$hidden $::env(IMAGE_PATCH)

@@ -658,19 +658,24 @@ while {([llength $misses] || $limits > $release_limits) && $rounds < 3} {
 file copy -force $out/slacks_round$rounds.txt $out/slacks_eco.txt
 step_done "timing"
 
-# the worst paths through the patch in the functional mode
-set patch_pins [get_pins -quiet -of_objects [get_cells -quiet eco_*] -filter "direction == output"]
+# the worst paths through the patch in the functional mode: through its cells, and into and out
+# of its new registers
+set patch_names [lmap inst $patch_cells {$inst getName}]
+set patch_pins [get_pins -quiet -of_objects [get_cells -quiet $patch_names] -filter "direction == output"]
+set register_inputs [get_pins -quiet -of_objects [get_cells -quiet [lmap inst $new_registers {$inst getName}]] -filter "name == D"]
 set report [open $out/patch_paths.txt w]
 foreach scene {func_slow func_fast} {
     foreach side {max min} {
-        if {![llength $patch_pins]} {
-            continue
+        foreach {option pins} [list -through $patch_pins -to $register_inputs] {
+            if {![llength $pins]} {
+                continue
+            }
+            with_output_to_variable text {
+                report_checks -path_delay $side -scene $scene $option $pins -group_path_count 3 \
+                    -fields {slew cap fanout} -digits 3
+            }
+            puts $report "# $scene [expr {$side eq {max} ? {setup} : {hold}}]\n$text"
         }
-        with_output_to_variable text {
-            report_checks -path_delay $side -scene $scene -through $patch_pins -group_path_count 3 \
-                -fields {slew cap fanout} -digits 3
-        }
-        puts $report "# $scene [expr {$side eq {max} ? {setup} : {hold}}]\n$text"
     }
 }
 close $report

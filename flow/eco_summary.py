@@ -84,6 +84,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="DEF after the ECO")
     parser.add_argument("--layout", required=True, help="folder of the layout stage's reports")
     parser.add_argument("--cones", required=True)
+    parser.add_argument("--synth", required=True, help="netlist synthesized from the patched RTL")
     parser.add_argument("--liberty", required=True, help="typical-corner Liberty of the standard cells")
     parser.add_argument("--times", required=True, help="run time of each make step in milliseconds, a line each")
     parser.add_argument("--chains", required=True, help="scan chains of release 1.1")
@@ -153,9 +154,8 @@ def main():
     counts = {}
     for name in spare_cells:
         counts[final_cells[name][0]] = counts.get(final_cells[name][0], 0) + 1
-    logic_cells = len(logic(final_cells)) - sum(1 for name in logic(final_cells)
-                                               if not final_cells[name][0].startswith("sg13g2_")
-                                               or re.match(r"sg13g2_(IOPad|Corner|Filler)", final_cells[name][0]))
+    with open(args.synth) as handle:
+        synthesized = len(re.findall(r"^\s*sg13g2_(?!IOPad)\w+\s", handle.read(), re.M))
 
     release = slack_table("%s/slacks_release.txt" % args.layout)
     after = slack_table("%s/slacks_eco.txt" % args.layout)
@@ -172,6 +172,10 @@ def main():
     out("cells moved           %d" % len(moved))
     out("nets rerouted         %d, %d new, %d removed" % (len(rerouted), len(new_nets), len(gone_nets)))
     out("fill cells changed    %d removed, %d added" % (len(fill_start - fill_final), len(fill_final - fill_start)))
+    with open("%s/cells.txt" % args.layout) as handle:
+        moved_loads = [line.split()[1:] for line in handle if line.startswith("moved_load")]
+    out("scan loads moved      %d%s" % (len(moved_loads), "".join(
+        "\n    %s from %s to its leaf buffer" % tuple(load) for load in moved_loads)))
     out("repair rounds         %s" % figures["repair_rounds"])
     out("router markers        %s, antenna violations %s" % (figures["router_markers"], figures["antenna_violations"]))
     out("")
@@ -191,9 +195,8 @@ def main():
     out("spares                %d cells in %s kits, %.1f um2, leakage %.1f n%s at the typical corner as tied"
         % (len(spare_cells), figures["spare_kits"], spare_area,
            spare_leakage / 1000.0, unit[1:] if unit.startswith("p") else unit))
-    out("                      %.2f%% of %d logic cells; %s" % (
-        100.0 * len(spare_cells) / max(logic_cells - len(spare_cells), 1), logic_cells - len(spare_cells),
-        ", ".join("%s %d" % item for item in sorted(counts.items()))))
+    out("                      %.2f%% of the %d standard cells of the patched netlist; %s" % (
+        100.0 * len(spare_cells) / synthesized, synthesized, ", ".join("%s %d" % item for item in sorted(counts.items()))))
     out("")
     out("patch (flow/eco_cones.py)")
     with open(args.cones) as handle:
