@@ -75,12 +75,13 @@ eco_gds: $(ECO)/gds/porthole.gds
 
 # figures of the run and pictures of the changed area and the spare kits
 $(ECO)/layout/summary.txt: $(ECO)/layout/porthole.def $(ECO)/gds/porthole.gds flow/eco_summary.py flow/eco_image.tcl
-	IMAGE_DEF=$(ECO)/layout/porthole.def IMAGE_PATCH=$(@D)/patch.png IMAGE_SPARES=$(@D)/spares.png \
+	IMAGE_DEF=$(ECO)/layout/porthole.def IMAGE_CELLS=$(@D)/cells.txt IMAGE_PATCH=$(@D)/patch.png IMAGE_SPARES=$(@D)/spares.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/eco_image.tcl > $(@D)/image.log 2>&1 \
 	    || (tail -20 $(@D)/image.log; exit 1)
 	cat $(ECO)/src/milliseconds.txt $(ECO)/synth/milliseconds.txt $(ECO)/patch/milliseconds.txt \
 	    $(ECO)/layout/milliseconds.txt $(ECO)/gds/milliseconds.txt > $(@D)/stage_times.txt
 	python3 flow/eco_summary.py --start $(ECO_START).def --def $(ECO)/layout/porthole.def --layout $(@D) \
-	    --cones $(ECO)/patch/cones.txt --liberty $(ECO_TYPICAL) --times $(@D)/stage_times.txt \
-	    --chains $(FLOW)/scan_stitch/scan_chains.json --chains-out $(@D)/scan_chains.json --out $@
+	    --cones $(ECO)/patch/cones.txt --synth $(ECO)/synth/porthole.v --liberty $(ECO_TYPICAL) --times $(@D)/stage_times.txt \
+	    --chains $(FLOW)/scan_stitch/scan_chains.json --chains-out $(@D)/scan_chains.json --out $@.part
+	mv $@.part $@
 eco: $(ECO)/layout/summary.txt
