@@ -538,6 +538,53 @@ proc clock_net {names point count} {
     error "eco: no clock leaf or level above it has room near $point"
 }
 
+# the chains as the database holds them: each scan flop's successor is the scan data pin on its
+# output, behind any buffer or delay cell that hold repair put there
+proc scan_links {net} {
+    set links {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend links $iterm
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && ![string match *scan_tap* [$inst getName]]
+                && [[$inst findITerm X] getNet] ne "NULL"} {
+            lappend links {*}[scan_links [[$inst findITerm X] getNet]]
+        }
+    }
+    return $links
+}
+set next {}
+set previous {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+            || [[$inst findITerm Q] getNet] eq "NULL"} {
+        continue
+    }
+    foreach link [scan_links [[$inst findITerm Q] getNet]] {
+        dict set next $inst $link
+        dict set previous [$link getInst] $inst
+    }
+}
+set chain_of {}
+set lengths {}
+dict for {head link} $next {
+    if {[dict exists $previous $head]} {
+        continue
+    }
+    set chain [dict size $lengths]
+    set length 0
+    for {set inst $head} {$inst ne ""} {set inst [expr {[dict exists $next $inst] ? [[dict get $next $inst] getInst] : ""}]} {
+        dict set chain_of $inst $chain
+        incr length
+    }
+    dict set lengths $chain $length
+}
+
+# each new register goes into the shortest chain that holds registers of its clock, right behind
+# the nearest of them, so that the chains of a domain stay within one register of each other
 set fresh 0
 set previous_clock ""
 set clock_buffers {}
@@ -550,42 +597,44 @@ foreach register $eco_registers inst $new_registers {
         }
     }
     [$inst findITerm SCE] connect [lindex [nearest_net $clock_names SCE $point] 0]
-
     if {[lindex $register 2] ne $previous_clock} {
         set group [llength [lsearch -all -exact -index 2 $eco_registers [lindex $register 2]]]
         set leaf [clock_net $clock_names $point $group]
-        set chain_end ""
-        foreach name $clock_names {
-            set candidate [$block findInst $name]
-            if {$candidate eq "NULL"} {
-                continue
-            }
-            set links [lmap iterm [[[$candidate findITerm Q] getNet] getITerms] {
-                expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
-            lassign [centre [$candidate getBBox]] cx cy
-            set distance [expr {abs($cx - [lindex $point 0]) + abs($cy - [lindex $point 1])}]
-            if {[llength $links] == 1 && ($chain_end eq "" || $distance < [lindex $chain_end 0])} {
-                set chain_end [list $distance $candidate [lindex $links 0]]
-            }
-        }
-        if {$chain_end eq ""} {
-            error "eco: no scan chain link near [$inst getName] on its clock"
-        }
-        lassign $chain_end distance predecessor link
-        set scan_net [[$predecessor findITerm Q] getNet]
-        lappend chain_changes [list insert [$predecessor getName]]
         set previous_clock [lindex $register 2]
     }
     [$inst findITerm CLK] connect $leaf
-    [$inst findITerm SCD] connect $scan_net
+
+    set best ""
+    foreach name $clock_names {
+        set candidate [$block findInst $name]
+        if {$candidate eq "NULL" || ![dict exists $next $candidate] || ![dict exists $chain_of $candidate]} {
+            continue
+        }
+        set chain [dict get $chain_of $candidate]
+        lassign [centre [$candidate getBBox]] cx cy
+        set key [list [dict get $lengths $chain] [expr {abs($cx - [lindex $point 0]) + abs($cy - [lindex $point 1])}]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best 0] || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+            set best [list {*}$key $candidate $chain]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no scan chain holds a register of the clock of [$inst getName]"
+    }
+    lassign $best length distance predecessor chain
+    set link [dict get $next $predecessor]
+    set scan_in [$inst findITerm SCD]
+    $scan_in connect [$link getNet]
     set q [$inst findITerm Q]
     if {[$q getNet] eq "NULL"} {
         $q connect [odb::dbNet_create $block eco_scan_[incr fresh]]
     }
-    set scan_net [$q getNet]
     $link disconnect
-    $link connect $scan_net
-    lset chain_changes end [concat [lindex $chain_changes end] [list [$inst getName]]]
+    $link connect [$q getNet]
+    dict set next $predecessor $scan_in
+    dict set next $inst $link
+    dict set chain_of $inst $chain
+    dict incr lengths $chain
+    lappend chain_changes [list insert [$predecessor getName] [$inst getName]]
 }
 set file [open $out/scan_changes.txt w]
 foreach change $chain_changes {
