@@ -28,6 +28,8 @@ def group_end(text, start):
     return position
 
 
+# pins of each cell with their directions and functions; a cell with a flop, latch or state table
+# is sequential
 def liberty_cells(paths):
     cells = {}
     for path in paths:
@@ -39,7 +41,6 @@ def liberty_cells(paths):
             pins = {}
             for pin in re.finditer(r"\bpin\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", body):
                 chunk = body[pin.end():group_end(body, pin.end())]
-                chunk = re.sub(r"\{[^{}]*\}", "", chunk)
                 while re.search(r"\{[^{}]*\}", chunk):
                     chunk = re.sub(r"\{[^{}]*\}", "", chunk)
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", chunk)
@@ -55,7 +56,6 @@ def compile_function(text):
     expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
     if not re.fullmatch(r"[\w\s~&|^()]*", expression):
         raise ValueError("function %r" % text)
-    expression = re.sub(r"\b0\b", "0", expression)
     expression = re.sub(r"\b1\b", "-1", expression)
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
     code = compile("(%s) & MASK" % re.sub(r"[A-Za-z_]\w*", lambda m: "p[%r]" % m.group(0), expression),
@@ -250,6 +250,8 @@ class Netlist:
         return "input"
 
 
+# the same patterns for a leaf in both netlists, drawn from its name; each eighth of the patterns
+# has its own density of ones, so that wide ands and ors are exercised too
 def leaf_patterns(key):
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
     generator = random.Random(seed)
