@@ -363,7 +363,7 @@ def main():
                  % (len(others), ", ".join(others[:5])))
     strays = [name for name in dropped if not SCAN_FLOP.match(start.instances[name][0])]
     if strays:
-        sys.exit("eco cones: the database has %d macros, pads or clock gates that the patched netlist lacks, first %s"
+        sys.exit("eco cones: the database has %d cells other than scan flops that the patched netlist lacks, first %s"
                  % (len(strays), ", ".join(strays[:5])))
 
     # every input of a register, clock gate, macro and pad, compared on the same leaf patterns
