@@ -1126,17 +1126,18 @@ module porthole_tb;
     check_status(1'b0);
   endtask
 
-  // link resets around the rise of rmii_tx_en. each point sends a lead frame, whose start fixes the
-  // phase of the rest, a spacer frame whose length picks the phase of the aimed frame against
-  // core_clk, the aimed frame and the frame behind it. the reset write is timed to assert the reset
-  // on a chosen core_clk edge, from one REF_CLK period before the aimed frame raises TX_EN to one
-  // period after
+  // link resets around the start of a transmit frame. each point sends a lead frame, whose start
+  // fixes the phase of the rest, a spacer frame whose length picks the phase of the aimed frame
+  // against core_clk, the aimed frame and the frame behind it. the reset write is timed to assert
+  // the reset on a chosen core_clk edge, from one REF_CLK period before the aimed frame raises TX_EN
+  // to one period after the PHY first samples it
   localparam int WINDOW_LEAD = 60;
   localparam int WINDOW_SPACER = 64;
   localparam int WINDOW_SPACERS = 5;
   localparam int WINDOW_AIMED = 61;
   localparam int WINDOW_BEHIND = 62;
-  localparam real WINDOW_NS = 20.0;
+  localparam real WINDOW_FROM_NS = -20.0;
+  localparam real WINDOW_TO_NS = 40.0;
   localparam real WINDOW_STEP_NS = 2.0;
   localparam int WINDOW_POINTS_MAX = 60;
 
@@ -1240,10 +1241,14 @@ module porthole_tb;
                    gap_ns, latency));
   endtask
 
+  // where the reset lands against the first rising edge of REF_CLK after the aimed frame's TX_EN
+  // rise, at which the PHY first samples it: the frame has begun on the wire only if the PHY model
+  // took TX_EN high before the reset
   task automatic window_point(input int point, input real gap_ns, input int latency,
                               inout realtime lead_rise, inout real offsets [$],
                               inout real failed [$]);
     int starts;
+    int begun;
     int whole_at;
     int matched_at;
     int spacer;
@@ -1251,7 +1256,8 @@ module porthole_tb;
     int wanted [$];
     int got [$];
     logic chosen;
-    logic hit;
+    logic risen;
+    logic seen;
     longint deadline;
     realtime edge_at;
     realtime aimed_rise;
@@ -1259,19 +1265,26 @@ module porthole_tb;
     realtime reset_at;
     realtime launch_at;
     realtime released_at;
+    realtime sample_at;
+    real ref_period;
     real low;
     real high;
     real offset;
     real achieved;
+    real from_sample;
     real candidate;
+    real edge_distance;
     string problem;
     string outcome;
+    string where;
 
+    ref_period = 2.0 * link_period;
     while (rmii_tx_en !== 1'b0 || u_up.queued() > 0) #100;
     if (lead_rise + WINDOW_PERIOD_NS > $realtime) begin
       #(lead_rise + WINDOW_PERIOD_NS - $realtime);
     end
     starts = rmii_tx_starts;
+    begun = u_rmii.tx_begun;
     up_send(WINDOW_LEAD, -1, -1, 1'b1);
     wait_tx_starts(starts + 1, 20000);
     if (rmii_tx_starts != starts + 1) begin
@@ -1280,10 +1293,12 @@ module porthole_tb;
     end
     lead_rise = rmii_tx_rise;
 
-    // the highest reachable offset at most one step above the last point, else the lowest above it
+    // the highest reachable offset at most one step above the last point, else the lowest above
+    // it. offsets within 50 ps of a REF_CLK rising edge are left out, since the PHY's sample
+    // there is undecided
     if (offsets.size() == 0) begin
-      low = -WINDOW_NS - WINDOW_STEP_NS;
-      high = -WINDOW_NS;
+      low = WINDOW_FROM_NS - WINDOW_STEP_NS;
+      high = WINDOW_FROM_NS;
     end else begin
       low = offsets[$] + 0.05;
       high = offsets[$] + WINDOW_STEP_NS;
@@ -1299,10 +1314,11 @@ module porthole_tb;
         realtime rise;
         rise = lead_rise + frame_ns(WINDOW_LEAD) + gap_ns + frame_ns(length) + gap_ns;
         for (int k = int'($floor((rise + low - edge_at) / core_period));
-             k <= int'($ceil((rise + high + 2.0 * WINDOW_NS - edge_at) / core_period)); k++) begin
+             k <= int'($ceil((rise + high + core_period - edge_at) / core_period)); k++) begin
           candidate = edge_at + k * core_period - rise;
+          edge_distance = candidate - ref_period * $floor(candidate / ref_period + 0.5);
           if (candidate > low && (pass == 1 || candidate <= high) &&
-              (candidate > 0.05 || candidate < -0.05) &&
+              (edge_distance > 0.05 || edge_distance < -0.05) &&
               (!chosen || (pass == 0 ? candidate > offset : candidate < offset))) begin
             chosen = 1'b1;
             offset = candidate;
@@ -1342,32 +1358,41 @@ module porthole_tb;
       reg_write(REG_CONTROL, CONTROL_RESET | 32'h2);
     join_none
 
-    // where the reset landed
+    // where the reset landed, on the pin and in the PHY model's samples
     #(reset_at - $realtime + 1.0);
     whole_at = u_rmii.whole_lengths.size();
     matched_at = rmii_tx_frames;
     aimed_starts = rmii_tx_starts;
-    hit = rmii_tx_starts == starts + 3;
+    risen = rmii_tx_starts == starts + 3;
+    seen = u_rmii.tx_begun == begun + 3;
+    sample_at = rmii_clock_edge + ref_period * $ceil((aimed_rise + 0.01 - rmii_clock_edge) / ref_period);
+    achieved = risen ? rmii_tx_fall - rmii_tx_rise : offset;
+    from_sample = reset_at - sample_at;
+    where = $sformatf("link reset at %s ns from TX_EN rising, %s ns from the PHY's first sample",
+                      signed_ns(achieved), signed_ns(from_sample));
     problem = "";
     if (rmii_tx_en !== 1'b0) begin
       problem = "TX_EN still high 1 ns after the link reset";
-    end else if (hit && (rmii_tx_rise - aimed_rise > 0.01 || rmii_tx_rise - aimed_rise < -0.01 ||
-                         rmii_tx_fall - reset_at > 0.01 || rmii_tx_fall - reset_at < -0.01)) begin
+    end else if (risen && (rmii_tx_rise - aimed_rise > 0.01 || rmii_tx_rise - aimed_rise < -0.01 ||
+                           rmii_tx_fall - reset_at > 0.01 || rmii_tx_fall - reset_at < -0.01)) begin
       problem = $sformatf("TX_EN rose %0.3f ns and fell %0.3f ns after the planned rise", rmii_tx_rise - aimed_rise,
                           rmii_tx_fall - aimed_rise);
-    end else if (hit && offset < 0.0) begin
-      problem = "the aimed frame began before its planned rise";
-    end else if (!hit && offset > 0.0) begin
-      problem = "the aimed frame had not begun at its planned rise";
-    end else if (rmii_tx_starts > starts + 3) begin
-      problem = $sformatf("%0d frames began where 3 were sent", rmii_tx_starts - starts);
+    end else if (risen && offset < 0.0) begin
+      problem = "TX_EN rose before its planned rise";
+    end else if (!risen && offset > 0.0) begin
+      problem = "TX_EN had not risen at its planned rise";
+    end else if (rmii_tx_starts > starts + 3 || u_rmii.tx_begun > begun + 3) begin
+      problem = $sformatf("TX_EN rose %0d times and the PHY model took %0d frames where 3 were sent",
+                          rmii_tx_starts - starts, u_rmii.tx_begun - begun);
+    end else if (seen != (from_sample > 0.0) || (seen && u_rmii.begun_at - sample_at > 0.01) ||
+                 (seen && u_rmii.begun_at - sample_at < -0.01)) begin
+      problem = $sformatf("the PHY model %s TX_EN high, its first sampling edge being %0.3f ns after the rise",
+                          seen ? "took" : "never took", sample_at - aimed_rise);
     end
-    achieved = hit ? rmii_tx_fall - rmii_tx_rise : offset;
     if (problem != "") begin
-      fail($sformatf("rmii window point %0d: link reset at %s ns from the aimed frame's TX_EN rise: %s",
-                     point, signed_ns(offset), problem));
-      failed.push_back(offset);
-      offsets.push_back(offset);
+      fail($sformatf("rmii window point %0d: %s: %s", point, where, problem));
+      failed.push_back(achieved);
+      offsets.push_back(achieved);
       wait (!u_spi.busy);
       write_edge(REG_CONTROL, CONTROL_RESET);
       rmii_cut_allowed = 1'b0;
@@ -1383,8 +1408,8 @@ module porthole_tb;
     released_at = $realtime;
     rmii_cut_allowed = 1'b0;
 
-    // frames after the release: the aimed one if it had not begun, then the one behind
-    if (!hit) begin
+    // frames after the release: the aimed one unless the PHY had sampled it, then the one behind
+    if (!seen) begin
       wanted.push_back(WINDOW_AIMED);
     end
     wanted.push_back(WINDOW_BEHIND);
@@ -1402,10 +1427,10 @@ module porthole_tb;
 
     problem = "";
     if (got != wanted) begin
-      if (hit && WINDOW_AIMED inside {got}) begin
-        problem = "the cut frame was sent again";
-      end else if (!hit && !(WINDOW_AIMED inside {got})) begin
-        problem = "the aimed frame, not yet begun, was lost";
+      if (seen && WINDOW_AIMED inside {got}) begin
+        problem = "the frame cut on the wire was sent again";
+      end else if (!seen && !(WINDOW_AIMED inside {got})) begin
+        problem = "the aimed frame, never sampled by the PHY, was lost";
       end else if (!(WINDOW_BEHIND inside {got})) begin
         problem = "the committed frame behind was lost";
       end else begin
@@ -1422,21 +1447,23 @@ module porthole_tb;
     end
     offsets.push_back(achieved);
     outcome = "not begun";
-    if (hit) begin
-      outcome = "cut";
+    if (seen) begin
+      outcome = "begun on the wire";
+    end else if (risen) begin
+      outcome = "TX_EN up, not yet sampled";
     end
-    note($sformatf("rmii window point %0d: link reset at %s ns from TX_EN rising (spacer %0d bytes), aimed frame %s; after the release: %s",
-                   point, signed_ns(achieved), spacer, outcome, frame_list(got)));
+    note($sformatf("rmii window point %0d: %s (spacer %0d bytes), aimed frame %s; after the release: %s",
+                   point, where, spacer, outcome, frame_list(got)));
     if (problem != "") begin
-      fail($sformatf("rmii window point %0d: link reset at %s ns from the aimed frame's TX_EN rise: %s",
-                     point, signed_ns(achieved), problem));
+      fail($sformatf("rmii window point %0d: %s: %s", point, where, problem));
       failed.push_back(achieved);
     end
     u_rmii.open_loss();
     u_rmii.close_loss();
   endtask
 
-  // link resets stepped through one REF_CLK period on each side of the rise of TX_EN
+  // link resets stepped from one REF_CLK period before the rise of TX_EN to one period after the
+  // PHY first samples it
   task automatic test_reset_rmii_window();
     real gap_ns;
     int latency;
@@ -1455,7 +1482,7 @@ module porthole_tb;
     end
     lead_rise = 0;
     for (int point = 0; point < WINDOW_POINTS_MAX && error_count < error_limit &&
-                        (offsets.size() == 0 || offsets[$] < WINDOW_NS); point++) begin
+                        (offsets.size() == 0 || offsets[$] < WINDOW_TO_NS); point++) begin
       window_point(point, gap_ns, latency, lead_rise, offsets, failed);
     end
 
@@ -1467,10 +1494,10 @@ module porthole_tb;
     end
     note($sformatf("rmii window: %0d link resets from %s to %s ns, steps of at most %0.2f ns",
                    offsets.size(), signed_ns(offsets[0]), signed_ns(offsets[$]), widest));
-    if (offsets.size() == 0 || offsets[0] > -WINDOW_NS || offsets[$] < WINDOW_NS ||
+    if (offsets.size() == 0 || offsets[0] > WINDOW_FROM_NS || offsets[$] < WINDOW_TO_NS ||
         widest > WINDOW_STEP_NS + 0.001) begin
       fail($sformatf("rmii window: the link resets do not cover %0.0f to %0.0f ns in steps of %0.1f ns",
-                     -WINDOW_NS, WINDOW_NS, WINDOW_STEP_NS));
+                     WINDOW_FROM_NS, WINDOW_TO_NS, WINDOW_STEP_NS));
     end
     if (failed.size() > 0) begin
       text = "";

@@ -239,17 +239,44 @@ module psl_tb_rmii_phy
     end
   endtask
 
-  // the chip launches on the rising edge, the model takes on the falling one
+  // the PHY takes TX_EN and TXD on the rising edge of REF_CLK, the edge on which the chip also
+  // launches them. to stay clear of that race the model keeps what the falling edge before saw,
+  // and drops a TX_EN that a link reset took low between the two edges
+  logic held_en = 1'b0;
+  logic [1:0] held_txd = 2'b00;
+  realtime held_at = 0;
+  realtime dropped_at = -1;
+
   always @(negedge ref_clk) begin
+    held_en = tx_en;
+    held_txd = txd;
+    held_at = $realtime;
+  end
+
+  always @(negedge tx_en) begin
+    dropped_at = $realtime;
+  end
+
+  // frames whose TX_EN was sampled high, and the edge that first sampled the latest one
+  int tx_begun = 0;
+  realtime begun_at = 0;
+
+  always @(posedge ref_clk) begin
+    logic sampled_en;
+    sampled_en = held_en && !(dropped_at >= held_at && dropped_at < $realtime);
     if (active) begin
-      if ($isunknown({tx_en, txd})) begin
+      if ($isunknown({held_en, held_txd})) begin
         fail("rmii tx: unknown tx_en or txd");
-      end else if (tx_en) begin
+      end else if (sampled_en) begin
         if (!sending && gap < GAP_CYCLES && !cut_allowed && !close_allowed) begin
           fail($sformatf("rmii tx: gap of %0d cycles between frames", gap));
         end
+        if (!sending) begin
+          tx_begun++;
+          begun_at = $realtime;
+        end
         sending = 1'b1;
-        dibits.push_back(txd);
+        dibits.push_back(held_txd);
       end else begin
         if (sending) begin
           sending = 1'b0;
