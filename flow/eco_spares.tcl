@@ -1,8 +1,3 @@
-# spare kits for later metal-only changes: one at the middle of each SRAM's pin edge, past its
-# capture fence and soft strip, and one at each point of a square grid over the rows that is
-# clear of macros, hard blockages and the SRAM kits; each kit's cells are left at its point for
-# the legalizer
-
 set spare_pitch [ord::microns_to_dbu [expr {[info exists ::env(ECO_SPARE_PITCH)] ? $::env(ECO_SPARE_PITCH) : 330}]]
 set spare_edge_gap [ord::microns_to_dbu 45]
 set spare_kit {
@@ -17,7 +12,7 @@ set spare_kit {
     flop sg13g2_sdfrbp_1
 }
 
-# kit points at the SRAMs' pin edges
+# a kit at the middle of each SRAM's pin edge, past its capture fence and soft strip
 set spare_points {}
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -48,7 +43,8 @@ foreach inst [$block getInsts] {
 }
 set sram_kits [llength $spare_points]
 
-# grid points on free rows
+# and one at each point of a square grid that falls on a row clear of macros, hard blockages and
+# the SRAM kits; the legalizer spreads each kit's cells from its point
 set hard_boxes $macro_boxes
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
