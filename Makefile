@@ -2,18 +2,25 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/eco.mk
+include tools/mutants.mk
 
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
 .PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions pad-currents
+.PHONY: function-1.1 mutant-proofs
 
 all: place
 
 # protocol models, outside CI
 model:
 	bash model/murphi/run_models.sh
+
+# surviving mutants against their original units, each beside a mutant that must fail
+mutant-proofs: mutant-equiv
+	bash scripts/mutant_proofs.sh $(MUTANTS)
 
 # reference model and its vectors
 test-model:
@@ -22,9 +29,17 @@ test-model:
 vectors:
 	$(PYTHON) model/make_vectors.py
 
-# lock, design, bench, coverage and mutants
-function:
-	signoff run signoff/porthole.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+# lock, design, bench, coverage and mutants of release 1.2's patched RTL
+function: $(ECO)/src/sources.sha
+	signoff run signoff/porthole_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# release 1.1's RTL on its bench, where its erratum, a row of signoff/pending, shows
+function-1.1:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/porthole.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-1.1 \
+	    | tee $(SIGNOFF_OUT)/function-1.1.log
+	grep -q '^OPEN  bench' $(SIGNOFF_OUT)/function-1.1.log
+	! grep -q '^FAIL\|^ERROR\|^SIGNOFF FAIL\|^SIGNOFF ERROR' $(SIGNOFF_OUT)/function-1.1.log
 
 # constraints and taps on the placed design
 early: place
@@ -34,8 +49,9 @@ ci:
 	bash scripts/ci.sh
 
 # the workload at depth 8 and at the chosen depth carry the same traffic
-depth-check:
-	bash scripts/depth_check.sh
+# on release 1.2's patched RTL
+depth-check: $(ECO)/src/sources.sha
+	RTL_DIR=$(ECO)/src/rtl bash scripts/depth_check.sh
 
 # floorplan and scan targets on the placed design
 check-targets: place
@@ -47,30 +63,37 @@ scan-shift: place
 	$(PYTHON) scripts/scan_shift_sim.py --def $(FLOW)/detail_place/porthole.def \
 	    --chains $(FLOW)/scan_stitch/scan_chains.json --build build/scan_shift
 
-# the same two checks on the final database
-check-targets-final: route
-	$(PYTHON) scripts/check_targets.py --def $(FLOW)/eco/porthole.def --scan-def $(FLOW)/scan/porthole.def \
-	    --chains $(FLOW)/scan_stitch/scan_chains.json --floorplan $(FLOW)/floorplan/floorplan.json
+# the ECO's summary writes the chains with its scan changes
+$(ECO)/layout/scan_chains.json: $(ECO)/layout/summary.txt ;
 
-scan-shift-final: route
-	$(PYTHON) scripts/scan_shift_sim.py --def $(FLOW)/eco/porthole.def \
-	    --chains $(FLOW)/scan_stitch/scan_chains.json --build build/scan_shift_final
+# the same two checks on the released layout, release 1.2's functional ECO; FINAL=build/flow/eco
+# and FINAL_CHAINS=build/flow/scan_stitch/scan_chains.json give release 1.1's
+FINAL ?= $(ECO)/layout
+FINAL_CHAINS ?= $(ECO)/layout/scan_chains.json
+check-targets-final: $(FINAL)/porthole.def $(FINAL_CHAINS)
+	$(PYTHON) scripts/check_targets.py --def $(FINAL)/porthole.def --scan-def $(FLOW)/scan/porthole.def \
+	    --chains $(FINAL_CHAINS) --floorplan $(FLOW)/floorplan/floorplan.json
+
+scan-shift-final: $(FINAL)/porthole.def $(FINAL_CHAINS)
+	$(PYTHON) scripts/scan_shift_sim.py --def $(FINAL)/porthole.def \
+	    --chains $(FINAL_CHAINS) --build build/scan_shift_final
 
 # core and link clock trunks on their width and spacing rule
-trunks: route
-	$(PYTHON) flow/check_trunks.py --def $(FLOW)/eco/porthole.def
+trunks: $(FINAL)/porthole.def
+	$(PYTHON) flow/check_trunks.py --def $(FINAL)/porthole.def
 
 # bonding order and bond pad centres of the final layout, for doc/pad_order.rst
-PAD_ORDER_RUN ?= $(FLOW)/eco
-pad-order: route
-	$(PYTHON) flow/pad_order.py --def $(FLOW)/eco/porthole.def --out doc/pad_order.rst --run $(PAD_ORDER_RUN)
+PAD_ORDER_RUN ?= $(FINAL)
+pad-order: $(FINAL)/porthole.def
+	$(PYTHON) flow/pad_order.py --def $(FINAL)/porthole.def --out doc/pad_order.rst --run $(PAD_ORDER_RUN)
 
-# no control output unknown after reset, in a four-state simulation of the RTL
-x-after-reset:
-	$(PYTHON) scripts/x_after_reset.py --simulator "$(FOUR_STATE_SIM)" --build build/x_after_reset
+# no control output unknown after reset, in a four-state simulation of release 1.2's patched RTL
+x-after-reset: $(ECO)/src/sources.sha
+	$(PYTHON) scripts/x_after_reset.py --simulator "$(FOUR_STATE_SIM)" --design $(ECO)/src/design.json \
+	    --build build/x_after_reset
 
-# electromigration on the sign-off run's supply currents, at 1.25 times the workload
-IR_RUN ?= $(SIGNOFF_OUT)/porthole
+# electromigration on release 1.2's sign-off run's supply currents, at 1.25 times the workload
+IR_RUN ?= $(SIGNOFF_OUT)/porthole_eco
 
 em:
 	$(PYTHON) scripts/check_em.py --ir $(IR_RUN)/ir --write build/power
@@ -91,10 +114,10 @@ liberty-revisions: synth
 
 # supply currents at the fast corner: power and drop from the sign-off command in a configuration
 # of its own, then electromigration and the maps on its currents
-FAST_RUN ?= $(SIGNOFF_OUT)/porthole_fast
+FAST_RUN ?= $(SIGNOFF_OUT)/porthole_eco_fast
 power-fast:
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/porthole_fast.toml --only power,ir --out $(FAST_RUN) 2>&1 | tee $(FAST_RUN).log
+	signoff run signoff/porthole_eco_fast.toml --only power,ir --out $(FAST_RUN) 2>&1 | tee $(FAST_RUN).log
 	grep -q '^PASS  power' $(FAST_RUN).log
 	grep -q '^PASS  ir' $(FAST_RUN).log
 

@@ -1,4 +1,4 @@
-set spare_pitch [ord::microns_to_dbu [expr {[info exists ::env(ECO_SPARE_PITCH)] ? $::env(ECO_SPARE_PITCH) : 330}]]
+set spare_pitch [ord::microns_to_dbu [expr {[info exists ::env(ECO_SPARE_PITCH)] ? $::env(ECO_SPARE_PITCH) : 200}]]
 set spare_edge_gap [ord::microns_to_dbu 45]
 set spare_kit {
     nand2 sg13g2_nand2_1

@@ -155,7 +155,9 @@ def main():
     for name in spare_cells:
         counts[final_cells[name][0]] = counts.get(final_cells[name][0], 0) + 1
     with open(args.synth) as handle:
-        synthesized = len(re.findall(r"^\s*sg13g2_(?!IOPad)\w+\s", handle.read(), re.M))
+        masters = re.findall(r"^\s*(sg13g2_(?!IOPad)\w+)\s", handle.read(), re.M)
+    synthesized = len(masters)
+    synthesized_area = sum(library[master][2] for master in masters if master in library)
 
     release = slack_table("%s/slacks_release.txt" % args.layout)
     after = slack_table("%s/slacks_eco.txt" % args.layout)
@@ -197,6 +199,7 @@ def main():
            spare_leakage / 1000.0, unit[1:] if unit.startswith("p") else unit))
     out("                      %.2f%% of the %d standard cells of the patched netlist; %s" % (
         100.0 * len(spare_cells) / synthesized, synthesized, ", ".join("%s %d" % item for item in sorted(counts.items()))))
+    out("                      %.2f%% of their %.0f um2 of cell area" % (100.0 * spare_area / synthesized_area, synthesized_area))
     out("")
     out("patch (flow/eco_cones.py)")
     with open(args.cones) as handle:

@@ -8,9 +8,12 @@ out=build/depth_check
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
-planned=$(sed -n 's/.*parameter int DESC_DEPTH = \([0-9]*\);.*/\1/p' rtl/psl_pkg.sv)
+# RTL_DIR=build/eco/src/rtl runs a patched copy
+rtl_dir=${RTL_DIR:-rtl}
+
+planned=$(sed -n 's/.*parameter int DESC_DEPTH = \([0-9]*\);.*/\1/p' "$rtl_dir/psl_pkg.sv")
 if [ -z "$planned" ]; then
-  echo "depth_check: DESC_DEPTH not found in rtl/psl_pkg.sv" >&2
+  echo "depth_check: DESC_DEPTH not found in $rtl_dir/psl_pkg.sv" >&2
   exit 2
 fi
 
@@ -23,8 +26,8 @@ read -r -a depths <<< "${DEPTH_CHECK:-8 $planned}"
 for depth in "${depths[@]}"; do
   dir=$out/depth_$depth
   mkdir -p "$dir"
-  sed "s/parameter int DESC_DEPTH = [0-9]*;/parameter int DESC_DEPTH = $depth;/" rtl/psl_pkg.sv > "$dir/psl_pkg.sv"
-  rtl=$(ls rtl/*.sv | grep -v psl_pkg.sv)
+  sed "s/parameter int DESC_DEPTH = [0-9]*;/parameter int DESC_DEPTH = $depth;/" "$rtl_dir/psl_pkg.sv" > "$dir/psl_pkg.sv"
+  rtl=$(ls "$rtl_dir"/*.sv | grep -v psl_pkg.sv)
   verilator --binary --timing -j 4 -Wno-fatal -Wno-ASSIGNIN -DFUNCTIONAL --top-module porthole_tb \
     --Mdir "$dir/obj" -o sim \
     "$kit"/sg13g2_sram/verilog/RM_IHPSG13_2P_{512x32,256x32,256x16}_c2_bm_bist.v \

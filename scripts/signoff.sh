@@ -5,6 +5,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flags=("$@")
+
+# final DEF of release 1.1 (run route-5), which make route must build again byte for byte
+RELEASE_11_DEF=5f004386377ab70bb83505ac7dd93eba8f31677a2d9248dca7af8ff653091386
 passed=0
 failed=0
 failures=()
@@ -25,14 +28,17 @@ run() {
   fi
 }
 
-# the layout; nothing below can run without it
+# release 1.1's layout, then release 1.2's functional ECO on it; nothing below can run without them
 echo "=== build"
-if ! make --no-print-directory synth report_place gds; then
+if ! make --no-print-directory synth report_place gds functional_eco; then
   echo "signoff: the chip did not build"
   exit 1
 fi
 
-# own checks on the final database and the RTL
+# release 1.1's layout must be the one it was signed off on
+run release-1.1-layout bash -c "sha256sum build/flow/eco/porthole.def | grep -q '^$RELEASE_11_DEF '"
+
+# own checks on release 1.2's final database and patched RTL
 run check-targets make --no-print-directory check-targets-final
 run scan-shift make --no-print-directory scan-shift-final
 run trunks make --no-print-directory trunks
@@ -40,11 +46,11 @@ run x-after-reset make --no-print-directory x-after-reset
 run depth-check make --no-print-directory depth-check
 run report-route make --no-print-directory report_route
 
-# the command, whole; SIGNOFF OPEN means every failure is a row of signoff/pending
+# the command, whole, on release 1.2; SIGNOFF OPEN means every failure is a row of signoff/pending
 echo "=== signoff run ${flags[*]}"
 mkdir -p build/signoff
-signoff run signoff/porthole.toml --out build/signoff/porthole "${flags[@]}" 2>&1 | tee build/signoff/porthole.log
-verdict=$(grep -o 'SIGNOFF [A-Z]*' build/signoff/porthole.log | tail -1)
+signoff run signoff/porthole_eco.toml --out build/signoff/porthole_eco "${flags[@]}" 2>&1 | tee build/signoff/porthole_eco.log
+verdict=$(grep -o 'SIGNOFF [A-Z]*' build/signoff/porthole_eco.log | tail -1)
 case "$verdict" in
   "SIGNOFF PASS" | "SIGNOFF OPEN") passed=$((passed + 1)) ;;
   *) failed=$((failed + 1)); failures+=("signoff run (${verdict:-no verdict})") ;;
@@ -58,6 +64,22 @@ run power-maps make --no-print-directory power-maps
 run power-fast make --no-print-directory power-fast
 run em-fast make --no-print-directory em-fast
 run power-maps-fast make --no-print-directory power-maps-fast
+
+# release 1.1's configuration on the bench and its netlists, where its erratum shows as open rows
+echo "=== signoff run release 1.1 bench and gatesim"
+signoff run signoff/porthole.toml --only bench,gatesim --out build/signoff/porthole_1.1 2>&1 \
+  | tee build/signoff/porthole_1.1.log
+verdict_11=$(grep -o 'SIGNOFF [A-Z]*' build/signoff/porthole_1.1.log | tail -1)
+if [ "$verdict_11" = "SIGNOFF PARTIAL" ] && grep -q '^OPEN  bench' build/signoff/porthole_1.1.log \
+  && grep -q '^OPEN  gatesim' build/signoff/porthole_1.1.log && ! grep -q '^FAIL\|^ERROR' build/signoff/porthole_1.1.log; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures+=("release 1.1 bench and gatesim (${verdict_11:-no verdict}, where its erratum must stand open)")
+fi
+
+# hand-off views of release 1.2, each read back
+run views make --no-print-directory -f tools/views.mk FLOW=build/eco VIEWS_DB=build/eco/layout/porthole views
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
