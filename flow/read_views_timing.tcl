@@ -16,12 +16,28 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "read-back: no annotation counts in the report"
 }
-set verdict [expr {$unannotated == 0 && $partial == 0 ? "PASS" : "FAIL"}]
-puts $result "$verdict spef $corner: [file tail $spef] leaves $unannotated drivers unannotated and $partial in part"
+# an output left open, as on a spare cell, has no net for the SPEF to annotate
+set missing {}
+set open 0
 foreach line [split [string trim $text] \n] {
-    if {[string match " *" $line]} {
-        puts $result "     unannotated:[string trim $line]"
+    if {![string match " *" $line]} {
+        continue
     }
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr open
+    } else {
+        lappend missing $name
+    }
+}
+if {[llength $missing] + $open != $unannotated} {
+    error "read-back: $unannotated unannotated drivers reported, [expr {[llength $missing] + $open}] listed"
+}
+set verdict [expr {[llength $missing] == 0 && $partial == 0 ? "PASS" : "FAIL"}]
+puts $result "$verdict spef $corner: [file tail $spef] leaves [llength $missing] drivers unannotated and $partial in part, besides $open open outputs"
+foreach name $missing {
+    puts $result "     unannotated:$name"
 }
 
 # the func constraints that the model was written from, then a probe of sample ports with no
