@@ -14,3 +14,18 @@ porthole,setup_slack_ns,0.710111
 porthole,synth_cells,24517
 porthole,timed_endpoints,65052
 porthole,wire_length_um,1.95169e+06
+porthole_eco,bench_control_latency_cycles,8
+porthole_eco,bench_video_packet_link_cycles,106
+porthole_eco,cell_area_um2,665564
+porthole_eco,core_area_um2,2.48556e+06
+porthole_eco,die_area_um2,7.3984e+06
+porthole_eco,excepted_endpoints,3204
+porthole_eco,exceptions,16
+porthole_eco,hold_slack_ns,0.05194
+porthole_eco,max_delays_ns,32.696
+porthole_eco,period_ns,8.696
+porthole_eco,power_mw,60.3045
+porthole_eco,setup_slack_ns,0.710003
+porthole_eco,synth_cells,24488
+porthole_eco,timed_endpoints,65072
+porthole_eco,wire_length_um,1.95816e+06
