@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, and again later by a second
 reading of the plan. Rows T1 to T14 come from a third reading, of the routed chip and its
-scripts, and T15 and T16 from the record of release 1.0. Each row gives the failing case, its
-severity, the fix now in the design (or the reason for none) and the test or run that covers it.
+scripts, T15 and T16 from the record of release 1.0, and T17 from a known weakness of release
+1.1. Each row gives the failing case, its severity, the fix now in the design (or the reason for
+none) and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -231,3 +232,17 @@ Bench runs are named by their ``+test=`` argument.
      - ``signoff/porthole_fast.toml`` runs the sign-off's ``power`` and ``ir`` at the fast
        corner, and ``make signoff`` checks electromigration and draws the maps on its currents.
      - ``make power-fast em-fast power-maps-fast`` in ``make signoff`` (release 1.1)
+   * - T17
+     - A link reset that lands between 6.1 ns after RMII transmit raises TX_EN and the PHY's
+       first sample of TX_EN, 20 ns after the rise, loses the frame. The transmit reader sets
+       ``started`` three core cycles after the free count shows the frame's first word taken,
+       and a reset after that frees the frame, which the PHY never saw begin (release 1.1).
+     - medium
+     - Release 1.2, an ECO (``eco/rmii_tx_reset.patch``). RMII transmit brings out bit 1 of its
+       preamble counter, which first rises on the REF_CLK edge of the PHY's first sample, and
+       the reader sets ``started`` only once a two-flop synchronizer that the link reset leaves
+       alone has seen it. Within about 6 ns of that edge (slow corner) a frame whose preamble
+       the PHY saw is sent again whole, and no frame is lost.
+     - ``reset_rmii_window`` (35 link resets from -20.47 to +40.62 ns around the rise of
+       TX_EN), failing on release 1.1's RTL and netlists (``runs/rmii-reset-window.rst``) and
+       passing on release 1.2's; release 1.1's sign-off keeps it as an open row

@@ -6,7 +6,8 @@ reading the database of the one before: ``cts``, ``global_route``, ``detail_rout
 ``gds`` and ``report_route``. Every stage from the clock tree on times the slow (1.08 V, 125 C)
 and fast (1.32 V, -40 C) corners together, with the SRAMs' and pads' own views at both. The
 figures below are those of run route-2 (``runs/route-2.rst``), and a picture of the routed chip
-is ``runs/route-2.png``.
+is ``runs/route-2.png``. Release 1.2 changes release 1.1's routed database by a functional ECO,
+described at the end of this chapter.
 
 Clock tree
 ----------
@@ -154,6 +155,58 @@ small squares go only where the large ones don't fit, mostly between the routes 
 band, whose 800 um windows otherwise held 21 to 24% of Metal2 and Metal3. Each tile also works
 out the large squares of its neighbours, so that its small squares keep their space to them. Metal fill also keeps
 1.0 um (TopMetal 4.9 um) from the TRANS marking layer.
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 is made on release 1.1's final database (route-5) by ``make functional_eco``
+(``tools/eco.mk``), so that the floorplan, every placed cell, the clock tree, the supply grid and
+the pins stay as they were. The RTL patch in ``eco/`` is applied to a copy of the frozen RTL and
+synthesized with the release's own script. ``flow/eco_cones.py`` pairs the registers of the new
+netlist with those of the routed one by name and writes the fan-in cones whose logic differs as
+database edits, and ``flow/eco_patch.tcl`` applies them:
+
+#. the changed cones are copied in and the gates left without loads are removed, new registers
+   are added as scan flops on their clock and spliced into the nearest chain of that clock;
+#. spare kits are placed in free sites, then the fill is taken out, every existing cell is
+   locked, the new cells are placed beside their drivers and loads, and the fill goes back;
+#. every mode is timed at both corners on extracted wires, and repair runs only where a path
+   through the patch misses;
+#. only the nets whose pins changed are routed again, incrementally on Metal1 to Metal5, and the
+   router's markers and antennas are checked.
+
+The stage fails when an existing cell has moved, when a router marker or antenna violation
+remains, or when a path misses. Run eco-1 (``runs/eco-1.rst``) added 28 cells for the patch,
+removed 2 and rerouted 136 nets, in 197 s, 158 s of it the GDS.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 carries 43 spare kits for later fixes that change metal alone. Six stand at the
+SRAMs' pin edges, 45 um into the logic, and 37 on a square grid of 200 um over the standard-cell
+rows. A kit holds a NAND2, a NOR2, two inverters, a 2:1 mux, an AOI21, an OAI21, a buffer and a
+scan flop, with a tie-high and two tie-low cells that hold every input, the flop's reset high and
+its clock low. Outputs are open, every cell is dont_touch, and the names are ``spare_kNN_*``.
+
+.. list-table:: Spare cells of run eco-1
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - kits, cells
+     - 43, 516
+   * - area
+     - 6,866 um2 (1.4% of the patched netlist's cell area, 2.1% of its cells)
+   * - leakage at the typical corner, inputs as tied
+     - 80.2 nW
+
+.. figure:: ../runs/eco-1-spares.png
+
+   Spare kits (red) of run eco-1.
+
+The floorplan and scan target check holds each spare to its kit's tie cells and open outputs and
+keeps the spare flops out of the chain checks. A fix that uses a spare reconnects its pins by
+metal and vias alone.
 
 Checks
 ------

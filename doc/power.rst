@@ -12,11 +12,62 @@ junction and 15 years powered. Static drop scales with current, so the sign-off'
 holds 1.6% at the workload's power, which is 2% at 1.25 times. Electromigration is not judged by
 the sign-off, so ``scripts/check_em.py`` judges it from the sign-off's current files.
 
-The figures in this document come from run route-5, the layout of release 1.1. Every power,
+The figures in this document come from run route-5, the layout of release 1.1, except where
+release 1.2 (run eco-1) is named; the next section compares the two. Every power,
 drop and current figure is an estimate. Power and currents come from the cell, pad and SRAM
 Liberty at the typical corner (1.20 V, 25 C), which the sign-off judges, and again at the fast
 corner (1.32 V, -40 C), where the switching current is highest. The SRAMs draw their current at
 their LEF pins as abstract views, and glitch power is left out.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's grid, pads and placement and adds the ECO's 28 cells and 516
+spare cells (``runs/eco-1.rst``). Its whole sign-off and the fast-corner run after it, both in
+the clean-checkout ``make signoff`` of ``runs/release-1.2.rst``, give the figures below beside
+release 1.1's. Every one is within the requirements.
+
+.. list-table:: Release 1.2 (eco-1) against release 1.1 (route-5), at 1.25 times the workload unless noted (estimate)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - route-5
+     - eco-1
+   * - power at the workload, typical corner
+     -
+     - 60.29 mW
+     - 60.30 mW
+   * - power at the workload, fast corner
+     -
+     - 73.34 mW
+     - 73.36 mW
+   * - drop on VDD, typical corner
+     - 2%
+     - 0.22%
+     - 0.216%
+   * - drop on VSS, typical corner
+     - 2%
+     - 0.24%
+     - 0.236%
+   * - drop on VDD, fast corner
+     - 2%
+     - 0.22%
+     - 0.217%
+   * - drop on VSS, fast corner
+     - 2%
+     - 0.24%
+     - 0.237%
+   * - worst electromigration ratio, typical corner
+     - 1 (half the LEF limit)
+     - 0.33
+     - 0.328
+   * - worst electromigration ratio, fast corner
+     - 1 (half the LEF limit)
+     - 0.37
+     - 0.366
+
+The maps at the end of this chapter are release 1.2's.
 
 Grid
 ----
@@ -410,7 +461,7 @@ quarter or an eighth) that still holds the worst drop, and the electromigration 
 0.0001 to 1 on a logarithmic scale. Full-size maps are written to ``build/power``, and the copies
 below to ``doc/``, together with ``doc/power_maps.txt``, which names the run.
 
-The maps below come from release 1.1's whole sign-off run on route-5, at the typical corner, and
+The maps below come from release 1.2's whole sign-off run on eco-1, at the typical corner, and
 from the fast-corner run that ``make signoff`` makes after it on the same layout. Their layout
 and configuration are those of the runs behind the tables, so the maps show the same figures.
 
@@ -418,40 +469,40 @@ and configuration are those of the runs behind the tables, so the maps show the 
 
 .. figure:: ir_vdd.png
 
-   Static drop on VDD at 1.25 times the workload's power, typical corner, route-5 (estimate).
+   Static drop on VDD at 1.25 times the workload's power, typical corner, eco-1 (estimate).
 
 .. figure:: ir_vss.png
 
-   Static drop on VSS at 1.25 times the workload's power, typical corner, route-5 (estimate).
+   Static drop on VSS at 1.25 times the workload's power, typical corner, eco-1 (estimate).
 
 .. figure:: em_vdd.png
 
-   VDD current at 1.25 times the workload over half the LEF limit, typical corner, route-5
+   VDD current at 1.25 times the workload over half the LEF limit, typical corner, eco-1
    (estimate).
 
 .. figure:: em_vss.png
 
-   VSS current at 1.25 times the workload over half the LEF limit, typical corner, route-5
+   VSS current at 1.25 times the workload over half the LEF limit, typical corner, eco-1
    (estimate).
 
 .. include:: fast/power_maps.txt
 
 .. figure:: fast/ir_vdd.png
 
-   Static drop on VDD at 1.25 times the workload's power, fast corner, route-5 (estimate).
+   Static drop on VDD at 1.25 times the workload's power, fast corner, eco-1 (estimate).
 
 .. figure:: fast/ir_vss.png
 
-   Static drop on VSS at 1.25 times the workload's power, fast corner, route-5 (estimate).
+   Static drop on VSS at 1.25 times the workload's power, fast corner, eco-1 (estimate).
 
 .. figure:: fast/em_vdd.png
 
-   VDD current at 1.25 times the workload over half the LEF limit, fast corner, route-5
+   VDD current at 1.25 times the workload over half the LEF limit, fast corner, eco-1
    (estimate).
 
 .. figure:: fast/em_vss.png
 
-   VSS current at 1.25 times the workload over half the LEF limit, fast corner, route-5
+   VSS current at 1.25 times the workload over half the LEF limit, fast corner, eco-1
    (estimate).
 
 Running the checks

@@ -55,8 +55,9 @@ true only beside a mark sampled at least 26 ns after E0, and the mark stays low 
 
 Two flops are added, both in the core clock's tree and scan chains, and none is removed. No
 register of the reference clock changes. The synchronizer is a new crossing from the reference
-clock to the core clock, which the ECO's sign-off configuration must list as a synchronizer from
-``u_core.u_upstream.u_rmii_tx.count[1]`` to ``u_core.u_upstream.u_tx_reader.u_sample_sync.stage``.
+clock to the core clock, which the ECO's sign-off configuration (``signoff/porthole_eco.toml``)
+lists as a synchronizer from the register ``u_core.u_upstream.u_rmii_tx.count`` to
+``u_core.u_upstream.u_tx_reader.u_sample_sync.stage``.
 
 Residual window
 ~~~~~~~~~~~~~~~
