@@ -92,3 +92,28 @@ named in the records.
      - 0
      - 0 counted, extra rules left out at a release
      - 658,371 cells and 663,258 SRAMs
+   * - eco-1
+     - release 1.2's layout: functional ECO on route-5's database (the fix of T17) with 43
+       spare kits, GDS, whole sign-off
+     - 24,488 synthesized (544 cells added, 2 removed, none moved)
+     - +0.710, 0
+     - +0.052, 0 (every mode)
+     - not rerun (incremental)
+     - 0
+     - 0 counted (1,044 Pad.fR inside the I/O cells, not counted)
+     - 665,564 cells and 663,258 SRAMs (sign-off)
+   * - release-1.2
+     - release run (``--release``) of ``signoff/porthole_eco.toml`` on eco-1's layout, after a
+       clean ``make signoff`` at f771d90: SIGNOFF PASS, 31 checks, none open
+     - 24,488 synthesized (23,336 as ``size`` counts them)
+     - +0.710, 0
+     - +0.052, 0
+     - not rerun
+     - 0
+     - 0 counted, extra rules left out at a release
+     - 665,564 cells and 663,258 SRAMs
+
+Runs that built no layout have records too: ``rmii-reset-window.rst`` (the bench case of
+erratum T17 on release 1.1's RTL and netlists), ``mutant-proofs.rst`` (the surviving mutants
+against their original units) and ``liberty_revisions.rst`` (the cell views of the flow
+platform against the kit's).
