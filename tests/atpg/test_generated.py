@@ -1,0 +1,38 @@
+import pytest
+
+import checks
+from conftest import GENERATED_SEEDS
+
+
+@pytest.fixture(scope="module", params=range(len(GENERATED_SEEDS)), ids=[f"seed{s}" for s in GENERATED_SEEDS])
+def case(request, generated):
+    return generated[request.param]
+
+
+def test_fault_list_and_collapsing(case):
+    seed, model, run = case
+    assert checks.fault_list(run, model) == ([], [])
+    assert checks.partition(run) == sorted(sorted(members) for members in model.faults.classes)
+
+
+def test_every_fault_in_its_class(case):
+    seed, model, run = case
+    assert checks.misclassified(run, model) == []
+
+
+def test_detecting_patterns(case):
+    seed, model, run = case
+    assert checks.wrong_detections(run, model) == []
+    assert checks.not_detected_but_caught(run, model) == []
+
+
+def test_expected_responses(case):
+    seed, model, run = case
+    assert checks.pattern_shape(run, model) == []
+    assert checks.response_mismatches(run, model) == []
+
+
+def test_reference_decides_every_fault(case):
+    seed, model, run = case
+    undecided = [checks.label(f) for f, (accepted, facts) in model.verdicts.items() if not accepted]
+    assert undecided == []
