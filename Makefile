@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
 .PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions pad-currents
-.PHONY: function-1.1 mutant-proofs
+.PHONY: function-1.1 mutant-proofs atpg test-atpg
 
 all: place
 
@@ -131,6 +131,42 @@ em-fast:
 
 power-maps-fast:
 	$(PYTHON) scripts/power_maps.py --ir $(FAST_RUN)/ir --out build/power_fast --doc doc/fast --volts 1.32 --corner fast
+
+# stuck-at patterns of release 1.2's routed netlist (release 1.3): the netlist as the sign-off
+# writes it from the final DEF, then the pattern generator at a pinned thread count and seed
+ATPG ?= build/atpg
+ATPG_THREADS ?= 8
+ATPG_SEED ?= 1
+ATPG_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+ATPG_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $(foreach sram,$(ATPG_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+ATPG_SOURCES = $(sort $(wildcard atpg/*.py atpg/*.cpp)) atpg/protocol.toml
+
+$(ATPG)/netlist/inputs.sha: $(FINAL)/porthole.def FORCE
+	@$(STAMP) $(FINAL)/porthole.def flow/final_netlist.tcl flow/kit.tcl
+$(ATPG)/netlist/porthole.v: $(ATPG)/netlist/inputs.sha
+	FLOW_THREADS=4 FLOW_IN=$(FINAL)/porthole.def FLOW_OUT=$@.part openroad -exit -no_init -threads 4 \
+	    flow/final_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	mv $@.part $@
+
+$(ATPG)/run/inputs.sha: $(ATPG)/netlist/porthole.v $(FINAL_CHAINS) FORCE
+	@$(STAMP) $(ATPG)/netlist/porthole.v $(FINAL)/porthole.def $(FINAL_CHAINS) $(ATPG_LIBERTY) $(ATPG_SOURCES) \
+	    --env ATPG_THREADS ATPG_SEED
+$(ATPG)/run/summary.json: $(ATPG)/run/inputs.sha
+	rm -rf $(@D).part && mkdir -p $(@D).part && \
+	$(PYTHON) -m atpg run --netlist $(ATPG)/netlist/porthole.v --def $(FINAL)/porthole.def \
+	    $(foreach lib,$(ATPG_LIBERTY),--liberty $(lib)) --chains $(FINAL_CHAINS) --protocol atpg/protocol.toml \
+	    --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --out $(@D).part > $(@D).part/atpg.log 2>&1 \
+	    || { tail -20 $(@D).part/atpg.log; exit 1; }
+	cp $(ATPG)/run/inputs.sha $(@D).part/ && rm -rf $(@D).old && \
+	{ test ! -d $(@D) || mv $(@D) $(@D).old; } && mv $(@D).part $(@D) && rm -rf $(@D).old
+atpg: $(ATPG)/run/summary.json
+	$(PYTHON) -c "import json; s = json.load(open('$<')); print(json.dumps(s['coverage'] if 'coverage' in s else s, indent=1)[:2000])"
+
+# the pattern generator's own tests, on small netlists with known answers
+test-atpg:
+	$(PYTHON) -m pytest -q tests/atpg
 
 # from a clean checkout: the chip to GDS, the whole sign-off and every own check of a target;
 # SIGNOFF_FLAGS takes --record or --release
