@@ -27,4 +27,17 @@ link_design porthole
 read_sdc constraints/porthole_shift.sdc
 read_spef $env(SPEF)
 
-write_sdf -no_timestamp -no_version -digits 4 $env(SDF)
+write_sdf -no_timestamp -no_version -digits 4 $env(SDF).sta
+
+# the SRAM models condition each setup and hold check on the clock edge alone, while sta writes the
+# condition on the data edge too, which no model check matches; drop the data edge's copy so that
+# the Liberty limits replace the models' own 1 ns
+set in [open $env(SDF).sta]
+set text [read $in]
+close $in
+set count [regsub -all {\((SETUP|HOLD) \(COND \w+ (\((?:pos|neg)edge [\w\[\]]+\))\) \(COND} $text {(\1 \2 (COND} text]
+puts "conditions dropped from $count data edges"
+set out [open $env(SDF) w]
+puts -nonewline $out $text
+close $out
+file delete $env(SDF).sta
