@@ -110,10 +110,16 @@ def hand_run(hand_files, tmp_path_factory):
 
 
 @pytest.fixture(scope="session")
-def generated(tmp_path_factory):
-    cases = []
+def generated_models(tmp_path_factory):
+    models = {}
     for seed in GENERATED_SEEDS:
-        inputs = circuits.random_design(seed, tmp_path_factory.mktemp(f"generated_{seed}"))
-        cases.append((seed, Reference(inputs),
-                      Run(run_atpg(inputs, tmp_path_factory.mktemp(f"generated_run_{seed}"), threads=2, seed=seed))))
-    return cases
+        models[seed] = Reference(circuits.random_design(seed, tmp_path_factory.mktemp(f"generated_{seed}")))
+    return models
+
+
+@pytest.fixture(scope="session")
+def generated_runs(generated_models, tmp_path_factory):
+    runs = {}
+    for seed, model in generated_models.items():
+        runs[seed] = Run(run_atpg(model.inputs, tmp_path_factory.mktemp(f"generated_run_{seed}"), threads=2, seed=seed))
+    return runs

@@ -4,9 +4,14 @@ import checks
 from conftest import GENERATED_SEEDS
 
 
-@pytest.fixture(scope="module", params=range(len(GENERATED_SEEDS)), ids=[f"seed{s}" for s in GENERATED_SEEDS])
-def case(request, generated):
-    return generated[request.param]
+@pytest.fixture(params=GENERATED_SEEDS, ids=[f"seed{s}" for s in GENERATED_SEEDS])
+def seed(request):
+    return request.param
+
+
+@pytest.fixture
+def case(seed, generated_models, generated_runs):
+    return seed, generated_models[seed], generated_runs[seed]
 
 
 def test_fault_list_and_collapsing(case):
@@ -32,7 +37,10 @@ def test_expected_responses(case):
     assert checks.response_mismatches(run, model) == []
 
 
-def test_reference_decides_every_fault(case):
-    seed, model, run = case
+def test_reference_decides_every_fault(seed, generated_models):
+    model = generated_models[seed]
     undecided = [checks.label(f) for f, (accepted, facts) in model.verdicts.items() if not accepted]
     assert undecided == []
+    for members in model.faults.classes:
+        detected = {facts["capture"] or facts["reset"] for f in members for facts in [model.verdicts[f][1]]}
+        assert len(detected) == 1, members
