@@ -954,7 +954,7 @@ def read_faults(path):
     return faults
 
 
-def select_faults(path, count, seed):
+def select_faults(path, count, least, seed):
     columns = ["site", "stuck", "class_id", "class", "reason", "pattern", "unit"]
     with open(path, newline="") as handle:
         rows = [dict(zip(columns, row)) for row in csv.reader(handle) if row and row[0] != "site"]
@@ -966,12 +966,13 @@ def select_faults(path, count, seed):
         elif row["class"] == "DT" and row["reason"] in detected:
             detected[row["reason"]].append(row)
     chooser = random.Random(seed)
-    classes = sorted(redundant, key=int)
-    if len(classes) < count:
-        raise Refused(f"{path} holds {len(classes)} redundant classes, fewer than {count}")
+    classes = sorted(redundant, key=lambda key: (len(key), key))
+    if len(classes) < least:
+        raise Refused(f"{path} holds {len(classes)} redundant classes, fewer than {least}")
+    count = min(count, len(classes))
     if not detected["capture"]:
         raise Refused(f"{path} holds no fault detected by a capture pattern")
-    picked = [redundant[key] for key in sorted(chooser.sample(classes, count), key=int)]
+    picked = [redundant[key] for key in sorted(chooser.sample(classes, count), key=classes.index)]
     lines = [f"# {count} of {len(classes)} redundant classes of {path}, seed {seed}"]
     lines += [f"{row['site']} {row['stuck']} equal" for row in picked]
     lines.append("# detected by a capture pattern, and by a reset pattern where the run has one")
@@ -989,7 +990,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--faults", help="lines of 'site stuck equal|different'")
     parser.add_argument("--select", help="faults.csv of a generator run to draw the list from")
-    parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--count", type=int, default=24)
+    parser.add_argument("--least", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--whole", action="store_true", help="write the whole frame, not the fault's cone")
     parser.add_argument("--out", required=True)
@@ -998,7 +1000,7 @@ def main():
     try:
         os.makedirs(arguments.out, exist_ok=True)
         if arguments.select:
-            lines = select_faults(arguments.select, arguments.count, arguments.seed)
+            lines = select_faults(arguments.select, arguments.count, arguments.least, arguments.seed)
             arguments.faults = os.path.join(arguments.out, "faults.txt")
             with open(arguments.faults, "w") as handle:
                 handle.write("\n".join(lines) + "\n")
