@@ -99,7 +99,8 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--faults")
     parser.add_argument("--select")
-    parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--count", type=int, default=24)
+    parser.add_argument("--least", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=300)
@@ -117,7 +118,8 @@ def main():
     command = [sys.executable, os.path.join(ROOT, "scripts", "redundancy_frames.py"), "--netlist", arguments.netlist,
                "--protocol", arguments.protocol, "--chains", chains, "--out", out]
     if arguments.select:
-        command += ["--select", arguments.select, "--count", str(arguments.count), "--seed", str(arguments.seed)]
+        command += ["--select", arguments.select, "--count", str(arguments.count), "--least", str(arguments.least),
+                    "--seed", str(arguments.seed)]
     elif arguments.faults:
         command += ["--faults", arguments.faults]
     else:
