@@ -553,6 +553,7 @@ Program plan_shift(const Model& m, int cycles, const std::uint8_t* inputs, const
 // fault-free machine per cycle, two bits a net
 struct Trace {
     int words = 0;
+    int settle = 0;
     std::vector<Word> planes;
     std::vector<std::uint8_t> constant;
 
@@ -569,6 +570,17 @@ Trace simulate_trace(const Program& p, int cycles, const std::uint8_t* inputs, i
 {
     Trace trace;
     trace.words = (p.nets + 63) / 64;
+
+    // held inputs settle after the test setup, and nets count as constant from there on
+    for (int c = 0; c < columns; ++c) {
+        int last = 0;
+        for (int t = 1; t < cycles; ++t)
+            if (inputs[static_cast<std::size_t>(t) * columns + c] != inputs[static_cast<std::size_t>(t - 1) * columns + c])
+                last = t;
+        if (2 * last < cycles)
+            trace.settle = std::max(trace.settle, last);
+    }
+
     trace.planes.assign(static_cast<std::size_t>(2 * cycles) * trace.words, 0);
     std::vector<Pair> value(p.nets, Pair{0, 0});
     std::vector<Pair> state(p.q_net.size());
@@ -597,9 +609,9 @@ Trace simulate_trace(const Program& p, int cycles, const std::uint8_t* inputs, i
             state[i] = value[p.next_net[i]];
     }
 
-    // nets constant over all cycles
+    // nets constant after the settle cycle
     std::vector<Word> zero(trace.words, all), one(trace.words, all);
-    for (int t = 0; t < cycles; ++t)
+    for (int t = trace.settle; t < cycles; ++t)
         for (int w = 0; w < trace.words; ++w) {
             zero[w] &= trace.planes[static_cast<std::size_t>(2 * t) * trace.words + w];
             one[w] &= trace.planes[static_cast<std::size_t>(2 * t + 1) * trace.words + w];
@@ -660,27 +672,30 @@ struct Machines {
 
 // input i of gate g cannot change its output while another input that no fault of the group
 // reaches holds a controlling value through every cycle (scan enable at 1 before a scan mux)
-bool blocked(const Program& p, const Trace& good, const std::vector<std::uint8_t>& affected, int g, int i)
+bool blocked(const Program& p, const std::uint8_t* constant, const std::vector<std::uint8_t>& affected, int g,
+             int i)
 {
+    if (!constant)
+        return false;
     const std::int32_t* in = &p.fanin[p.first[g]];
     int count = p.first[g + 1] - p.first[g];
     std::uint8_t op = p.op[g];
     if (op == op_mux) {
         if (i == 0 || affected[in[0]])
             return false;
-        return good.constant[in[0]] == (i == 1 ? 1 : 0);
+        return constant[in[0]] == (i == 1 ? 1 : 0);
     }
     std::uint8_t control = op == op_and || op == op_nand ? 0 : op == op_or || op == op_nor ? 1 : 2;
     if (control == 2)
         return false;
     for (int j = 0; j < count; ++j)
-        if (j != i && !affected[in[j]] && good.constant[in[j]] == control)
+        if (j != i && !affected[in[j]] && constant[in[j]] == control)
             return true;
     return false;
 }
 
-// active gates of a group
-void plan_group(const Program& p, const Trace& good, Machines& mc)
+// active gates of a group, from its fault sites and the flops that already differ
+void plan_group(const Program& p, const std::uint8_t* constant, Machines& mc)
 {
     std::fill(mc.affected.begin(), mc.affected.end(), 0);
     std::fill(mc.live.begin(), mc.live.end(), 0);
@@ -694,6 +709,8 @@ void plan_group(const Program& p, const Trace& good, Machines& mc)
     };
     for (const Force& f : mc.force)
         affect(f.net);
+    for (const Diverged& d : mc.diverged)
+        affect(p.q_net[d.pair]);
     while (!work.empty()) {
         int net = work.back();
         work.pop_back();
@@ -702,7 +719,7 @@ void plan_group(const Program& p, const Trace& good, Machines& mc)
             if (mc.affected[p.out[g]])
                 continue;
             for (int i = p.first[g]; i < p.first[g + 1]; ++i)
-                if (mc.affected[p.fanin[i]] && !blocked(p, good, mc.affected, g, i - p.first[g])) {
+                if (mc.affected[p.fanin[i]] && !blocked(p, constant, mc.affected, g, i - p.first[g])) {
                     affect(p.out[g]);
                     break;
                 }
@@ -725,7 +742,7 @@ void plan_group(const Program& p, const Trace& good, Machines& mc)
         int g = p.driver[net];
         if (g >= 0) {
             for (int i = p.first[g]; i < p.first[g + 1]; ++i)
-                if (!blocked(p, good, mc.affected, g, i - p.first[g]))
+                if (!blocked(p, constant, mc.affected, g, i - p.first[g]))
                     reach(p.fanin[i]);
         } else if (p.q_pair[net] >= 0) {
             reach(p.next_net[p.q_pair[net]]);
@@ -776,9 +793,11 @@ void run_machines(const Program& p, const Trace& good, Machines& mc, int cycles,
         f.v0 |= fv.v0 & bit;
         f.v1 |= fv.v1 & bit;
     }
-    plan_group(p, good, mc);
 
+    // no net counts as constant before the held inputs settle
     for (int t = 0; t < cycles; ++t) {
+        if (t == 0 || t == good.settle)
+            plan_group(p, t == good.settle ? good.constant.data() : nullptr, mc);
         std::uint32_t stamp = mc.next_stamp();
         auto fetch = [&](int net) { return mc.net_mark[net] == stamp ? mc.faulty[net] : good.at(t, net); };
         int low = p.levels, high = -1;
