@@ -143,3 +143,40 @@ def collapsed_counts(run):
     detected = sum(1 for v in classes.values() if v == "DT")
     undetectable = sum(1 for v in classes.values() if v == "UD")
     return total, detected, undetectable
+
+
+def explain(run, faults, path):
+    import json
+    import subprocess
+    import sys
+    from conftest import ROOT
+    path.write_text("".join(f"{reference.fault_name(site)} {stuck}\n" for site, stuck in faults))
+    result = subprocess.run([sys.executable, "-m", "atpg", "explain", "--run", str(run.folder), "--faults", str(path)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0, result.stderr[-2000:]
+    return [json.loads(line) for line in result.stdout.splitlines() if line.strip()]
+
+
+def explain_mismatches(run, model, folder):
+    faults = [f for f in model.faults.faults if run.faults[f]["reason"] in ("capture", "reset")]
+    faults += [f for f in model.faults.faults if run.faults[f]["class"] != "DT"][:5]
+    lines = explain(run, faults, folder / "faults.txt")
+    wrong = []
+    if len(lines) != len(faults):
+        return [("lines", len(lines), len(faults))]
+    for fault, line in zip(faults, lines):
+        row = run.faults[fault]
+        if (line["site"], line["stuck"]) != (reference.fault_name(fault[0]), fault[1]):
+            wrong.append((label(fault), "order", line["site"], line["stuck"]))
+            continue
+        if line["pattern"] != row["pattern"]:
+            wrong.append((label(fault), "pattern", line["pattern"], row["pattern"]))
+            continue
+        if row["pattern"] is None:
+            if line["points"]:
+                wrong.append((label(fault), "points", line["points"]))
+            continue
+        expected = reference.differing_points(model.design, run.patterns["patterns"][row["pattern"]], fault)
+        if set(line["points"]) != expected:
+            wrong.append((label(fault), "points", sorted(line["points"]), sorted(expected)))
+    return wrong

@@ -365,8 +365,9 @@ class Design:
         self._connect()
         self._clock_network()
         self._order()
-        self.sites = [(name, pin) for name in sorted(self.instances)
-                      for pin in sorted(self.instances[name][0].directions)]
+        self.sites = [("", port) for port in sorted(self.inputs + self.outputs)]
+        self.sites += [(name, pin) for name in sorted(self.instances)
+                       for pin in sorted(self.instances[name][0].directions)]
 
     def _connect(self):
         self.driver = {}
@@ -504,18 +505,28 @@ class Design:
         self.flops = sorted(n for n in self.instances if self.instances[n][0].flop)
 
     def is_clock_pin(self, name, pin):
-        net = self.instances[name][1].get(pin)
-        cell = self.instances[name][0]
-        if cell.directions[pin] == "input":
-            return net in self.clock_nets
-        return net in self.clock_nets if net is not None else False
+        if name == "":
+            return pin in self.clock_nets
+        cell, connections = self.instances[name]
+        if cell.flop and pin == cell.flop["clock"]:
+            return True
+        if cell.clock_gate and pin in (cell.clock_gate["clock"], cell.clock_gate["out"]):
+            return True
+        return connections.get(pin) in self.clock_nets
+
+    def site_of_driver(self, net):
+        driver = self.driver.get(net)
+        if driver is None:
+            return None
+        return ("", driver[1]) if driver[0] == "port" else driver
+
+    def sites_of_loads(self, net):
+        return [("", load[1]) if load[0] == "port" else load for load in self.loads.get(net, [])]
 
     # one frame: inputs and flop states in, pin values, next states and port values out
     def frame(self, inputs, state, mask, forces=None):
         forces = forces or {}
         nets = {}
-        for port in self.inputs:
-            nets[port] = inputs.get(port, (0, 0))
         pins = {}
         nexts = {}
 
@@ -535,6 +546,10 @@ class Design:
             if pulse:
                 low, high = low | high, 0
             return ((value[0] & ~high) | low, (value[1] & ~low) | high)
+
+        for port in self.inputs:
+            nets[port] = force("", port, inputs.get(port, (0, 0)), port in self.clock_nets)
+            pins[("", port)] = nets[port]
 
         def settle(name, outputs):
             connections = self.instances[name][1]
@@ -583,7 +598,10 @@ class Design:
                 preset = evaluate_tree(parse_function(flop["preset"]), values, mask)
                 value = v_mux(preset, value, (0, mask))
             nexts[name] = value
-        ports = {port: nets.get(port, (0, 0)) for port in self.outputs}
+        ports = {}
+        for port in self.outputs:
+            ports[port] = force("", port, nets.get(port, (0, 0)), port in self.clock_nets)
+            pins[("", port)] = ports[port]
         return pins, nexts, ports, nets
 
     def cell_outputs(self, name, values, mask):
@@ -640,48 +658,39 @@ class Design:
 
 def fault_name(site):
     name, pin = site
-    return f"{name}/{pin}"
+    return f"{name}/{pin}" if name else pin
 
 
 def cell_table(design, name, fault):
-    cell = design.instances[name][0]
+    # faulty truth table in the frame's semantics, where a stuck clock pin gives no pulse
+    cell, connections = design.instances[name]
     inputs = sorted(p for p, d in cell.directions.items() if d == "input")
-    extra = ["@state"] if cell.flop else []
-    variables = inputs + extra
+    variables = inputs + (["@state"] if cell.flop else [])
+    if fault:
+        pin, value = fault
+        if design.is_clock_pin(name, pin):
+            value = 0
     table = []
     for bits in range(1 << len(variables)):
         values = {p: const(bits >> i & 1, 1) for i, p in enumerate(variables)}
-        if fault and fault[0] in values:
-            values[fault[0]] = const(fault[1], 1)
-        outputs = []
+        if fault and pin in values:
+            values[pin] = const(value, 1)
         if cell.flop:
             flop = cell.flop
-            stored = values["@state"]
+            stored = values.pop("@state")
             state_values = {flop["state"]: stored, flop["inverse"]: v_not(stored)}
-            for pin in sorted(cell.functions):
-                outputs.append((pin, evaluate_tree(parse_function(cell.functions[pin]), state_values, 1)))
-            value = v_mux(values[flop["clock"]], stored, evaluate_tree(parse_function(flop["next"]), values, 1))
+            outputs = {p: evaluate_tree(parse_function(f), state_values, 1) for p, f in cell.functions.items()}
+            next_value = v_mux(values[flop["clock"]], stored, evaluate_tree(parse_function(flop["next"]), values, 1))
             if flop["clear"]:
-                value = v_mux(evaluate_tree(parse_function(flop["clear"]), values, 1), value, (1, 0))
+                next_value = v_mux(evaluate_tree(parse_function(flop["clear"]), values, 1), next_value, (1, 0))
             if flop["preset"]:
-                value = v_mux(evaluate_tree(parse_function(flop["preset"]), values, 1), value, (0, 1))
-            outputs.append(("@next", value))
-        elif cell.clock_gate:
-            gate = cell.clock_gate
-            enable = values[gate["enable"]]
-            if gate["test"]:
-                enable = v_or([enable, values[gate["test"]]])
-            outputs.append((gate["out"], v_and([values[gate["clock"]], enable])))
+                next_value = v_mux(evaluate_tree(parse_function(flop["preset"]), values, 1), next_value, (0, 1))
+            outputs["@next"] = next_value
         else:
-            for pin in sorted(cell.functions):
-                value = evaluate_tree(parse_function(cell.functions[pin]), values, 1)
-                if pin in cell.three_state:
-                    enable = evaluate_tree(parse_function(cell.three_state[pin]), values, 1)
-                    value = (value[0] & enable[0], value[1] & enable[0])
-                outputs.append((pin, value))
-        if fault:
-            outputs = [(pin, const(fault[1], 1) if pin == fault[0] else value) for pin, value in outputs]
-        table.append(tuple(outputs))
+            outputs = design.cell_outputs(name, values, 1)
+        if fault and pin in outputs:
+            outputs[pin] = const(value, 1)
+        table.append(tuple(sorted(outputs.items())))
     return tuple(table)
 
 
@@ -712,12 +721,21 @@ class Faults:
             for group in tables.values():
                 for fault in group[1:]:
                     union(group[0], fault)
-        for net, loads in design.loads.items():
-            driver = design.driver.get(net)
-            if driver is None or driver[0] == "port" or len(loads) != 1 or loads[0][0] == "port":
+        for name in sorted(design.instances):
+            cell = design.instances[name][0]
+            for pin in sorted(cell.directions):
+                if design.is_clock_pin(name, pin):
+                    union(((name, pin), 0), ((name, pin), 1))
+        for net in sorted(set(design.loads) | set(design.driver)):
+            driver = design.site_of_driver(net)
+            loads = design.sites_of_loads(net)
+            if driver is None or len(loads) != 1:
                 continue
             for value in (0, 1):
                 union((driver, value), (loads[0], value))
+        for port in design.inputs + design.outputs:
+            if port in design.clock_nets:
+                union((("", port), 0), (("", port), 1))
         classes = {}
         for i in range(len(self.faults)):
             classes.setdefault(find(i), []).append(self.faults[i])
@@ -759,6 +777,11 @@ def reaches(design, site, ends, ports):
         if current in ends:
             return True
         name, pin = current
+        if name == "":
+            if pin in ports:
+                return True
+            pending += [load for load in design.sites_of_loads(pin) if load[0] != ""]
+            continue
         cell, connections = design.instances[name]
         if cell.directions[pin] == "input":
             if cell.flop:
@@ -774,12 +797,8 @@ def reaches(design, site, ends, ports):
                     pending.append((name, output))
             continue
         net = connections.get(pin)
-        for load in design.loads.get(net, []) if net is not None else []:
-            if load[0] == "port":
-                if load[1] in ports:
-                    return True
-                continue
-            pending.append(load)
+        if net is not None:
+            pending += design.sites_of_loads(net)
     return False
 
 
@@ -825,8 +844,8 @@ def disturbs_shift(design, fault, good_pins, scan_outs):
             if direction != "input":
                 continue
             net = connections.get(pin_)
-            driver = design.driver.get(net) if net is not None else None
-            if driver and driver[0] != "port" and driver in differs:
+            driver = design.site_of_driver(net) if net is not None else None
+            if driver in differs:
                 differs.add((name_, pin_))
             if (name_, pin_) in differs:
                 differing.append(pin_)
@@ -840,8 +859,7 @@ def disturbs_shift(design, fault, good_pins, scan_outs):
             if (name_, pin_) in differs:
                 return True
     for port in scan_outs:
-        driver = design.driver.get(port)
-        if driver and driver in differs:
+        if ("", port) in differs or design.site_of_driver(port) in differs:
             return True
     return False
 
@@ -990,7 +1008,7 @@ def classify(design, faults, loads=None, pad=0):
     for fault in faults.faults:
         site, value = fault
         facts = {}
-        facts["tied"] = constants.get(site) == value
+        facts["tied"] = constants.get(site) == (0 if design.is_clock_pin(*site) else value)
         facts["unused"] = not reaches(design, site, ends, strobed)
         facts["chain"] = chain[fault]
         facts["disturbs"] = disturbs_shift(design, fault, shift_pins, scan_outs)
@@ -1139,3 +1157,21 @@ def primitive_shift(model, inputs, initial, compare, expected, fault):
                 return cycle
         state = {q: values[n] for q, n in model["state_pairs"]}
     return -1
+
+
+def differing_points(design, pattern, fault):
+    site, value = fault
+    inputs, state = pattern_frame(design, pattern)
+    forces = {site: (1, 0) if value == 0 else (0, 1)}
+    good = design.frame(inputs, state, 1)
+    bad = design.frame(inputs, state, 1, forces)
+    points = set()
+    for chain in design.chains:
+        for position, cell in enumerate(chain["cells"]):
+            if v_differs(good[1][cell], bad[1][cell]):
+                points.add(f"chain {chain['name']} cell {position}")
+    if pattern["kind"] == "capture":
+        for port in design.strobed:
+            if v_differs(good[2][port], bad[2][port]):
+                points.add(f"output {port}")
+    return points

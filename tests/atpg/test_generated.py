@@ -44,3 +44,8 @@ def test_reference_decides_every_fault(seed, generated_models):
     for members in model.faults.classes:
         detected = {facts["capture"] or facts["reset"] for f in members for facts in [model.verdicts[f][1]]}
         assert len(detected) == 1, members
+
+
+def test_explain(case, tmp_path):
+    seed, model, run = case
+    assert checks.explain_mismatches(run, model, tmp_path) == []
