@@ -106,6 +106,8 @@ def pattern_shape(run, model):
         problems.append(("inputs", document["inputs"]))
     if sorted(document["outputs"]) != sorted(design.outputs):
         problems.append(("outputs", document["outputs"]))
+    if sorted(document["bidirectional"]) != sorted(design.bidirectional):
+        problems.append(("bidirectional", document["bidirectional"]))
     kinds = [p["kind"] for p in document["patterns"]]
     if kinds[:2] != ["chain_test", "chain_test"] or "chain_test" in kinds[2:]:
         problems.append(("kinds", kinds))
@@ -179,4 +181,43 @@ def explain_mismatches(run, model, folder):
         expected = reference.differing_points(model.design, run.patterns["patterns"][row["pattern"]], fault)
         if set(line["points"]) != expected:
             wrong.append((label(fault), "points", sorted(line["points"]), sorted(expected)))
+    return wrong
+
+
+def unsound(run, model):
+    # claims that no proof backs, in designs with unknown sources whose classes are not all
+    # decided exactly; a class's claim needs one member that bears it out
+    design = model.design
+    constants = reference.constant_pins(design)
+    observed = reference.observed_pins(design) | design.macro_inputs
+    strobed = set(design.strobed)
+
+    def tied(fault):
+        site, value = fault
+        return constants.get(site) == (0 if design.is_clock_pin(*site) else value)
+
+    def unused(fault):
+        return not reference.reaches(design, fault[0], observed, strobed)
+
+    wrong = []
+    for members in model.faults.classes:
+        row = run.faults[members[0]]
+        kind, reason = row["class"], row["reason"]
+        first = members[0]
+        facts = model.verdicts[first][1]
+        if kind in ("UD", "AU") and (facts["capture"] or facts["reset"]) and not facts["disturbs"]:
+            wrong.append((label(first), kind, reason, "a protocol frame detects it"))
+        elif (kind, reason) == ("UD", "tied") and not any(tied(f) for f in members):
+            wrong.append((label(first), kind, reason, "no member constant at its stuck value"))
+        elif (kind, reason) == ("UD", "unused") and not any(unused(f) for f in members):
+            wrong.append((label(first), kind, reason, "every member reaches an observed point or macro pin"))
+        elif (kind, reason) == ("UD", "redundant") and reference.binary_detects(design, first):
+            wrong.append((label(first), kind, reason, "detected with every input and unknown free"))
+        elif (kind, reason) == ("AU", "protocol") and not reference.binary_detects(design, first):
+            wrong.append((label(first), kind, reason, "not detected even with every input free"))
+        elif (kind, reason) == ("AU", "macro") and not any(reference.macro_shadow(design, f[0]) for f in members):
+            if not reference.binary_detects(design, first, protocol=True):
+                wrong.append((label(first), kind, reason, "not in a macro's shadow, and known macro outputs would not help"))
+        elif (kind, reason) == ("ND", "aborted"):
+            wrong.append((label(first), kind, reason, "aborted on a tiny design"))
     return wrong

@@ -27,6 +27,12 @@ def escape(name):
     return "\\" + name + " " if re.search(r"[^A-Za-z0-9_]", name) else name
 
 
+def connection(net):
+    if isinstance(net, list):
+        return "{" + ", ".join(escape(n) for n in net) + "}"
+    return escape(net)
+
+
 def def_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
@@ -87,13 +93,13 @@ class Writer:
             lines.append(f" wire {escape(wire)};")
         lines.append("")
         for cell, name, pins in sorted(self.cells, key=lambda c: c[1]):
-            connections = ",\n    ".join(f".{pin}({escape(net)})" for pin, net in pins.items() if net is not None)
+            connections = ",\n    ".join(f".{pin}({connection(net)})" for pin, net in pins.items() if net is not None)
             lines.append(f" {cell} {escape(name)} ({connections});")
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
 
 
-def protocol_text(design, free, strobed, masked, held, record):
+def protocol_text(design, free, strobed, masked, held, record, bidirectional=()):
     def listing(items):
         return "[" + ", ".join(f'"{item}"' for item in items) + "]"
 
@@ -127,7 +133,7 @@ record = "{record}"
 inputs = {listing(free)}
 
 [bidirectional]
-pins = []
+pins = {listing(bidirectional)}
 tester_drives = false
 
 [strobe]
@@ -143,7 +149,7 @@ kinds = ["chain_test", "capture", "reset"]
 """
 
 
-def random_design(seed, folder):
+def random_design(seed, folder, unknowns=False):
     generator = random.Random(seed)
     design = f"gen{seed}"
     folder = Path(folder)
@@ -167,10 +173,13 @@ def random_design(seed, folder):
         label = port.replace("[", "_").replace("]", "")
         core[port] = writer.wire(f"{label}_core")
         writer.cell("sg13g2_IOPadIn", f"u_pad_{label}", {"p2c": core[port], "pad": port})
+    bidirectional = ["gpio[0]"] if unknowns else []
+    for port in bidirectional:
+        writer.port("inout", port)
     physical = [(f"IO_BOND_u_pad_{p.replace('[', '_').replace(']', '')}", "bondpad_70x70")
-                for p in ["core_clk", "test_mode", "scan_en", "rst_n"] + data_in + data_out]
+                for p in ["core_clk", "test_mode", "scan_en", "rst_n"] + data_in + data_out + bidirectional]
     for name, cell in physical:
-        port = next(p for p in ["core_clk", "test_mode", "scan_en", "rst_n"] + data_in + data_out
+        port = next(p for p in ["core_clk", "test_mode", "scan_en", "rst_n"] + data_in + data_out + bidirectional
                     if name.endswith(p.replace("[", "_").replace("]", "")))
         writer.cell(cell, name, {"pad": port})
 
@@ -187,6 +196,16 @@ def random_design(seed, folder):
     flops = [f"u_core.u_regs.state[{i}]$_DFF_PP0_" for i in range(flop_count)]
     states = [writer.wire(f"u_core.u_regs.state[{i}]") for i in range(flop_count)]
     pool = list(states) + [core[p] for p in data_in]
+
+    # unknown sources: a bidirectional pad the tester never drives and two read data bits of an SRAM
+    if unknowns:
+        pad_side = random.Random(seed * 7919 + 1)
+        writer.wire("gpio_0_core")
+        writer.cell("sg13g2_IOPadInOut16mA", "u_pad_gpio_0",
+                    {"c2p": pad_side.choice(states), "c2p_en": pad_side.choice(states + [core[p] for p in data_in]),
+                     "p2c": "gpio_0_core", "pad": "gpio[0]"})
+        read_data = [writer.wire(f"u_core.u_sram.rdata[{i}]") for i in range(32)]
+        pool += ["gpio_0_core"] + read_data[:2]
     if generator.random() < 0.5:
         pool.append(core["test_mode"])
     for index in range(generator.randint(10, 16)):
@@ -237,13 +256,25 @@ def random_design(seed, folder):
             writer.cell("sg13g2_buf_1", f"u_core.u_logic.out_{index}", {"A": generator.choice(late), "X": label})
         writer.cell("sg13g2_IOPadOut16mA", f"u_pad_dout_{index}", {"c2p": label, "pad": port})
 
+    if unknowns:
+        tie = writer.wire("u_core.u_sram.tie_net")
+        writer.cell("sg13g2_tielo", "u_core.u_sram.tie", {"L_LO": tie})
+        address = writer.wire("u_core.u_sram.address")
+        writer.cell("sg13g2_nand2_1", "u_core.u_sram.decode",
+                    {"A": pad_side.choice(states), "B": pad_side.choice([core[p] for p in data_in]), "Y": address})
+        writer.cell("RM_IHPSG13_2P_64x32_c2", "u_core.u_sram.u_macro", {
+            "A_CLK": clock, "A_MEN": pad_side.choice(late), "A_WEN": tie, "A_REN": pad_side.choice(late),
+            "A_ADDR": [tie] * 5 + [address], "A_DIN": [tie] * 31 + [pad_side.choice(late)], "A_DLY": tie,
+            "A_DOUT": read_data[::-1], "B_CLK": clock, "B_MEN": tie, "B_WEN": tie, "B_REN": tie,
+            "B_ADDR": [tie] * 6, "B_DIN": [tie] * 32, "B_DLY": tie})
+
     netlist = folder / f"{design}.v"
     netlist.write_text(writer.text())
     chains_path = folder / f"{design}_chains.json"
     chains_path.write_text(json.dumps(record, indent=2) + "\n")
     protocol = folder / f"{design}.toml"
-    protocol.write_text(protocol_text(design, ["din[*]"], ["dout[*]"], [], {"test_mode": 1},
-                                      chains_path.name))
+    protocol.write_text(protocol_text(design, ["din[*]"], ["dout[*]"] + (["gpio[*]"] if unknowns else []), [],
+                                      {"test_mode": 1}, chains_path.name, ["gpio[*]"] if unknowns else []))
     definition = folder / f"{design}.def"
     write_def(definition, design, verilog_instances(netlist),
               [("FILLER_0", "sg13g2_fill_1"), ("FILLER_1", "sg13g2_fill_2")])

@@ -16,6 +16,7 @@ import circuits  # noqa: E402
 import reference  # noqa: E402
 
 GENERATED_SEEDS = (3, 5, 11)
+UNKNOWN_SEEDS = (21, 22, 23)
 
 # physical-only cells of the hand-made design's placement, beside the bond pads and the antenna
 # diode of its netlist
@@ -32,7 +33,8 @@ def liberty_files():
     if not kit:
         pytest.fail("PDK_ROOT is not set, so the kit's Liberty cannot be read")
     paths = [Path(kit) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
-             Path(kit) / "ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+             Path(kit) / "ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
+             Path(kit) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_64x32_c2_typ_1p20V_25C.lib"]
     for path in paths:
         if not path.exists():
             pytest.fail(f"missing Liberty {path}")
@@ -122,4 +124,21 @@ def generated_runs(generated_models, tmp_path_factory):
     runs = {}
     for seed, model in generated_models.items():
         runs[seed] = Run(run_atpg(model.inputs, tmp_path_factory.mktemp(f"generated_run_{seed}"), threads=2, seed=seed))
+    return runs
+
+
+@pytest.fixture(scope="session")
+def unknown_models(tmp_path_factory):
+    models = {}
+    for seed in UNKNOWN_SEEDS:
+        folder = tmp_path_factory.mktemp(f"unknown_{seed}")
+        models[seed] = Reference(circuits.random_design(seed, folder, unknowns=True))
+    return models
+
+
+@pytest.fixture(scope="session")
+def unknown_runs(unknown_models, tmp_path_factory):
+    runs = {}
+    for seed, model in unknown_models.items():
+        runs[seed] = Run(run_atpg(model.inputs, tmp_path_factory.mktemp(f"unknown_run_{seed}"), threads=2, seed=seed))
     return runs

@@ -131,6 +131,34 @@ def evaluate_tree(tree, values, mask):
     return v_xor(parts[0], parts[1])
 
 
+TABLES = {}
+
+
+def evaluate_exact(text, values, mask):
+    # a cell output is known where every completion of its unknown inputs agrees, as the kit's
+    # models give a mux2 with equal data and an unknown select
+    if text not in TABLES:
+        tree = parse_function(text)
+        pins = sorted(tree_pins(tree))
+        rows = []
+        for combo in range(1 << len(pins)):
+            point = {p: const(combo >> i & 1, 1) for i, p in enumerate(pins)}
+            rows.append(lane_value(evaluate_tree(tree, point, 1), 0))
+        TABLES[text] = (pins, rows)
+    pins, rows = TABLES[text]
+    can_be_zero, can_be_one = 0, 0
+    for combo, result in enumerate(rows):
+        consistent = mask
+        for i, pin in enumerate(pins):
+            zero, one = values[pin]
+            consistent &= ~zero if combo >> i & 1 else ~one
+        if result:
+            can_be_one |= consistent
+        else:
+            can_be_zero |= consistent
+    return (can_be_zero & ~can_be_one & mask, can_be_one & ~can_be_zero & mask)
+
+
 def tree_pins(tree):
     kind, argument = tree
     if kind == "pin":
@@ -150,9 +178,10 @@ class Cell:
     three_state: dict = field(default_factory=dict)
     flop: dict = None
     clock_gate: dict = None
+    clocks: set = field(default_factory=set)
 
 
-TOKEN = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;]*);|(\w+)\s*\(([^)]*)\)\s*;', re.S)
+TOKEN = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;\n{}]*);?|(\w+)\s*\(([^)]*)\)\s*;', re.S)
 
 
 def read_groups(text):
@@ -177,6 +206,11 @@ def read_liberty(paths):
     cells = {}
     for path in paths:
         text = Path(path).read_text()
+        types = {}
+        for match in re.finditer(r"\btype\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", text):
+            fields = dict(re.findall(r"(\w+)\s*:\s*(\w+)", match.group(2)))
+            if "bit_from" in fields:
+                types[match.group(1)] = (int(fields["bit_from"]), int(fields["bit_to"]))
         starts = [m for m in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text)]
         for index, start in enumerate(starts):
             end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
@@ -185,12 +219,20 @@ def read_liberty(paths):
             gate_kind = group["attributes"].get("clock_gating_integrated_cell")
             gate_pins = {}
             for child in group["groups"]:
+                if child["type"] == "bus":
+                    attributes = child["attributes"]
+                    low, high = sorted(types[attributes["bus_type"]])
+                    for bit in range(low, high + 1):
+                        cell.directions[f"{child['name']}[{bit}]"] = attributes["direction"]
+                    continue
                 if child["type"] == "pin":
                     attributes = child["attributes"]
                     direction = attributes.get("direction")
                     if direction not in ("input", "output", "inout"):
                         continue
                     cell.directions[child["name"]] = direction
+                    if attributes.get("clock") == "true":
+                        cell.clocks.add(child["name"])
                     if "function" in attributes and direction != "input":
                         cell.functions[child["name"]] = attributes["function"]
                     if "three_state" in attributes:
@@ -245,6 +287,14 @@ def read_verilog(path):
     def net_expression():
         if peek() == ")":
             return None
+        if peek() == "{":
+            take()
+            parts = [net_expression()]
+            while peek() == ",":
+                take()
+                parts.append(net_expression())
+            take("}")
+            return parts
         token = take()
         if re.match(r"\d+'", token):
             return "1'b" + token[-1]
@@ -325,6 +375,24 @@ def read_chains(path):
 
 # the capture-frame model of the design
 
+def bit_connections(cell, connections):
+    result = {}
+    for pin, net in connections.items():
+        if net is None:
+            continue
+        if isinstance(net, list):
+            bits = sorted((int(p.split("[")[1].rstrip("]")) for p in cell.directions if p.startswith(pin + "[")),
+                          reverse=True)
+            if len(bits) != len(net):
+                raise ValueError(f"bus {pin} has {len(bits)} bits, connected to {len(net)} nets")
+            for bit, part in zip(bits, net):
+                if part is not None:
+                    result[f"{pin}[{bit}]"] = part
+        else:
+            result[pin] = net
+    return result
+
+
 PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antennanp", "bondpad", "sg13g2_Corner",
             "sg13g2_Filler", "sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd",
             "sg13g2_IOPadIOVss")
@@ -337,17 +405,21 @@ class Design:
         self.chains = chains
         macros = protocol.get("macros", {}).get("cells", [])
         self.instances = {}
+        self.macros = {}
         self.physical = {}
         for name, cell_name, connections in netlist.instances:
             if cell_name.startswith(PHYSICAL):
                 self.physical[cell_name] = self.physical.get(cell_name, 0) + 1
                 continue
+            cell = cells[cell_name]
             if any(fnmatch.fnmatchcase(cell_name, p) for p in macros):
-                raise ValueError("macros are not modelled by the reference")
-            self.instances[name] = (cells[cell_name], connections)
+                self.macros[name] = (cell, bit_connections(cell, connections))
+                continue
+            self.instances[name] = (cell, connections)
         ports = netlist.ports
         self.inputs = [p for p in ports if netlist.directions[p] == "input"]
         self.outputs = [p for p in ports if netlist.directions[p] == "output"]
+        self.bidirectional = [p for p in ports if netlist.directions[p] == "inout"]
         self.held = {}
         for pattern, value in protocol["held"].items():
             for port in expand([pattern], ports):
@@ -365,7 +437,7 @@ class Design:
         self._connect()
         self._clock_network()
         self._order()
-        self.sites = [("", port) for port in sorted(self.inputs + self.outputs)]
+        self.sites = [("", port) for port in sorted(self.inputs + self.outputs + self.bidirectional)]
         self.sites += [(name, pin) for name in sorted(self.instances)
                        for pin in sorted(self.instances[name][0].directions)]
 
@@ -385,7 +457,15 @@ class Design:
                     if net in self.driver:
                         raise ValueError(f"net {net} has two drivers")
                     self.driver[net] = (name, pin)
-        for port in self.outputs:
+        self.macro_inputs = set()
+        for name, (cell, connections) in self.macros.items():
+            for pin, net in connections.items():
+                if cell.directions[pin] == "input":
+                    self.loads.setdefault(net, []).append((name, pin))
+                    self.macro_inputs.add((name, pin))
+                else:
+                    self.driver[net] = (name, pin)
+        for port in self.outputs + self.bidirectional:
             self.loads.setdefault(port, []).append(("port", port))
 
     def kind(self, name):
@@ -440,6 +520,8 @@ class Design:
                 roots.add(net)
                 continue
             name = driver[0]
+            if name in self.macros:
+                continue
             for pin in self.clock_inputs(name):
                 if self.instances[name][1].get(pin):
                     pending.append(self.instances[name][1][pin])
@@ -455,6 +537,10 @@ class Design:
                 if name == "port":
                     if pin not in self.masked:
                         raise ValueError(f"clock net {net} reaches output {pin}")
+                    continue
+                if name in self.macros:
+                    if pin not in self.macros[name][0].clocks:
+                        raise ValueError(f"clock net {net} reaches macro data pin {name}/{pin}")
                     continue
                 cell, connections = self.instances[name]
                 kind = self.kind(name)
@@ -494,7 +580,7 @@ class Design:
                     net = connections.get(pin)
                     if direction == "input" and net is not None:
                         driver = self.driver.get(net)
-                        if driver and driver[0] != "port":
+                        if driver and driver[0] in self.instances:
                             visit(driver[0])
             state[name] = 2
             order.append(name)
@@ -520,12 +606,17 @@ class Design:
             return None
         return ("", driver[1]) if driver[0] == "port" else driver
 
+    def inout_pins(self, name):
+        return [p for p, d in self.instances[name][0].directions.items() if d == "inout"]
+
     def sites_of_loads(self, net):
         return [("", load[1]) if load[0] == "port" else load for load in self.loads.get(net, [])]
 
     # one frame: inputs and flop states in, pin values, next states and port values out
-    def frame(self, inputs, state, mask, forces=None):
+    def frame(self, inputs, state, mask, forces=None, unknowns=None):
+        # unknowns gives values to the X sources (macro outputs, undriven pads) instead of X
         forces = forces or {}
+        unknowns = unknowns or {}
         nets = {}
         pins = {}
         nexts = {}
@@ -559,7 +650,15 @@ class Design:
                 value = force(name, pin, value, pulse)
                 pins[(name, pin)] = value
                 if net is not None:
+                    if net in self.bidirectional:
+                        value = force("", net, value, False)
+                        pins[("", net)] = value
                     nets[net] = value
+
+        for name, (cell, connections) in self.macros.items():
+            for pin, net in connections.items():
+                if cell.directions[pin] != "input":
+                    nets[net] = unknowns.get((name, pin), (0, 0))
 
         def read_inputs(name):
             cell, connections = self.instances[name]
@@ -579,8 +678,15 @@ class Design:
                           for pin, function in cell.functions.items()})
 
         for name in self.order:
-            outputs = self.cell_outputs(name, read_inputs(name), mask)
-            settle(name, outputs)
+            values = read_inputs(name)
+            inout = self.inout_pins(name)
+            if inout:
+                # a bidirectional pad reads its own pin, after a fault on the pin or the port
+                connections = self.instances[name][1]
+                settle(name, {p: v for p, v in self.cell_outputs(name, values, mask, unknowns).items() if p in inout})
+                values.update({p: nets.get(connections.get(p), (0, 0)) for p in inout})
+            outputs = self.cell_outputs(name, values, mask, unknowns)
+            settle(name, {p: v for p, v in outputs.items() if p not in inout})
 
         for name in self.flops:
             cell, connections = self.instances[name]
@@ -602,10 +708,13 @@ class Design:
         for port in self.outputs:
             ports[port] = force("", port, nets.get(port, (0, 0)), port in self.clock_nets)
             pins[("", port)] = ports[port]
+        for port in self.bidirectional:
+            ports[port] = nets.get(port, (0, 0))
         return pins, nexts, ports, nets
 
-    def cell_outputs(self, name, values, mask):
+    def cell_outputs(self, name, values, mask, unknowns=None):
         cell, connections = self.instances[name]
+        values = {**{p: (0, 0) for p, d in cell.directions.items() if d == "inout"}, **values}
         outputs = {}
         if cell.clock_gate:
             gate = cell.clock_gate
@@ -617,10 +726,11 @@ class Design:
             outputs[next(iter(cell.functions))] = next(iter(values.values()))
         else:
             for pin, function in cell.functions.items():
-                driven = evaluate_tree(parse_function(function), values, mask)
+                driven = evaluate_exact(function, values, mask)
                 if pin in cell.three_state:
                     high_impedance = evaluate_tree(parse_function(cell.three_state[pin]), values, mask)
-                    driven = (driven[0] & high_impedance[0], driven[1] & high_impedance[0])
+                    outside = (unknowns or {}).get((name, pin), (0, 0))
+                    driven = v_mux(high_impedance, driven, outside)
                 outputs[pin] = driven
         return outputs
 
@@ -688,6 +798,9 @@ def cell_table(design, name, fault):
             outputs["@next"] = next_value
         else:
             outputs = design.cell_outputs(name, values, 1)
+            for inout in design.inout_pins(name):
+                values[inout] = const(value, 1) if fault and pin == inout else outputs[inout]
+                outputs = design.cell_outputs(name, values, 1)
         if fault and pin in outputs:
             outputs[pin] = const(value, 1)
         table.append(tuple(sorted(outputs.items())))
@@ -729,7 +842,7 @@ class Faults:
         for net in sorted(set(design.loads) | set(design.driver)):
             driver = design.site_of_driver(net)
             loads = design.sites_of_loads(net)
-            if driver is None or len(loads) != 1:
+            if driver is None or len(loads) != 1 or driver[0] in design.macros or loads[0][0] in design.macros:
                 continue
             for value in (0, 1):
                 union((driver, value), (loads[0], value))
@@ -781,8 +894,15 @@ def reaches(design, site, ends, ports):
             if pin in ports:
                 return True
             pending += [load for load in design.sites_of_loads(pin) if load[0] != ""]
+            if pin in design.bidirectional:
+                pending.append(design.site_of_driver(pin))
+            continue
+        if name in design.macros:
             continue
         cell, connections = design.instances[name]
+        if cell.directions[pin] == "inout":
+            pending += [(name, output) for output, function in cell.functions.items()
+                        if pin in tree_pins(parse_function(function))]
         if cell.directions[pin] == "input":
             if cell.flop:
                 continue
@@ -1066,7 +1186,7 @@ def expected_response(design, pattern):
     if pattern["kind"] == "reset":
         return unload, {}
     outputs = {}
-    for port in design.outputs:
+    for port in design.outputs + design.bidirectional:
         outputs[port] = letter[lane_value(ports[port], 0)] if port in design.strobed else "X"
     return unload, outputs
 
@@ -1175,3 +1295,101 @@ def differing_points(design, pattern, fault):
             if v_differs(good[2][port], bad[2][port]):
                 points.add(f"output {port}")
     return points
+
+
+# unknown sources as free binary values, and the structure behind the macro class
+
+def unknown_sources(design):
+    sources = []
+    for name, (cell, connections) in sorted(design.macros.items()):
+        for pin, net in sorted(connections.items()):
+            if cell.directions[pin] != "input" and design.loads.get(net):
+                sources.append((name, pin))
+    for name in sorted(design.instances):
+        for pin in design.inout_pins(name):
+            sources.append((name, pin))
+    return sources
+
+
+def binary_detects(design, fault, protocol=False):
+    # with every input free and every unknown source given both values, a fault no assignment
+    # detects is redundant; under the protocol only the macro outputs are given values, so a
+    # fault detected then but never in three values is lost to the macros
+    flops = design.observed_flops()
+    unknowns = unknown_sources(design)
+    if protocol:
+        unknowns = [source for source in unknowns if source[0] in design.macros]
+    ports = list(design.free) if protocol else list(design.inputs)
+    variables = ports + flops + unknowns
+    if len(variables) > 20:
+        raise ValueError("too many variables for exhaustive frames")
+    values, mask = planes(len(variables))
+    assignment = dict(zip(variables, values))
+    state = {name: assignment.get(name, (0, 0)) for name in design.flops}
+    given = {source: assignment[source] for source in unknowns}
+    site, value = fault
+    forces = {site: (mask, 0) if value == 0 else (0, mask)}
+    modes = ("capture", "reset") if protocol else ("free",)
+    for mode in modes:
+        if mode == "free":
+            inputs = {port: assignment[port] for port in design.inputs}
+        else:
+            inputs = design.frame_inputs(mode, {p: assignment[p] for p in ports}, mask)
+        good = design.frame(inputs, state, mask, None, given)
+        bad = design.frame(inputs, state, mask, forces, given)
+        seen = 0
+        for name in flops:
+            seen |= v_differs(good[1][name], bad[1][name])
+        if mode != "reset":
+            for port in design.strobed:
+                seen |= v_differs(good[2][port], bad[2][port])
+        if seen:
+            return True
+    return False
+
+
+def fanin_sources(design, site):
+    seen, sources = set(), set()
+    name, pin = site
+    pending = []
+    if name == "":
+        return {("port", pin)} if pin in design.inputs else {("other", pin)}
+    cell, connections = design.instances[name]
+    if cell.directions[pin] == "input":
+        pending.append(connections.get(pin))
+    elif cell.flop:
+        return {("flop", name)}
+    else:
+        pending += [connections.get(p) for p, d in cell.directions.items() if d == "input"]
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        driver = design.driver.get(net)
+        if driver is None:
+            sources.add(("none", net))
+        elif driver[0] == "port":
+            sources.add(("port", driver[1]))
+        elif driver[0] in design.macros:
+            sources.add(("macro", driver))
+        else:
+            cell, connections = design.instances[driver[0]]
+            if cell.flop:
+                sources.add(("flop", driver[0]))
+            elif not any(d == "input" for d in cell.directions.values()):
+                sources.add(("tie", driver[0]))
+            else:
+                pending += [connections.get(p) for p, d in cell.directions.items() if d == "input"]
+    return sources
+
+
+def macro_shadow(design, site):
+    observed = observed_pins(design)
+    strobed = set(design.strobed)
+    if not reaches(design, site, observed, strobed) and reaches(design, site, design.macro_inputs, set()):
+        return True
+    sources = fanin_sources(design, site)
+    held = {("port", port) for port in design.held}
+    return any(kind == "macro" for kind, _ in sources) and all(
+        kind in ("macro", "tie") or (kind, item) in held for kind, item in sources)
