@@ -958,23 +958,20 @@ def select_faults(path, count, least, seed):
     columns = ["site", "stuck", "class_id", "class", "reason", "pattern", "unit"]
     with open(path, newline="") as handle:
         rows = [dict(zip(columns, row)) for row in csv.reader(handle) if row and row[0] != "site"]
-    redundant = {}
-    detected = {"capture": [], "reset": []}
-    for row in rows:
-        if row["class"] == "UD" and row["reason"] == "redundant":
-            redundant.setdefault(row["class_id"], row)
-        elif row["class"] == "DT" and row["reason"] in detected:
-            detected[row["reason"]].append(row)
-    chooser = random.Random(seed)
-    classes = sorted(redundant, key=lambda key: (len(key), key))
-    if len(classes) < least:
-        raise Refused(f"{path} holds {len(classes)} redundant classes, fewer than {least}")
-    count = min(count, len(classes))
+    redundant = [row for row in rows if row["class"] == "UD" and row["reason"] == "redundant"]
+    detected = {reason: [row for row in rows if row["class"] == "DT" and row["reason"] == reason]
+                for reason in ("capture", "reset")}
+    if len(redundant) < least:
+        raise Refused(f"{path} holds {len(redundant)} redundant faults, fewer than {least}")
     if not detected["capture"]:
         raise Refused(f"{path} holds no fault detected by a capture pattern")
-    picked = [redundant[key] for key in sorted(chooser.sample(classes, count), key=classes.index)]
-    lines = [f"# {count} of {len(classes)} redundant classes of {path}, seed {seed}"]
-    lines += [f"{row['site']} {row['stuck']} equal" for row in picked]
+    chooser = random.Random(seed)
+    if 0 < count < len(redundant):
+        picked = sorted(chooser.sample(range(len(redundant)), count))
+        redundant = [redundant[number] for number in picked]
+    classes = len({row["class_id"] for row in redundant})
+    lines = [f"# {len(redundant)} redundant faults in {classes} classes of {path}, seed {seed}"]
+    lines += [f"{row['site']} {row['stuck']} equal" for row in redundant]
     lines.append("# detected by a capture pattern, and by a reset pattern where the run has one")
     for reason in ("capture", "reset"):
         if detected[reason]:
@@ -990,7 +987,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--faults", help="lines of 'site stuck equal|different'")
     parser.add_argument("--select", help="faults.csv of a generator run to draw the list from")
-    parser.add_argument("--count", type=int, default=24)
+    parser.add_argument("--count", type=int, default=0, help="redundant faults drawn; 0 takes them all")
     parser.add_argument("--least", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--whole", action="store_true", help="write the whole frame, not the fault's cone")
