@@ -5,14 +5,14 @@ REDUNDANCY ?= build/redundancy_proofs
 REDUNDANCY_NETLIST ?= build/atpg/netlist/porthole.v
 REDUNDANCY_RUN ?= build/atpg/run
 REDUNDANCY_CHAINS ?= build/eco/layout/scan_chains.json
-REDUNDANCY_COUNT ?= 24
+REDUNDANCY_COUNT ?= 0
 REDUNDANCY_SEED ?= 1
 REDUNDANCY_THREADS ?= 4
 REDUNDANCY_SOURCES := scripts/redundancy_frames.py tools/redundancy_proofs.py atpg/protocol.toml
 .PHONY: redundancy-proofs
 
-# known answers of the frames first, then a seeded draw of the generator's redundant classes
-# with detected faults beside them
+# known answers of the frames first, then the generator's redundant faults with a detected fault
+# of each kind beside them; a count of 0 takes every redundant fault, another count draws that many
 $(REDUNDANCY)/known/summary.txt: $(REDUNDANCY_NETLIST) $(REDUNDANCY_CHAINS) tests/cases/redundancy_faults.txt \
     $(REDUNDANCY_SOURCES)
 	@mkdir -p $(@D)

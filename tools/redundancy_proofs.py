@@ -99,7 +99,7 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--faults")
     parser.add_argument("--select")
-    parser.add_argument("--count", type=int, default=24)
+    parser.add_argument("--count", type=int, default=0)
     parser.add_argument("--least", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
