@@ -1,0 +1,280 @@
+import numpy as np
+
+from atpg import search
+from atpg.chain import chain_test, shift_disturbing
+from atpg.sat import Circuit
+from atpg.sim import ONE, X, ZERO
+
+BLOCK = 64
+RANDOM_BLOCKS = 64
+RANDOM_QUIET = 3
+RESET_PATTERNS = 4
+CHUNK = 16
+ROUND = 512
+EXTEND_TRIES = 24
+
+
+class Pattern:
+    def __init__(self, kind, inputs, load):
+        self.kind = kind
+        self.inputs = inputs
+        self.load = load
+
+
+class Generator:
+    def __init__(self, model, protocol, chains, simulator, faults, representative, structural, seed,
+                 threads, log):
+        self.model = model
+        self.protocol = protocol
+        self.chains = chains
+        self.simulator = simulator
+        self.faults = faults
+        self.representative = representative
+        self.seed = seed
+        self.threads = threads
+        self.log = log
+        self.random = np.random.default_rng(seed)
+        count = len(representative)
+        self.nets = np.array([faults[r].net for r in representative], dtype=np.int32)
+        self.forced = np.array([faults[r].forced for r in representative], dtype=np.uint8)
+        self.status = [s[:2] if s else None for s in structural]
+        self.pattern_of = np.full(count, -1, dtype=np.int64)
+        self.rule = np.zeros(count, dtype=bool)
+        self.patterns = []
+        self.cause = {k: s[2] for k, s in enumerate(structural) if s}
+        self.shift_cycles = max(len(c["cells"]) for c in chains)
+        self.flop_position = {f["q"]: i for i, f in enumerate(model.flops)}
+        self.input_of = {net: name for name, net in model.inputs.items()}
+
+    def alive(self):
+        return np.array([s is None for s in self.status])
+
+    def mark(self, number, value):
+        if self.status[number] is None:
+            self.status[number] = value
+
+    # chain test
+
+    def run_chain_test(self):
+        model, simulator = self.model, self.simulator
+        values = simulator.frame_inputs("shift")
+        for chain in self.chains:
+            values[chain["scan_in"]] = X
+        constants = simulator.constants(values)
+        reach = shift_disturbing(model, self.chains, constants)
+        disturbing = [k for k in range(len(self.status)) if self.status[k] is None
+                      and reach[self.nets[k]] and constants[self.nets[k]] != self.forced[k]]
+        pattern, rule, loads = chain_test(model, simulator, self.protocol, self.chains,
+                                          self.shift_cycles, self.nets[disturbing],
+                                          self.forced[disturbing])
+        for position, k in enumerate(disturbing):
+            if pattern[position] >= 0:
+                self.status[k] = ("DT", "chain")
+                self.pattern_of[k] = pattern[position]
+                self.rule[k] = rule[position]
+            else:
+                self.status[k] = ("ND", "shift")
+        self.chain_loads = loads
+        self.log(f"chain test: {len(disturbing)} classes can disturb shifting, "
+                 f"{int(np.sum(pattern >= 0))} detected ({int(rule.sum())} from both power-up values)")
+
+    # patterns and their fault simulation
+
+    def random_pattern(self, kind):
+        inputs = self.simulator.frame_inputs(kind)
+        for name in self.protocol.free:
+            inputs[name] = int(self.random.integers(2))
+        load = self.random.integers(0, 2, len(self.model.flops)).astype(np.uint8)
+        return Pattern(kind, inputs, load)
+
+    def simulate(self, block, targets):
+        pairs = [(p.inputs, p.load) for p in block]
+        strobe = [p.kind == "capture" for p in block]
+        return self.simulator.detect(pairs, strobe, self.nets[targets], self.forced[targets])
+
+    def keep(self, block, reason):
+        targets = np.flatnonzero(self.alive())
+        if len(targets) == 0:
+            return 0
+        detected = self.simulate(block, targets)
+        hits = np.flatnonzero(detected)
+        if len(hits) == 0:
+            return 0
+        words = detected[hits].astype(np.uint64)
+        lowest = np.array([int(w & -w).bit_length() - 1 for w in words.tolist()], dtype=np.int64)
+        used = sorted(set(lowest.tolist()))
+        index = {bit: len(self.patterns) + k for k, bit in enumerate(used)}
+        for bit in used:
+            self.patterns.append(block[bit])
+        for k, bit in zip(targets[hits], lowest):
+            kind = block[bit].kind
+            self.status[k] = ("DT", "capture" if kind == "capture" else "reset")
+            self.pattern_of[k] = index[bit]
+        return len(hits)
+
+    def run_random(self):
+        quiet = 0
+        total = int(np.sum(self.alive()))
+        for number in range(RANDOM_BLOCKS):
+            block = [self.random_pattern("capture") for _ in range(BLOCK)]
+            found = self.keep(block, "random")
+            quiet = quiet + 1 if found < max(1, total // 1000) else 0
+            if quiet >= RANDOM_QUIET:
+                break
+        self.log(f"random: {number + 1} blocks, {len(self.patterns)} patterns kept, "
+                 f"{int(np.sum(self.alive()))} classes left")
+        block = [self.random_pattern("reset") for _ in range(RESET_PATTERNS)]
+        self.keep(block, "reset")
+        self.log(f"reset: {len(self.patterns)} patterns kept, {int(np.sum(self.alive()))} classes left")
+
+    # deterministic patterns
+
+    def task(self, numbers):
+        return [(int(k), int(self.nets[k]), int(self.forced[k])) for k in numbers]
+
+    def fill(self, care):
+        kind = "capture" if care.get("frame", 1) else "reset"
+        pattern = self.random_pattern(kind)
+        for net, value in care.items():
+            if net == "frame":
+                continue
+            if net in self.flop_position:
+                pattern.load[self.flop_position[net]] = value
+            else:
+                pattern.inputs[self.input_of[net]] = value
+        return pattern
+
+    def run_sat(self, pool):
+        targeted = np.zeros(len(self.status), dtype=bool)
+        retried = set()
+        rounds = 0
+        while True:
+            alive = self.alive()
+            order = np.flatnonzero(alive & ~targeted)
+            if len(order) == 0:
+                break
+            rounds += 1
+            chosen = order[:ROUND]
+            targeted[chosen] = True
+            chunks = [self.task(chosen[i::len(chosen) // CHUNK or 1]) for i in range(len(chosen) // CHUNK or 1)]
+            cubes = []
+            for results in search.run_tasks(pool, search.primary, chunks):
+                for number, outcome, care, _ in results:
+                    if outcome == "cube":
+                        cubes.append((number, care))
+                    elif outcome == "aborted":
+                        self.mark(number, ("ND", "aborted"))
+                    else:
+                        kind, reason, cause = care
+                        self.mark(number, (kind, reason))
+                        self.cause[number] = cause
+            cubes.sort(key=lambda item: item[0])
+
+            # static merge of the cubes, then further faults into each pattern
+            merged = []
+            for number, care in cubes:
+                for pattern in merged:
+                    if all(pattern[0].get(n, v) == v for n, v in care.items()):
+                        pattern[0].update(care)
+                        pattern[1].append(number)
+                        break
+                else:
+                    merged.append((dict(care), [number]))
+            spare = np.flatnonzero(self.alive() & ~targeted)
+            limit = len(self.model.flops) // 4
+            tasks = []
+            for j, (care, numbers) in enumerate(merged):
+                candidates = spare[j::len(merged)][:EXTEND_TRIES] if len(merged) else []
+                tasks.append((care, self.task(candidates), limit))
+            extended = search.run_tasks(pool, search.extend, tasks)
+
+            block = []
+            expected = []
+            for (care, numbers), (full_care, added) in zip(merged, extended):
+                block.append(self.fill(full_care))
+                expected.append(numbers)
+            for start in range(0, len(block), BLOCK):
+                self.keep(block[start:start + BLOCK], "sat")
+
+            # a cube that the fault simulation does not confirm gets one more try
+            for numbers in expected:
+                for number in numbers:
+                    if self.status[number] is None:
+                        if number in retried:
+                            self.status[number] = ("ND", "xblocked")
+                        else:
+                            retried.add(number)
+                            targeted[number] = False
+            self.log(f"sat round {rounds}: {len(chosen)} targets, {len(cubes)} cubes, "
+                     f"{len(block)} patterns, {len(self.patterns)} in all, "
+                     f"{int(np.sum(self.alive()))} classes left")
+
+    # reverse order pass
+
+    def compact(self):
+        detected = np.array([s is not None and s[0] == "DT" and s[1] != "chain" for s in self.status])
+        needed = detected.copy()
+        keep = np.zeros(len(self.patterns), dtype=bool)
+        for end in range(len(self.patterns), 0, -BLOCK):
+            start = max(0, end - BLOCK)
+            targets = np.flatnonzero(needed)
+            if len(targets) == 0:
+                break
+            found = self.simulate(self.patterns[start:end], targets)
+            hits = np.flatnonzero(found)
+            for k, word in zip(targets[hits], found[hits].tolist()):
+                keep[start + int(word).bit_length() - 1] = True
+                needed[k] = False
+        before = len(self.patterns)
+        self.patterns = [p for p, k in zip(self.patterns, keep) if k]
+
+        # first detecting pattern of each fault in the final set, counting the two chain tests
+        targets = np.flatnonzero(detected)
+        first = np.full(len(targets), -1, dtype=np.int64)
+        for start in range(0, len(self.patterns), BLOCK):
+            open_ = first < 0
+            if not np.any(open_):
+                break
+            found = self.simulate(self.patterns[start:start + BLOCK], targets[open_])
+            words = found.tolist()
+            positions = np.flatnonzero(open_)
+            for position, word in zip(positions, words):
+                if word:
+                    first[position] = 2 + start + (int(word) & -int(word)).bit_length() - 1
+        if np.any(first < 0):
+            raise ValueError(f"{int(np.sum(first < 0))} detected classes lost in the reverse pass")
+        self.pattern_of[targets] = first
+        for k in targets:
+            kind = self.patterns[self.pattern_of[k] - 2].kind
+            self.status[k] = ("DT", "capture" if kind == "capture" else "reset")
+        self.log(f"reverse pass: {before} patterns, {len(self.patterns)} kept")
+
+    def run(self):
+        model, protocol = self.model, self.protocol
+        capture = {**protocol.held, protocol.scan_enable: ZERO}
+        held_clocks = [name for name in protocol.held if name in model.clock_ports]
+        modes = {
+            "protocol": capture,
+            "free": {},
+            "unknown": capture,
+            "macro": capture,
+            "held": {k: v for k, v in capture.items() if k in held_clocks or k not in protocol.held},
+            "clocks": {k: v for k, v in capture.items() if k not in held_clocks},
+            "scan_en": dict(protocol.held),
+            "reset": capture,
+        }
+        constants = {mode: self.simulator.constants(values) for mode, values in modes.items()}
+        self.run_chain_test()
+        self.run_random()
+        circuit = Circuit(model, protocol, constants)
+        pool = search.start_pool(circuit, self.threads)
+        try:
+            self.run_sat(pool)
+        finally:
+            if pool is not None:
+                pool.close()
+                pool.join()
+        self.compact()
+        for k in range(len(self.status)):
+            if self.status[k] is None:
+                self.status[k] = ("ND", "untargeted")
