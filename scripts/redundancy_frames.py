@@ -646,21 +646,26 @@ def build_frame(netlist, protocol, chains_path):
                     raise Refused(f"{master}: pad functions {function} {disabled} {inward}")
                 if pad not in bidirectional:
                     raise Refused(f"{name}: {pad} is not a bidirectional pin of the protocol")
-                # compared as enable and driven value, which is stricter than the tester's strobe
-                # where only the enable differs
+                # the pin is compared as its enable and its driven value, and read back as a free
+                # input where not driven; both are stricter than unknowns where the enables differ
                 undriven = f"{pad}.undriven"
                 frame.sources[undriven] = "unknown"
-                pins = {"c2p": single(instance, "c2p"), "c2p_en": single(instance, "c2p_en"),
-                        "undriven": undriven, "p2c": single(instance, "p2c"),
-                        "enable": f"{pad}.enable" if pad in strobed else None,
-                        "value": f"{pad}.value" if pad in strobed else None}
+                enable, p2c = single(instance, "c2p_en"), single(instance, "p2c")
                 frame.origin[(name, "c2p")] = [(len(frame.cells), "c2p")]
                 frame.origin[(name, "c2p_en")] = [(len(frame.cells), "c2p_en")]
-                frame.add(name, None, pins, ["p2c", "enable", "value"],
-                          {"p2c": ("mux", ("pin", "c2p_en"), ("pin", "undriven"), ("pin", "c2p")),
-                           "enable": ("pin", "c2p_en"),
-                           "value": ("and", ("pin", "c2p_en"), ("pin", "c2p"))}, name)
-                frame.nets_of[(name, "p2c")] = [pins["p2c"]] if pins["p2c"] else []
+                if pad in strobed:
+                    frame.origin[(name, "c2p_en")].append((len(frame.cells) + 2, "c2p_en"))
+                frame.add(f"{name}.driver", None, {"c2p": single(instance, "c2p"), "c2p_en": enable,
+                                                    "undriven": undriven, "pad": pad}, ["pad"],
+                          {"pad": ("mux", ("pin", "c2p_en"), ("pin", "undriven"), ("pin", "c2p"))}, name)
+                frame.add(f"{name}.receiver", None, {"pad": pad, "p2c": p2c}, ["p2c"], {"p2c": ("pin", "pad")}, name)
+                if pad in strobed:
+                    frame.add(f"{name}.strobe", None, {"c2p_en": enable, "pad": pad, "enable": f"{pad}.enable",
+                                                       "value": f"{pad}.value"}, ["enable", "value"],
+                              {"enable": ("pin", "c2p_en"), "value": ("and", ("pin", "c2p_en"), ("pin", "pad"))},
+                              name)
+                frame.nets_of[(name, "p2c")] = [p2c] if p2c else []
+                frame.nets_of[(name, "pad")] = [pad]
                 if pad in strobed:
                     frame.observed[f"{pad}.enable"] = "output"
                     frame.observed[f"{pad}.value"] = "output"
@@ -811,7 +816,7 @@ def apply_fault(frame, site, stuck):
             nets = [f"{site}_{phase}" for phase in PHASES] if site == frame.notes["clock"] else [site]
             for net in nets:
                 edits["nets"][net] = stuck
-        elif direction == "output":
+        elif direction in ("output", "inout"):
             edits["nets"][site] = stuck
         else:
             raise Refused(f"fault site {site} is not modelled in the frame")
