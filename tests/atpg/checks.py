@@ -1,4 +1,11 @@
+import json
+import subprocess
+import sys
+from pathlib import Path
+
 import reference
+
+ROOT = Path(__file__).resolve().parents[2]
 
 
 def label(fault):
@@ -148,10 +155,6 @@ def collapsed_counts(run):
 
 
 def explain(run, faults, path):
-    import json
-    import subprocess
-    import sys
-    from conftest import ROOT
     path.write_text("".join(f"{reference.fault_name(site)} {stuck}\n" for site, stuck in faults))
     result = subprocess.run([sys.executable, "-m", "atpg", "explain", "--run", str(run.folder), "--faults", str(path)],
                             cwd=ROOT, capture_output=True, text=True, timeout=300)

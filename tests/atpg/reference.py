@@ -695,13 +695,13 @@ class Design:
             stored = state.get(name, (0, 0))
             clock_net = connections.get(flop["clock"])
             pulse = values[flop["clock"]] if clock_net in self.clock_nets else (mask, 0)
-            data = evaluate_tree(parse_function(flop["next"]), values, mask)
+            data = evaluate_exact(flop["next"], values, mask)
             value = v_mux(pulse, stored, data)
             if flop["clear"]:
-                clear = evaluate_tree(parse_function(flop["clear"]), values, mask)
+                clear = evaluate_exact(flop["clear"], values, mask)
                 value = v_mux(clear, value, (mask, 0))
             if flop["preset"]:
-                preset = evaluate_tree(parse_function(flop["preset"]), values, mask)
+                preset = evaluate_exact(flop["preset"], values, mask)
                 value = v_mux(preset, value, (0, mask))
             nexts[name] = value
         ports = {}
@@ -790,11 +790,11 @@ def cell_table(design, name, fault):
             stored = values.pop("@state")
             state_values = {flop["state"]: stored, flop["inverse"]: v_not(stored)}
             outputs = {p: evaluate_tree(parse_function(f), state_values, 1) for p, f in cell.functions.items()}
-            next_value = v_mux(values[flop["clock"]], stored, evaluate_tree(parse_function(flop["next"]), values, 1))
+            next_value = v_mux(values[flop["clock"]], stored, evaluate_exact(flop["next"], values, 1))
             if flop["clear"]:
-                next_value = v_mux(evaluate_tree(parse_function(flop["clear"]), values, 1), next_value, (1, 0))
+                next_value = v_mux(evaluate_exact(flop["clear"], values, 1), next_value, (1, 0))
             if flop["preset"]:
-                next_value = v_mux(evaluate_tree(parse_function(flop["preset"]), values, 1), next_value, (0, 1))
+                next_value = v_mux(evaluate_exact(flop["preset"], values, 1), next_value, (0, 1))
             outputs["@next"] = next_value
         else:
             outputs = design.cell_outputs(name, values, 1)

@@ -1,3 +1,5 @@
+import copy
+
 import pytest
 
 import checks
@@ -35,3 +37,15 @@ def test_expected_responses(case):
     seed, model, run = case
     assert checks.pattern_shape(run, model) == []
     assert checks.response_mismatches(run, model) == []
+
+
+def test_unsound_claims_are_caught(unknown_models, unknown_runs):
+    seed = UNKNOWN_SEEDS[0]
+    model, run = unknown_models[seed], copy.deepcopy(unknown_runs[seed])
+    members = next(m for m in model.faults.classes if run.faults[m[0]]["reason"] == "capture")
+    lost = next(m for m in model.faults.classes if run.faults[m[0]]["class"] in ("AU", "ND"))
+    for fault in members + lost:
+        run.faults[fault] = {**run.faults[fault], "class": "UD", "reason": "redundant", "pattern": None}
+    reasons = {problem[3] for problem in checks.unsound(run, model)}
+    assert "a protocol frame detects it" in reasons
+    assert "detected with every input and unknown free" in reasons
