@@ -4,6 +4,7 @@ include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/mutants.mk
+include tools/redundancy.mk
 
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# every landing: function checks of release 1.2 and 1.1, the flow through placement, equivalence,
-# constraints on the placed design and the floorplan targets
+# every landing: the reference model and the pattern generator on their own tests, function checks
+# of release 1.2 and 1.1, the flow through placement, equivalence, constraints on the placed
+# design and the floorplan targets
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(test-model function function-1.1 x-after-reset place equiv early check-targets scan-shift)
+steps=(test-model test-atpg function function-1.1 x-after-reset place equiv early check-targets scan-shift)
 passed=0
 failed=0
 failures=()

@@ -9,7 +9,7 @@ import pytest
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
-DATA = HERE / "data"
+DATA = HERE.parent / "cases" / "atpg"
 sys.path.insert(0, str(HERE))
 
 import circuits  # noqa: E402

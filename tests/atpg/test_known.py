@@ -5,7 +5,7 @@ from collections import Counter
 import checks
 import reference
 
-# the hand-made design (data/hand.v): 33 logic cells, chain 0 din[0] -> count[0] -> count[1] -> dout[0]
+# the hand-made design (tests/cases/atpg/hand.v): 33 logic cells, chain 0 din[0] -> count[0] -> count[1] -> dout[0]
 # and chain 1 din[1] -> flag -> dout[1], flag clocked through a clock gate, test_mode and aux_clk held
 
 # 97 logic pins and 10 ports, two faults each: 10 pads x 2, 2 inverters x 2, 4 mux2 x 4, the clock gate
