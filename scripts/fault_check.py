@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import concurrent.futures
 import csv
 import json
@@ -117,6 +118,8 @@ def main():
     parser.add_argument("--top", default="porthole")
     parser.add_argument("--build", required=True)
     parser.add_argument("--simulator", required=True, help="simulator command with {files} and {top}")
+    parser.add_argument("--simulator-low", required=True, help="the same command with every flop starting at 0")
+    parser.add_argument("--simulator-high", required=True, help="the same command with every flop starting at 1")
     parser.add_argument("--count", type=int, default=200)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
@@ -176,22 +179,38 @@ def main():
         pattern = int(answer["pattern"])
         if pattern not in by_index:
             return "pattern %d not in the STIL" % pattern, answer, set(), set()
-        selected = sorted({0, 1, pattern}) if fault["reason"] == "chain" else [pattern]
+        selected = [by_index[index] for index in (sorted({0, 1, pattern}) if fault["reason"] == "chain" else [pattern])]
         force = "" if args.without_force else (
             "  initial begin\n    force %s = 1'b%s;\n  end\n" % (target, fault["stuck"]))
-        try:
-            outcome = pattern_sim.simulate("fault_%03d" % number, patterns, protocol, ports,
-                                           [by_index[index] for index in selected], False, args, models,
-                                           netlist=netlist, extra=force, shown=1000000)
-        except SystemExit as error:
-            return "simulation failed: %s" % error, answer, set(), set()
+
+        # a fault that leaves flops holding their power-up value is detected only if the patterns
+        # fail from all flops starting at 0 and from all starting at 1
+        starts = [("", None)]
+        if answer.get("power_up"):
+            starts = [("_low", args.simulator_low), ("_high", args.simulator_high)]
+        failing = []
+        for suffix, simulator in starts:
+            try:
+                outcome = pattern_sim.simulate("fault_%03d%s" % (number, suffix), patterns, protocol, ports,
+                                               selected, False, args, models, netlist=netlist, extra=force,
+                                               shown=1000000, simulator=simulator)
+            except SystemExit as error:
+                return "simulation failed: %s" % error, answer, set(), set()
+            failing.append({point for index, point, expected, read in outcome["mismatches"]
+                            if index == pattern and read in ("0", "1")})
         named = set(answer["points"])
-        failing = {point for index, point, expected, read in outcome["mismatches"] if index == pattern}
-        if not failing:
-            return "no failure", answer, named, failing
-        if not named <= failing:
-            return "named points that pass", answer, named, failing
-        return ("match" if named == failing else "match, more points fail"), answer, named, failing
+        if not all(failing):
+            return "no failure", answer, named, set.union(*failing)
+        if answer.get("power_up"):
+            if named - set.intersection(*failing):
+                return "named points that pass from one power-up value", answer, named, set.union(*failing)
+            return ("match from either power-up value (%d points fail from 0, %d from 1)"
+                    % (len(failing[0]), len(failing[1]))), answer, named, set.intersection(*failing)
+        if not named:
+            return "the generator names no point", answer, named, failing[0]
+        if not named <= failing[0]:
+            return "named points that pass", answer, named, failing[0]
+        return ("match" if named == failing[0] else "match, more points fail"), answer, named, failing[0]
 
     results = [None] * len(drawn)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -200,10 +219,10 @@ def main():
             results[futures[future]] = future.result()
 
     table = os.path.join(args.build, "fault_check.txt")
-    verdicts = {}
+    verdicts = collections.Counter()
     with open(table, "w") as out:
         for fault, (verdict, answer, named, failing) in zip(drawn, results):
-            verdicts[verdict] = verdicts.get(verdict, 0) + 1
+            verdicts[re.sub(r" \(.*", "", verdict)] += 1
             out.write("%s sa%s %s pattern %s: %s (%d named, %d failing)\n"
                       % (fault["site"], fault["stuck"], fault["reason"],
                          answer["pattern"] if answer else "-", verdict, len(named), len(failing)))

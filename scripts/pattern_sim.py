@@ -374,7 +374,7 @@ def testbench(patterns, protocol, ports, steps, parallel, cells, strobes, extra=
 
 
 def simulate(name, patterns, protocol, ports, steps, parallel, args, models, netlist=None, extra="",
-             shown=SHOWN):
+             shown=SHOWN, simulator=None):
     folder = os.path.join(args.build, name)
     os.makedirs(folder, exist_ok=True)
     strobes = patterns["outputs"] + patterns["bidirectional"]
@@ -390,7 +390,7 @@ def simulate(name, patterns, protocol, ports, steps, parallel, args, models, net
         os.remove(checks)
     command = [word.format(files=files, top="pattern_tb", scope="pattern_tb.dut", checks=checks,
                            sdf=os.path.abspath(args.sdf or ""))
-               for word in args.simulator.split()]
+               for word in (simulator or args.simulator).split()]
     log = os.path.join(folder, "simulation.log")
     start = time.time()
     status = run(command, log, folder)
