@@ -13,6 +13,7 @@ PATTERN_SIM_SLOW := poppy sim -f {files} --top {top} --seed 1 --threads 1 --buil
     -sdf max:{scope}={sdf} -neg_tchk -tchk_report {checks}
 PATTERN_SIM_FAST := poppy sim -f {files} --top {top} --seed 1 --threads 1 --build-threads 1 \
     -sdf min:{scope}={sdf} -neg_tchk -tchk_report {checks}
+PATTERN_POWER_UP := --simulator-low "$(PATTERN_SIM) -initreg 0" --simulator-high "$(PATTERN_SIM) -initreg 1"
 PATTERN_ARGS = --stil $(PATTERN_STIL) --netlist $(PATTERN_NETLIST) --jobs $(PATTERN_JOBS)
 
 .PHONY: pattern-sim pattern-sim-flip pattern-sim-parallel pattern-faults pattern-faults-unforced pattern-sdf
@@ -35,11 +36,12 @@ pattern-sim-parallel: $(ATPG)/run/summary.json $(PATTERN_NETLIST)
 # detected faults drawn at random and forced in the netlist; the check without the forces must fail
 pattern-faults: $(ATPG)/run/summary.json $(PATTERN_NETLIST)
 	$(PYTHON) scripts/fault_check.py --run $(ATPG)/run --netlist $(PATTERN_NETLIST) --count 200 \
-	    --seed $(PATTERN_FAULT_SEED) --jobs $(PATTERN_JOBS) --simulator "$(PATTERN_SIM)" --build $(PATTERNS_OUT)/faults
+	    --seed $(PATTERN_FAULT_SEED) --jobs $(PATTERN_JOBS) --simulator "$(PATTERN_SIM)" $(PATTERN_POWER_UP) \
+	    --build $(PATTERNS_OUT)/faults
 
 pattern-faults-unforced: $(ATPG)/run/summary.json $(PATTERN_NETLIST)
 	$(PYTHON) scripts/fault_check.py --run $(ATPG)/run --netlist $(PATTERN_NETLIST) --count 200 \
-	    --seed $(PATTERN_FAULT_SEED) --jobs $(PATTERN_JOBS) --simulator "$(PATTERN_SIM)" --without-force \
+	    --seed $(PATTERN_FAULT_SEED) --jobs $(PATTERN_JOBS) --simulator "$(PATTERN_SIM)" $(PATTERN_POWER_UP) --without-force \
 	    --build $(PATTERNS_OUT)/faults_unforced
 
 # timing of the sign-off's parasitics at both corners, and a sample of the patterns at 25 MHz on it
