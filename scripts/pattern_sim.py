@@ -2,7 +2,6 @@
 import argparse
 import collections
 import concurrent.futures
-import fnmatch
 import os
 import re
 import subprocess
@@ -60,7 +59,7 @@ module pattern_tb;
 
 %(ports)s
 
-  porthole dut (
+  %(top)s dut (
 %(connections)s
   );
 
@@ -73,6 +72,15 @@ module pattern_tb;
   logic [STROBES-1:0] strobed;
   logic [CELLS-1:0] observed;
 
+  // latest output change after a clock edge, which the SDF's delays set
+  realtime rise_time = 0;
+  realtime output_delay = 0;
+  always @(po) begin
+    if (clock && $realtime - rise_time > output_delay) begin
+      output_delay = $realtime - rise_time;
+    end
+  end
+
   task automatic cycle(input logic [INPUTS-1:0] values, input bit pulse);
     clock = 1'b0;
     pi = values;
@@ -80,6 +88,7 @@ module pattern_tb;
     strobed = po;
     #%(rise_delay)s;
     if (pulse) begin
+      rise_time = $realtime;
       clock = 1'b1;
     end
     #%(end_delay)s;
@@ -191,6 +200,7 @@ module pattern_tb;
       report(STEPS - 1, outputs[STEPS - 1]);
     end
     $fclose(dump);
+    $display("DELAY %%0.3f", output_delay);
     $display("DONE");
     $finish;
   end
@@ -327,7 +337,7 @@ def write_memories(folder, steps, patterns, strobes):
     return cells
 
 
-def testbench(patterns, protocol, ports, steps, parallel, cells, strobes, extra="", shown=SHOWN):
+def testbench(patterns, protocol, ports, steps, parallel, cells, strobes, top, extra="", shown=SHOWN):
     inputs = patterns["inputs"]
     timing = protocol["timing"]
     chains = patterns["chains"]
@@ -365,7 +375,7 @@ def testbench(patterns, protocol, ports, steps, parallel, cells, strobes, extra=
         lengths=", ".join(map(str, lengths)), offsets=", ".join(map(str, offsets)),
         scan_in=", ".join(str(inputs.index(chain["scan_in"])) for chain in chains),
         scan_out=", ".join(str(strobes.index(chain["scan_out"])) for chain in chains),
-        parallel=int(parallel), ports="\n".join(declarations + assigns), connections=connections,
+        top=top, parallel=int(parallel), ports="\n".join(declarations + assigns), connections=connections,
         parallel_code=parallel_code + extra, shown=shown, clock=inputs.index(timing["clock"]),
         strobe_delay="%g" % (timing["strobe_ns"] - timing["input_ns"]),
         rise_delay="%g" % (timing["clock_rise_ns"] - timing["strobe_ns"]),
@@ -381,7 +391,7 @@ def simulate(name, patterns, protocol, ports, steps, parallel, args, models, net
     cells = write_memories(folder, steps, patterns, strobes)
     bench = os.path.join(folder, "pattern_tb.sv")
     with open(bench, "w") as out:
-        out.write(testbench(patterns, protocol, ports, steps, parallel, cells, strobes, extra, shown))
+        out.write(testbench(patterns, protocol, ports, steps, parallel, cells, strobes, args.top, extra, shown))
     files = os.path.join(folder, "files.f")
     with open(files, "w") as out:
         out.write("\n".join(models + [os.path.abspath(netlist or args.netlist), bench]) + "\n")
@@ -424,8 +434,9 @@ def simulate(name, patterns, protocol, ports, steps, parallel, args, models, net
         if rows:
             column = rows[0].index("cell")
             violations.update(row[column] for row in rows[1:] if len(row) > column)
+    delay = float(re.search(r"^DELAY (\S+)", text, re.M).group(1))
     return {"results": results, "observed": observed, "seconds": seconds, "mismatches": mismatches,
-            "violations": violations}
+            "violations": violations, "delay": delay}
 
 
 def flip(patterns, protocol, args):
@@ -570,12 +581,12 @@ def main():
         print("%s %s: %d patterns (%d to %d), %d bits compared, %d wrong, %d patterns failing"
               % (mode, kind, count, min(indices), max(indices), compared, wrong, failing))
 
-    # only a macro's own checks may fire, since every macro output is unknown to the patterns
-    macros = protocol.get("macros", {}).get("cells", [])
-    for name in outcome:
-        for cell in outcome[name]["violations"]:
-            if not any(fnmatch.fnmatchcase(cell, pattern) for pattern in macros):
-                failed = True
+    failed = failed or any(outcome[name]["violations"] for name in outcome)
+    delay = max(outcome[name]["delay"] for name in outcome)
+    print("latest output change after a clock edge: %.3f ns" % delay)
+    if args.sdf and delay == 0:
+        print("the SDF gave the netlist no delay")
+        failed = True
 
     # unknown sources, such as the SRAMs' outputs, may differ between the two loads
     if "parallel_check" in outcome:
