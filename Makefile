@@ -5,6 +5,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/mutants.mk
 include tools/redundancy.mk
+include tools/patterns.mk
 
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
