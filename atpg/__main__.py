@@ -15,8 +15,11 @@ from atpg.sim import Simulator
 from atpg.verilog import read_verilog
 
 
+STARTED = time.monotonic()
+
+
 def log(message):
-    print(f"atpg: {message}", file=sys.stderr, flush=True)
+    print(f"atpg: {time.monotonic() - STARTED:6.1f} s  {message}", file=sys.stderr, flush=True)
 
 
 def load_design(netlist_path, liberty_paths, chains_path, protocol_path):

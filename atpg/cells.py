@@ -146,6 +146,8 @@ def build_template(cell, pulse_pins=frozenset(), zero_pins=frozenset()):
     passing = clock_passing(cell)
     if cell.flop:
         flop = cell.flop
+        if flop["clocked_on"][0] != "var":
+            raise ValueError(f"{cell.name}: only flops clocked on a rising pin edge are modelled")
         template.state = emitter.new()
         env[flop["state"]] = template.state
         if flop["inverted"]:

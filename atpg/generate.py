@@ -3,15 +3,17 @@ import numpy as np
 from atpg import search
 from atpg.chain import chain_test, shift_disturbing
 from atpg.sat import Circuit
-from atpg.sim import ONE, X, ZERO
+from atpg.sim import X, ZERO
 
 BLOCK = 64
 RANDOM_BLOCKS = 64
-RANDOM_QUIET = 3
+RANDOM_QUIET = 2
+RANDOM_LITTLE = 0.05
 RESET_PATTERNS = 4
 CHUNK = 16
 ROUND = 512
 EXTEND_TRIES = 24
+PLACE_TRIES = 8
 
 
 class Pattern:
@@ -92,7 +94,7 @@ class Generator:
         strobe = [p.kind == "capture" for p in block]
         return self.simulator.detect(pairs, strobe, self.nets[targets], self.forced[targets])
 
-    def keep(self, block, reason):
+    def keep(self, block):
         targets = np.flatnonzero(self.alive())
         if len(targets) == 0:
             return 0
@@ -117,14 +119,15 @@ class Generator:
         total = int(np.sum(self.alive()))
         for number in range(RANDOM_BLOCKS):
             block = [self.random_pattern("capture") for _ in range(BLOCK)]
-            found = self.keep(block, "random")
-            quiet = quiet + 1 if found < max(1, total // 1000) else 0
+            found = self.keep(block)
+            quiet = quiet + 1 if found < RANDOM_LITTLE * total else 0
+            total -= found
             if quiet >= RANDOM_QUIET:
                 break
         self.log(f"random: {number + 1} blocks, {len(self.patterns)} patterns kept, "
                  f"{int(np.sum(self.alive()))} classes left")
         block = [self.random_pattern("reset") for _ in range(RESET_PATTERNS)]
-        self.keep(block, "reset")
+        self.keep(block)
         self.log(f"reset: {len(self.patterns)} patterns kept, {int(np.sum(self.alive()))} classes left")
 
     # deterministic patterns
@@ -154,18 +157,20 @@ class Generator:
             if len(order) == 0:
                 break
             rounds += 1
-            chosen = order[:ROUND]
+            # targets spread over the design merge into fewer patterns
+            chosen = order[::max(1, len(order) // ROUND)][:ROUND]
             targeted[chosen] = True
-            chunks = [self.task(chosen[i::len(chosen) // CHUNK or 1]) for i in range(len(chosen) // CHUNK or 1)]
+            count = max(1, len(chosen) // CHUNK)
+            chunks = [self.task(chosen[i::count]) for i in range(count)]
             cubes = []
             for results in search.run_tasks(pool, search.primary, chunks):
-                for number, outcome, care, _ in results:
+                for number, outcome, value in results:
                     if outcome == "cube":
-                        cubes.append((number, care))
+                        cubes.append((number, value))
                     elif outcome == "aborted":
                         self.mark(number, ("ND", "aborted"))
                     else:
-                        kind, reason, cause = care
+                        kind, reason, cause = value
                         self.mark(number, (kind, reason))
                         self.cause[number] = cause
             cubes.sort(key=lambda item: item[0])
@@ -180,6 +185,7 @@ class Generator:
                         break
                 else:
                     merged.append((dict(care), [number]))
+            merged = self.place(pool, merged)
             spare = np.flatnonzero(self.alive() & ~targeted)
             limit = len(self.model.flops) // 4
             tasks = []
@@ -190,11 +196,13 @@ class Generator:
 
             block = []
             expected = []
+            extra = 0
             for (care, numbers), (full_care, added) in zip(merged, extended):
                 block.append(self.fill(full_care))
                 expected.append(numbers)
+                extra += len(added)
             for start in range(0, len(block), BLOCK):
-                self.keep(block[start:start + BLOCK], "sat")
+                self.keep(block[start:start + BLOCK])
 
             # a cube that the fault simulation does not confirm gets one more try
             for numbers in expected:
@@ -206,8 +214,39 @@ class Generator:
                             retried.add(number)
                             targeted[number] = False
             self.log(f"sat round {rounds}: {len(chosen)} targets, {len(cubes)} cubes, "
-                     f"{len(block)} patterns, {len(self.patterns)} in all, "
+                     f"{len(block)} patterns with {extra} faults added, {len(self.patterns)} in all, "
                      f"{int(np.sum(self.alive()))} classes left")
+
+    def place(self, pool, merged):
+        # a cube left alone in its pattern may have another form that fits a fuller pattern
+        hosts = [j for j, (care, numbers) in enumerate(merged) if len(numbers) > 1]
+        alone = [j for j, (care, numbers) in enumerate(merged) if len(numbers) == 1]
+        if not hosts or not alone:
+            return merged
+        tasks = []
+        for k, j in enumerate(alone):
+            tried = [hosts[(k + i) % len(hosts)] for i in range(min(PLACE_TRIES, len(hosts)))]
+            tasks.append((self.task(merged[j][1])[0], [(h, merged[h][0]) for h in tried]))
+        moved = set()
+        for j, (host, care) in zip(alone, search.run_tasks(pool, search.place, tasks)):
+            if host is None:
+                continue
+            target = merged[host][0]
+            if all(target.get(n, v) == v for n, v in care.items()):
+                target.update(care)
+                merged[host][1].append(merged[j][1][0])
+                moved.add(j)
+        return [entry for j, entry in enumerate(merged) if j not in moved]
+
+    def estimate(self, pool):
+        # the SRAM shadow's faults that an observation point or a bypass would bring in reach
+        self.recovered = {}
+        for cause, mode in (("sram inputs", "observe"), ("sram outputs", "macro")):
+            numbers = [k for k, c in sorted(self.cause.items()) if c == cause]
+            chunks = [self.task(numbers[i:i + CHUNK]) for i in range(0, len(numbers), CHUNK)]
+            found = [f for chunk in search.run_tasks(pool, search.recoverable, [(mode, c) for c in chunks])
+                     for f in chunk]
+            self.recovered[cause] = {k for k, f in zip(numbers, found) if f}
 
     # reverse order pass
 
@@ -232,12 +271,12 @@ class Generator:
         targets = np.flatnonzero(detected)
         first = np.full(len(targets), -1, dtype=np.int64)
         for start in range(0, len(self.patterns), BLOCK):
-            open_ = first < 0
-            if not np.any(open_):
+            pending = first < 0
+            if not np.any(pending):
                 break
-            found = self.simulate(self.patterns[start:start + BLOCK], targets[open_])
+            found = self.simulate(self.patterns[start:start + BLOCK], targets[pending])
             words = found.tolist()
-            positions = np.flatnonzero(open_)
+            positions = np.flatnonzero(pending)
             for position, word in zip(positions, words):
                 if word:
                     first[position] = 2 + start + (int(word) & -int(word)).bit_length() - 1
@@ -258,6 +297,7 @@ class Generator:
             "free": {},
             "unknown": capture,
             "macro": capture,
+            "observe": capture,
             "held": {k: v for k, v in capture.items() if k in held_clocks or k not in protocol.held},
             "clocks": {k: v for k, v in capture.items() if k not in held_clocks},
             "scan_en": dict(protocol.held),
@@ -270,6 +310,7 @@ class Generator:
         pool = search.start_pool(circuit, self.threads)
         try:
             self.run_sat(pool)
+            self.estimate(pool)
         finally:
             if pool is not None:
                 pool.close()

@@ -72,6 +72,14 @@ GROUPS = {
 }
 
 
+ESTIMATE = {
+    "sram inputs": "model", "sram outputs": "model", "sram data": "all", "bidirectional": "all",
+    "held": "all", "clocks": "all", "scan_en": "all", "reset": "all", "shift unknown data": "bound",
+    "shift equal data": "bound", "shift other": "none", "combined": "none", "undecided": "none",
+    "redundant": "none", "aborted": "bound", "xblocked": "none", "untargeted": "bound",
+}
+
+
 def shift_cause(generator, number, data_values):
     model = generator.model
     fault = generator.faults[generator.representative[number]]
@@ -119,9 +127,12 @@ def write_lost(path, generator, rows, class_of):
     held = ", ".join(f"{k} = {v}" for k, v in sorted(protocol.held.items()) if k not in model.clock_ports)
     clocks = ", ".join(f"{k} = {v}" for k, v in sorted(protocol.held.items()) if k in model.clock_ports)
     total = len(generator.status)
+    detected = sum(1 for kind, _ in generator.status if kind == "DT")
+    testable = total - sum(1 for kind, _ in generator.status if kind == "UD")
     lines = [f"Lost faults of {protocol.text.get('design', '')}: ATPG-untestable, not detected and "
              "redundant faults by cause", "",
-             f"collapsed faults {total}, uncollapsed {len(rows)}", ""]
+             f"collapsed faults {total}, uncollapsed {len(rows)}, detected {detected} collapsed, "
+             f"test coverage {100.0 * detected / testable:.3f}%", ""]
     for cause in sorted(collapsed, key=lambda c: (-uncollapsed[c], c)):
         description, change = GROUPS[cause]
         description = description.format(held=held or "none", clocks=clocks or "none")
@@ -131,9 +142,26 @@ def write_lost(path, generator, rows, class_of):
         lines.append("  classes: " + ", ".join(f"{k} {r} {n}" for (k, r), n in sorted(classes.items())))
         top = ", ".join(f"{unit} {n}" for unit, n in units[cause].most_common(4))
         lines.append(f"  units: {top}")
-        recovered = 0 if cause in ("redundant", "combined") else uncollapsed[cause]
+        sites = sorted(f"{generator.faults[generator.representative[n]].site} "
+                       f"{generator.faults[generator.representative[n]].stuck}"
+                       for n, c in cause_of.items() if c == cause)
+        lines.append(f"  sites, for example: {', '.join(sites[:3])}")
         lines.append(f"  change: {change}")
-        lines.append(f"  recovers: up to {recovered} faults ({100.0 * recovered / len(rows):.2f}% of all)")
+        estimate = ESTIMATE[cause]
+        if estimate == "model":
+            found = generator.recovered.get(cause, set())
+            count = sum(1 for row in rows if row[2] in found)
+            lines.append(f"  recovers: {count} faults ({len(found)} collapsed), those for which the "
+                         "model finds a test with the change, which would give a test coverage of "
+                         f"{100.0 * (detected + len(found)) / testable:.3f}%")
+        elif estimate == "all":
+            lines.append(f"  recovers: {uncollapsed[cause]} faults, each of which has a test in the model "
+                         "once the constraint is lifted, which would give a test coverage of "
+                         f"{100.0 * (detected + collapsed[cause]) / testable:.3f}%")
+        elif estimate == "bound":
+            lines.append(f"  recovers: up to {uncollapsed[cause]} faults, not checked in the model")
+        else:
+            lines.append("  recovers: none")
         lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))

@@ -297,9 +297,11 @@ class Builder:
                     if net is None:
                         continue
                     direction = cell.pins[pin.split("[")[0]].direction
-                    if direction == "input" and not net.startswith("1'b"):
+                    if net.startswith("1'b"):
+                        continue
+                    if direction == "input":
                         macro_inputs.append(load_net[(index, pin)])
-                    elif direction != "input":
+                    else:
                         self.gate(CONSTX, [], stem[net])
                         self.xsources[stem[net]] = ("macro", f"{instance.name}/{pin}")
                 continue
@@ -310,7 +312,6 @@ class Builder:
             for position, pin in enumerate(template.pins):
                 net = connections.get(pin)
                 direction = cell.pins[pin].direction
-                clock = pin in template.clock_pins
                 if direction == "input":
                     if net is None:
                         local[position] = self.net(f"{instance.name}/{pin}~open")
@@ -328,8 +329,6 @@ class Builder:
                     else:
                         local[position] = stem[net]
                 pins[(instance.name, pin)] = local[position]
-                if clock and not self.clock_net[local[position]]:
-                    self.clock_net[local[position]] = True
 
             if template.state is not None:
                 flop = {"name": instance.name, "chain": None, "position": None}

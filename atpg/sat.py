@@ -28,6 +28,7 @@ class Circuit:
         self.frame_sources = {model.inputs[protocol.clock]: 1,
                               model.inputs[protocol.reset]: 1 - protocol.reset_active}
         self.macro_x = {net for net, (kind, _) in model.xsources.items() if kind == "macro"}
+        self.macro_inputs = {net: [(-1, 0)] for net in model.macro_inputs}
         self.sources = set(model.sources)
 
 
@@ -220,8 +221,11 @@ class Instance:
         # a difference at an observed net, outputs only in a capture frame
         self.differences = []
         strobe = TRUE if self.free else (self.frame if self.frame is not None else TRUE)
+        observed = c.observed
+        if self.mode == "observe":
+            observed = {**c.observed, **c.macro_inputs}
         for net in sorted(cone):
-            for k, kind in c.observed.get(net, ()):
+            for k, kind in observed.get(net, ()):
                 g, f = self.good[net], self.faulty[net]
                 if g == f:
                     continue
@@ -239,6 +243,9 @@ class Instance:
         if not self.differences:
             return False
         with Solver(name=SOLVER, bootstrap_with=self.clauses) as solver:
+            # a capture frame where either frame would do, so that more cubes merge
+            if self.frame is not None:
+                solver.set_phases([self.frame])
             solver.conf_budget(budget)
             status = solver.solve_limited(assumptions=list(assumptions))
             self.model = solver.get_model() if status else None
@@ -312,7 +319,8 @@ class Instance:
                 control = 0 if op in (AND, NAND) else 1
                 hits = [n for n, v in zip(ins, values) if v == control]
                 if hits:
-                    chosen = [hits[0]]
+                    shared = [n for n in hits if (n, faulty) in seen or (n, False) in seen]
+                    chosen = [(shared or hits)[0]]
             elif op == MUX:
                 s = values[0]
                 if s != 2:

@@ -1,3 +1,4 @@
+import gc
 import multiprocessing
 
 from atpg.sat import Instance
@@ -13,6 +14,9 @@ shared = {}
 
 def start_pool(circuit, threads):
     shared["circuit"] = circuit
+
+    # the circuit's millions of small objects stay put, so the collector need not walk them
+    gc.freeze()
     if threads <= 1:
         return None
     return multiprocessing.get_context("fork").Pool(threads)
@@ -49,11 +53,11 @@ def primary(task):
         instance = Instance(circuit, site, forced)
         status = instance.solve(PRIMARY_BUDGET)
         if status:
-            results.append((number, "cube", instance.justify(), None))
+            results.append((number, "cube", instance.justify()))
         elif status is None:
-            results.append((number, "aborted", None, None))
+            results.append((number, "aborted", None))
         else:
-            results.append((number, "untestable", classify(site, forced), None))
+            results.append((number, "untestable", classify(site, forced)))
     return results
 
 
@@ -72,3 +76,19 @@ def extend(task):
             care.update(instance.justify())
             added.append(number)
     return care, added
+
+
+def place(task):
+    circuit = shared["circuit"]
+    (number, site, forced), hosts = task
+    instance = Instance(circuit, site, forced)
+    for host, care in hosts:
+        if instance.solve(EXTEND_BUDGET, instance.assumptions(care)):
+            return host, instance.justify()
+    return None, None
+
+
+def recoverable(task):
+    circuit = shared["circuit"]
+    mode, faults = task
+    return [bool(Instance(circuit, site, forced, mode).solve(CLASSIFY_BUDGET)) for _, site, forced in faults]
