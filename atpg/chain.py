@@ -137,9 +137,7 @@ def chain_test(model, simulator, protocol, chains, shift_cycles, nets, forced):
 
     # flops left holding their power-up value read unknown, so a fault that the unknown start
     # hides counts only where it fails both from all zeros and from all ones
-    result = np.full(len(nets), -1, dtype=np.int32)
-    plain = np.flatnonzero(~model.clock[nets])
-    result[plain] = run(plain, unknown)
+    result = run(np.arange(len(nets)), unknown)
     retry = np.flatnonzero(result < 0)
     rule = np.zeros(len(nets), dtype=bool)
     if len(retry):
