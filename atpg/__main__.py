@@ -6,7 +6,7 @@ from pathlib import Path
 from atpg import report
 from atpg.design import count_components, read_chains, read_protocol
 from atpg.explain import explain
-from atpg.faults import collapse, fault_list, structural_classes
+from atpg.faults import collapse, fault_list, structural_classes, unit_map
 from atpg.generate import Generator
 from atpg.liberty import read_liberty
 from atpg.lost import write_lost
@@ -51,7 +51,7 @@ def run(arguments):
         arguments.netlist, arguments.liberty, arguments.chains, arguments.protocol)
     log(f"model: {model.nets} nets, {len(model.op)} gates, {len(model.flops)} scan cells")
 
-    faults, index = fault_list(model)
+    faults, index = fault_list(model, unit_map(model, netlist))
     class_of, representative = collapse(model, faults, index)
     simulator = Simulator(model, protocol, arguments.threads)
     constants = simulator.constants(protocol.held)

@@ -5,7 +5,7 @@ from pathlib import Path
 import numpy as np
 
 from atpg.chain import ShiftPlan
-from atpg.faults import fault_list
+from atpg.faults import fault_list, unit_map
 from atpg.sim import X
 
 SYMBOL = {"L": 0, "H": 1, "0": 0, "1": 1}
@@ -56,7 +56,7 @@ def explain(arguments, load_design, simulator_class):
         sources["netlist"]["path"], [entry["path"] for entry in sources["liberty"]],
         sources["chains"]["path"], sources["protocol"]["path"])
     simulator = simulator_class(model, protocol, summary["threads"])
-    faults, _ = fault_list(model)
+    faults, _ = fault_list(model, unit_map(model, netlist))
     by_site = {(f.site, f.stuck): f for f in faults}
     with open(folder / "faults.csv") as handle:
         records = {(row["site"], int(row["stuck"])): row for row in csv.DictReader(handle)}

@@ -1,4 +1,4 @@
-from collections import defaultdict
+from collections import Counter, defaultdict
 from dataclasses import dataclass
 from itertools import product
 
@@ -22,6 +22,45 @@ class Fault:
 def unit_of(instance):
     parts = instance.split(".")
     return ".".join(parts[:2]) if len(parts) >= 3 else "top"
+
+
+def unit_map(model, netlist):
+    # registers and kept cells carry their unit in their names; the flat-named logic of synthesis
+    # and layout takes the unit of most of its readers, failing that of most of its drivers, and
+    # the pad cells stay at the top
+    outputs = {}
+    inputs = {}
+    label = {}
+    for instance in netlist.instances:
+        if instance.name not in model.templates or instance.master.startswith("sg13g2_IOPad"):
+            continue
+        template = model.templates[instance.name][1]
+        outputs[instance.name] = [n for pin in template.outputs for n in instance.pins.get(pin, [])]
+        inputs[instance.name] = [n for pin in template.inputs for n in instance.pins.get(pin, [])]
+        if unit_of(instance.name) != "top":
+            label[instance.name] = unit_of(instance.name)
+    drivers = {n: name for name, nets in outputs.items() for n in nets}
+    readers = defaultdict(list)
+    for name, nets in inputs.items():
+        for n in nets:
+            readers[n].append(name)
+    logic = sorted(name for name in outputs if name not in label)
+    for side in ("readers", "drivers"):
+        changed = True
+        while changed:
+            changed = False
+            for name in logic:
+                if name in label:
+                    continue
+                if side == "readers":
+                    near = [label[r] for n in outputs[name] for r in readers[n] if r in label]
+                else:
+                    near = [label[drivers[n]] for n in inputs[name] if n in drivers and drivers[n] in label]
+                if near:
+                    tally = Counter(near)
+                    label[name] = min(tally, key=lambda unit: (-tally[unit], unit))
+                    changed = True
+    return label
 
 
 def evaluate_gate(op, values):
@@ -101,7 +140,8 @@ class UnionFind:
             self.parent[b] = a
 
 
-def fault_list(model):
+def fault_list(model, units=None):
+    units = units or {}
     faults = []
     index = {}
     for instance in sorted(model.templates):
@@ -111,7 +151,7 @@ def fault_list(model):
             for stuck in (0, 1):
                 forced = 0 if model.clock[net] else stuck
                 index[(instance, pin, stuck)] = len(faults)
-                faults.append(Fault(f"{instance}/{pin}", stuck, net, forced, unit_of(instance),
+                faults.append(Fault(f"{instance}/{pin}", stuck, net, forced, units.get(instance, unit_of(instance)),
                                     pin in template.outputs))
     for port in sorted(model.ports):
         net = model.ports[port]

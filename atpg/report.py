@@ -143,6 +143,7 @@ def summary(generator, rows, class_of, inputs, stil, physical, run_seconds, desi
     setup = protocol.setup_reset_cycles + protocol.setup_release_cycles
     cycles = setup + (patterns["total"] + 1) * generator.shift_cycles + kinds.get("capture", 0) + kinds.get("reset", 0)
     rule = int(np.sum(generator.rule))
+    clock_rule = int(np.sum(generator.rule & generator.model.clock[generator.nets]))
     return {
         "design": design,
         "inputs": inputs,
@@ -157,6 +158,8 @@ def summary(generator, rows, class_of, inputs, stil, physical, run_seconds, desi
         "chain_test_power_up_rule": {
             "collapsed": rule,
             "uncollapsed": int(sum(1 for n in range(len(class_of)) if generator.rule[class_of[n]])),
+            "collapsed_on_clock_network": clock_rule,
+            "collapsed_elsewhere": rule - clock_rule,
         },
         "units": unit_table,
         "patterns": patterns,
