@@ -46,6 +46,18 @@ run x-after-reset make --no-print-directory x-after-reset
 run depth-check make --no-print-directory depth-check
 run report-route make --no-print-directory report_route
 
+# stuck-at patterns of release 1.2's routed netlist (release 1.3): the generator's own tests, the
+# generator, then its patterns on the netlist with the kit's cell models, a flipped expected bit
+# that must fail, forced faults apart from the generator, and the redundancy proofs
+run test-atpg make --no-print-directory test-atpg
+run atpg make --no-print-directory atpg ATPG_THREADS=8
+run pattern-sim make --no-print-directory pattern-sim
+run pattern-sim-flip make --no-print-directory pattern-sim-flip
+run pattern-sim-parallel make --no-print-directory pattern-sim-parallel
+run pattern-faults make --no-print-directory pattern-faults
+run pattern-faults-unforced make --no-print-directory pattern-faults-unforced
+run redundancy-proofs make --no-print-directory redundancy-proofs REDUNDANCY_THREADS=8
+
 # the command, whole, on release 1.2; SIGNOFF OPEN means every failure is a row of signoff/pending
 echo "=== signoff run ${flags[*]}"
 mkdir -p build/signoff
@@ -55,6 +67,9 @@ case "$verdict" in
   "SIGNOFF PASS" | "SIGNOFF OPEN") passed=$((passed + 1)) ;;
   *) failed=$((failed + 1)); failures+=("signoff run (${verdict:-no verdict})") ;;
 esac
+
+# a sample of the patterns on the SDF of the sign-off's parasitics, at the slow and the fast corner
+run pattern-sdf make --no-print-directory pattern-sdf
 
 # electromigration and the drop maps read the command's supply currents
 run em make --no-print-directory em
