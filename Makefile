@@ -1,3 +1,6 @@
+# the pattern generator's folder, which the pattern checks' include needs when it is read
+ATPG ?= build/atpg
+
 include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
@@ -136,7 +139,6 @@ power-maps-fast:
 
 # stuck-at patterns of release 1.2's routed netlist (release 1.3): the netlist as the sign-off
 # writes it from the final DEF, then the pattern generator at a pinned thread count and seed
-ATPG ?= build/atpg
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
 ATPG_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
