@@ -141,6 +141,7 @@ power-maps-fast:
 # writes it from the final DEF, then the pattern generator at a pinned thread count and seed
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
+export ATPG_THREADS ATPG_SEED
 ATPG_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 ATPG_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
