@@ -55,7 +55,7 @@ def run(arguments):
     class_of, representative = collapse(model, faults, index)
     simulator = Simulator(model, protocol, arguments.threads)
     constants = simulator.constants(protocol.held)
-    structural = structural_classes(model, faults, representative, constants)
+    structural = structural_classes(model, faults, representative, constants, simulator.constants({}))
     log(f"faults: {len(faults)}, collapsed to {len(representative)} classes")
 
     generator = Generator(model, protocol, chains, simulator, faults, representative, structural,

@@ -241,7 +241,10 @@ def forward_reach(model, starts, users):
     return reached
 
 
-def structural_classes(model, faults, representative, constants):
+def structural_classes(model, faults, representative, constants, ties=None):
+    # a site that only the protocol's held pins keep at its stuck value is blocked by the
+    # protocol, not tied; ties are the constants with every input unknown
+    ties = constants if ties is None else ties
     users = fanout_lists(model)
     observed = backward_reach(model, model.observed)
     macro = backward_reach(model, model.macro_inputs)
@@ -253,10 +256,12 @@ def structural_classes(model, faults, representative, constants):
     for rep in representative:
         fault = faults[rep]
         net = fault.net
-        if constants[net] == fault.forced:
+        if ties[net] == fault.forced:
             result.append(("UD", "tied", "constant"))
         elif not observed[net] and not macro[net]:
             result.append(("UD", "unused", "no path"))
+        elif constants[net] == fault.forced:
+            result.append(("AU", "protocol", "held constant"))
         elif not observed[net]:
             result.append(("AU", "macro", "sram inputs"))
         elif not controlled[net] and constants[net] == X and macro_x[net]:

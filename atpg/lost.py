@@ -26,6 +26,10 @@ GROUPS = {
         "functional side of logic that held pins ({held}) select away in test mode, such as "
         "the reset and clock selects",
         "a test point that lets the patterns exercise the functional inputs of those selects"),
+    "held constant": (
+        "sites that the held pins ({held}; {clocks}) keep at the stuck value in test mode, such as "
+        "the test_mode tree and the trees of the held clocks",
+        "none for scan test: a functional test, or a test point on the trees of the held pins"),
     "clocks": (
         "logic behind the held clocks ({clocks}), ahead of the test-mode clock selects",
         "a capture procedure that pulses these clocks through their functional path"),
@@ -74,7 +78,7 @@ GROUPS = {
 
 ESTIMATE = {
     "sram inputs": "model", "sram outputs": "model", "sram data": "all", "bidirectional": "all",
-    "held": "all", "clocks": "all", "scan_en": "all", "reset": "all", "shift unknown data": "bound",
+    "held": "all", "held constant": "bound", "clocks": "all", "scan_en": "all", "reset": "all", "shift unknown data": "bound",
     "shift equal data": "bound", "shift other": "none", "combined": "none", "undecided": "none",
     "redundant": "none", "aborted": "bound", "xblocked": "none", "untargeted": "bound",
 }

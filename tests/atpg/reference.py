@@ -861,9 +861,9 @@ class Faults:
 
 # structural classes
 
-def constant_pins(design):
+def constant_pins(design, held=True):
     inputs = {port: (0, 0) for port in design.inputs}
-    for port, value in design.held.items():
+    for port, value in (design.held.items() if held else ()):
         inputs[port] = const(value, 1)
     state = {name: (0, 0) for name in design.flops}
     pins = design.frame(inputs, state, 1)[0]
@@ -1113,7 +1113,8 @@ def detection_mask(design, inputs, state, mask, fault, strobe, good=None):
 
 
 def classify(design, faults, loads=None, pad=0):
-    constants = constant_pins(design)
+    constants = constant_pins(design, held=False)
+    held = constant_pins(design)
     ends = observed_pins(design)
     strobed = set(design.strobed)
     scan_outs = [chain["scan_out"] for chain in design.chains]
@@ -1128,7 +1129,9 @@ def classify(design, faults, loads=None, pad=0):
     for fault in faults.faults:
         site, value = fault
         facts = {}
-        facts["tied"] = constants.get(site) == (0 if design.is_clock_pin(*site) else value)
+        stuck = 0 if design.is_clock_pin(*site) else value
+        facts["tied"] = constants.get(site) == stuck
+        facts["held"] = held.get(site) == stuck
         facts["unused"] = not reaches(design, site, ends, strobed)
         facts["chain"] = chain[fault]
         facts["disturbs"] = disturbs_shift(design, fault, shift_pins, scan_outs)
@@ -1140,6 +1143,8 @@ def classify(design, faults, loads=None, pad=0):
             accepted.add(("UD", "tied"))
         if facts["unused"]:
             accepted.add(("UD", "unused"))
+        if not accepted and facts["held"]:
+            accepted.add(("AU", "protocol"))
         if not accepted:
             if facts["chain"] is not None:
                 accepted.add(("DT", "chain"))

@@ -41,10 +41,9 @@ HAND_COUNTS = {
     # at 1 (5, 2), reset mux S stuck at 0 selecting the tied-off functional reset (1, 1), count[0]
     # and count[1] RESET_B stuck at 1 (2, 2)
     ("DT", "reset"): (8, 5),
-    # aux_clk port, pad and clock mux A0 never pulse (8, 1); test_mode port and pad, clock mux S and
-    # reset mux S stuck at 1 (5, 3); functional reset tie and reset mux A0 stuck at 1 (2, 1); tie_flag
-    # and flag RESET_B stuck at 1 (2, 1)
-    ("UD", "tied"): (17, 6),
+    # functional reset tie and reset mux A0 stuck at 1 (2, 1); tie_flag and flag RESET_B stuck at 1
+    # (2, 1)
+    ("UD", "tied"): (4, 2),
     # forwarded clock buffer, out pad and port reach only the masked fwd_clk (10, 1); spare flop D,
     # SCD, SCE stuck at 1, RESET_B stuck at 0, Q and Q_N (8, 8), spare nand2 A, B stuck at 0 and Y
     # stuck at 1 (3, 1), spare tiehi stuck at 0 and tielo stuck at 1 (2, 2)
@@ -52,8 +51,10 @@ HAND_COUNTS = {
     # next_1 = count[0] | (count[0] & din[1]) = count[0]: and2 A, B, X and or2 B stuck at 0 (4, 1),
     # and2 B stuck at 1 (1, 1); count[1] D equals its SCD, so its SCE stuck at 1 changes nothing (1, 1)
     ("UD", "redundant"): (6, 3),
-    # blocked by test_mode = 1 only: functional reset tie and reset mux A0 stuck at 0 (2, 1)
-    ("AU", "protocol"): (2, 1),
+    # blocked by test_mode = 1 only: functional reset tie and reset mux A0 stuck at 0 (2, 1); held
+    # at the stuck value by the protocol alone: aux_clk port, pad and clock mux A0 never pulse
+    # (8, 1), test_mode port and pad, clock mux S and reset mux S stuck at 1 (5, 3)
+    ("AU", "protocol"): (15, 5),
 }
 
 # spare kit pins at their tie value, constant and without a load, so tied or unused (11, 10)
@@ -75,7 +76,7 @@ HAND_EITHER = {
 
 # collapsed detected classes, and undetectable ones before the two-way answers above
 HAND_DETECTED = 41 + 33 + 5
-HAND_UNDETECTABLE = 6 + 12 + 3 + 10
+HAND_UNDETECTABLE = 2 + 12 + 3 + 10
 
 HAND_PHYSICAL = {"bondpad_70x70": 10, "sg13g2_antennanp": 1, "sg13g2_fill_1": 3, "sg13g2_fill_2": 2,
                  "sg13g2_fill_4": 1, "sg13g2_Filler200": 2, "sg13g2_Corner": 1, "sg13g2_IOPadVdd": 1,
