@@ -164,7 +164,7 @@ $(ATPG)/run/summary.json: $(ATPG)/run/inputs.sha
 	    $(foreach lib,$(ATPG_LIBERTY),--liberty $(lib)) --chains $(FINAL_CHAINS) --protocol atpg/protocol.toml \
 	    --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --out $(@D).part > $(@D).part/atpg.log 2>&1 \
 	    || { tail -20 $(@D).part/atpg.log; exit 1; }
-	cp $(ATPG)/run/inputs.sha $(@D).part/ && rm -rf $(@D).old && \
+	cp -p $(ATPG)/run/inputs.sha $(@D).part/ && rm -rf $(@D).old && \
 	{ test ! -d $(@D) || mv $(@D) $(@D).old; } && mv $(@D).part $(@D) && rm -rf $(@D).old
 atpg: $(ATPG)/run/summary.json
 	$(PYTHON) -c "import json; s = json.load(open('$<')); print(json.dumps(s['coverage'] if 'coverage' in s else s, indent=1)[:2000])"
