@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, and again later by a second
 reading of the plan. Rows T1 to T14 come from a third reading, of the routed chip and its
-scripts, T15 and T16 from the record of release 1.0, and T17 from a known weakness of release
-1.1. Each row gives the failing case, its severity, the fix now in the design (or the reason for
-none) and the test or run that covers it.
+scripts, T15 and T16 from the record of release 1.0, T17 from a known weakness of release
+1.1, and T18 to T21 from the stuck-at patterns of release 1.3 (run atpg-1). Each row gives the
+failing case, its severity, the fix now in the design (or the reason for none) and the test or
+run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -246,3 +247,40 @@ Bench runs are named by their ``+test=`` argument.
      - ``reset_rmii_window`` (35 link resets from -20.47 to +40.62 ns around the rise of
        TX_EN), failing on release 1.1's RTL and netlists (``runs/rmii-reset-window.rst``) and
        passing on release 1.2's; release 1.1's sign-off keeps it as an open row
+   * - T18
+     - The SRAMs are black boxes in scan test. Logic that only feeds an SRAM input can't be
+       observed (3,664 faults, 1,780 collapsed), logic fed only by SRAM read data can't be
+       controlled (640), and tests that need a known read value can't be made (428, 372
+       collapsed). A scan-enable stuck at 0 on an SRAM read-data register, or on a scan-enable
+       buffer in front of such registers, fills the chain with unknown read data, so the chain
+       test can't see it (about 400 faults). Test coverage stays at 97.72%, below 98%.
+     - medium
+     - None in release 1.3, which changes no layout. A later release can add, in test mode, an
+       observation of each SRAM's inputs and a bypass that gives its read-data registers a
+       known value. The generator finds a test with such a change for every fault of the first
+       three groups, which would bring test coverage to 99.60% (model estimate).
+     - ``make atpg``, groups ``sram inputs``, ``sram outputs``, ``sram data``, ``shift unknown
+       data`` and ``shift other`` of ``lost.txt`` (``runs/atpg-1.rst``)
+   * - T19
+     - The functional inputs of the test-mode clock and reset selects, which ``test_mode``
+       selects away, can't be tested (142 faults, 63 collapsed), and the held pins keep the
+       ``test_mode`` tree and the held clocks' trees at one value (196 faults, 60 collapsed).
+     - low
+     - None in release 1.3. A test point on the selects' functional inputs would recover the
+       142 (97.76%); the trees of the held pins are left to a functional test.
+     - ``make atpg``, groups ``held`` and ``held constant`` of ``lost.txt``
+   * - T20
+     - The tester never drives ``gpio[3:0]``, ``i2c_scl`` and ``i2c_sda``, so logic that
+       needs a known value on their input side can't be tested (64 faults, 20 collapsed).
+     - low
+     - None in release 1.3. A protocol that drives these pins in capture where the chip does
+       not would recover all 64, without a layout change.
+     - ``make atpg``, group ``bidirectional`` of ``lost.txt``
+   * - T21
+     - Where scan stitching puts a register right behind the register that feeds it, as in
+       synchronizer stages, its functional data equal its scan data in shift, and a stuck-at 0
+       on its scan enable can't be seen (30 faults).
+     - low
+     - None in release 1.3. Stitching such registers apart in a later layout would recover
+       them.
+     - ``make atpg``, group ``shift equal data`` of ``lost.txt``

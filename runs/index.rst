@@ -113,7 +113,9 @@ named in the records.
      - 0 counted, extra rules left out at a release
      - 665,564 cells and 663,258 SRAMs
 
-Runs that built no layout have records too: ``rmii-reset-window.rst`` (the bench case of
-erratum T17 on release 1.1's RTL and netlists), ``mutant-proofs.rst`` (the surviving mutants
-against their original units) and ``liberty_revisions.rst`` (the cell views of the flow
-platform against the kit's).
+Runs that built no layout have records too: ``atpg-1.rst`` (release 1.3's stuck-at patterns of
+eco-1's routed netlist: 991 patterns, test coverage 97.72%), ``release-1.3.rst`` (release 1.2's
+sign-off again with the patterns' checks, and its release run), ``rmii-reset-window.rst`` (the
+bench case of erratum T17 on release 1.1's RTL and netlists), ``mutant-proofs.rst`` (the
+surviving mutants against their original units) and ``liberty_revisions.rst`` (the cell views
+of the flow platform against the kit's).

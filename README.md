@@ -17,13 +17,23 @@ a patch to the frozen RTL (`eco/rmii_tx_reset.patch`), and `make functional_eco`
 release 1.1's routed database without moving a cell. Its figures come from a clean-checkout
 `make signoff` at commit `f771d90` and the release run after it (`runs/release-1.2.rst`).
 
+**Release 1.3** is release 1.2's layout, netlist, views and sign-off configuration, unchanged,
+with production stuck-at test patterns for its routed netlist (run atpg-1, `runs/atpg-1.rst`):
+991 patterns written as STIL by the project's own pattern generator (`atpg/`, `make atpg`),
+which reach 97.72% test coverage of the collapsed faults, below the 98% target because the SRAMs
+are black boxes to the patterns, and 94.25% fault coverage, with no fault aborted. Its figures
+come from a clean-checkout `make signoff SIGNOFF_FLAGS=--record` at commit `bb3a27c` and the
+release run after it (`runs/release-1.3.rst`).
+
 ![routed chip, release 1.2 (run eco-1)](doc/porthole.png)
 
-**The chip is signed off at release 1.2.** The release run, `signoff run
-signoff/porthole_eco.toml --release` on the layout of that clean-checkout `make signoff`, ended
-in SIGNOFF PASS with 31 checks passed and none open, `frozen` and `record` among them, and the
-whole run before it in SIGNOFF PASS with 30 passed and every own check of `make signoff` passed
-(15 of 15). Both runs and their check lines are in `runs/release-1.2.rst`.
+**The chip is signed off at release 1.3**, on release 1.2's configuration. The release run,
+`signoff run signoff/porthole_eco.toml --release` on the layout of the clean-checkout `make
+signoff` at `bb3a27c`, ended in SIGNOFF PASS with 31 checks passed and none open, `lock`,
+`frozen` and `record` among them, and the whole run before it in SIGNOFF PASS with 30 passed and
+every own check of `make signoff` passed (24 of 24), the pattern generator and the pattern
+checks among them. Both runs and their check lines are in `runs/release-1.3.rst`; release
+1.2's are in `runs/release-1.2.rst`.
 
 Release 1.1 (run route-5, `runs/release-1.1.rst`) stays as it was signed off. Its configuration,
 `signoff/porthole.toml`, still builds it byte for byte, and its bench now fails the new case
@@ -32,9 +42,10 @@ Release 1.1 (run route-5, `runs/release-1.1.rst`) stays as it was signed off. It
 
 ## Targets and results
 
-Figures come from release 1.2's whole sign-off run (`make signoff` at commit `f771d90`,
-recorded in `runs/signoff.csv` under `porthole_eco`), its own checks and its release run, on the
-layout of run eco-1, unless another source is named. The RTL is the one frozen at commit
+Figures come from release 1.3's whole sign-off run (`make signoff` at commit `bb3a27c`,
+recorded in `runs/signoff.csv` under `porthole_eco`, where every figure equals release 1.2's
+run at `f771d90`), its own checks and its release run, on the layout of run eco-1, unless
+another source is named. The RTL is the one frozen at commit
 `13a3554` with `eco/rmii_tx_reset.patch` applied. `runs/index.rst` has the table of runs and a
 record of each.
 
@@ -61,6 +72,8 @@ record of each.
 | bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; lines 97.6%, branches 95.7%; mutants 28 of 30 (93%) and 20 of 20 | release sign-off |
 | BIST on the final netlist | passes, fail shown on `gpio[2]` | every bench run passes on the routed netlist (gatesim 24 of 24): `bist` shows pass on `gpio[3]`, `bist_fault` fail on `gpio[2]` | release sign-off |
 | equivalence | proved | final netlist equal to the resynthesized patched RTL (equiv 6 of 6, 6,712 registers) and to the patched RTL (rtl 6 of 6); CI proves release 1.1's placed netlist equal to its RTL | release sign-off, `make equiv` in CI |
+| stuck-at test coverage | at least 98% of the collapsed faults less the undetectable; aborted at most 0.1% | 97.721% (97.539% of all faults), not met: 2,792 classes lie in the SRAMs' shadow (T18); 0 aborted; fault coverage 94.247%; 991 patterns, 1,101,123 cycles, 44.0 ms at 25 MHz | run atpg-1 in `make signoff`, `runs/atpg-1.rst` |
+| pattern checks | every expected bit on the routed netlist; forced faults; redundancy proofs; SDF sample | 6,362,546 bits, none wrong; a flipped bit fails alone; 200 of 200 forced faults fail where the generator says; 549 of 549 proofs; the SDF sample passes at slow and fast | own checks of `make signoff`, `runs/atpg-1.rst` |
 | full scan, 8 chains | shift through every chain | 8 chains of 167 to 1,109 flops shift clean on the final database, the ECO's two flops in chains 0 and 5 | `make scan-shift-final` in `make signoff` |
 | floorplan and scan targets | as planned | pad sides, macro rows and orientation, keep-out, layers, chains, outline met on the final database; 516 spare cells each tied and open | `make check-targets-final` in `make signoff` |
 
@@ -78,6 +91,16 @@ The ECO's own targets, which the limits don't hold:
 Release 1.2's configuration has no open row. `signoff/pending` holds only release 1.1's
 erratum, `reset_rmii_window` in `bench` and `gatesim` of `signoff/porthole.toml`, which release
 1.2 fixes. What lies outside the sign-off follows.
+
+Release 1.3's stuck-at test coverage, 97.721%, is below the 98% target, and the cause is the
+design's structure: the SRAMs are black boxes to the patterns, so the logic that only feeds
+their inputs can't be observed and the logic fed only by their read data can't be controlled.
+`runs/atpg-1.rst` lists every class of lost faults with its count, its cause and the change
+that would recover it, and the design review table has rows T18 to T21 for them; an
+observation of the SRAM inputs and a bypass of their read data in test mode would bring the
+coverage to about 99.60% (an estimate of the generator's model). That change needs a new
+layout and is left for a later release. Transition-delay (at-speed) patterns are not made in
+this repository: they are open.
 
 The kit's recommended rule Pad.fR (7 um of metal leaving a bond pad) marks 1,044 places where a
 bond pad meets its I/O cell, because the cell's own pin strip is 3 um deep before a gap to its
@@ -119,12 +142,25 @@ Known weaknesses that no check fails:
 * The structure check reads the bond pad cells without a Liberty view and so takes any pin
   net that reaches a bond pad as possibly read; `cam_hsync`, which the packer never reads, is
   therefore no longer reported as an unread input.
+* The patterns cannot cover the faults of the SRAMs' shadow logic (2,792 collapsed classes),
+  the functional side of the test-mode clock and reset selects and the trees that the held
+  pins keep constant (145), the input side of the six bidirectional pins, which the tester
+  never drives, and 441 scan-enable faults that the chain test can't see (`runs/atpg-1.rst`,
+  T18 to T21). The SRAMs themselves are tested by the memory BIST, not by the patterns.
+* Of the faults that the chain test detects, 3,894 classes (2,073 away from the clock network)
+  count as detected because the chain test fails both with every flop starting at 0 and with
+  every one at 1 after power-up; other power-up states were not simulated.
+* The STIL has been read back only by the project's own reader (`atpg/stil.py`), which the
+  pattern simulation uses; no tester's reader has read it.
+* The redundancy proofs take one capture frame and one reset frame; a fault redundant in a
+  frame is not shown redundant over several.
 * Drop and electromigration are estimates on abstract SRAM views, at the typical and fast
   corners only, and the pads' own supply current in the I/O ring is not analysed.
 
 ## Using the repository
 
-The test command is `make ci`, which CI runs through `.ci/run`. It checks the lock, the
+The test command is `make ci`, which CI runs through `.ci/run`. It runs the pattern generator's
+own tests, and it checks the lock, the
 design description, every bench run, coverage and the mutants of release 1.2's patched RTL with
 the sign-off command, and release 1.1's RTL on its bench, where only its erratum may stay open.
 It runs the reference model's tests and a four-state reset check, takes release 1.1's chip
@@ -134,12 +170,12 @@ shift through every chain.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks above (about 6 minutes) |
+| `make ci` | the checks above (about 7 minutes on a clean clone with an empty HOME) |
 | `make place` | RTL to the placed database in `build/flow/detail_place` |
 | `make gds` | release 1.1: the clock tree, routing, final repair and ECO stage, and the GDS with bond pads, seal ring and fill |
 | `make functional_eco` | release 1.2: the patches of `eco/` on a copy of the RTL, its synthesis, the changed cones and the spare kits in release 1.1's routed database, and the GDS, into `build/eco` (`runs/eco-1.rst`) |
 | `make report_route` | release 1.1's routed timing by mode and corner, trunks, counts and the layout picture |
-| `make signoff` | from a clean checkout: both releases' layouts, the whole sign-off of release 1.2 and every own check of a target on it, the fast-corner supply currents included, release 1.1's configuration on bench and gatesim, and release 1.2's views (62 minutes for release 1.2's run with `FLOW_THREADS=8`, most of it DRC); `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | from a clean checkout: both releases' layouts, the whole sign-off of release 1.2 and every own check of a target on it, the pattern generator and the pattern checks, the fast-corner supply currents included, release 1.1's configuration on bench and gatesim, and release 1.2's views (107 minutes at `FLOW_THREADS=8` for release 1.3's run, most of it DRC and the pattern checks); `SIGNOFF_FLAGS=--record` records the figures |
 | `make function-1.1` | release 1.1's RTL on its bench, where its erratum must be the only open row |
 | `make mutant-proofs` | the two surviving mutants against their original units, each beside a mutant that must fail (`runs/mutant-proofs.rst`) |
 | `make views` | release 1.1's hand-off views into `build/views`, each read back; `make -f tools/views.mk FLOW=build/eco VIEWS_DB=build/eco/layout/porthole views` gives release 1.2's, as `make signoff` does |
@@ -151,12 +187,19 @@ shift through every chain.
 | `make liberty-revisions` | the standard cells whose views differ between the flow platform's and the kit's revision (`runs/liberty_revisions.rst`) |
 | `make model` | the Murphi models of the link protocol (outside CI; needs the `rumur` package) |
 | `make depth-check` | the workload at `DESC_DEPTH` 8 and at the chosen depth, on release 1.2's patched RTL |
+| `make atpg` | release 1.3: the stuck-at patterns of release 1.2's routed netlist, as STIL, with the fault list, its classes and the lost faults by cause, into `build/atpg/run` (`ATPG_THREADS`, default 8; `runs/atpg-1.rst`) |
+| `make test-atpg` | the pattern generator's own tests on small netlists with known answers, a planted fault-simulator error among them |
+| `make pattern-sim pattern-sim-flip pattern-sim-parallel` | every pattern through the chains of the routed netlist with the kit's cell models, a copy of the STIL with one expected bit flipped, which must fail, and ten serial loads against parallel ones |
+| `make pattern-faults pattern-faults-unforced` | 200 detected faults drawn at random (seed 1) and forced into the simulation, where the patterns must fail as the generator says, and the same faults unforced, where they must not |
+| `make redundancy-proofs` | every fault the generator calls redundant proved equal to the good netlist in a capture and a reset frame by the equivalence checker, beside two detected controls that must differ |
+| `make pattern-sdf` | a sample of the patterns at 25 MHz on the SDF of the last sign-off run's parasitics, at the slow and the fast corner |
 
 `make signoff` runs, besides the sign-off command: a comparison of release 1.1's final DEF with
 the one that it was signed off on, the placed reports, the floorplan and scan target check and
 the shift through every chain on release 1.2's database, the clock trunk check, the four-state
-reset check and the depth check on the patched RTL, release 1.1's routed reports, and after the
-command the electromigration check and the maps, then the same at the fast corner, release 1.1's
+reset check and the depth check on the patched RTL, release 1.1's routed reports, the pattern
+generator's tests, the generator and the pattern checks above, and after the command the
+patterns on its SDF, the electromigration check and the maps, then the same at the fast corner, release 1.1's
 configuration on bench and gatesim, and release 1.2's views. It fails when any of them fails,
 when the command's verdict on release 1.2 is neither PASS nor OPEN, or when release 1.1's bench
 shows anything open but its erratum.
