@@ -59,19 +59,18 @@ $(ECO)/layout/porthole.def: $(ECO)/layout/inputs.sha
 	$(call ECO_LAPSE,layout)
 functional_eco_layout: $(ECO)/layout/porthole.def
 
-# the same stream as the release's: seal ring, cells from their own views, fill
+# the same stream as the release's: seal ring, cells from their own views, fill, for this and later ECOs
+ECO_STREAM = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    $$(awk '/^DIEAREA/ {print "-rd width=" $$7 / 1000, "-rd height=" $$8 / 1000}' $(1)) \
+	    -rd output=$(abspath $(@D))/sealring.gds > $(@D)/sealring.log 2>&1 \
+	    || { tail -20 $(@D)/sealring.log; exit 1; } && \
+	$(KLAYOUT_PYTHON) flow/stream.py --def $(1) --seal $(@D)/sealring.gds --out $@.part \
+	    --threads $(FLOW_THREADS) > $(@D)/stream.log 2>&1 || { grep -v "No mapping" $(@D)/stream.log | tail -20; exit 1; } && \
+	mv $@.part $@
 $(ECO)/gds/inputs.sha: $(ECO)/layout/porthole.def FORCE
 	@$(STAMP) $< flow/stream.py --env FLOW_THREADS
 $(ECO)/gds/porthole.gds: $(ECO)/gds/inputs.sha
-	$(ECO_CLOCK) && \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    $$(awk '/^DIEAREA/ {print "-rd width=" $$7 / 1000, "-rd height=" $$8 / 1000}' $(ECO)/layout/porthole.def) \
-	    -rd output=$(abspath $(@D))/sealring.gds > $(@D)/sealring.log 2>&1 \
-	    || { tail -20 $(@D)/sealring.log; exit 1; } && \
-	$(KLAYOUT_PYTHON) flow/stream.py --def $(ECO)/layout/porthole.def --seal $(@D)/sealring.gds --out $@.part \
-	    --threads $(FLOW_THREADS) > $(@D)/stream.log 2>&1 || { grep -v "No mapping" $(@D)/stream.log | tail -20; exit 1; } && \
-	mv $@.part $@ && \
-	$(call ECO_LAPSE,GDS)
+	$(ECO_CLOCK) && $(call ECO_STREAM,$(ECO)/layout/porthole.def) && $(call ECO_LAPSE,GDS)
 functional_eco_gds: $(ECO)/gds/porthole.gds
 
 # figures of the run and pictures of the changed area and the spare kits

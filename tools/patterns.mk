@@ -1,9 +1,9 @@
-# checks of the stuck-at patterns on release 1.2's routed netlist with the kit's cell models, in poppy;
+# checks of the stuck-at patterns on the final routed netlist with the kit's cell models, in poppy;
 # needs ATPG, SIGNOFF_OUT and PYTHON from the top Makefile
 PATTERNS_OUT ?= build/pattern_checks
 PATTERN_STIL ?= $(ATPG)/run/porthole.stil
 PATTERN_NETLIST ?= $(ATPG)/netlist/porthole.v
-PATTERN_SPEF ?= $(SIGNOFF_OUT)/porthole_eco/parasitics
+PATTERN_SPEF ?= $(SIGNOFF_OUT)/porthole_dft/parasitics
 PATTERN_FAULT_SEED ?= 1
 PATTERN_JOBS ?= 4
 
