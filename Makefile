@@ -6,6 +6,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/dft.mk
 include tools/mutants.mk
 include tools/redundancy.mk
 include tools/patterns.mk
@@ -15,7 +16,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
 .PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions pad-currents
-.PHONY: function-1.1 mutant-proofs atpg test-atpg
+.PHONY: function-1.1 mutant-proofs atpg test-atpg test-scripts signoff-1.2 patterns-1.3
 
 all: place
 
@@ -71,9 +72,10 @@ scan-shift: place
 # the ECO's summary writes the chains with its scan changes
 $(ECO)/layout/scan_chains.json: $(ECO)/layout/summary.txt ;
 
-# the same two checks on the released layout, release 1.2's functional ECO; FINAL=build/flow/eco
-# and FINAL_CHAINS=build/flow/scan_stitch/scan_chains.json give release 1.1's
-FINAL ?= $(ECO)/layout
+# the same two checks on the released layout, release 1.4's memory bypass, whose chains are
+# release 1.2's; FINAL=build/eco/layout gives release 1.2's, and FINAL=build/flow/eco with
+# FINAL_CHAINS=build/flow/scan_stitch/scan_chains.json release 1.1's
+FINAL ?= $(DFT)/layout
 FINAL_CHAINS ?= $(ECO)/layout/scan_chains.json
 check-targets-final: $(FINAL)/porthole.def $(FINAL_CHAINS)
 	$(PYTHON) scripts/check_targets.py --def $(FINAL)/porthole.def --scan-def $(FLOW)/scan/porthole.def \
@@ -97,8 +99,8 @@ x-after-reset: $(ECO)/src/sources.sha
 	$(PYTHON) scripts/x_after_reset.py --simulator "$(FOUR_STATE_SIM)" --design $(ECO)/src/design.json \
 	    --build build/x_after_reset
 
-# electromigration on release 1.2's sign-off run's supply currents, at 1.25 times the workload
-IR_RUN ?= $(SIGNOFF_OUT)/porthole_eco
+# electromigration on release 1.4's sign-off run's supply currents, at 1.25 times the workload
+IR_RUN ?= $(SIGNOFF_OUT)/porthole_dft
 
 em:
 	$(PYTHON) scripts/check_em.py --ir $(IR_RUN)/ir --write build/power
@@ -119,10 +121,11 @@ liberty-revisions: synth
 
 # supply currents at the fast corner: power and drop from the sign-off command in a configuration
 # of its own, then electromigration and the maps on its currents
-FAST_RUN ?= $(SIGNOFF_OUT)/porthole_eco_fast
+FAST_RUN ?= $(SIGNOFF_OUT)/porthole_dft_fast
+FAST_CONFIG ?= signoff/porthole_dft_fast.toml
 power-fast:
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/porthole_eco_fast.toml --only power,ir --out $(FAST_RUN) 2>&1 | tee $(FAST_RUN).log
+	signoff run $(FAST_CONFIG) --only power,ir --out $(FAST_RUN) 2>&1 | tee $(FAST_RUN).log
 	grep -q '^PASS  power' $(FAST_RUN).log
 	grep -q '^PASS  ir' $(FAST_RUN).log
 
@@ -137,8 +140,9 @@ em-fast:
 power-maps-fast:
 	$(PYTHON) scripts/power_maps.py --ir $(FAST_RUN)/ir --out build/power_fast --doc doc/fast --volts 1.32 --corner fast
 
-# stuck-at patterns of release 1.2's routed netlist (release 1.3): the netlist as the sign-off
-# writes it from the final DEF, then the pattern generator at a pinned thread count and seed
+# stuck-at patterns of the final routed netlist (release 1.4's; release 1.3's with patterns-1.3):
+# the netlist as the sign-off writes it from the final DEF, then the pattern generator at a pinned
+# thread count and seed
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
 export ATPG_THREADS ATPG_SEED
@@ -172,6 +176,29 @@ atpg: $(ATPG)/run/summary.json
 # the pattern generator's own tests, on small netlists with known answers
 test-atpg:
 	$(PYTHON) -m pytest -q tests/atpg
+
+# the target checks' own tests on small designs, a cell planted in a fence among them
+test-scripts:
+	$(PYTHON) -m pytest -q tests/scripts
+
+# release 1.2's own whole sign-off on its final database, which release 1.4 starts from
+signoff-1.2:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/porthole_eco.toml --out $(SIGNOFF_OUT)/porthole_eco 2>&1 | tee $(SIGNOFF_OUT)/porthole_eco.log
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/porthole_eco.log
+
+# release 1.3's patterns again on release 1.2's netlist, in folders of their own: the generator,
+# the STIL's hash against run atpg-1's, and the pattern checks of make signoff, the SDF sample on
+# the parasitics of make signoff-1.2
+ATPG_1_3_STIL := 32da35bdebbbeac9e26e01fbd1f434a0892e809e00b3709c2b241729bd67eeac
+PATTERNS_1_3 := ATPG=build/atpg_1.3 FINAL=$(ECO)/layout PATTERNS_OUT=build/pattern_checks_1.3 \
+    PATTERN_SPEF=$(SIGNOFF_OUT)/porthole_eco/parasitics REDUNDANCY=build/redundancy_proofs_1.3 \
+    REDUNDANCY_NETLIST=build/atpg_1.3/netlist/porthole.v REDUNDANCY_RUN=build/atpg_1.3/run
+patterns-1.3: $(ECO)/layout/scan_chains.json
+	$(MAKE) --no-print-directory $(PATTERNS_1_3) atpg
+	sha256sum build/atpg_1.3/run/porthole.stil | grep -q '^$(ATPG_1_3_STIL) '
+	$(MAKE) --no-print-directory $(PATTERNS_1_3) pattern-sim pattern-sim-flip pattern-sim-parallel \
+	    pattern-faults pattern-faults-unforced redundancy-proofs pattern-sdf
 
 # from a clean checkout: the chip to GDS, the whole sign-off and every own check of a target;
 # SIGNOFF_FLAGS takes --record or --release

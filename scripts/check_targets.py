@@ -54,6 +54,7 @@ INVERTING = re.compile(r"^sg13g2_inv")
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
 SPARE = re.compile(r"(^|\.)spare")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)")
+BYPASS_MUX = re.compile(r"^dft_bypass_\w+_mux\d+$")
 
 failures = []
 
@@ -149,8 +150,17 @@ def read_def(path, sites):
         soft = "SOFT" in statement or "PARTIAL" in statement
         for box in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
             blockages.append((kind.split()[-1], soft, [int(v) / units for v in box]))
+    fences = {}
+    for statement in statements(text, "REGIONS"):
+        if "FENCE" in statement:
+            boxes = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            fences[statement.split()[1]] = [[int(v) / units for v in box] for box in boxes]
+    groups = {}
+    for statement in statements(text, "GROUPS"):
+        words = statement.split("+", 1)[0].split()
+        groups[words[1]] = set(words[2:])
     return {"die": die, "rows": rows, "components": components, "nets": nets, "wiring": wiring,
-            "blockages": blockages}
+            "blockages": blockages, "fences": fences, "groups": groups}
 
 
 def box_of(component, masters):
@@ -284,6 +294,34 @@ def check_srams(design, masters, core):
     for wrapper in SRAM_ROWS:
         if wrapper not in found:
             fail("no SRAM for %s" % wrapper)
+
+
+# a capture fence holds its group's registers and, by name, the bypass muxes of release 1.4
+def check_fences(design, masters):
+    if not design["fences"]:
+        raise ValueError("the DEF has no fence region")
+    strangers = []
+    counts = {}
+    for name, component in design["components"].items():
+        if component["place"] is None or NOT_COUNTED.match(component["master"]):
+            continue
+        box = box_of(component, masters)
+        for fence, boxes in design["fences"].items():
+            if not any(overlaps(box, fence_box) for fence_box in boxes):
+                continue
+            if BYPASS_MUX.match(name) and component["master"] == "sg13g2_mux2_1":
+                kind = "bypass muxes"
+            elif name in design["groups"].get(fence, set()):
+                kind = "registers" if "_rdata" in name else "buffers"
+            else:
+                strangers.append("%s (%s) in %s" % (name, component["master"], fence))
+                continue
+            counts[(fence, kind)] = counts.get((fence, kind), 0) + 1
+    for fence in sorted(design["fences"]):
+        print("fence %-28s %4d registers, %4d bypass muxes, %4d repair buffers"
+              % (fence, *(counts.get((fence, kind), 0) for kind in ("registers", "bypass muxes", "buffers"))))
+    if strangers:
+        fail("%d cells stand in a capture fence that is not theirs: %s" % (len(strangers), ", ".join(strangers[:10])))
 
 
 def check_layers(design, flow):
@@ -558,6 +596,7 @@ def main():
         lambda: check_keep_out(placed, masters, keep_out),
         lambda: check_pads(placed, masters),
         lambda: check_srams(placed, masters, core),
+        lambda: check_fences(placed, masters),
         lambda: check_layers(placed, args.flow),
         lambda: check_chains(placed, masters, args.chains, args.design),
     ]

@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(test-model test-atpg function function-1.1 x-after-reset place equiv early check-targets scan-shift)
+steps=(test-model test-atpg test-scripts function function-1.1 x-after-reset place equiv early check-targets scan-shift)
 passed=0
 failed=0
 failures=()

@@ -1,0 +1,24 @@
+include = ["signoff/porthole_common.toml"]
+design = "build/eco/design.json"
+
+# release 1.2's patched RTL and its netlist; the bypass is test logic of the layout, which the
+# held test_mode of [[inserted]] keeps out of function
+[files]
+synth = "build/eco/synth/porthole.v"
+def = "build/dft/layout/porthole.def"
+gds = "build/dft/gds/porthole.gds"
+
+# release 1.2's final database, as make functional_eco builds it, is the start of the bypass ECO
+[frozen]
+start = "build/eco/layout/porthole.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+except = ["dft_bypass_*"]
+reason = "the memory bypass for scan test adds its muxes, fold gates, tap buffers and test_mode tree, all named dft_bypass_*, and removes, moves and resizes no cell; no flop is added, so the clock tree keeps its sinks"
+
+# the transmit reader's view of the PHY's first TX_EN sample (eco/rmii_tx_reset.patch)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_upstream.u_rmii_tx.count"]
+to = ["u_core.u_upstream.u_tx_reader.u_sample_sync.stage"]
+reason = "bit 1 of RMII transmit's preamble counter first rises on the REF_CLK edge on which the PHY takes TX_EN high, and the reader samples it through a two-flop synchronizer on the core clock that the link reset leaves alone"
