@@ -16,7 +16,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
 .PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions pad-currents
-.PHONY: function-1.1 mutant-proofs atpg test-atpg test-scripts signoff-1.2 patterns-1.3
+.PHONY: function-1.1 mutant-proofs atpg test-atpg test-scripts signoff-1.2 patterns-1.3 read-paths
 
 all: place
 
@@ -181,11 +181,28 @@ test-atpg:
 test-scripts:
 	$(PYTHON) -m pytest -q tests/scripts
 
-# release 1.2's own whole sign-off on its final database, which release 1.4 starts from
+# each memory port's worst read path at the slow corner in func and bist, on the final netlist
+# with the sign-off's parasitics
+READ_PATHS_NETLIST ?= $(ATPG)/netlist/porthole.v
+READ_PATHS_SPEF ?= $(SIGNOFF_OUT)/porthole_dft/parasitics/slow_1p08V_125C.spef
+READ_PATHS_OUT ?= build/read_paths/dft
+read-paths: $(READ_PATHS_NETLIST)
+	mkdir -p $(READ_PATHS_OUT)
+	for mode in func bist; do \
+	    MODE=$$mode NETLIST=$(READ_PATHS_NETLIST) SPEF=$(READ_PATHS_SPEF) OUT=$(READ_PATHS_OUT)/$$mode.txt \
+	        sta -no_init -exit -threads 4 scripts/read_paths.tcl > $(READ_PATHS_OUT)/$$mode.log 2>&1 \
+	        || { tail -20 $(READ_PATHS_OUT)/$$mode.log; exit 1; }; \
+	    echo "$$mode, slow corner"; cat $(READ_PATHS_OUT)/$$mode.txt; \
+	done
+
+# release 1.2's own whole sign-off on its final database, which release 1.4 starts from, and its
+# read paths before the bypass
 signoff-1.2:
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/porthole_eco.toml --out $(SIGNOFF_OUT)/porthole_eco 2>&1 | tee $(SIGNOFF_OUT)/porthole_eco.log
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/porthole_eco.log
+	$(MAKE) --no-print-directory $(PATTERNS_1_3) read-paths READ_PATHS_NETLIST=build/atpg_1.3/netlist/porthole.v \
+	    READ_PATHS_SPEF=$(SIGNOFF_OUT)/porthole_eco/parasitics/slow_1p08V_125C.spef READ_PATHS_OUT=build/read_paths/eco
 
 # release 1.3's patterns again on release 1.2's netlist, in folders of their own: the generator,
 # the STIL's hash against run atpg-1's, and the pattern checks of make signoff, the SDF sample on

@@ -311,7 +311,7 @@ dict for {name count} $taps {
         dict set tap_nets $name $net
         continue
     }
-    set buffer_net [new_net ${prefix}tap${tap_index}]
+    set buffer_net [new_net ${prefix}tap${tap_index}_net]
     set driver [driver_of $net]
     set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK" ? $iterm : [continue]}}]
     set moving [expr {max(0, $present + 1 - $fanout_limit)}]
@@ -419,7 +419,7 @@ if {[load_count $root_net] + 1 > $fanout_limit} {
     error "dft: the test_mode net [$root_net getName] has no room for the tree"
 }
 set root [new_cell sg13g2_buf_8 ${prefix}test_mode_root $root_point]
-set trunk [new_net ${prefix}test_mode]
+set trunk [new_net ${prefix}test_mode_root_net]
 [$root findITerm A] connect $root_net
 [$root findITerm X] connect $trunk
 set tree_cells [list $root]
@@ -443,14 +443,14 @@ dict for {short group} $mux_groups {
             set point [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]]
         }
         set repeater [new_cell sg13g2_buf_4 ${prefix}${short}_test_mode_repeater$step $point]
-        set net [new_net ${prefix}${short}_test_mode_repeater$step]
+        set net [new_net ${prefix}${short}_test_mode_repeater${step}_net]
         [$repeater findITerm A] connect $feed
         [$repeater findITerm X] connect $net
         lappend tree_cells $repeater
         set feed $net
     }
     set hub [new_cell sg13g2_buf_4 ${prefix}${short}_test_mode $hub_point]
-    set hub_net [new_net ${prefix}${short}_test_mode]
+    set hub_net [new_net ${prefix}${short}_test_mode_net]
     [$hub findITerm A] connect $feed
     [$hub findITerm X] connect $hub_net
     lappend tree_cells $hub
@@ -459,7 +459,7 @@ dict for {short group} $mux_groups {
         set leaves [lrange $group $first [expr {$first + $fanout_limit - 1}]]
         set index [expr {$first / $fanout_limit}]
         set leaf [new_cell sg13g2_buf_2 ${prefix}${short}_test_mode$index [mean_point [lmap mux $leaves {$mux getLocation}]]]
-        set leaf_net [new_net ${prefix}${short}_test_mode$index]
+        set leaf_net [new_net ${prefix}${short}_test_mode${index}_net]
         [$leaf findITerm A] connect $hub_net
         [$leaf findITerm X] connect $leaf_net
         foreach mux $leaves {

@@ -76,8 +76,10 @@ case "$verdict" in
   *) failed=$((failed + 1)); failures+=("signoff run (${verdict:-no verdict})") ;;
 esac
 
-# a sample of the patterns on the SDF of the sign-off's parasitics, at the slow and the fast corner
+# a sample of the patterns on the SDF of the sign-off's parasitics, at the slow and the fast corner,
+# and each memory port's read path on them
 run pattern-sdf make --no-print-directory pattern-sdf
+run read-paths make --no-print-directory read-paths
 
 # electromigration and the drop maps read the command's supply currents
 run em make --no-print-directory em
