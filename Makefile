@@ -10,6 +10,7 @@ include tools/dft.mk
 include tools/mutants.mk
 include tools/redundancy.mk
 include tools/patterns.mk
+include tools/bist.mk
 
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff

@@ -8,13 +8,13 @@ synth = "build/eco/synth/porthole.v"
 def = "build/dft/layout/porthole.def"
 gds = "build/dft/gds/porthole.gds"
 
-# release 1.2's final database, as make functional_eco builds it, is the start of the bypass ECO
+# release 1.2's final database, as make functional_eco builds it, is the start of the bypass ECO;
+# added cells need no exception, since no kept item counts them
 [frozen]
 start = "build/eco/layout/porthole.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["dft_bypass_*"]
-reason = "the memory bypass for scan test adds its muxes, fold gates, tap buffers and test_mode tree, all named dft_bypass_*, and removes, moves and resizes no cell; no flop is added, so the clock tree keeps its sinks"
+reason = "the memory bypass for scan test only adds cells, all named dft_bypass_*, and removes, moves and resizes none; no flop is added, so the clock tree keeps its sinks, and no added cell is a change that these items count"
 
 # the transmit reader's view of the PHY's first TX_EN sample (eco/rmii_tx_reset.patch)
 [[crossing]]
