@@ -42,9 +42,9 @@ if {[dict get $counts mux] == 0} {
 set core [$block getCoreArea]
 set left [expr {[$core xMin] / double($micron) - 20}]
 set bottom [expr {[$core yMin] / double($micron) - 60}]
-add_label -position [list $left [expr {$bottom + 10}]] -anchor "bottom left" -color white -size 22 \
-    "bypass muxes (cyan), fold gates (magenta), test_mode tree and tap buffers (red), $run DEF, drawn by flow/dft_image.tcl"
-save_image -width 2400 -area [list $left $bottom [expr {[$core xMax] / double($micron) + 20}] \
+add_label -position [list $left [expr {$bottom + 10}]] -anchor "bottom left" -color white -size 16 \
+    "bypass muxes cyan, fold gates magenta, test_mode tree and tap buffers red; $run DEF, flow/dft_image.tcl"
+save_image -width 1100 -area [list $left $bottom [expr {[$core xMax] / double($micron) + 20}] \
     [expr {[$core yMax] / double($micron) + 20}]] {*}$hidden $::env(IMAGE_CORE)
 gui::clear_labels
 
