@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, and again later by a second
 reading of the plan. Rows T1 to T14 come from a third reading, of the routed chip and its
 scripts, T15 and T16 from the record of release 1.0, T17 from a known weakness of release
-1.1, and T18 to T21 from the stuck-at patterns of release 1.3 (run atpg-1). Each row gives the
+1.1, and T18 to T21 from the stuck-at patterns of release 1.3 (run atpg-1). R10 comes from a
+reading of the plan for the memory bypass of release 1.4. Each row gives the
 failing case, its severity, the fix now in the design (or the reason for none) and the test or
 run that covers it.
 Bench runs are named by their ``+test=`` argument.
@@ -89,6 +90,22 @@ Bench runs are named by their ``+test=`` argument.
        registers and hold delay cells.
      - floorplan generator's area check, placement density map, DOUT-to-capture distance
        report, hold at both corners after the tree
+   * - R10
+     - The plan for the memory bypass of release 1.4 took release 1.3's estimate for the
+       observed SRAM inputs and known read data (99.60%) and counted about 320 new shadow
+       classes on the DOUT nets. Those are the 640 DOUT-net classes of run atpg-1, which stay
+       untestable because each DOUT net then drives only the mux input that ``test_mode``
+       deselects, so the plan's figure fell to about 99.1% against the 99.0% target.
+     - medium
+     - The target is judged only on the generator's run on the netlist with the bypass, and
+       the DOUT nets count as covered by the memory BIST only where a forced run shows it. The
+       run gave 98.416%: the estimate still counted the 812 tie cells of the pins that the fold
+       leaves out, and took about 92 untestable classes on the ``test_mode`` tree where the
+       320 mux selects give 734 (each select a class of its own, at 0 and at 1).
+       ``signoff/pending`` lists the miss.
+     - run atpg-2 (``runs/atpg-2.rst``), group ``sram outputs`` of ``lost.txt`` (640 classes);
+       ``make bist-dout``, 20 DOUT nets of both ports and all three macro types held at 0 and
+       at 1 in the ``bist`` run of the final netlist, each failing the BIST
    * - S1
      - On a 20-bit link with no valid or end signal, the receiver cannot find the end of a
        cut fragment: a length in the header is wrong after a cut, and raw pixel data can
@@ -255,12 +272,16 @@ Bench runs are named by their ``+test=`` argument.
        buffer in front of such registers, fills the chain with unknown read data, so the chain
        test can't see it (about 400 faults). Test coverage stays at 97.72%, below 98%.
      - medium
-     - None in release 1.3, which changes no layout. A later release can add, in test mode, an
-       observation of each SRAM's inputs and a bypass that gives its read-data registers a
-       known value. The generator finds a test with such a change for every fault of the first
-       three groups, which would bring test coverage to 99.60% (model estimate).
+     - Release 1.4 adds, as an all-layer ECO on release 1.2's layout (run eco-2), a mux in
+       front of each of the 320 read-data registers that takes an XOR fold of the port's
+       logic-driven input nets in test mode. Test coverage rises to 98.416%: the input side
+       falls from 1,780 to 830 classes, 812 of them the tie cells of pins that the fold leaves
+       out, the read-value and scan-enable classes are recovered, and the 640 DOUT-net classes
+       stay, covered by the memory BIST as far as ``make bist-dout`` shows. The muxes' selects
+       add 734 untestable classes (R10). The 99.0% target of release 1.4 is not met.
      - ``make atpg``, groups ``sram inputs``, ``sram outputs``, ``sram data``, ``shift unknown
-       data`` and ``shift other`` of ``lost.txt`` (``runs/atpg-1.rst``)
+       data`` and ``shift other`` of ``lost.txt`` (``runs/atpg-1.rst``, ``runs/atpg-2.rst``);
+       ``make bist-dout``
    * - T19
      - The functional inputs of the test-mode clock and reset selects, which ``test_mode``
        selects away, can't be tested (142 faults, 63 collapsed), and the held pins keep the
@@ -274,7 +295,8 @@ Bench runs are named by their ``+test=`` argument.
        needs a known value on their input side can't be tested (64 faults, 20 collapsed).
      - low
      - None in release 1.3. A protocol that drives these pins in capture where the chip does
-       not would recover all 64, without a layout change.
+       not would recover all 64, without a layout change. On release 1.4 the model gives
+       98.429% with it, short of 99.0% alone, so it was not made.
      - ``make atpg``, group ``bidirectional`` of ``lost.txt``
    * - T21
      - Where scan stitching puts a register right behind the register that feeds it, as in

@@ -5,9 +5,54 @@ Integration notes
 logic, six SRAMs and a free square for the process monitor and temperature sensor. Nothing
 inside the die is a separate block for integration. The figures in these notes come from run
 route-5, the layout of release 1.1, built from the frozen RTL, unless another run is named.
-Release 1.2 (run eco-1) changes that layout by a functional ECO, and the next section says what
-it changes. Release 1.3 is release 1.2's layout with production stuck-at patterns (run atpg-1),
-which the chapters Scan test protocol and Stuck-at patterns describe. Coordinates are in microns with the die's lower left corner at the origin.
+Release 1.2 (run eco-1) changes that layout by a functional ECO, and release 1.3 is that layout
+with production stuck-at patterns (run atpg-1). Release 1.4 (run eco-2) adds a bypass of the
+SRAMs' read data for scan test to release 1.2's layout, with new patterns (run atpg-2). The next
+two sections say what each ECO changes, and the chapters Test mode, Scan test protocol and
+Stuck-at patterns describe the test. Coordinates are in microns with the die's lower left corner at the origin.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds a bypass of the six SRAMs' read data in scan test, so that the patterns can
+observe the logic that feeds the SRAMs and load known values into the read-data registers
+(design review rows T18 and R10). It is test logic, added on release 1.2's routed database as
+an all-layer ECO (``runs/eco-2.rst``). The RTL is release 1.2's. Every cell of release 1.2 keeps
+its place, orientation and size, and only the nets whose pins changed were routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4 against release 1.2
+   * - pins, pad order, bond pads, die and core outline
+     - unchanged; the chip LEF is byte for byte release 1.2's, and ``doc/pad_order.rst`` lists the same pads at the same places
+   * - supply grid (TopMetal1, TopMetal2 and their vias), pad ring, SRAMs
+     - unchanged
+   * - placement, clock tree, scan chains
+     - every release 1.2 cell in its place; no flop added, so the clock tree and the eight
+       chains are release 1.2's
+   * - logic
+     - 642 cells named ``dft_bypass_*``: 320 muxes, 234 XOR gates, 32 tap buffers and a
+       ``test_mode`` tree of 56 buffers; none removed or resized
+   * - function and memory test
+     - unchanged: with ``test_mode`` low every read-data register takes its DOUT as before,
+       behind one mux (0.16 to 0.18 ns at the slow corner)
+   * - timing
+     - every mode and corner met; the worst read path of each SRAM port loses the mux delay
+       and keeps at least 1.15 ns at the slow corner
+   * - power at the workload
+     - 60.335 mW at the typical corner against 60.304 mW, 13.4 uW of it in the bypass cells (estimate)
+   * - scan test
+     - new patterns (run atpg-2); release 1.3's patterns do not fit, because the read-data
+       registers now capture the fold
+   * - netlist, timing models, SPEF, GDS
+     - new; ``make signoff`` writes them from release 1.4's database
+   * - constraints
+     - unchanged
+
+Release 1.2's configuration (``signoff/porthole_eco.toml``) still builds and checks release 1.2
+(``make signoff-1.2``), and ``make patterns-1.3`` makes release 1.3's patterns again.
 
 Changes in release 1.2
 ----------------------
@@ -282,6 +327,15 @@ synchronizer passes ``rst_n`` straight through and the soft resets are held off.
 clock pins then carry ``core_clk``. ``scan_en`` selects shift, and the clock gates take their
 test enable from it.
 
+From release 1.4, ``test_mode`` also switches the bypass of the SRAMs' read data. Each of the
+320 read-data registers has a 2:1 mux in front of it. With ``test_mode`` low it passes the
+SRAM's DOUT, and with ``test_mode`` high it passes one bit of an XOR fold of the same port's
+input nets: the enables, addresses, write data and BIST pins that logic drives, tapped at the
+SRAM pins behind the hold delay cells. Each such net feeds exactly one fold bit of its port, at
+most four nets a bit. Tied pins and clocks stay out. No capture register reads an SRAM in test mode, so the
+patterns never depend on the SRAMs' contents.
+``build/dft/layout/fold.tsv`` lists the fold.
+
 Every flop is a scan flop in one of eight chains, each within one clock domain. The chains
 shift at 25 MHz, and the longest needs 1,109 shift cycles (44.4 us) for one load.
 
@@ -385,41 +439,45 @@ Stuck-at patterns
 -----------------
 
 ``make atpg`` runs the project's own pattern generator (``atpg/``) on the routed netlist of
-release 1.2, as the sign-off writes it from the final DEF, with the chains from the scan stage's
+release 1.4, as the sign-off writes it from the final DEF, with the chains from the scan stage's
 record and the protocol above, at 8 threads and seed 1. It writes the patterns as STIL (IEEE
-1450) in ``build/atpg/run/porthole.stil``, which is built, not committed. Two runs give the same
-file byte for byte: 19,867,338 bytes with the SHA-256
-32da35bdebbbeac9e26e01fbd1f434a0892e809e00b3709c2b241729bd67eeac in run atpg-1. The first two patterns flush every
-chain with 0011 and with its complement. Run atpg-1 made 991 patterns: 2 for the chain test,
-980 capture patterns and 9 reset patterns, 1,101,123 tester cycles or 44.0 ms at 25 MHz.
+1450) in ``build/atpg/run/porthole.stil``, which is built, not committed, and the same file
+every run: 19,515,828 bytes with the SHA-256
+3fdec24c0ccccbba4f2f1f6695a7b9a7ee5278000352d59ae6d56bfed8256465 in run atpg-2. The first two
+patterns flush every chain with 0011 and with its complement. Run atpg-2 made 973 patterns: 2
+for the chain test, 964 capture patterns and 7 reset patterns, 1,081,143 tester cycles or
+43.2 ms at 25 MHz. Release 1.3's STIL (run atpg-1, SHA-256 32da35bd...bd67eeac, ``make
+patterns-1.3``) fits release 1.2's netlist only.
 
 The fault model is stuck-at 0 and 1 on every pin of every logic cell of the routed netlist, the
 pad cells taken as buffers. Fill, pad-ring fillers, corner cells, bond pads, antenna diodes,
 supply pads and the SRAMs' own pins are left out and counted. The SRAMs are tested by the
 memory BIST.
 
-.. list-table:: Stuck-at faults of release 1.2, run atpg-1 (collapsed classes, all faults in brackets)
+.. list-table:: Stuck-at faults of release 1.4, run atpg-2 (collapsed classes, all faults in brackets)
    :header-rows: 1
 
    * - class
      - faults
    * - detected by the chain test, capture and reset patterns
-     - 144,877 (224,722)
+     - 148,865 (231,872)
    * - undetectable: tied, unused and redundant
-     - 5,465 (6,671)
+     - 5,475 (6,691)
    * - ATPG-untestable: in an SRAM's shadow and blocked by the protocol
-     - 2,937 (5,136)
+     - 2,360 (2,776)
    * - not detected: scan enable faults that the chain test can't see
-     - 441 (533)
+     - 36 (39)
    * - all
-     - 153,720 (237,062)
+     - 156,736 (241,378)
 
-Test coverage, detected faults over all faults less the undetectable, is 97.72%, and fault
-coverage 94.25%. No fault was aborted. The coverage falls short of the 98% target because the
-SRAMs are black boxes: the logic that only feeds their inputs can't be observed, and their
-read data are unknown to the patterns. ``runs/atpg-1.rst`` lists each group of lost faults with
-its cause and the change that would recover it, and the design review lists them as T18 to
-T21. Transition-delay (at-speed) patterns are not made.
+Test coverage, detected faults over all faults less the undetectable, is 98.416% (98.801% of
+all faults), and fault coverage 94.978%. No fault was aborted. Release 1.4's target is 99.0%, so
+it is not met. Not covered by the patterns are the tie cells of the SRAM pins that the fold
+leaves out (812 classes), the DOUT nets (640), which only the deselected mux input reads in
+test mode and which the memory BIST tests, the muxes' selects and the ``test_mode`` tree (734),
+whose stuck-at 0 selects the unknown read data and whose stuck-at 1 equals the held value, and
+release 1.3's smaller groups. ``runs/atpg-2.rst`` lists each group with its cause and the change
+that would recover it, beside run atpg-1's. Transition-delay (at-speed) patterns are not made.
 
 ``make signoff`` checks the patterns as the STIL holds them. It reads the STIL back and simulates
 every pattern on the routed netlist with the kit's cell models, loaded and unloaded through the
@@ -427,8 +485,8 @@ chains, and every expected bit must match; a copy with one expected bit flipped 
 alone. It forces 200 detected faults, drawn at random, into that simulation, where the patterns
 must fail at the points the generator names, proves every redundant fault equal to the good
 netlist with the equivalence checker, and simulates a sample of the patterns at 25 MHz on the
-SDF of the sign-off's parasitics at the slow and the fast corner. ``runs/atpg-1.rst`` gives the
-results.
+SDF of the sign-off's parasitics at the slow and the fast corner. ``runs/atpg-2.rst`` gives the
+results, and ``runs/atpg-1.rst`` those of release 1.3.
 
 Memory test
 -----------
@@ -448,6 +506,12 @@ starts the test the same way with one read bit of the audio SRAM held at 1, and 
 and on the routed netlist of route-5, from four start states each (``gatesim`` 24 of 24). The
 ``bist`` timing mode (``constraints/porthole_bist.sdc``) times the test paths at the functional
 clock.
+
+From release 1.4 the read data reach their registers through the bypass muxes, which the low
+``test_mode`` of the memory test keeps on DOUT. ``make bist-dout`` holds 20 DOUT nets of both
+ports and all three SRAM types, drawn with seed 1, at 0 and then at 1 during the memory test of
+the ``bist`` run on the final netlist, and each of the 40 runs must end with fail on
+``gpio[2]`` (``runs/atpg-2.rst``). The patterns do not test these nets.
 
 Keep-out for the process monitor and temperature sensor
 --------------------------------------------------------
@@ -563,8 +627,8 @@ Hand-off views
      - the constraints of ``func``, ``shift`` and ``bist`` as the timer writes them
 
 Each view is read back once by the tool that takes it, and ``make views`` fails when a
-read-back fails. The results for release 1.2 (run eco-1), in ``build/views/readback.txt`` of the
-clean-checkout ``make signoff`` that ``runs/release-1.2.rst`` records:
+read-back fails. The results for release 1.4 (run eco-2), in ``build/views/readback.txt`` of the
+clean-checkout ``make signoff`` that ``runs/release-1.4.rst`` records:
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +638,7 @@ clean-checkout ``make signoff`` that ``runs/release-1.2.rst`` records:
      - result
    * - LEF and netlists
      - the router, into a new database
-     - the netlist without physical cells links 32,502 cells and the one with them 120,848,
+     - the netlist without physical cells links 33,144 cells and the one with them 121,084,
        as many as the DEF holds; 72 signal ports, and 76 LEF pins (the 72 ports on their bond
        pads and the four supplies); the outline equals the die; obstructions on Metal1 to
        TopMetal2
@@ -584,10 +648,14 @@ clean-checkout ``make signoff`` that ``runs/release-1.2.rst`` records:
        spare cells, which have no net
    * - Liberty models
      - the timer, at nine sample ports against the flat netlist
-     - setup and hold within 0.020 ns at every corner (worst 0.010 ns, slow corner outputs)
+     - setup and hold within 0.020 ns at every corner
    * - written SDC
      - the timer
      - the same worst setup and hold as the source constraints within 1 ps, in each mode
+
+Against release 1.2 the netlists, timing models, SPEF and GDS are new. The chip LEF is byte for
+byte release 1.2's (both written in the same checkout, sha256 bc819d91a7f43dce), and the pad
+order is the same, so the package, the bonding diagram and the abstract stand.
 
 The SPEF files come from the kit's one calibrated extraction rule set, at nominal for the
 typical corner and with wire capacitance scaled by 1.12 for the slow corner and 0.88 for the
@@ -606,12 +674,17 @@ names in ``doc/fast/``).
 Sign-off
 --------
 
-The chip is signed off at release 1.2. From a clean checkout of commit f771d90, ``make
-signoff`` built release 1.1's layout byte for byte, made the ECO on it and ended in SIGNOFF PASS
-with 30 checks passed on release 1.2, ``frozen`` against release 1.1's final DEF among them, and
-every own check of a target passed. ``signoff run signoff/porthole_eco.toml --release`` on that
-layout then ended in SIGNOFF PASS with 31 checks passed and none open. ``runs/release-1.2.rst``
-has both runs' check lines.
+The chip is signed off at release 1.4. From a clean checkout of commit 1c9af4a, ``make
+signoff`` built release 1.1's and release 1.2's layouts byte for byte, made the bypass ECO on
+release 1.2's and ended in SIGNOFF PASS with 30 checks passed on release 1.4, ``frozen``
+against release 1.2's final DEF among them, and every own check of a target passed (28 of 28).
+``signoff run signoff/porthole_dft.toml --release`` on that layout then ended in SIGNOFF PASS
+with 31 checks passed and none open. ``runs/release-1.4.rst`` has both runs' check lines.
+
+Release 1.3 was signed off on release 1.2's configuration (``runs/release-1.3.rst``), and release
+1.2 from a clean checkout of commit f771d90 (``runs/release-1.2.rst``). In release 1.4's
+checkout, ``make signoff-1.2`` and ``make patterns-1.3`` ran release 1.2's sign-off and release
+1.3's patterns again (``runs/release-1.4.rst``).
 
 Release 1.1 was signed off from a clean checkout of commit 5e20dee: ``make signoff`` built
 route-5's layout and ended in SIGNOFF PASS with 29 checks passed, and ``signoff run
@@ -627,6 +700,6 @@ supplies).
 Beyond the sign-off: the kit's recommended rule Pad.fR (7 um of metal leaving a bond pad) marks
 1,044 places where a bond pad meets its I/O cell, which the sign-off does not count; power,
 drop and current are estimates on abstract SRAM views, at the typical and fast corners; the pad
-ring's own supply currents are not analysed; the stuck-at patterns reach 97.72% test coverage,
-below the 98% target, and no transition-delay patterns are made; and a link reset within about 6 ns of the PHY's first sample of TX_EN can send a
+ring's own supply currents are not analysed; the stuck-at patterns reach 98.416% test
+coverage, below release 1.4's 99.0% target, and no transition-delay patterns are made; and a link reset within about 6 ns of the PHY's first sample of TX_EN can send a
 frame again after a preamble stub (``eco/README.rst``).

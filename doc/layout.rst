@@ -7,7 +7,8 @@ reading the database of the one before: ``cts``, ``global_route``, ``detail_rout
 and fast (1.32 V, -40 C) corners together, with the SRAMs' and pads' own views at both. The
 figures below are those of run route-2 (``runs/route-2.rst``), and a picture of the routed chip
 is ``runs/route-2.png``. Release 1.2 changes release 1.1's routed database by a functional ECO,
-described at the end of this chapter.
+and release 1.4 adds a memory bypass for scan test to release 1.2's, both described at the end
+of this chapter.
 
 Clock tree
 ----------
@@ -207,6 +208,35 @@ its clock low. Outputs are open, every cell is dont_touch, and the names are ``s
 The floorplan and scan target check holds each spare to its kit's tie cells and open outputs and
 keeps the spare flops out of the chain checks. A fix that uses a spare reconnects its pins by
 metal and vias alone.
+
+Memory bypass of release 1.4
+----------------------------
+
+Release 1.4 is made on release 1.2's final database (eco-1) by ``make dft_eco``
+(``tools/dft.mk``, ``flow/dft_bypass.tcl``), as an all-layer ECO that only adds test logic. The
+script finds each SRAM's read-data nets, their capture registers and the port's logic-driven
+input nets by query, and then:
+
+#. puts a 2:1 mux in front of each of the 320 read-data registers, selected by ``test_mode``,
+   with DOUT on one input and one bit of an XOR fold of the port's input nets on the other;
+   a tapped net at the fanout limit of 8 feeds the fold through a tap buffer;
+#. buffers ``test_mode`` to the 320 selects from the pad's buffer chain, with a branch of
+   repeaters to each SRAM and a leaf buffer for every eight muxes;
+#. places each mux in its SRAM's capture fence beside its register and each XOR gate in the
+   soft strip beside the pins it taps, with every existing cell locked, and puts the fill back;
+#. routes only the nets whose pins changed and times every mode at both corners, failing when an
+   existing cell moved or changed, a router marker or antenna violation remains, or a path
+   misses.
+
+Every new cell and net is named ``dft_bypass_*``. The floorplan and scan target check admits
+the bypass muxes in the capture fences by name and fails on any other cell there that is not
+in the fence's group. Run eco-2 (``runs/eco-2.rst``) added 642 cells, rerouted 1,397 nets and
+moved none.
+
+.. figure:: ../runs/eco-2-bypass.png
+
+   Bypass muxes (cyan), fold gates (magenta) and the ``test_mode`` tree and tap buffers (red)
+   of run eco-2.
 
 Checks
 ------

@@ -13,11 +13,55 @@ holds 1.6% at the workload's power, which is 2% at 1.25 times. Electromigration 
 the sign-off, so ``scripts/check_em.py`` judges it from the sign-off's current files.
 
 The figures in this document come from run route-5, the layout of release 1.1, except where
-release 1.2 (run eco-1) is named; the next section compares the two. Every power,
+release 1.2 (run eco-1) or release 1.4 (run eco-2) is named; the next sections compare them. Every power,
 drop and current figure is an estimate. Power and currents come from the cell, pad and SRAM
 Liberty at the typical corner (1.20 V, 25 C), which the sign-off judges, and again at the fast
 corner (1.32 V, -40 C), where the switching current is highest. The SRAMs draw their current at
 their LEF pins as abstract views, and glitch power is left out.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.2's grid, pads and placement and adds the 642 cells of the memory
+bypass (``runs/eco-2.rst``). Its whole sign-off and the fast-corner run after it, both in the
+clean-checkout ``make signoff`` of ``runs/release-1.4.rst``, give the figures below. The fold
+toggles with the SRAM inputs in function, so power rises by 31 uW at the typical corner, 13.4 uW
+of it in the bypass cells. Drop and electromigration are release 1.2's to the digits
+given.
+
+.. list-table:: Release 1.4 (eco-2) against release 1.2 (eco-1), at 1.25 times the workload unless noted (estimate)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - eco-1
+     - eco-2
+   * - power at the workload, typical corner
+     -
+     - 60.30 mW
+     - 60.335 mW
+   * - power at the workload, fast corner
+     -
+     - 73.36 mW
+     - 73.4 mW
+   * - drop on VDD, VSS, typical corner
+     - 2%
+     - 0.216%, 0.236%
+     - 0.216%, 0.236%
+   * - drop on VDD, VSS, fast corner
+     - 2%
+     - 0.217%, 0.237%
+     - 0.217%, 0.237%
+   * - worst electromigration ratio, typical and fast corner
+     - 1 (half the LEF limit)
+     - 0.328, 0.366
+     - 0.328, 0.366
+   * - core supply current at the workload, typical and fast corner
+     -
+     -
+     - 22.05 mA and 24.47 mA a rail, at most 8.24 mA in one pad (VSS east, fast)
+
+The maps at the end of this chapter are release 1.4's.
 
 Release 1.2
 -----------
@@ -66,8 +110,6 @@ release 1.1's. Every one is within the requirements.
      - 1 (half the LEF limit)
      - 0.37
      - 0.366
-
-The maps at the end of this chapter are release 1.2's.
 
 Grid
 ----
@@ -461,7 +503,7 @@ quarter or an eighth) that still holds the worst drop, and the electromigration 
 0.0001 to 1 on a logarithmic scale. Full-size maps are written to ``build/power``, and the copies
 below to ``doc/``, together with ``doc/power_maps.txt``, which names the run.
 
-The maps below come from release 1.2's whole sign-off run on eco-1, at the typical corner, and
+The maps below come from release 1.4's whole sign-off run on eco-2, at the typical corner, and
 from the fast-corner run that ``make signoff`` makes after it on the same layout. Their layout
 and configuration are those of the runs behind the tables, so the maps show the same figures.
 
@@ -469,40 +511,40 @@ and configuration are those of the runs behind the tables, so the maps show the 
 
 .. figure:: ir_vdd.png
 
-   Static drop on VDD at 1.25 times the workload's power, typical corner, eco-1 (estimate).
+   Static drop on VDD at 1.25 times the workload's power, typical corner, eco-2 (estimate).
 
 .. figure:: ir_vss.png
 
-   Static drop on VSS at 1.25 times the workload's power, typical corner, eco-1 (estimate).
+   Static drop on VSS at 1.25 times the workload's power, typical corner, eco-2 (estimate).
 
 .. figure:: em_vdd.png
 
-   VDD current at 1.25 times the workload over half the LEF limit, typical corner, eco-1
+   VDD current at 1.25 times the workload over half the LEF limit, typical corner, eco-2
    (estimate).
 
 .. figure:: em_vss.png
 
-   VSS current at 1.25 times the workload over half the LEF limit, typical corner, eco-1
+   VSS current at 1.25 times the workload over half the LEF limit, typical corner, eco-2
    (estimate).
 
 .. include:: fast/power_maps.txt
 
 .. figure:: fast/ir_vdd.png
 
-   Static drop on VDD at 1.25 times the workload's power, fast corner, eco-1 (estimate).
+   Static drop on VDD at 1.25 times the workload's power, fast corner, eco-2 (estimate).
 
 .. figure:: fast/ir_vss.png
 
-   Static drop on VSS at 1.25 times the workload's power, fast corner, eco-1 (estimate).
+   Static drop on VSS at 1.25 times the workload's power, fast corner, eco-2 (estimate).
 
 .. figure:: fast/em_vdd.png
 
-   VDD current at 1.25 times the workload over half the LEF limit, fast corner, eco-1
+   VDD current at 1.25 times the workload over half the LEF limit, fast corner, eco-2
    (estimate).
 
 .. figure:: fast/em_vss.png
 
-   VSS current at 1.25 times the workload over half the LEF limit, fast corner, eco-1
+   VSS current at 1.25 times the workload over half the LEF limit, fast corner, eco-2
    (estimate).
 
 Running the checks

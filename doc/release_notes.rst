@@ -1,10 +1,11 @@
 Release notes
 =============
 
-``porthole`` has had four releases, all on the RTL frozen at commit ``13a3554`` and the outline
+``porthole`` has had five releases, all on the RTL frozen at commit ``13a3554`` and the outline
 fixed with it. Each was built from a clean checkout by ``make signoff`` and then judged by a
-release run of the sign-off command (``--release``) on the same layout. Releases 1.1, 1.2 and
-1.3 are signed off. Release 1.0 is not. The newest release comes first.
+release run of the sign-off command (``--release``) on the same layout. Releases 1.1 to 1.4 are
+signed off. Release 1.0 is not. The newest release comes first. The README gives release 1.4's
+targets, open items and weaknesses, and this document those of the releases before it.
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +16,13 @@ release run of the sign-off command (``--release``) on the same layout. Releases
      - commit of its figures
      - release run
      - record
+   * - 1.4
+     - eco-2
+     - a bypass of the SRAMs' read data for scan test as an all-layer ECO on eco-1, and new
+       stuck-at patterns (run atpg-2, 98.416% test coverage against 99.0%)
+     - ``1c9af4a``
+     - SIGNOFF PASS, 31 checks passed
+     - ``runs/release-1.4.rst``
    * - 1.3
      - eco-1, unchanged
      - production stuck-at patterns (run atpg-1)
@@ -50,6 +58,16 @@ need a reason from a report, a review finding or a failing test, and are made as
 ``eco/`` on a copy of the frozen RTL, so that ``rtl/`` and the flow still build release 1.1
 byte for byte. The one patch so far, ``eco/rmii_tx_reset.patch``, fixes erratum T17 and is
 release 1.2. ``eco/README.rst`` gives its cause, failing case and fix.
+
+Release 1.4
+-----------
+
+Release 1.4 adds to release 1.2's routed layout a test-mode bypass of the six SRAMs' read data
+(run eco-2, ``runs/eco-2.rst``): a mux in front of each of the 320 read-data registers takes an
+XOR fold of the SRAM port's logic-driven input nets while ``test_mode`` is high. The pattern
+generator's new run (atpg-2, ``runs/atpg-2.rst``) reaches 98.416% test coverage, up from
+97.721%, below the 99.0% that release 1.4 set. Its sign-off configuration is
+``signoff/porthole_dft.toml``, and the README gives its figures.
 
 Release 1.3
 -----------

@@ -112,8 +112,29 @@ named in the records.
      - 0
      - 0 counted, extra rules left out at a release
      - 665,564 cells and 663,258 SRAMs
+   * - eco-2
+     - release 1.4's layout: memory bypass for scan test on eco-1's database, all-layer ECO,
+       GDS, whole sign-off
+     - 24,488 synthesized (642 cells added, none removed, resized or moved)
+     - +0.710, 0
+     - +0.052, 0 (every mode)
+     - not rerun (incremental)
+     - 0
+     - 0 counted (1,044 Pad.fR inside the I/O cells, not counted)
+     - 675,661 cells and 663,258 SRAMs (sign-off)
+   * - release-1.4
+     - release run (``--release``) of ``signoff/porthole_dft.toml`` on eco-2's layout, after a
+       clean ``make signoff`` at 1c9af4a: SIGNOFF PASS, 31 checks, none open
+     - 24,488 synthesized
+     - +0.710, 0
+     - +0.052, 0
+     - not rerun
+     - 0
+     - 0 counted, extra rules left out at a release
+     - 675,661 cells and 663,258 SRAMs
 
-Runs that built no layout have records too: ``atpg-1.rst`` (release 1.3's stuck-at patterns of
+Runs that built no layout have records too: ``atpg-2.rst`` (release 1.4's stuck-at patterns of
+eco-2's routed netlist: 973 patterns, test coverage 98.416%), ``atpg-1.rst`` (release 1.3's stuck-at patterns of
 eco-1's routed netlist: 991 patterns, test coverage 97.72%), ``release-1.3.rst`` (release 1.2's
 sign-off again with the patterns' checks, and its release run), ``rmii-reset-window.rst`` (the
 bench case of erratum T17 on release 1.1's RTL and netlists), ``mutant-proofs.rst`` (the

@@ -14,6 +14,21 @@ porthole,setup_slack_ns,0.710111
 porthole,synth_cells,24517
 porthole,timed_endpoints,65052
 porthole,wire_length_um,1.95169e+06
+porthole_dft,bench_control_latency_cycles,8
+porthole_dft,bench_video_packet_link_cycles,106
+porthole_dft,cell_area_um2,675661
+porthole_dft,core_area_um2,2.48556e+06
+porthole_dft,die_area_um2,7.3984e+06
+porthole_dft,excepted_endpoints,3204
+porthole_dft,exceptions,16
+porthole_dft,hold_slack_ns,0.052254
+porthole_dft,max_delays_ns,32.696
+porthole_dft,period_ns,8.696
+porthole_dft,power_mw,60.3346
+porthole_dft,setup_slack_ns,0.709834
+porthole_dft,synth_cells,24488
+porthole_dft,timed_endpoints,65072
+porthole_dft,wire_length_um,2.00745e+06
 porthole_eco,bench_control_latency_cycles,8
 porthole_eco,bench_video_packet_link_cycles,106
 porthole_eco,cell_area_um2,665564
