@@ -290,3 +290,8 @@ printed ``FAIL 1 cells stand in a capture fence that is not theirs:
 dft_bypass_video_a_xor0_0_0 (sg13g2_xor2_1) in u_sram_video_capture`` and ended with ``check
 targets: 1 misses``. ``tests/scripts/test_check_fences.py`` keeps that case, a cell named as a
 mux that is no mux, and a DEF without fences among the tests of ``make ci``.
+
+The stage's procedures for legalizing new cells among locked ones, routing the changed nets and
+tabling the scenes' slacks repeat about 90 lines of ``flow/eco_patch.tcl`` in their own form.
+That script stays as release 1.2 built it, so that ``make functional_eco`` rebuilds eco-1 from
+the same inputs; a shared file for both is left to the next change of release 1.2's stage.
