@@ -64,6 +64,74 @@ In test mode (``test_mode`` = 1) a clock mux in front of every domain selects th
 ``core_clk`` pad, the divider is bypassed, and every reset synchronizer passes ``rst_n``
 straight through, so every flop shifts at 25 MHz from one pad.
 
+Clock gates
+~~~~~~~~~~~
+
+A bank of registers that loads on one condition is clocked through its own clock gate
+(``psl_clock_gate``, an ``sg13g2_slgcp_1``) instead of recirculating through a hold mux. The
+gate's clock pin sees each edge before its registers do, so an enable has less than a clock
+period to settle. Every enable is therefore a register or a short cone behind registers (a
+write request and a pointer compare at most), and none comes from the scheduler's choice or
+from an SRAM read address. ``scan_en`` opens every gate in shift. Instance names are below
+``u_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - bank
+     - registers
+     - clock
+     - enable
+   * - ``u_downstream.u_queue_manager.g_class[0:3].u_fifo.g_entry[0:23].u_gate`` (96)
+     - descriptor FIFO entry
+     - ``value``, 27 bits per entry, 2,592 in all
+     - ``core_clk``
+     - ``push`` while the FIFO is not full, with the write index at the entry
+   * - ``u_link_fifo.mem[0:15].u_gate`` (16)
+     - link FIFO word
+     - ``word``, 34 bits per word, 544 in all
+     - ``core_clk``
+     - ``lf_wr_en`` while the FIFO is ready and not full, with the write pointer at the word
+   * - ``u_upstream.u_tx_fifo.mem[0:3].u_gate`` (4)
+     - Ethernet transmit FIFO word
+     - ``word``, 36 bits per word, 144 in all
+     - ``core_clk``
+     - ``wr_en`` while the FIFO is not full, with the write pointer at the word
+   * - ``u_video_ingress.u_fifo.mem[0:7].u_gate`` (8)
+     - camera FIFO word
+     - ``word``, 36 bits per word, 288 in all
+     - ``pix_clk``
+     - as for the Ethernet transmit FIFO
+   * - ``u_eth_ingress.u_fifo.mem[0:3].u_gate`` (4)
+     - RMII receive FIFO word
+     - ``word``, 38 bits per word, 152 in all
+     - ``ref_clk``
+     - as for the Ethernet transmit FIFO
+   * - ``u_upstream.u_link_fifo.mem[0:3].u_gate`` (4)
+     - upstream link FIFO word
+     - ``word``, 35 bits per word, 140 in all
+     - ``ref_clk``
+     - as for the Ethernet transmit FIFO
+   * - ``u_sram_*.u_a_capture_gate`` (6)
+     - SRAM port A capture register
+     - ``a_rdata``, 32 or 16 bits, 160 in all
+     - ``core_clk``
+     - ``a_read_last``: a BIST read on port A at the previous edge
+   * - ``u_sram_*.u_b_capture_gate`` (6)
+     - SRAM port B capture register
+     - ``b_rdata``, 32 or 16 bits, 160 in all
+     - ``core_clk``
+     - ``b_read_last``: a read on port B at the previous edge, functional (``b_en``) or, while
+       BIST_EN is high, by the BIST
+
+The 144 gates clock 4,180 registers. An SRAM's DOUT changes only at an edge where that port
+reads (MEN and REN high, or BIST_MEN and BIST_REN while BIST_EN is high), so a capture
+register loaded only at the edge after such a read holds the same word in every cycle as
+one loaded at every edge. The FIFO words, the capture registers, ``a_read_last`` and
+``b_read_last`` have no reset. The last two load at every edge, so they are known after the
+first edge of ``core_clk``.
+
 Resets
 ------
 

@@ -313,6 +313,7 @@ module porthole_core (
 
   psl_link_fifo u_link_fifo (
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .wr_clk(core_clk),
     .wr_rst_n(dp_rst_n),
     .lf_wr_en(lf_wr_en),
@@ -365,6 +366,7 @@ module porthole_core (
 
   psl_video_ingress u_video_ingress (
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .pix_clk(pix_clk),
     .pix_rst_n(pix_rst_n),
     .cam_data(cam_data),
@@ -393,6 +395,7 @@ module porthole_core (
 
   psl_eth_ingress u_eth_ingress (
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .ref_clk(ref_clk),
     .ref_rst_n(ref_rst_n),
     .rmii_rxd(rmii_rxd),
@@ -481,6 +484,7 @@ module porthole_core (
 
   psl_upstream u_upstream (
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .ref_clk(ref_clk),
     .ref_rst_n(ref_rst_n),
     .up_rxd(up_rxd),
@@ -532,6 +536,7 @@ module porthole_core (
 
   psl_sram_2p #(.WORDS(512), .BITS(32)) u_sram_video (
     .clk(core_clk),
+    .scan_en(scan_en),
     .a_en(video_sram_en),
     .a_addr(video_sram_addr),
     .a_wdata(video_sram_wdata),
@@ -556,6 +561,7 @@ module porthole_core (
 
   psl_sram_2p #(.WORDS(512), .BITS(32)) u_sram_eth (
     .clk(core_clk),
+    .scan_en(scan_en),
     .a_en(eth_sram_en),
     .a_addr(eth_sram_addr),
     .a_wdata(eth_sram_wdata),
@@ -580,6 +586,7 @@ module porthole_core (
 
   psl_sram_2p #(.WORDS(256), .BITS(32)) u_sram_audio (
     .clk(core_clk),
+    .scan_en(scan_en),
     .a_en(audio_sram_en),
     .a_addr(audio_sram_addr),
     .a_wdata(audio_sram_wdata),
@@ -604,6 +611,7 @@ module porthole_core (
 
   psl_sram_2p #(.WORDS(256), .BITS(16)) u_sram_control (
     .clk(core_clk),
+    .scan_en(scan_en),
     .a_en(control_sram_en),
     .a_addr(control_sram_addr),
     .a_wdata(control_sram_wdata),
@@ -630,6 +638,7 @@ module porthole_core (
 
   psl_sram_2p #(.WORDS(512), .BITS(32)) u_sram_up_eth (
     .clk(core_clk),
+    .scan_en(scan_en),
     .a_en(ue_wr_en),
     .a_addr(ue_wr_addr),
     .a_wdata(ue_wr_data),
@@ -654,6 +663,7 @@ module porthole_core (
 
   psl_sram_2p #(.WORDS(256), .BITS(16)) u_sram_up_control (
     .clk(core_clk),
+    .scan_en(scan_en),
     .a_en(uc_wr_en),
     .a_addr(uc_wr_addr),
     .a_wdata(uc_wr_data),

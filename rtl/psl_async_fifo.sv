@@ -3,6 +3,7 @@ module psl_async_fifo #(
   parameter int DEPTH = 8
 ) (
   input  logic test_mode,
+  input  logic scan_en,
 
   input  logic wr_clk,
   input  logic wr_rst_n,
@@ -60,7 +61,7 @@ module psl_async_fifo #(
   );
 
   // storage
-  logic [WIDTH-1:0] mem [DEPTH];
+  logic [WIDTH-1:0] words [DEPTH];
   logic [AW:0] wr_bin;
   logic [AW:0] wr_gray;
   logic [AW:0] rd_bin;
@@ -88,10 +89,23 @@ module psl_async_fifo #(
 
   assign wr_push = wr_en & ~wr_full;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      mem[wr_bin[AW-1:0]] <= wr_data;
+  // entries, each clocked only when written
+  for (genvar i = 0; i < DEPTH; i++) begin : mem
+    logic entry_clk;
+    logic [WIDTH-1:0] word;
+
+    psl_clock_gate u_gate (
+      .clk(wr_clk),
+      .enable(wr_push & (wr_bin[AW-1:0] == AW'(i))),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= wr_data;
     end
+
+    assign words[i] = word;
   end
 
   always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
@@ -119,7 +133,7 @@ module psl_async_fifo #(
   logic rd_pop;
 
   assign rd_pop = rd_en & ~rd_empty;
-  assign rd_data = mem[rd_bin[AW-1:0]];
+  assign rd_data = words[rd_bin[AW-1:0]];
 
   always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
     if (!rd_side_rst_n) begin

@@ -1,5 +1,6 @@
 module psl_eth_ingress (
   input  logic test_mode,
+  input  logic scan_en,
 
   // rmii receive
   input  logic ref_clk,
@@ -53,6 +54,7 @@ module psl_eth_ingress (
   // a word arrives every 16 ref_clk cycles, and the reader stalls at most 8 core cycles per frame
   psl_async_fifo #(.WIDTH(38), .DEPTH(FIFO_DEPTH)) u_fifo (
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .wr_clk(ref_clk),
     .wr_rst_n(ref_rst_n),
     .wr_en(fifo_wr_en),

@@ -19,7 +19,10 @@ module psl_eth_tx_reader #(
   output logic out_en,
   output logic [35:0] out_data,
   input  logic [FREE_BITS-1:0] out_free,
-  input  logic out_ready
+  input  logic out_ready,
+
+  // RMII transmit's mark of the PHY's first TX_EN sample, on the reference clock
+  input  logic phy_sample_mark
 );
 
   localparam int DEPTH = 1 << (FREE_BITS - 1);
@@ -35,6 +38,7 @@ module psl_eth_tx_reader #(
   logic [FREE_BITS-1:0] written;
   logic taken;
   logic [2:0] taken_delay;
+  logic phy_sampled;
   logic started;
   logic pushed;
 
@@ -55,6 +59,15 @@ module psl_eth_tx_reader #(
   // the first word has left the FIFO once fewer of the frame's words remain there than were written
   assign taken = busy && (FREE_BITS + 1)'(out_free) + (FREE_BITS + 1)'(written) > (FREE_BITS + 1)'(DEPTH);
   assign pushed = words_left == 10'd0 && in_flight == 2'd0;
+
+  // the mark crosses through flops that the link reset leaves alone, so that the sample taken on
+  // the reset's own core edge still decides after the reset has cleared the mark
+  psl_sync u_sample_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(phy_sample_mark),
+    .q(phy_sampled)
+  );
 
   // a frame is freed only once RMII transmit has begun it. a reset of the transmit side then drops
   // the rest of a frame on the wire, and a frame that had not begun is read again from its start
@@ -91,9 +104,11 @@ module psl_eth_tx_reader #(
       write_valid <= 1'b0;
     end else begin
       // a reset of the FIFO's read side empties the write side at once but lowers ready two
-      // cycles later, so the free count is believed three cycles late
+      // cycles later, so the free count is believed three cycles late. the mark beside it was then
+      // sampled at least 26 ns after the first word left. the mark is low from the word's edge to
+      // the PHY's first sample 40 ns later, so the first high seen is this frame's
       taken_delay <= {taken_delay[1:0], taken};
-      if (taken_delay[2]) begin
+      if (taken_delay[2] && phy_sampled) begin
         started <= 1'b1;
       end
 

@@ -1,5 +1,6 @@
 module psl_link_fifo (
   input  logic test_mode,
+  input  logic scan_en,
 
   // core side
   input  logic wr_clk,
@@ -105,7 +106,7 @@ module psl_link_fifo (
   endfunction
 
   // storage, {start, end, data}
-  logic [33:0] mem [DEPTH];
+  logic [33:0] words [DEPTH];
   logic [4:0] wr_bin;
   logic [4:0] wr_gray;
   logic [4:0] rd_bin;
@@ -122,10 +123,23 @@ module psl_link_fifo (
   assign wr_push = lf_wr_en & ~wr_full & lf_ready;
   assign lf_free = lf_ready ? 5'(DEPTH) - used : 5'd0;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      mem[wr_bin[3:0]] <= lf_wr_data;
+  // entries, each clocked only when written
+  for (genvar i = 0; i < DEPTH; i++) begin : mem
+    logic entry_clk;
+    logic [33:0] word;
+
+    psl_clock_gate u_gate (
+      .clk(wr_clk),
+      .enable(wr_push & (wr_bin[3:0] == 4'(i))),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= lf_wr_data;
     end
+
+    assign words[i] = word;
   end
 
   always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
@@ -154,7 +168,7 @@ module psl_link_fifo (
 
   assign rd_level = from_gray(wr_gray_at_rd) - rd_bin;
   assign rd_pop = rd_en & (rd_level != 5'd0);
-  assign rd_data = mem[rd_bin[3:0]];
+  assign rd_data = words[rd_bin[3:0]];
 
   always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
     if (!rd_side_rst_n) begin
@@ -179,7 +193,7 @@ module psl_link_fifo (
     rd_end_visible = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       offset = 4'(i) - rd_bin[3:0];
-      if ({1'b0, offset} < rd_level && mem[i][32]) begin
+      if ({1'b0, offset} < rd_level && words[i][32]) begin
         rd_end_visible = 1'b1;
       end
     end

@@ -8,7 +8,10 @@ module psl_rmii_tx (
   input  logic in_empty,
 
   output logic [1:0] rmii_txd,
-  output logic rmii_tx_en
+  output logic rmii_tx_en,
+
+  // first rises on the edge on which the PHY first samples a frame's TX_EN
+  output logic phy_sample_mark
 );
 
   typedef enum logic [2:0] {
@@ -136,6 +139,11 @@ module psl_rmii_tx (
       endcase
     end
   end
+
+  // count is cleared on the edge that takes a frame's first word, TX_EN rises on the next edge
+  // and the PHY samples it on the one after, where count[1] rises. count[1] also toggles later in
+  // the preamble and in the gap, so the reader takes only its first rise after the first word
+  assign phy_sample_mark = count[1];
 
   // output registers
   always_ff @(posedge clk or negedge rst_n) begin

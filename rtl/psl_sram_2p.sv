@@ -4,6 +4,7 @@ module psl_sram_2p #(
   localparam int AW = $clog2(WORDS)
 ) (
   input  logic clk,
+  input  logic scan_en,
 
   // functional write on port A
   input  logic a_en,
@@ -75,9 +76,40 @@ module psl_sram_2p #(
     end
   endgenerate
 
-  // read data goes straight into flops, with no logic in front
+  // a port's DOUT changes only at an edge where that port reads, so its capture bank is clocked
+  // only at the edge after such a read and holds what a bank clocked in every cycle would hold
+  logic a_read_last;
+  logic b_read_last;
+
   always_ff @(posedge clk) begin
+    a_read_last <= bist_en & bist_a_men & bist_a_ren;
+    b_read_last <= bist_en ? bist_b_men & bist_b_ren : b_en;
+  end
+
+  // capture banks
+  logic a_capture_clk;
+  logic b_capture_clk;
+
+  psl_clock_gate u_a_capture_gate (
+    .clk(clk),
+    .enable(a_read_last),
+    .scan_en(scan_en),
+    .gclk(a_capture_clk)
+  );
+
+  psl_clock_gate u_b_capture_gate (
+    .clk(clk),
+    .enable(b_read_last),
+    .scan_en(scan_en),
+    .gclk(b_capture_clk)
+  );
+
+  // read data goes straight into flops, with no logic in front
+  always_ff @(posedge a_capture_clk) begin
     a_rdata <= a_dout;
+  end
+
+  always_ff @(posedge b_capture_clk) begin
     b_rdata <= b_dout;
   end
 

@@ -1,5 +1,6 @@
 module psl_upstream (
   input  logic test_mode,
+  input  logic scan_en,
 
   // upstream link and RMII transmit
   input  logic ref_clk,
@@ -64,6 +65,7 @@ module psl_upstream (
 
   psl_async_fifo #(.WIDTH(35), .DEPTH(4)) u_link_fifo (
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .wr_clk(ref_clk),
     .wr_rst_n(ref_rst_n),
     .wr_en(link_wr_en),
@@ -123,6 +125,7 @@ module psl_upstream (
   logic tx_wr_full;
   logic tx_rd_ready;
   logic [2:0] tx_rd_level;
+  logic phy_sample_mark;
 
   psl_eth_tx_reader #(.FREE_BITS(3)) u_tx_reader (
     .clk(clk),
@@ -137,11 +140,13 @@ module psl_upstream (
     .out_en(tx_wr_en),
     .out_data(tx_wr_data),
     .out_free(tx_wr_free),
-    .out_ready(tx_wr_ready)
+    .out_ready(tx_wr_ready),
+    .phy_sample_mark(phy_sample_mark)
   );
 
   psl_async_fifo #(.WIDTH(36), .DEPTH(4)) u_tx_fifo (
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .wr_clk(clk),
     .wr_rst_n(rst_n),
     .wr_en(tx_wr_en),
@@ -165,7 +170,8 @@ module psl_upstream (
     .in_data(tx_rd_data),
     .in_empty(tx_rd_empty),
     .rmii_txd(rmii_txd),
-    .rmii_tx_en(rmii_tx_en)
+    .rmii_tx_en(rmii_tx_en),
+    .phy_sample_mark(phy_sample_mark)
   );
 
   // control commands

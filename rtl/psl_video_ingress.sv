@@ -1,5 +1,6 @@
 module psl_video_ingress (
   input  logic test_mode,
+  input  logic scan_en,
 
   // camera port
   input  logic pix_clk,
@@ -53,6 +54,7 @@ module psl_video_ingress (
 
   psl_async_fifo #(.WIDTH(36), .DEPTH(FIFO_DEPTH)) u_fifo (
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .wr_clk(pix_clk),
     .wr_rst_n(pix_rst_n),
     .wr_en(fifo_wr_en),

@@ -61,11 +61,18 @@ reason = "in test mode every reset synchronizer passes rst_n straight through an
 # FIFO words, read only where the synchronized write pointer says they are written
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_link_fifo.mem"]
+from = ["u_core.u_link_fifo.mem*"]
 to = ["u_core.u_link_egress.head_word", "u_core.u_link_egress.start_allowed"]
 reason = "link FIFO words are read only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_eth_ingress.u_fifo.mem", "u_core.u_upstream.u_link_fifo.mem", "u_core.u_upstream.u_tx_fifo.mem", "u_core.u_video_ingress.u_fifo.mem"]
+from = ["u_core.u_eth_ingress.u_fifo.mem*", "u_core.u_upstream.u_link_fifo.mem*", "u_core.u_upstream.u_tx_fifo.mem*", "u_core.u_video_ingress.u_fifo.mem*"]
 reason = "FIFO words are read only below the synchronized write pointer"
+
+# the transmit reader's view of the PHY's first TX_EN sample
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_upstream.u_rmii_tx.count"]
+to = ["u_core.u_upstream.u_tx_reader.u_sample_sync.stage"]
+reason = "bit 1 of RMII transmit's preamble counter first rises on the REF_CLK edge on which the PHY takes TX_EN high, and the reader samples it through a two-flop synchronizer on the core clock that the link reset leaves alone"

@@ -28,7 +28,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "scan flops and chain stitching are added after the floorplan; chains enter on cam_data[7:0] and leave through the test-mode mux on link_txd[7:0]"
+reason = "layout adds the scan flops and chains, which enter on cam_data[7:0] and leave through the test-mode mux on link_txd[7:0], and the memory bypass for scan test, whose muxes select read data while test_mode is low"
 
 # pad cells' own views join the kit's cell libraries at every corner
 [[corner]]
