@@ -39,11 +39,15 @@ $(FLOW)/$(1)/porthole.def: $(FLOW)/$(1)/inputs.sha
 	    $(LAYPNR) flow/$(1).tcl > $(FLOW)/$(1)/$(1).log 2>&1 || (tail -20 $(FLOW)/$(1)/$(1).log; exit 1)
 $(1): $(FLOW)/$(1)/porthole.def
 endef
-$(eval $(call stage,scan,floorplan,FLOW_THREADS))
+# the scan step adds the memory bypass and its fold table, whose inputs placement and the eco stage
+# move back onto their macro pins' nets
+FOLD_TABLE := $(FLOW)/scan/fold.tsv
+export FOLD_TABLE
+$(eval $(call stage,scan,floorplan,FLOW_THREADS,flow/bypass.tcl))
 $(eval $(call stage,pdn,scan,FLOW_THREADS))
 $(eval $(call stage,global_place,pdn,FLOW_THREADS PLACE_DENSITY))
 $(eval $(call stage,scan_stitch,global_place,FLOW_THREADS))
-$(eval $(call stage,detail_place,scan_stitch,FLOW_THREADS))
+$(eval $(call stage,detail_place,scan_stitch,FLOW_THREADS,$(FOLD_TABLE) flow/fold_taps.tcl))
 place: detail_place $(FLOW)/synth/unit_cells.txt
 
 # placed timing, congestion, crossing nets and a picture
@@ -75,7 +79,8 @@ $(eval $(call stage,detail_route,global_route,FLOW_THREADS,$(CORNERS_TCL) $(FLOW
 $(eval $(call stage,final,detail_route,FLOW_THREADS,$(CORNERS_TCL) flow/slacks.tcl $(FLOW_HOOKS)))
 
 # the last timing misses, repaired on the routed database by eco.tcl; its output is the layout
-$(eval $(call stage,eco,final,FLOW_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS,$(CORNERS_TCL) flow/slacks.tcl $(FLOW_HOOKS)))
+# the eco stage also moves each fold input onto its macro pin's net after the last hold repair
+$(eval $(call stage,eco,final,FLOW_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS,$(CORNERS_TCL) flow/slacks.tcl $(FLOW_HOOKS) $(FOLD_TABLE) flow/fold_taps.tcl))
 route: eco
 
 # layout: cells from their own views, seal ring and fill, streamed by klayout

@@ -3,7 +3,7 @@
 PATTERNS_OUT ?= build/pattern_checks
 PATTERN_STIL ?= $(ATPG)/run/porthole.stil
 PATTERN_NETLIST ?= $(ATPG)/netlist/porthole.v
-PATTERN_SPEF ?= $(SIGNOFF_OUT)/porthole_dft/parasitics
+PATTERN_SPEF ?= $(SIGNOFF_OUT)/porthole/parasitics
 PATTERN_FAULT_SEED ?= 1
 PATTERN_JOBS ?= 4
 

@@ -4,7 +4,7 @@
 REDUNDANCY ?= build/redundancy_proofs
 REDUNDANCY_NETLIST ?= build/atpg/netlist/porthole.v
 REDUNDANCY_RUN ?= build/atpg/run
-REDUNDANCY_CHAINS ?= build/eco/layout/scan_chains.json
+REDUNDANCY_CHAINS ?= build/flow/scan_stitch/scan_chains.json
 REDUNDANCY_COUNT ?= 0
 REDUNDANCY_SEED ?= 1
 REDUNDANCY_THREADS ?= 4
