@@ -5,19 +5,18 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/views.mk
-include tools/eco.mk
-include tools/dft.mk
 include tools/mutants.mk
 include tools/redundancy.mk
 include tools/patterns.mk
 include tools/bist.mk
+include tools/power.mk
 
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
 .PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions pad-currents
-.PHONY: function-1.1 mutant-proofs atpg test-atpg test-scripts signoff-1.2 patterns-1.3 read-paths
+.PHONY: mutant-proofs atpg test-atpg test-scripts read-paths
 
 all: place
 
@@ -36,17 +35,9 @@ test-model:
 vectors:
 	$(PYTHON) model/make_vectors.py
 
-# lock, design, bench, coverage and mutants of release 1.2's patched RTL
-function: $(ECO)/src/sources.sha
-	signoff run signoff/porthole_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
-
-# release 1.1's RTL on its bench, where its erratum, a row of signoff/pending, shows
-function-1.1:
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/porthole.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function-1.1 \
-	    | tee $(SIGNOFF_OUT)/function-1.1.log
-	grep -q '^OPEN  bench' $(SIGNOFF_OUT)/function-1.1.log
-	! grep -q '^FAIL\|^ERROR\|^SIGNOFF FAIL\|^SIGNOFF ERROR' $(SIGNOFF_OUT)/function-1.1.log
+# lock, design, bench, coverage and mutants of the RTL
+function:
+	signoff run signoff/porthole.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design
 early: place
@@ -56,31 +47,25 @@ ci:
 	bash scripts/ci.sh
 
 # the workload at depth 8 and at the chosen depth carry the same traffic
-# on release 1.2's patched RTL
-depth-check: $(ECO)/src/sources.sha
-	RTL_DIR=$(ECO)/src/rtl bash scripts/depth_check.sh
+depth-check:
+	RTL_DIR=rtl bash scripts/depth_check.sh
 
 # floorplan and scan targets on the placed design
 check-targets: place
 	$(PYTHON) scripts/check_targets.py --def $(FLOW)/detail_place/porthole.def --scan-def $(FLOW)/scan/porthole.def \
-	    --chains $(FLOW)/scan_stitch/scan_chains.json --floorplan $(FLOW)/floorplan/floorplan.json
+	    --chains $(FLOW)/scan_stitch/scan_chains.json --floorplan $(FLOW)/floorplan/floorplan.json --fold $(FOLD_TABLE)
 
 # shift through every chain of the placed netlist
 scan-shift: place
 	$(PYTHON) scripts/scan_shift_sim.py --def $(FLOW)/detail_place/porthole.def \
 	    --chains $(FLOW)/scan_stitch/scan_chains.json --build build/scan_shift
 
-# the ECO's summary writes the chains with its scan changes
-$(ECO)/layout/scan_chains.json: $(ECO)/layout/summary.txt ;
-
-# the same two checks on the released layout, release 1.4's memory bypass, whose chains are
-# release 1.2's; FINAL=build/eco/layout gives release 1.2's, and FINAL=build/flow/eco with
-# FINAL_CHAINS=build/flow/scan_stitch/scan_chains.json release 1.1's
-FINAL ?= $(DFT)/layout
-FINAL_CHAINS ?= $(ECO)/layout/scan_chains.json
+# the same two checks on the final layout
+FINAL ?= $(FLOW)/eco
+FINAL_CHAINS ?= $(FLOW)/scan_stitch/scan_chains.json
 check-targets-final: $(FINAL)/porthole.def $(FINAL_CHAINS)
 	$(PYTHON) scripts/check_targets.py --def $(FINAL)/porthole.def --scan-def $(FLOW)/scan/porthole.def \
-	    --chains $(FINAL_CHAINS) --floorplan $(FLOW)/floorplan/floorplan.json
+	    --chains $(FINAL_CHAINS) --floorplan $(FLOW)/floorplan/floorplan.json --fold $(FOLD_TABLE)
 
 scan-shift-final: $(FINAL)/porthole.def $(FINAL_CHAINS)
 	$(PYTHON) scripts/scan_shift_sim.py --def $(FINAL)/porthole.def \
@@ -95,13 +80,13 @@ PAD_ORDER_RUN ?= $(FINAL)
 pad-order: $(FINAL)/porthole.def
 	$(PYTHON) flow/pad_order.py --def $(FINAL)/porthole.def --out doc/pad_order.rst --run $(PAD_ORDER_RUN)
 
-# no control output unknown after reset, in a four-state simulation of release 1.2's patched RTL
-x-after-reset: $(ECO)/src/sources.sha
-	$(PYTHON) scripts/x_after_reset.py --simulator "$(FOUR_STATE_SIM)" --design $(ECO)/src/design.json \
+# no control output unknown after reset, in a four-state simulation of the RTL
+x-after-reset:
+	$(PYTHON) scripts/x_after_reset.py --simulator "$(FOUR_STATE_SIM)" --design design.json \
 	    --build build/x_after_reset
 
-# electromigration on release 1.4's sign-off run's supply currents, at 1.25 times the workload
-IR_RUN ?= $(SIGNOFF_OUT)/porthole_dft
+# electromigration on the sign-off run's supply currents, at 1.25 times the workload
+IR_RUN ?= $(SIGNOFF_OUT)/porthole
 
 em:
 	$(PYTHON) scripts/check_em.py --ir $(IR_RUN)/ir --write build/power
@@ -122,8 +107,8 @@ liberty-revisions: synth
 
 # supply currents at the fast corner: power and drop from the sign-off command in a configuration
 # of its own, then electromigration and the maps on its currents
-FAST_RUN ?= $(SIGNOFF_OUT)/porthole_dft_fast
-FAST_CONFIG ?= signoff/porthole_dft_fast.toml
+FAST_RUN ?= $(SIGNOFF_OUT)/porthole_fast
+FAST_CONFIG ?= signoff/porthole_fast.toml
 power-fast:
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run $(FAST_CONFIG) --only power,ir --out $(FAST_RUN) 2>&1 | tee $(FAST_RUN).log
@@ -141,7 +126,7 @@ em-fast:
 power-maps-fast:
 	$(PYTHON) scripts/power_maps.py --ir $(FAST_RUN)/ir --out build/power_fast --doc doc/fast --volts 1.32 --corner fast
 
-# stuck-at patterns of the final routed netlist (release 1.4's; release 1.3's with patterns-1.3):
+# stuck-at patterns of the final routed netlist:
 # the netlist as the sign-off writes it from the final DEF, then the pattern generator at a pinned
 # thread count and seed
 ATPG_THREADS ?= 8
@@ -185,7 +170,7 @@ test-scripts:
 # each memory port's worst read path at the slow corner in func and bist, on the final netlist
 # with the sign-off's parasitics
 READ_PATHS_NETLIST ?= $(ATPG)/netlist/porthole.v
-READ_PATHS_SPEF ?= $(SIGNOFF_OUT)/porthole_dft/parasitics/slow_1p08V_125C.spef
+READ_PATHS_SPEF ?= $(SIGNOFF_OUT)/porthole/parasitics/slow_1p08V_125C.spef
 READ_PATHS_OUT ?= build/read_paths/dft
 read-paths: $(READ_PATHS_NETLIST)
 	mkdir -p $(READ_PATHS_OUT)
@@ -196,30 +181,13 @@ read-paths: $(READ_PATHS_NETLIST)
 	    echo "$$mode, slow corner"; cat $(READ_PATHS_OUT)/$$mode.txt; \
 	done
 
-# release 1.2's own whole sign-off on its final database, which release 1.4 starts from, and its
-# read paths before the bypass
-signoff-1.2:
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/porthole_eco.toml --out $(SIGNOFF_OUT)/porthole_eco 2>&1 | tee $(SIGNOFF_OUT)/porthole_eco.log
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/porthole_eco.log
-	$(MAKE) --no-print-directory $(PATTERNS_1_3) read-paths READ_PATHS_NETLIST=build/atpg_1.3/netlist/porthole.v \
-	    READ_PATHS_SPEF=$(SIGNOFF_OUT)/porthole_eco/parasitics/slow_1p08V_125C.spef READ_PATHS_OUT=build/read_paths/eco
-
-# release 1.3's patterns again on release 1.2's netlist, in folders of their own: the generator,
-# the STIL's hash against run atpg-1's, and the pattern checks of make signoff, the SDF sample on
-# the parasitics of make signoff-1.2
-ATPG_1_3_STIL := 32da35bdebbbeac9e26e01fbd1f434a0892e809e00b3709c2b241729bd67eeac
-PATTERNS_1_3 := ATPG=build/atpg_1.3 FINAL=$(ECO)/layout PATTERNS_OUT=build/pattern_checks_1.3 \
-    PATTERN_SPEF=$(SIGNOFF_OUT)/porthole_eco/parasitics REDUNDANCY=build/redundancy_proofs_1.3 \
-    REDUNDANCY_NETLIST=build/atpg_1.3/netlist/porthole.v REDUNDANCY_RUN=build/atpg_1.3/run
-patterns-1.3: $(ECO)/layout/scan_chains.json
-	$(MAKE) --no-print-directory $(PATTERNS_1_3) atpg
-	sha256sum build/atpg_1.3/run/porthole.stil | grep -q '^$(ATPG_1_3_STIL) '
-	$(MAKE) --no-print-directory $(PATTERNS_1_3) pattern-sim pattern-sim-flip pattern-sim-parallel \
-	    pattern-faults pattern-faults-unforced redundancy-proofs pattern-sdf
-
 # from a clean checkout: the chip to GDS, the whole sign-off and every own check of a target;
 # SIGNOFF_FLAGS takes --record or --release
 SIGNOFF_FLAGS ?=
 signoff:
 	bash scripts/signoff.sh $(SIGNOFF_FLAGS)
+
+# release 1.4 rebuilt from its commit and checked by hash
+.PHONY: release-1.4
+release-1.4:
+	bash scripts/rebuild_release.sh 1c9af4a build/release-1.4 scripts/release-1.4-hashes.txt

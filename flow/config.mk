@@ -1,5 +1,5 @@
 # threads for every step
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 
 # global placement
 PLACE_DENSITY ?= 0.62

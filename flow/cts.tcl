@@ -119,25 +119,44 @@ foreach sram $srams {
     if {![dict size $nets]} {
         error "cts: no capture registers for [$sram getName]"
     }
+    # the walk passes the capture banks' clock gates, and only a net above them, which runs
+    # free, may clock the SRAM
     set best ""
+    set gated {}
+    dict for {name net} $nets {
+        dict set gated $name 1
+    }
     lassign [center [$sram findITerm A_CLK]] px py
-    for {set level 1} {$level <= 4 && $best eq ""} {incr level} {
+    for {set level 1} {$level <= 6 && $best eq ""} {incr level} {
         set upper {}
-        foreach net [dict values $nets] {
-            set input [[[driver_of $net] getInst] findITerm A]
-            if {$input eq "NULL"} {
-                error "cts: the clock of the capture registers of [$sram getName] passes a gate"
+        set upper_gated {}
+        dict for {name net} $nets {
+            set driver [[driver_of $net] getInst]
+            set below [dict get $gated $name]
+            if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+                set input [$driver findITerm CLK]
+                set below 0
+            } else {
+                set input [$driver findITerm A]
             }
-            dict set upper [[$input getNet] getName] [$input getNet]
+            if {$input eq "NULL"} {
+                error "cts: the clock of the capture registers of [$sram getName] passes [$driver getName]"
+            }
+            set upper_name [[$input getNet] getName]
+            dict set upper $upper_name [$input getNet]
+            if {![dict exists $upper_gated $upper_name] || $below} {
+                dict set upper_gated $upper_name $below
+            }
         }
         set nets $upper
+        set gated $upper_gated
         if {$level < 3} {
             continue
         }
 
-        # the nearest net with room under the fanout limit, one level higher where none has
+        # the nearest free net with room under the fanout limit, one level higher where none has
         dict for {name net} $nets {
-            if {[llength [loads_of $net]] >= 8} {
+            if {[dict get $gated $name] || [llength [loads_of $net]] >= 8} {
                 continue
             }
             lassign [center [driver_of $net]] dx dy

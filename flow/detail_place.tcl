@@ -8,6 +8,11 @@ set_routing_layers -signal Metal1-Metal5
 estimate_parasitics -placement
 repair_design
 
+# fold inputs of the memory bypass back on their macro pins' nets
+source flow/fold_taps.tcl
+lassign [move_fold_taps $::env(FOLD_TABLE) place] moved buffers
+puts "detail_place: $moved fold inputs moved onto their macro pins' nets, [llength $buffers] tap buffers"
+
 # legal rows
 detailed_placement
 optimize_mirroring

@@ -102,7 +102,66 @@ while {$misses && $round < $rounds} {
     set misses [scene_slacks $out/slacks_round$round.txt]
     puts "eco: $misses misses after round $round"
 }
-if {$round} {
+# hold repair puts delay cells in front of the SRAM pins and leaves the fold's taps behind them, so
+# each fold input moves onto its macro pin's own net and the moved nets are routed again; a repair
+# round that this makes necessary is followed by the same move
+source flow/fold_taps.tcl
+proc route_fold_taps {table out tag} {
+    set block [ord::get_db_block]
+    set before [net_pins $block]
+    global_route -start_incremental
+    lassign [move_fold_taps $table $tag] moved buffers
+    if {!$moved} {
+        global_route -end_incremental
+        return 0
+    }
+    if {[llength $buffers]} {
+        remove_fillers
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    dict for {name pins} [net_pins $block] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $out/drc.rpt -verbose 1
+    if {[llength $buffers]} {
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+    }
+    puts "eco: $moved fold inputs moved onto their macro pins' nets, [llength $buffers] tap buffers"
+    return $moved
+}
+set fold_rounds 0
+while {[route_fold_taps $::env(FOLD_TABLE) $out eco$fold_rounds]} {
+    incr fold_rounds
+    read_corner_parasitics [extract_nominal $out] $out
+    set misses [scene_slacks $out/slacks_fold$fold_rounds.txt]
+    if {!$misses || $fold_rounds > 2} {
+        break
+    }
+    incr round
+    set touched [repair_routed_round $out [expr {$setup_margin + 0.01}] [expr {$hold_margin + 0.01}]]
+    puts "eco: round $round routed $touched nets again"
+    read_corner_parasitics [extract_nominal $out] $out
+    set misses [scene_slacks $out/slacks_round$round.txt]
+}
+if {$round || $fold_rounds} {
     set markers [router_markers $out/drc.rpt]
     set antennas [check_antennas -report_file $out/antennas.txt]
     puts "eco: $markers router markers ($markers_before before), $antennas antenna violations"

@@ -21,10 +21,13 @@ PAD_GAP = 3.0
 BONDPAD_OFFSET = (5.0, -70.0)
 DIE_GRID = 10.0
 
-# outline frozen with the RTL (commit 13a3554): die, core origin and core size in um
+# outline kept from release 1.1: die, core x origin and core width in um; the core height is sized
+# for the utilization target, within the core goal
 FROZEN_DIE = 2720.0
-FROZEN_CORE_ORIGIN = (384.0, 721.98)
-FROZEN_CORE_SIZE = (1951.2, 1273.86)
+FROZEN_CORE_X = 384.0
+FROZEN_CORE_WIDTH = 1951.2
+CORE_GOAL = 2485556.0
+UTILIZATION = 0.52
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -70,6 +73,18 @@ SCAN_SWAP = {
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap)_")
+
+# cells that layout adds to the netlist: the memory bypass (a mux for each capture register, an XOR
+# for each fold input past the first of its bit, a buffer for each eight muxes on test_mode) and the
+# spare kits, one twelve-cell kit for each hundredth of the cells
+BYPASS_MUX = "sg13g2_mux2_1"
+BYPASS_XOR = "sg13g2_xor2_1"
+BYPASS_BUFFER = "sg13g2_buf_2"
+SPARE_KIT = [("nand2", "sg13g2_nand2_1"), ("nor2", "sg13g2_nor2_1"), ("inv_a", "sg13g2_inv_1"),
+             ("inv_b", "sg13g2_inv_1"), ("mux2", "sg13g2_mux2_1"), ("aoi21", "sg13g2_a21oi_1"),
+             ("oai21", "sg13g2_o21ai_1"), ("buf", "sg13g2_buf_1"), ("flop", "sg13g2_sdfrbp_1"),
+             ("tiehi", "sg13g2_tiehi"), ("tielo_1", "sg13g2_tielo"), ("tielo_2", "sg13g2_tielo")]
+SPARE_SHARE = 0.01
 
 
 def kit_path(*parts):
@@ -285,6 +300,33 @@ def main():
             width, height = masters[master]["size"]
             cell_area += width * height
             cell_count += 1
+    # the bypass that the scan step adds: the fold takes each port's logic-driven input nets,
+    # clocks and tied pins left out
+    tied = set()
+    for master, name, connections in instances:
+        if master in ("sg13g2_tiehi", "sg13g2_tielo"):
+            tied.update(net for nets in connections.values() for net in nets)
+    bypass = {BYPASS_MUX: 0, BYPASS_XOR: 0, BYPASS_BUFFER: 0}
+    for master, name, connections in instances:
+        if not masters[master]["class"].startswith("BLOCK"):
+            continue
+        for port in "AB":
+            bits = len(connections.get(port + "_DOUT", []))
+            nets = set()
+            for pin, pin_nets in connections.items():
+                if not pin.startswith(port + "_") or pin.endswith("CLK") or pin == port + "_DOUT":
+                    continue
+                nets.update(net for net in pin_nets if "'" not in net and net not in tied)
+            bypass[BYPASS_MUX] += bits
+            bypass[BYPASS_XOR] += max(0, len(nets) - bits)
+    bypass[BYPASS_BUFFER] = -(-bypass[BYPASS_MUX] // 8)
+    bypass_area = sum(count * masters[master]["size"][0] * masters[master]["size"][1]
+                      for master, count in bypass.items())
+    bypass_count = sum(bypass.values())
+    kit_area = sum(masters[master]["size"][0] * masters[master]["size"][1] for role, master in SPARE_KIT)
+    kits = round(SPARE_SHARE * (cell_count + bypass_count) / len(SPARE_KIT))
+    spare_area = kits * kit_area
+
     missing = [wrapper for wrapper in NORTH_ROW + SOUTH_ROW + [ISLAND] if wrapper not in srams]
     if missing:
         sys.exit("floorplan: no SRAM in %s" % ", ".join(missing))
@@ -307,11 +349,19 @@ def main():
 
     north_length = sum(size(w)[0] for w in NORTH_ROW) + MACRO_GAP * (len(NORTH_ROW) - 1)
     south_length = sum(size(w)[0] for w in SOUTH_ROW) + MACRO_GAP * (len(SOUTH_ROW) - 1)
-    core_width, core_height = FROZEN_CORE_SIZE
-    core_x, core_y = FROZEN_CORE_ORIGIN
+    core_width = FROZEN_CORE_WIDTH
     if core_width < max(KEEP_OUT + HALO + north_length + NORTH_OPENING, south_length + HALO):
-        sys.exit("floorplan: the frozen core is too narrow for the SRAM rows")
-    utilization = (cell_area + sram_area) / (core_width * core_height - KEEP_OUT * KEEP_OUT)
+        sys.exit("floorplan: the core is too narrow for the SRAM rows")
+    counted_area = cell_area + bypass_area + spare_area
+    needed = (counted_area + sram_area) / UTILIZATION + KEEP_OUT * KEEP_OUT
+    core_height = snap(needed / core_width, ROW_HEIGHT, up=True)
+    if core_width * core_height > CORE_GOAL:
+        sys.exit("floorplan: %.0f um2 of cells and SRAMs need a core of %.2f x %.2f um at %.0f%%, "
+                 "over the goal of %.0f um2" % (counted_area + sram_area, core_width, core_height,
+                                                100 * UTILIZATION, CORE_GOAL))
+    core_x = FROZEN_CORE_X
+    core_y = snap((die - core_height) / 2, ROW_HEIGHT)
+    utilization = (counted_area + sram_area) / (core_width * core_height - KEEP_OUT * KEEP_OUT)
     if core_width > opening or core_height > opening:
         sys.exit("floorplan: core %.1f x %.1f um does not fit the ring opening of %.1f um"
                  % (core_width, core_height, opening))
@@ -361,6 +411,21 @@ def main():
             capture.append((x, high - CAPTURE_ROWS * ROW_HEIGHT, x + width, high))
             soft.append((x, strip[0], x + width, capture[-1][1]))
     keep_out = (0.0, core_height - KEEP_OUT, KEEP_OUT, core_height)
+
+    # spare kit points: a grid of three rows over the band, columns evenly across the core, clear
+    # of the island and its halo
+    island_box = (island_x - HALO - 20.0, island_y - HALO - 20.0,
+                  island_x + size(ISLAND)[0] + HALO + 20.0, island_y + size(ISLAND)[1] + HALO + 20.0)
+    band_rows = 3
+    columns = -(-kits // band_rows) + 1
+    spare_points = []
+    for row in range(band_rows):
+        y = south_top + HALO + (row + 0.5) * (north_bottom - south_top - 2 * HALO) / band_rows
+        for column in range(columns):
+            x = (column + 0.5) * core_width / columns
+            if not (island_box[0] <= x <= island_box[2] and island_box[1] <= y <= island_box[3]):
+                spare_points.append((x, y))
+    spare_points = [spare_points[index * len(spare_points) // kits] for index in range(kits)]
 
     # pads: evenly spread along each side
     pad_rows = {"north": "IO_NORTH", "south": "IO_SOUTH", "east": "IO_EAST", "west": "IO_WEST"}
@@ -475,13 +540,80 @@ def main():
             (core_x + fence[0], core_y + fence[1], core_x + fence[2], core_y + fence[3])))
         out("set group [odb::dbGroup_create $region %s_capture]" % wrapper)
         out("foreach inst [$block getInsts] {")
-        out("    if {[string match {%s.?_rdata*} [$inst getName]]} {" % prefix)
+        out("    if {[string match {%s.?_rdata*} [$inst getName]]"
+            " || [string match {%s.u_?_capture_gate.*} [$inst getName]]} {" % (prefix, prefix))
         out("        $group addInst $inst")
         out("    }")
         out("}")
         out("create_blockage -soft -region %s" % box(rect))
     out("")
     out("cut_rows")
+    out("")
+    out("# spare kits over the logic band, each kit's cells side by side on one row, inputs on its")
+    out("# tie cells; the flop stays free of dont_touch, which the tree builder can't pass")
+    out("set spare_kit {%s}" % " ".join("%s %s" % pair for pair in SPARE_KIT))
+    out("proc place_kit {name x y} {")
+    out("    set block [ord::get_db_block]")
+    out("    set db [ord::get_db]")
+    out("    set row \"\"")
+    out("    foreach candidate [$block getRows] {")
+    out("        set box [$candidate getBBox]")
+    out("        if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x && $x < [$box xMax]} {")
+    out("            set row $candidate")
+    out("        }")
+    out("    }")
+    out("    if {$row eq \"\"} {")
+    out("        error \"floorplan: no row under spare kit $name\"")
+    out("    }")
+    out("    set step [[$row getSite] getWidth]")
+    out("    set x [expr {[[$row getBBox] xMin] + ($x - [[$row getBBox] xMin]) / $step * $step}]")
+    out("    set inputs {}")
+    out("    set ties {}")
+    out("    set kept {}")
+    out("    foreach {role master} $::spare_kit {")
+    out("        set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$role]")
+    out("        $inst setOrient [$row getOrient]")
+    out("        $inst setLocation $x [[$row getBBox] yMin]")
+    out("        $inst setPlacementStatus FIRM")
+    out("        set x [expr {$x + [[$inst getMaster] getWidth]}]")
+    out("        if {$role ne \"flop\"} {")
+    out("            lappend kept $inst")
+    out("        }")
+    out("        if {[string match tie* $role]} {")
+    out("            lappend ties $inst")
+    out("            continue")
+    out("        }")
+    out("        foreach iterm [$inst getITerms] {")
+    out("            if {[$iterm isInputSignal]} {")
+    out("                if {[[$iterm getMTerm] getName] eq \"RESET_B\"} {")
+    out("                    set inputs [linsert $inputs 0 $iterm]")
+    out("                } else {")
+    out("                    lappend inputs $iterm")
+    out("                }")
+    out("            }")
+    out("        }")
+    out("    }")
+    out("    set first 0")
+    out("    foreach tie $ties {")
+    out("        set output [expr {[[$tie getMaster] getName] eq \"sg13g2_tiehi\" ? \"L_HI\" : \"L_LO\"}]")
+    out("        set net [odb::dbNet_create $block [$tie getName]_net]")
+    out("        [$tie findITerm $output] connect $net")
+    out("        foreach iterm [lrange $inputs $first [expr {$first + 7}]] {")
+    out("            $iterm connect $net")
+    out("        }")
+    out("        $net setDoNotTouch 1")
+    out("        incr first 8")
+    out("    }")
+    out("    if {$first < [llength $inputs]} {")
+    out("        error \"floorplan: spare kit $name has more inputs than its ties take\"")
+    out("    }")
+    out("    foreach inst $kept {")
+    out("        $inst setDoNotTouch 1")
+    out("    }")
+    out("}")
+    for index, (x, y) in enumerate(spare_points):
+        out("place_kit spare_k%02d [ord::microns_to_dbu %.3f] [ord::microns_to_dbu %.3f]"
+            % (index, core_x + x, core_y + y))
     with open(args.tcl, "w") as tcl:
         tcl.write("\n".join(lines) + "\n")
 
@@ -498,6 +630,13 @@ def main():
         "keep_out_box": [core_x + keep_out[0], core_y + keep_out[1],
                          core_x + keep_out[2], core_y + keep_out[3]],
         "utilization": round(utilization, 4),
+        "utilization_target": UTILIZATION,
+        "core_goal_um2": CORE_GOAL,
+        "bypass_cells_estimate": bypass,
+        "bypass_area_um2": round(bypass_area, 1),
+        "spare_kits": kits,
+        "spare_cells": kits * len(SPARE_KIT),
+        "spare_area_um2": round(spare_area, 1),
         "band_um": [round(south_top, 3), round(north_bottom, 3)],
         "macros": {wrapper: {"instance": srams[wrapper][0], "x": core_x + x, "y": core_y + y,
                              "orientation": orientation}
@@ -510,10 +649,10 @@ def main():
     }
     with open(args.figures, "w") as out_file:
         json.dump(figures, out_file, indent=1)
-    print("die %.0f um, core %.2f x %.2f um, %d cells (%.0f um2 after scan) and %d SRAMs "
-          "(%.0f um2), utilization %.1f%%"
-          % (die, core_width, core_height, cell_count, cell_area, len(srams), sram_area,
-             100 * utilization))
+    print("die %.0f um, core %.2f x %.2f um, %d cells (%.0f um2 after scan), bypass %d cells "
+          "(%.0f um2), %d spare kits (%.0f um2) and %d SRAMs (%.0f um2), utilization %.2f%%"
+          % (die, core_width, core_height, cell_count, cell_area, bypass_count, bypass_area, kits,
+             spare_area, len(srams), sram_area, 100 * utilization))
 
 
 if __name__ == "__main__":

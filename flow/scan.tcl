@@ -52,5 +52,8 @@ foreach inst $flops {
 }
 puts "scan: [llength $flops] flops swapped for scan flops, enable on [$scan_en getName]"
 
+set out [file dirname $::env(FLOW_OUT)]
+source flow/bypass.tcl
+
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def

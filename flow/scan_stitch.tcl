@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
 set flops {}
 set sync_last {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     lappend flops $inst

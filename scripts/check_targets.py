@@ -15,12 +15,15 @@ KEEP_OUT = 250.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS = 8
 
-# outline frozen with the RTL: die side, core origin and size in um
+# outline: die side, core x origin and width in um kept from release 1.1; the core height is sized
+# for the utilization, centred on the row grid, within the core goal
 FROZEN_DIE = 2720.0
-FROZEN_CORE = (384.0, 721.98, 1951.2, 1273.86)
+CORE_X = 384.0
+CORE_WIDTH = 1951.2
+CORE_GOAL = 2485556.0
+ROW_HEIGHT = 3.78
 
-# the frozen core carries RTL fixes of about 1% of the cell and SRAM area before the figure
-# moves 0.5 points
+# the core is rounded up to whole rows, and a row is about 0.05 points of utilization
 UTILIZATION_TOLERANCE = 0.005
 
 PAD_SIDES = {
@@ -55,6 +58,7 @@ NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
 SPARE = re.compile(r"(^|\.)spare")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)")
 BYPASS_MUX = re.compile(r"^dft_bypass_\w+_mux\d+$")
+CAPTURE_GATE = re.compile(r"\.u_[ab]_capture_gate\.")
 
 failures = []
 
@@ -311,6 +315,8 @@ def check_fences(design, masters):
                 continue
             if BYPASS_MUX.match(name) and component["master"] == "sg13g2_mux2_1":
                 kind = "bypass muxes"
+            elif CAPTURE_GATE.search(name) and component["master"] == "sg13g2_slgcp_1":
+                kind = "clock gates"
             elif name in design["groups"].get(fence, set()):
                 kind = "registers" if "_rdata" in name else "buffers"
             else:
@@ -318,10 +324,42 @@ def check_fences(design, masters):
                 continue
             counts[(fence, kind)] = counts.get((fence, kind), 0) + 1
     for fence in sorted(design["fences"]):
-        print("fence %-28s %4d registers, %4d bypass muxes, %4d repair buffers"
-              % (fence, *(counts.get((fence, kind), 0) for kind in ("registers", "bypass muxes", "buffers"))))
+        print("fence %-28s %4d registers, %4d clock gates, %4d bypass muxes, %4d repair buffers"
+              % (fence, *(counts.get((fence, kind), 0)
+                          for kind in ("registers", "clock gates", "bypass muxes", "buffers"))))
     if strangers:
         fail("%d cells stand in a capture fence that is not theirs: %s" % (len(strangers), ", ".join(strangers[:10])))
+
+
+# every fold input of the memory bypass on the net of its own macro pin, so that no delay cell that
+# hold repair put in front of the pin stays unobserved
+def check_folds(design, table):
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for pin in pins:
+            net_of[pin] = net
+    rows = 0
+    off = []
+    with open(table) as file:
+        header = file.readline().rstrip("\n").split("\t")
+        if header != ["macro", "port", "bit", "register", "fold_cell", "fold_pin", "macro_pin"]:
+            raise ValueError("%s is not a fold table" % table)
+        for line in file:
+            macro, port, bit, register, cell, pin, macro_pin = line.rstrip("\n").split("\t")
+            rows += 1
+            if cell not in design["components"]:
+                off.append("%s is missing" % cell)
+                continue
+            tap = net_of.get((cell, pin))
+            target = net_of.get((macro, macro_pin))
+            if tap is None or target is None or tap != target:
+                off.append("%s/%s on %s, %s/%s on %s" % (cell, pin, tap, macro, macro_pin, target))
+    if not rows:
+        raise ValueError("%s holds no fold input" % table)
+    folds = sum(1 for name in design["components"] if name.startswith("dft_bypass_"))
+    print("fold: %d inputs, %d on their macro pins' nets; %d bypass cells" % (rows, rows - len(off), folds))
+    if off:
+        fail("%d fold inputs are not on their macro pin's net, among them %s" % (len(off), "; ".join(off[:3])))
 
 
 def check_layers(design, flow):
@@ -547,6 +585,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan figures (floorplan.json)")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts and settings")
+    parser.add_argument("--fold", required=True, help="fold table of the memory bypass (fold.tsv)")
     args = parser.parse_args()
 
     lefs = [os.path.join(PLATFORM, "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
@@ -575,16 +614,22 @@ def main():
     die = placed["die"]
     if any(abs(a - b) > 1e-3 for a, b in zip(die, (0.0, 0.0, FROZEN_DIE, FROZEN_DIE))):
         fail("die %s differs from the frozen %.1f um square" % (die, FROZEN_DIE))
-    x0, y0, width, height = FROZEN_CORE
+    x0, y0, width, height = (figures["core_origin_um"][0], figures["core_origin_um"][1],
+                             figures["core_um"][0], figures["core_um"][1])
     core = (x0, y0, x0 + width, y0 + height)
+    rows_high = height / ROW_HEIGHT
+    centred = ROW_HEIGHT * int((FROZEN_DIE - height) / 2 / ROW_HEIGHT + 1e-9)
+    if abs(x0 - CORE_X) > 1e-3 or abs(width - CORE_WIDTH) > 1e-3:
+        fail("core origin x %.2f and width %.2f differ from the kept %.2f and %.2f" % (x0, width, CORE_X, CORE_WIDTH))
+    if abs(rows_high - round(rows_high)) > 1e-6 or abs(y0 - centred) > 1e-3:
+        fail("core height %.2f um at y %.2f is not whole rows centred on the row grid (y %.2f)" % (height, y0, centred))
+    if width * height > CORE_GOAL:
+        fail("core of %.0f um2 exceeds the goal of %.0f um2" % (width * height, CORE_GOAL))
     row_box = (min(r[0] for r in placed["rows"]), min(r[1] for r in placed["rows"]),
                max(r[2] for r in placed["rows"]), max(r[3] for r in placed["rows"]))
     # rows are cut away under the SRAM halos at the east end, so only three edges are held
     if any(abs(row_box[i] - core[i]) > 1e-3 for i in (0, 1, 3)) or row_box[2] > core[2] + 1e-3:
-        fail("rows span %.2f %.2f %.2f %.2f, the frozen core is %.2f %.2f %.2f %.2f" % (*row_box, *core))
-    planned = (figures["core_origin_um"][0], figures["core_origin_um"][1], figures["core_um"][0], figures["core_um"][1])
-    if any(abs(a - b) > 1e-3 for a, b in zip(planned, FROZEN_CORE)):
-        fail("the floorplan's core %s differs from the frozen %s" % (planned, FROZEN_CORE))
+        fail("rows span %.2f %.2f %.2f %.2f, the floorplan's core is %.2f %.2f %.2f %.2f" % (*row_box, *core))
     outside = [row for row in placed["rows"] if not covers(core, row)]
     if outside:
         fail("%d rows stand outside the core" % len(outside))
@@ -599,6 +644,7 @@ def main():
         lambda: check_fences(placed, masters),
         lambda: check_layers(placed, args.flow),
         lambda: check_chains(placed, masters, args.chains, args.design),
+        lambda: check_folds(placed, args.fold),
     ]
     for check in checks:
         try:
