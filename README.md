@@ -138,6 +138,7 @@ functional_eco` builds release 1.2's layout on it and `make dft_eco` release 1.4
 | `make signoff` | from a clean checkout: the three layouts, the whole sign-off of release 1.4, every own check and the views (87 minutes in release 1.4's run at `FLOW_THREADS=8`); `SIGNOFF_FLAGS=--record` records the figures |
 | `make signoff-1.2` | release 1.2's whole sign-off on its own configuration, and its read paths before the bypass |
 | `make patterns-1.3` | release 1.3's patterns again on release 1.2's netlist, with their hash against run atpg-1's and every pattern check; its SDF sample needs `make signoff-1.2` first |
+| `make release-1.4` | release 1.4 built again from commit `1c9af4a` in `build/release-1.4`, its three final DEFs and run atpg-2's STIL compared with their recorded sha256 (19 minutes at 8 threads, `runs/rebuild-1.4.rst`) |
 | `make bist-dout` | 20 SRAM read-data nets (seed 1) each held at 0 and at 1 in the bench's `bist` run on the routed netlist, where the BIST must fail |
 | `make read-paths` | each SRAM port's worst read path and bypass mux delay at the slow corner, on the sign-off's parasitics |
 | `make report_route` | release 1.1's routed timing by mode and corner, trunks, counts and the layout picture |
