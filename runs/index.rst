@@ -132,6 +132,27 @@ named in the records.
      - 0
      - 0 counted, extra rules left out at a release
      - 675,661 cells and 663,258 SRAMs
+   * - rebuild-1.4
+     - ``make release-1.4``: releases 1.1, 1.2 and 1.4 and run atpg-2's patterns built again
+       from 1c9af4a, final DEFs and STIL equal by sha256 to route-5's, eco-1's, eco-2's and
+       atpg-2's; no sign-off
+     - not counted (DEFs equal to eco-2's)
+     - not timed
+     - not timed
+     - not recorded
+     - not counted
+     - not run
+     - not measured
+   * - power-1
+     - pre-RTL power and area estimate of release 2.0 from release 1.4's RTL, workload run and
+       sign-off power (no layout): core 15.94 mW estimated against 22.49 mW
+     - 24,416 synthesized (release 1.4), 2,791 hold cells out, 97 in (estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 585,647 cells (estimate), core 2,470,805 at 52%
 
 Runs that built no layout have records too: ``atpg-2.rst`` (release 1.4's stuck-at patterns of
 eco-2's routed netlist: 973 patterns, test coverage 98.416%), ``atpg-1.rst`` (release 1.3's stuck-at patterns of
