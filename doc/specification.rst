@@ -71,8 +71,9 @@ A bank of registers that loads on one condition is clocked through its own clock
 (``psl_clock_gate``, an ``sg13g2_slgcp_1``) instead of recirculating through a hold mux. The
 gate's clock pin sees each edge before its registers do, so an enable has less than a clock
 period to settle. Every enable is therefore a register or a short cone behind registers (a
-write request and a pointer compare at most), and none comes from the scheduler's choice or
-from an SRAM read address. ``scan_en`` opens every gate in shift. Instance names are below
+write request and a pointer compare at most, or an address decode), and none comes from the
+scheduler's choice or from an SRAM read address. The upstream frame list is the one exception,
+noted below the table. ``scan_en`` opens every gate in shift. Instance names are below
 ``u_core``.
 
 .. list-table::
@@ -124,13 +125,110 @@ from an SRAM read address. ``scan_en`` opens every gate in shift. Instance names
      - ``core_clk``
      - ``b_read_last``: a read on port B at the previous edge, functional (``b_en``) or, while
        BIST_EN is high, by the BIST
+   * - ``u_upstream.u_writer.g_frame[0:7].u_gate`` (8)
+     - upstream frame list entry
+     - ``frame_entries``, 21 bits per entry, 168 in all
+     - ``core_clk``
+     - ``frame_push`` (the good closing word of a frame's last packet, with room in the list),
+       with ``frame_tail`` at the entry
+   * - ``u_registers.u_control_gate`` (1)
+     - CONTROL register
+     - ``pix_reset``, ``link_reset``, ``dp_reset``, ``ingress_en``, 7 bits
+     - ``core_clk``
+     - an SPI write to CONTROL
+   * - ``u_registers.u_budget_video_gate``, ``u_budget_eth_gate``, ``u_budget_audio_gate`` (3)
+     - BUDGET registers
+     - ``budget_video``, ``budget_eth``, ``budget_audio``, 16 bits each, 48 in all
+     - ``core_clk``
+     - an SPI write to the register's own address
+   * - ``u_registers.u_event_mask_gate`` (1)
+     - EVENT_MASK register
+     - ``event_mask``, 5 bits
+     - ``core_clk``
+     - an SPI write to EVENT_MASK
+   * - ``u_registers.u_gpio_gate`` (1)
+     - GPIO output register
+     - ``gpio_reg``, 8 bits
+     - ``core_clk``
+     - an SPI write to GPIO, or an upstream GPIO command (``gpio_cmd_valid``)
+   * - ``u_registers.u_latency_gate`` (1)
+     - worst control latency
+     - ``latency_worst``, 8 bits
+     - ``core_clk``
+     - an SPI read of LATENCY, or a control packet whose latency exceeds the stored one
+   * - ``u_registers.u_<counter>_gate`` (13)
+     - status counter
+     - ``video_queued``, ``video_dropped``, ``eth_good``, ``eth_fcs_errors``, ``eth_dropped``,
+       ``up_accepted``, ``up_crc_errors``, ``up_dropped``, ``link_sent``, ``link_cut``,
+       ``link_underruns``, ``event_committed``, ``event_merged``, 8 or 16 bits, 160 in all
+     - ``core_clk``
+     - the counter's own statistics strobe
+   * - ``u_registers.u_spi.u_command_gate`` (1)
+     - SPI command byte
+     - ``command_write``, ``address``, 8 bits
+     - ``core_clk``
+     - the eighth rising SCK edge of a frame
+   * - ``u_registers.u_spi.u_shift_gate`` (1)
+     - SPI shift register
+     - ``shift``, 32 bits
+     - ``core_clk``
+     - a rising SCK edge within the 40-bit frame, or the read value's load in the cycle after the
+       command byte, while CS_N is low
+   * - ``u_mbist.u_gate`` (1)
+     - memory BIST controller
+     - every register of ``psl_mbist``, 73 bits
+     - ``core_clk``
+     - ``bist_enable``, a state other than IDLE, or ``ingress_close`` (the edge after the return
+       to IDLE)
+   * - ``u_audio_ingress.u_receive.u_slot_gate`` (1)
+     - I2S slot state
+     - ``sample``, ``bit_count``, ``ws_last``, ``slot_valid``, ``have_left``, 41 bits
+     - ``core_clk``
+     - a rising edge of the synchronized BCLK
+   * - ``u_event_ingress.u_monitor.u_bus_gate`` (1)
+     - I2C monitor bus state
+     - ``active``, ``bit_count``, ``shift``, ``byte_data``, ``byte_ack``, 22 bits
+     - ``core_clk``
+     - a start, a stop, or an SCL rise during a transfer
+   * - ``u_event_ingress.u_sampler.u_byte_gate`` (1)
+     - last I2C byte
+     - ``last_byte``, ``last_ack``, 9 bits
+     - ``core_clk``
+     - a byte from the I2C monitor while I2C events are enabled
+   * - ``u_event_ingress.u_sampler.u_snapshot_gate`` (1)
+     - event snapshot
+     - ``base``, ``byte_snapshot``, ``time_snapshot``, 48 bits
+     - ``core_clk``
+     - ``take``, the start of a snapshot
+   * - ``u_event_ingress.u_sampler.u_halfword_gate`` (1)
+     - event SRAM write
+     - ``sram_addr``, ``sram_wdata``, 24 bits
+     - ``core_clk``
+     - ``take``, or ``phase`` 1 to 3
+   * - ``u_event_ingress.u_sampler.u_descriptor_gate`` (1)
+     - event descriptor
+     - ``desc_data``, ``snapshot_count``, 35 bits
+     - ``core_clk``
+     - ``phase`` 4
 
-The 144 gates clock 4,180 registers. An SRAM's DOUT changes only at an edge where that port
+The 181 gates clock 4,876 registers. An SRAM's DOUT changes only at an edge where that port
 reads (MEN and REN high, or BIST_MEN and BIST_REN while BIST_EN is high), so a capture
 register loaded only at the edge after such a read holds the same word in every cycle as
 one loaded at every edge. The FIFO words, the capture registers, ``a_read_last`` and
 ``b_read_last`` have no reset. The last two load at every edge, so they are known after the
 first edge of ``core_clk``.
+
+The gates of the configuration and status registers, the SPI slave, the BIST controller and
+the samplers also open while their bank's reset is asserted. The reset is asynchronous, but a
+simulation that starts in reset sees no edge of it, and a bank with neither edge would keep its
+random start value. The gates of the frame list and the descriptor FIFO entries stay closed in
+reset, because no entry is read before it is written. The BIST controller's ``wait_count`` holds in IDLE, where it
+counted freely before, and CLOSE clears it before it is read.
+
+The frame list's enable is the longest cone among the gates. ``frame_push`` depends on the
+word at the read side of the upstream link FIFO (its empty flag and read multiplexer) and on
+the writer's packet state. It is not registered, because the Ethernet transmit reader may take
+an entry in the cycle after its push.
 
 Resets
 ------

@@ -170,6 +170,7 @@ module porthole_core (
   psl_registers u_registers (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .spi_sck_s(spi_sck_s),
     .spi_cs_n_s(spi_cs_n_s),
     .spi_mosi_s(spi_mosi_s),
@@ -228,6 +229,7 @@ module porthole_core (
   psl_mbist u_mbist (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .enable(bist_enable),
     .sched_idle(sched_idle),
     .ingress_close(ingress_close),
@@ -425,6 +427,7 @@ module porthole_core (
   psl_audio_ingress u_audio_ingress (
     .clk(core_clk),
     .rst_n(dp_rst_n),
+    .scan_en(scan_en),
     .enable(audio_enable),
     .i2s_bclk_s(i2s_bclk_s),
     .i2s_ws_s(i2s_ws_s),
@@ -448,6 +451,7 @@ module porthole_core (
     .clk(core_clk),
     .rst_n(dp_rst_n),
     .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .enable(control_enable),
     .gpio_s(gpio_s),
     .i2c_scl_s(i2c_scl_s),

@@ -1,6 +1,7 @@
 module psl_audio_ingress (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic enable,
 
   input  logic i2s_bclk_s,
@@ -24,6 +25,7 @@ module psl_audio_ingress (
   psl_i2s_rx u_receive (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .i2s_bclk_s(i2s_bclk_s),
     .i2s_ws_s(i2s_ws_s),
     .i2s_sd_s(i2s_sd_s),

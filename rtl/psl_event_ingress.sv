@@ -2,6 +2,7 @@ module psl_event_ingress (
   input  logic clk,
   input  logic rst_n,
   input  logic core_rst_n,
+  input  logic scan_en,
   input  logic enable,
 
   input  logic [3:0] gpio_s,
@@ -31,6 +32,7 @@ module psl_event_ingress (
   psl_i2c_monitor u_monitor (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .i2c_scl_s(i2c_scl_s),
     .i2c_sda_s(i2c_sda_s),
     .start(i2c_start),
@@ -44,6 +46,7 @@ module psl_event_ingress (
     .clk(clk),
     .rst_n(rst_n),
     .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .enable(enable),
     .gpio_s(gpio_s),
     .event_mask(event_mask),

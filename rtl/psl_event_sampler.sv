@@ -1,6 +1,7 @@
 module psl_event_sampler (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic core_rst_n,
   input  logic enable,
 
@@ -96,19 +97,10 @@ module psl_event_sampler (
       byte_seen <= 1'b0;
       start_seen <= 1'b0;
       stop_seen <= 1'b0;
-      last_byte <= '0;
-      last_ack <= 1'b0;
       window <= '0;
       phase <= '0;
-      base <= '0;
-      byte_snapshot <= '0;
-      time_snapshot <= '0;
-      snapshot_count <= '0;
       sram_en <= 1'b0;
-      sram_addr <= '0;
-      sram_wdata <= '0;
       desc_push <= 1'b0;
-      desc_data <= '0;
       stat_merged <= 1'b0;
     end else begin
       bist_delay <= {bist_delay[1:0], bist_active};
@@ -137,11 +129,6 @@ module psl_event_sampler (
         stop_seen <= stop_seen | (i2c_enable & i2c_stop);
       end
 
-      if (i2c_enable && i2c_byte_valid) begin
-        last_byte <= i2c_byte_data;
-        last_ack <= i2c_byte_ack;
-      end
-
       if (window != 4'd0) begin
         window <= window - 4'd1;
       end
@@ -155,35 +142,123 @@ module psl_event_sampler (
           if (take) begin
             phase <= 3'd1;
             window <= 4'd15;
-            base <= wr_base[7:0];
-            byte_snapshot <= last_byte;
-            time_snapshot <= cycle_count;
-            sram_addr <= wr_base[7:0];
-            sram_wdata <= {4'd0, last_ack, stop_seen, start_seen, byte_seen, changed, gpio_state};
           end
         end
+        3'd1: phase <= 3'd2;
+        3'd2: phase <= 3'd3;
+        3'd3: phase <= 3'd4;
+        default: phase <= 3'd0;
+      endcase
+    end
+  end
+
+  // the gates also open in reset, because a simulation that starts in reset sees no edge of
+  // rst_n and would leave a closed bank at its random start value
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  // last byte seen on the bus
+  logic byte_load;
+  logic byte_clk;
+
+  assign byte_load = (i2c_enable & i2c_byte_valid) | in_reset;
+
+  psl_clock_gate u_byte_gate (
+    .clk(clk),
+    .enable(byte_load),
+    .scan_en(scan_en),
+    .gclk(byte_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_byte <= '0;
+      last_ack <= 1'b0;
+    end else begin
+      last_byte <= i2c_byte_data;
+      last_ack <= i2c_byte_ack;
+    end
+  end
+
+  // snapshot
+  logic snapshot_clk;
+
+  psl_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(take | in_reset),
+    .scan_en(scan_en),
+    .gclk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+      byte_snapshot <= '0;
+      time_snapshot <= '0;
+    end else begin
+      base <= wr_base[7:0];
+      byte_snapshot <= last_byte;
+      time_snapshot <= cycle_count;
+    end
+  end
+
+  // sram halfwords, the first in the cycle of the snapshot
+  logic halfword_load;
+  logic halfword_clk;
+
+  assign halfword_load = take | (phase == 3'd1) | (phase == 3'd2) | (phase == 3'd3) | in_reset;
+
+  psl_clock_gate u_halfword_gate (
+    .clk(clk),
+    .enable(halfword_load),
+    .scan_en(scan_en),
+    .gclk(halfword_clk)
+  );
+
+  always_ff @(posedge halfword_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_addr <= '0;
+      sram_wdata <= '0;
+    end else begin
+      case (phase)
         3'd1: begin
-          phase <= 3'd2;
           sram_addr <= base + 8'd1;
           sram_wdata <= {8'd0, byte_snapshot};
         end
         3'd2: begin
-          phase <= 3'd3;
           sram_addr <= base + 8'd2;
           sram_wdata <= time_snapshot[15:0];
         end
         3'd3: begin
-          phase <= 3'd4;
           sram_addr <= base + 8'd3;
           sram_wdata <= time_snapshot[31:16];
         end
         default: begin
-          // the descriptor follows the last halfword into the sram
-          phase <= 3'd0;
-          snapshot_count <= snapshot_count + 8'd1;
-          desc_data <= {1'b0, 1'b0, 2'd0, snapshot_count, 6'd2, 1'b0, base};
+          sram_addr <= wr_base[7:0];
+          sram_wdata <= {4'd0, last_ack, stop_seen, start_seen, byte_seen, changed, gpio_state};
         end
       endcase
+    end
+  end
+
+  // the descriptor follows the last halfword into the sram
+  logic descriptor_clk;
+
+  psl_clock_gate u_descriptor_gate (
+    .clk(clk),
+    .enable(phase[2] | in_reset),
+    .scan_en(scan_en),
+    .gclk(descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_count <= '0;
+      desc_data <= '0;
+    end else begin
+      snapshot_count <= snapshot_count + 8'd1;
+      desc_data <= {1'b0, 1'b0, 2'd0, snapshot_count, 6'd2, 1'b0, base};
     end
   end
 

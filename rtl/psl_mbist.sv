@@ -1,6 +1,7 @@
 module psl_mbist (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic enable,
   input  logic sched_idle,
 
@@ -51,6 +52,22 @@ module psl_mbist (
   logic aborted;
   logic error;
 
+  // the whole controller is clocked only while a test is requested or runs, and for the edge
+  // after it returns to IDLE, which ingress_close still marks. wait_count now holds in IDLE
+  // instead of counting, and CLOSE clears it before it is read. The gate also opens in reset,
+  // because a simulation that starts in reset sees no edge of rst_n.
+  logic bank_load;
+  logic bank_clk;
+
+  assign bank_load = enable | (state != IDLE) | ingress_close | ~rst_n;
+
+  psl_clock_gate u_gate (
+    .clk(clk),
+    .enable(bank_load),
+    .scan_en(scan_en),
+    .gclk(bank_clk)
+  );
+
   // march position
   logic port_swap;
   logic background;
@@ -76,7 +93,7 @@ module psl_mbist (
   assign element_end = address_end && (!two_ops || second_op);
   assign march_end = element_end && element == LAST_ELEMENT && background && port_swap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_swap <= 1'b0;
       background <= 1'b0;
@@ -110,7 +127,7 @@ module psl_mbist (
   end
 
   // sequence around the march
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= '0;
@@ -190,7 +207,7 @@ module psl_mbist (
   // status and datapath control
   // The datapath reset is held across both bist_en edges, so no functional enable reaches a macro
   // next to an edge, including the upstream writer, which has no ingress gate.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       ingress_close <= 1'b0;
       dp_reset_req <= 1'b0;
@@ -222,7 +239,7 @@ module psl_mbist (
 
   assign use_a = op_write ^ port_swap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_write <= 1'b0;
       a_read <= 1'b0;
@@ -262,7 +279,7 @@ module psl_mbist (
   logic expect_2;
   logic [5:0] mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_1 <= '0;
       read_2 <= '0;
@@ -280,7 +297,7 @@ module psl_mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= '0;
     end else begin
@@ -295,7 +312,7 @@ module psl_mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       error <= 1'b0;
     end else if (state == IDLE) begin

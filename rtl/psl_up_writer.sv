@@ -6,6 +6,7 @@ module psl_up_writer
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // words from the deframer, {start, end, good, data}
   output logic in_en,
@@ -288,18 +289,38 @@ module psl_up_writer
   // committed frames
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_entries <= '0;
       frame_head <= '0;
       frame_tail <= '0;
       eth_release <= '0;
     end else begin
       if (frame_push) begin
-        frame_entries[frame_tail[FW-1:0]] <= {eth_commit[8:0], frame_sum + 12'(packet_bytes)};
         frame_tail <= frame_tail + 1'b1;
       end
       if (frame_pop) begin
         frame_head <= frame_head + 1'b1;
         eth_release <= eth_release + 10'((frame_bytes + 12'd3) >> 2);
+      end
+    end
+  end
+
+  // frame list entries, each clocked only when written. The gate takes frame_push through the
+  // upstream link FIFO's read multiplexer unregistered, because the transmit reader may take an
+  // entry in the cycle after its push.
+  for (genvar i = 0; i < FRAMES; i++) begin : g_frame
+    logic entry_clk;
+
+    psl_clock_gate u_gate (
+      .clk(clk),
+      .enable(frame_push & (frame_tail[FW-1:0] == FW'(i))),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_entries[i] <= '0;
+      end else begin
+        frame_entries[i] <= {eth_commit[8:0], frame_sum + 12'(packet_bytes)};
       end
     end
   end

@@ -93,6 +93,7 @@ module psl_upstream (
   psl_up_writer u_writer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_en(link_rd_en),
     .in_data(link_rd_data),
     .in_empty(link_rd_empty),
