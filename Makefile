@@ -15,7 +15,7 @@ PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
-.PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions pad-currents
+.PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions pad-currents core-power clock-report
 .PHONY: mutant-proofs atpg test-atpg test-scripts read-paths
 
 all: place
@@ -71,6 +71,10 @@ scan-shift-final: $(FINAL)/porthole.def $(FINAL_CHAINS)
 	$(PYTHON) scripts/scan_shift_sim.py --def $(FINAL)/porthole.def \
 	    --chains $(FINAL_CHAINS) --build build/scan_shift_final
 
+# registers gated and free by clock, clock gates and tree buffers of the final layout
+clock-report: $(FINAL)/porthole.def
+	$(PYTHON) scripts/clock_report.py --def $(FINAL)/porthole.def
+
 # core and link clock trunks on their width and spacing rule
 trunks: $(FINAL)/porthole.def
 	$(PYTHON) flow/check_trunks.py --def $(FINAL)/porthole.def
@@ -90,6 +94,10 @@ IR_RUN ?= $(SIGNOFF_OUT)/porthole
 
 em:
 	$(PYTHON) scripts/check_em.py --ir $(IR_RUN)/ir --write build/power
+
+# core power at the workload, typical corner, against 85% of release 1.4's
+core-power:
+	$(PYTHON) scripts/core_power.py --report $(IR_RUN)/report.json
 
 # ir drop and electromigration maps, with small copies for doc/
 power-maps:

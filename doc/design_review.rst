@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, and again lat
 reading of the plan. Rows T1 to T14 come from a third reading, of the routed chip and its
 scripts, T15 and T16 from the record of release 1.0, T17 from a known weakness of release
 1.1, and T18 to T21 from the stuck-at patterns of release 1.3 (run atpg-1). R10 comes from a
-reading of the plan for the memory bypass of release 1.4. Each row gives the
+reading of the plan for the memory bypass of release 1.4, and R11 to R13 from a reading of the
+plan for the power recovery revision, release 2.0. Each row gives the
 failing case, its severity, the fix now in the design (or the reason for none) and the test or
 run that covers it.
 Bench runs are named by their ``+test=`` argument.
@@ -106,6 +107,38 @@ Bench runs are named by their ``+test=`` argument.
      - run atpg-2 (``runs/atpg-2.rst``), group ``sram outputs`` of ``lost.txt`` (640 classes);
        ``make bist-dout``, 20 DOUT nets of both ports and all three macro types held at 0 and
        at 1 in the ``bist`` run of the final netlist, each failing the BIST
+   * - R11
+     - The plan's gated banks (configuration, status counters, BIST, capture registers,
+       samplers, about 844 registers) recover about 2.5 mW, 9.5% of the core's 26.4 mW,
+       against a 20% goal. The flop storage of the link, upstream transmit, video, RMII and
+       upstream FIFOs (about 1,270 registers written in a few percent of cycles) was left off.
+     - high
+     - The FIFO storage leads the candidate list, each bank's duty is measured in the workload
+       run and its saving taken from release 1.4's power per instance, and the goal is 85% of
+       release 1.4's core power. The estimate put a holding register at 4.9 uW, twice the
+       plan's figure, and gave 15.9 mW for all banks (60%).
+     - run power-1 (``runs/power-1.rst``); the sign-off's power check on the routed revision
+       and ``make core-power``
+   * - R12
+     - The locked core goal is release 1.4's outline. A 52% core that counts the bypass, the
+       spare kits and the new gates needs more than the goal if only the hold-mux registers of
+       the plan's banks are gated.
+     - medium
+     - The estimate counted every addition before the RTL. Gating the FIFO storage removes
+       about 23,000 um2 of hold logic, so the floorplan generator's 52% core is smaller than
+       the goal, and the generator stops if it is not.
+     - ``flow/floorplan.py`` (core against the goal), ``make check-targets`` and the sign-off's
+       ``goals``
+   * - R13
+     - With the bypass inserted before placement, hold repair puts delay cells between the fold's
+       taps and the SRAM pins, and a tap left in front of them returns those cells to the SRAMs'
+       shadow (about 0.4 points of coverage).
+     - medium
+     - After the last hold repair the eco stage moves each fold input onto its macro pin's own
+       net, behind a buffer at the pin, and routes the moved nets again. The floorplan and scan
+       check fails where a fold input is off that net.
+     - ``make check-targets-final``; ``tests/scripts`` holds a fold input left in front of a
+       delay cell, which fails the check; run atpg-3's classes by cause beside atpg-2's
    * - S1
      - On a 20-bit link with no valid or end signal, the receiver cannot find the end of a
        cut fragment: a length in the header is wrong after a cut, and raw pixel data can

@@ -38,6 +38,7 @@ run check-targets make --no-print-directory check-targets-final
 run test-scripts make --no-print-directory test-scripts
 run scan-shift make --no-print-directory scan-shift-final
 run trunks make --no-print-directory trunks
+run clock-report make --no-print-directory clock-report
 run x-after-reset make --no-print-directory x-after-reset
 run depth-check make --no-print-directory depth-check
 run report-route make --no-print-directory report_route
@@ -71,6 +72,9 @@ esac
 # and each memory port's read path on them
 run pattern-sdf make --no-print-directory pattern-sdf
 run read-paths make --no-print-directory read-paths
+
+# core power against 85% of release 1.4's
+run core-power make --no-print-directory core-power
 
 # electromigration and the drop maps read the command's supply currents
 run em make --no-print-directory em
