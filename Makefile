@@ -16,7 +16,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
 .PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions pad-currents core-power clock-report
-.PHONY: mutant-proofs atpg test-atpg test-scripts read-paths
+.PHONY: mutant-proofs atpg test-atpg test-scripts read-paths gating-paths
 
 all: place
 
@@ -194,6 +194,19 @@ read-paths: $(READ_PATHS_NETLIST)
 SIGNOFF_FLAGS ?=
 signoff:
 	bash scripts/signoff.sh $(SIGNOFF_FLAGS)
+
+# setup and hold of every clock gate's enable, slow and fast corner in each mode, on the final
+# netlist with the sign-off's parasitics
+GATING_OUT ?= build/gating_paths
+gating-paths: $(READ_PATHS_NETLIST)
+	mkdir -p $(GATING_OUT)
+	for mode in func shift bist; do for corner in slow fast; do \
+	    spef=$$(ls $(dir $(READ_PATHS_SPEF))$${corner}_*.spef); \
+	    MODE=$$mode CORNER=$$corner NETLIST=$(READ_PATHS_NETLIST) SPEF=$$spef OUT=$(GATING_OUT)/$$mode.$$corner.txt \
+	        sta -no_init -exit -threads 4 scripts/gating_paths.tcl > $(GATING_OUT)/$$mode.$$corner.log 2>&1 \
+	        || { tail -20 $(GATING_OUT)/$$mode.$$corner.log; exit 1; }; \
+	    cat $(GATING_OUT)/$$mode.$$corner.txt; \
+	done; done
 
 # release 1.4 rebuilt from its commit and checked by hash
 .PHONY: release-1.4

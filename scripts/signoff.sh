@@ -72,6 +72,7 @@ esac
 # and each memory port's read path on them
 run pattern-sdf make --no-print-directory pattern-sdf
 run read-paths make --no-print-directory read-paths
+run gating-paths make --no-print-directory gating-paths
 
 # core power against 85% of release 1.4's
 run core-power make --no-print-directory core-power
