@@ -3,13 +3,69 @@ Integration notes
 
 ``porthole`` is handed over as one flat die: a ring of 90 pads around a core that holds the
 logic, six SRAMs and a free square for the process monitor and temperature sensor. Nothing
-inside the die is a separate block for integration. The figures in these notes come from run
-route-5, the layout of release 1.1, built from the frozen RTL, unless another run is named.
-Release 1.2 (run eco-1) changes that layout by a functional ECO, and release 1.3 is that layout
-with production stuck-at patterns (run atpg-1). Release 1.4 (run eco-2) adds a bypass of the
-SRAMs' read data for scan test to release 1.2's layout, with new patterns (run atpg-2). The next
-two sections say what each ECO changes, and the chapters Test mode, Scan test protocol and
-Stuck-at patterns describe the test. Coordinates are in microns with the die's lower left corner at the origin.
+inside the die is a separate block for integration. The figures in these notes come from
+release 2.0, the layout of run route-6, and from release 2.0's sign-off run on it, unless
+another run is named. Release 2.0 is a new revision of every layer on release 1.4's die, pads
+and pad order, built to lower the core's power. The next sections say what each release changed
+for integration, and the chapters Test mode, Scan test protocol and Stuck-at patterns describe
+the test. Coordinates are in microns with the die's lower left corner at the origin.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 clocks 4,851 of the 6,724 registers through 181 clock gates instead of hold logic,
+which brings the core's power at the workload from 26.461 mW to 15.913 mW at the typical corner
+(estimates). The RMII transmit fix of release 1.2 is part of the RTL, the memory bypass of release
+1.4 is inserted by the scan step before placement, the floorplan places the spare kits, and the
+core is sized again for 52% utilization (``runs/route-6.rst``). Function at the ports does not
+change: the testbench of release 1.4 runs unchanged on the new RTL and netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0 against release 1.4
+   * - pins, pad cells, bond pads, die outline
+     - unchanged: the same 72 signal ports and four supplies on the same bond pads
+   * - pad order
+     - unchanged: ``make pad-order`` writes ``doc/pad_order.rst`` from route-6's final DEF with
+       every pad, cell and bond pad centre as before, and only the header's source changes
+   * - chip LEF
+     - byte for byte release 1.4's (sha256 bc819d91a7f43dce): the outline is the die, the pins
+       are on the bond pads and the obstructions cover the die, so the moved core does not show
+   * - core outline
+     - 1,951.20 x 1,254.96 um at (384.00, 729.54) against 1,951.20 x 1,273.86 um at (384.00,
+       721.98); the keep-out square moves with the north-west corner (Keep-out)
+   * - supply grid
+     - the core ring and stripes follow the new core edge; the pad straps and the 27 feed points
+       are unchanged
+   * - placement, clock tree, routing
+     - new layout; 181 clock gates stand in the tree as nodes, 1,405 tree buffers and inverters
+   * - logic
+     - 20,667 cells after synthesis against 24,488; the 320 bypass muxes and 150 fold gates, 402
+       tap buffers at the SRAM pins and 18 spare kits (216 cells, ``spare_kNN_*``) are placed with
+       the rest
+   * - function and memory test
+     - unchanged at the ports; bench, gate-level bench and BIST pass on the final netlist
+   * - timing
+     - every mode and corner met; worst setup +0.486 ns (func and bist, slow) against +0.710 ns,
+       worst hold +0.050 ns (shift, fast) against +0.052 ns; every clock gate's enable met
+   * - power at the workload (estimates)
+     - 49.784 mW at the typical corner against 60.335 mW, 60.528 mW at the fast corner against
+       73.4 mW; the pads' own power is unchanged (33.870 and 41.100 mW)
+   * - scan
+     - eight chains of 167 to 1,111 flops, with the link domain on chain 1 and chain 4 in the
+       core domain; release 1.4's patterns do not fit
+   * - stuck-at patterns
+     - new (run atpg-3): 1,003 patterns, STIL sha256
+       747fe0b88ce58d993db9b6aa924c5b0d54d94ffb8f11f9b2712061519aa50c1f, 98.200% test coverage
+   * - views
+     - netlists, timing models, SPEF, GDS and written SDC new, each read back (46 of 46)
+   * - constraints
+     - unchanged
+
+Release 1.4 rebuilds from its release commit with ``make release-1.4``, which checks its final
+DEFs and run atpg-2's STIL against their recorded hashes (``runs/rebuild-1.4.rst``).
 
 Changes in release 1.4
 ----------------------
@@ -51,8 +107,8 @@ its place, orientation and size, and only the nets whose pins changed were route
    * - constraints
      - unchanged
 
-Release 1.2's configuration (``signoff/porthole_eco.toml``) still builds and checks release 1.2
-(``make signoff-1.2``), and ``make patterns-1.3`` makes release 1.3's patterns again.
+Release 1.4's configuration (``signoff/porthole_dft.toml``) and its ECO scripts stay with its
+release commit ``1c9af4a``, from which ``make release-1.4`` rebuilds it.
 
 Changes in release 1.2
 ----------------------
@@ -92,9 +148,9 @@ keeps its place, and only the nets whose pins changed were routed again.
    * - constraints
      - unchanged
 
-Release 1.1's sign-off configuration (``signoff/porthole.toml``) still builds and checks release
-1.1. Its bench now holds ``reset_rmii_window``, which release 1.1 fails on its RTL and netlists,
-and ``signoff/pending`` lists that as release 1.1's erratum.
+Release 1.1's configuration of that time (``signoff/porthole.toml`` at ``1c9af4a``, now release
+2.0's name) built and checked release 1.1, whose bench fails ``reset_rmii_window`` on its RTL
+and netlists, listed then as release 1.1's erratum.
 
 Outline
 -------
@@ -121,15 +177,17 @@ Outline
      - 6 to 31 outside the core edge
      - two 10 um wires, VSS inside and VDD outside
    * - core
-     - (384.00, 721.98) to (2,335.20, 1,995.84), 1,951.20 x 1,273.86
-     - 2,485,556 um2, fixed at RTL freeze
+     - (384.00, 729.54) to (2,335.20, 1,984.50), 1,951.20 x 1,254.96
+     - 2,448,678 um2, sized at release 2.0's RTL freeze
    * - keep-out
-     - (384.00, 1,745.84) to (634.00, 1,995.84)
+     - (384.00, 1,734.50) to (634.00, 1,984.50)
      - the core's north-west corner, 250 x 250 um
 
-The Floorplan document derives the die and the core. The frozen netlist's 24,434 standard
-cells, counted at their size after scan, and the six SRAMs fill 51.84% of the core less the
-keep-out.
+The Floorplan document derives the die, and the Layout document (section Core) the core of
+release 2.0. Its 20,595 standard cells after scan, counted at their size after scan, the 510
+cells of the memory bypass, 18 spare kits and the six SRAMs fill 51.88% of the core less the
+keep-out at the floorplan. Releases 1.0 to 1.4 had a core of 1,951.20 x 1,273.86 um at
+(384.00, 721.98).
 
 Pads and supplies
 -----------------
@@ -276,7 +334,7 @@ from their clock muxes through chains of buffers to the pads, not from the tree'
 budgets are in the Interface document (Pin timing).
 
 The trunks of ``core_clk`` and ``link_clk``, from the pad to the first buffer, are routed on
-Metal4 and Metal5 at twice the minimum width and spacing (406 um and 424 um of wire).
+Metal4 and Metal5 at twice the minimum width and spacing (417.1 um and 431.5 um of wire).
 
 Reset sequence
 --------------
@@ -325,21 +383,24 @@ In normal operation ``test_mode`` and ``scan_en`` are held low. With ``test_mode
 mux in front of every domain selects the ``core_clk`` pad, the divider is bypassed, every reset
 synchronizer passes ``rst_n`` straight through and the soft resets are held off. The forwarded
 clock pins then carry ``core_clk``. ``scan_en`` selects shift, and the clock gates take their
-test enable from it.
+test enable from it, so that every gated register shifts.
 
-From release 1.4, ``test_mode`` also switches the bypass of the SRAMs' read data. Each of the
+``test_mode`` also switches the bypass of the SRAMs' read data. Each of the
 320 read-data registers has a 2:1 mux in front of it. With ``test_mode`` low it passes the
 SRAM's DOUT, and with ``test_mode`` high it passes one bit of an XOR fold of the same port's
-input nets: the enables, addresses, write data and BIST pins that logic drives, tapped at the
-SRAM pins behind the hold delay cells. Each such net feeds exactly one fold bit of its port, at
-most four nets a bit. Tied pins and clocks stay out. No capture register reads an SRAM in test mode, so the
-patterns never depend on the SRAMs' contents.
-``build/dft/layout/fold.tsv`` lists the fold.
+input nets: the enables, addresses, write data and BIST pins that logic drives, each observed
+on the net of its macro pin. Each such net feeds exactly one fold bit of its port, at most four
+nets a bit. Tied pins and clocks stay out. No capture register reads an SRAM in test mode, so
+the patterns never depend on the SRAMs' contents. The scan step writes the fold as
+``build/flow/scan/fold.tsv``. A capture register loads only in a cycle that its bank's clock
+gate enables, from a register of the port's read enable, which the patterns load like any
+other.
 
 Every flop is a scan flop in one of eight chains, each within one clock domain. The chains
-shift at 25 MHz, and the longest needs 1,109 shift cycles (44.4 us) for one load.
+shift at 25 MHz, and the longest needs 1,111 shift cycles (44.4 us) for one load. Against release
+1.4 the link domain moved from chain 4 to chain 1.
 
-.. list-table:: Scan chains of release 1.2 (run eco-1; release 1.1 had 1,108 flops in chains 0 and 5)
+.. list-table:: Scan chains of release 2.0 (run route-6)
    :header-rows: 1
 
    * - chain
@@ -349,17 +410,17 @@ shift at 25 MHz, and the longest needs 1,109 shift cycles (44.4 us) for one load
      - scan out
    * - 0
      - core
-     - 1,109
+     - 1,111
      - ``cam_data[0]``
      - ``link_txd[0]``
    * - 1
-     - core
-     - 1,108
+     - link
+     - 167
      - ``cam_data[1]``
      - ``link_txd[1]``
    * - 2
      - core
-     - 1,108
+     - 1,111
      - ``cam_data[2]``
      - ``link_txd[2]``
    * - 3
@@ -368,13 +429,13 @@ shift at 25 MHz, and the longest needs 1,109 shift cycles (44.4 us) for one load
      - ``cam_data[3]``
      - ``link_txd[3]``
    * - 4
-     - link
-     - 167
+     - core
+     - 1,111
      - ``cam_data[4]``
      - ``link_txd[4]``
    * - 5
      - core
-     - 1,109
+     - 1,111
      - ``cam_data[5]``
      - ``link_txd[5]``
    * - 6
@@ -384,7 +445,7 @@ shift at 25 MHz, and the longest needs 1,109 shift cycles (44.4 us) for one load
      - ``link_txd[6]``
    * - 7
      - core
-     - 1,109
+     - 1,111
      - ``cam_data[7]``
      - ``link_txd[7]``
 
@@ -439,45 +500,46 @@ Stuck-at patterns
 -----------------
 
 ``make atpg`` runs the project's own pattern generator (``atpg/``) on the routed netlist of
-release 1.4, as the sign-off writes it from the final DEF, with the chains from the scan stage's
+release 2.0, as the flow writes it from the final DEF, with the chains from the scan stage's
 record and the protocol above, at 8 threads and seed 1. It writes the patterns as STIL (IEEE
 1450) in ``build/atpg/run/porthole.stil``, which is built, not committed, and the same file
-every run: 19,515,828 bytes with the SHA-256
-3fdec24c0ccccbba4f2f1f6695a7b9a7ee5278000352d59ae6d56bfed8256465 in run atpg-2. The first two
-patterns flush every chain with 0011 and with its complement. Run atpg-2 made 973 patterns: 2
-for the chain test, 964 capture patterns and 7 reset patterns, 1,081,143 tester cycles or
-43.2 ms at 25 MHz. Release 1.3's STIL (run atpg-1, SHA-256 32da35bd...bd67eeac, ``make
-patterns-1.3``) fits release 1.2's netlist only.
+every run: 20,137,507 bytes with the SHA-256
+747fe0b88ce58d993db9b6aa924c5b0d54d94ffb8f11f9b2712061519aa50c1f in run atpg-3. The first two
+patterns flush every chain with 0011 and with its complement. Run atpg-3 made 1,003 patterns: 2
+for the chain test, 992 capture patterns and 9 reset patterns, 1,116,451 tester cycles or
+44.7 ms at 25 MHz. Release 1.4's STIL (run atpg-2, SHA-256 3fdec24c...d8256465, ``make
+release-1.4``) fits release 1.4's netlist only.
 
 The fault model is stuck-at 0 and 1 on every pin of every logic cell of the routed netlist, the
 pad cells taken as buffers. Fill, pad-ring fillers, corner cells, bond pads, antenna diodes,
 supply pads and the SRAMs' own pins are left out and counted. The SRAMs are tested by the
 memory BIST.
 
-.. list-table:: Stuck-at faults of release 1.4, run atpg-2 (collapsed classes, all faults in brackets)
+.. list-table:: Stuck-at faults of release 2.0, run atpg-3 (collapsed classes, all faults in brackets)
    :header-rows: 1
 
    * - class
      - faults
    * - detected by the chain test, capture and reset patterns
-     - 148,865 (231,872)
+     - 137,937 (208,213)
    * - undetectable: tied, unused and redundant
-     - 5,475 (6,691)
+     - 4,305 (5,287)
    * - ATPG-untestable: in an SRAM's shadow and blocked by the protocol
-     - 2,360 (2,776)
-   * - not detected: scan enable faults that the chain test can't see
-     - 36 (39)
+     - 2,465 (3,024)
+   * - not detected: scan enable faults that the chain test can't see, and one aborted
+     - 64 (64)
    * - all
-     - 156,736 (241,378)
+     - 144,771 (216,588)
 
-Test coverage, detected faults over all faults less the undetectable, is 98.416% (98.801% of
-all faults), and fault coverage 94.978%. No fault was aborted. Release 1.4's target is 99.0%, so
-it is not met. Not covered by the patterns are the tie cells of the SRAM pins that the fold
-leaves out (812 classes), the DOUT nets (640), which only the deselected mux input reads in
-test mode and which the memory BIST tests, the muxes' selects and the ``test_mode`` tree (734),
-whose stuck-at 0 selects the unknown read data and whose stuck-at 1 equals the held value, and
-release 1.3's smaller groups. ``runs/atpg-2.rst`` lists each group with its cause and the change
-that would recover it, beside run atpg-1's. Transition-delay (at-speed) patterns are not made.
+Test coverage, detected faults over all faults less the undetectable, is 98.200% (98.539% of
+all faults), and fault coverage 95.279%. One class was aborted. The target is 99.0%, so it is
+not met (release 1.4 reached 98.416%). Not covered by the patterns are the tie cells of the SRAM
+pins that the fold leaves out, the DOUT nets (640 classes), which only the deselected mux input
+reads in test mode and which the memory BIST tests, the muxes' selects and the ``test_mode``
+tree, whose stuck-at 0 selects the unknown read data and whose stuck-at 1 equals the held
+value, and the buffers of the BIST write data that the fold does not observe.
+``runs/atpg-3.rst`` lists each group with its cause and the change that would recover it,
+beside run atpg-2's. Transition-delay (at-speed) patterns are not made.
 
 ``make signoff`` checks the patterns as the STIL holds them. It reads the STIL back and simulates
 every pattern on the routed netlist with the kit's cell models, loaded and unloaded through the
@@ -485,8 +547,8 @@ chains, and every expected bit must match; a copy with one expected bit flipped 
 alone. It forces 200 detected faults, drawn at random, into that simulation, where the patterns
 must fail at the points the generator names, proves every redundant fault equal to the good
 netlist with the equivalence checker, and simulates a sample of the patterns at 25 MHz on the
-SDF of the sign-off's parasitics at the slow and the fast corner. ``runs/atpg-2.rst`` gives the
-results, and ``runs/atpg-1.rst`` those of release 1.3.
+SDF of the sign-off's parasitics at the slow and the fast corner. ``runs/atpg-3.rst`` gives the
+results, and ``runs/atpg-2.rst`` and ``runs/atpg-1.rst`` those of releases 1.4 and 1.3.
 
 Memory test
 -----------
@@ -503,20 +565,22 @@ In the testbench's ``bist`` run, started in mid-workload, pass showed on ``gpio[
 after the 40th ``spi_sck`` edge of the write (route-3's sign-off logs). The ``bist_fault`` run
 starts the test the same way with one read bit of the audio SRAM held at 1, and expects fail on
 ``gpio[2]`` and no pass on ``gpio[3]``. In release 1.1's sign-off both runs passed on the RTL
-and on the routed netlist of route-5, from four start states each (``gatesim`` 24 of 24). The
+and on the routed netlist of route-5, from four start states each (``gatesim`` 24 of 24), and
+in release 2.0's sign-off run they passed again on route-6's netlist (24 of 24). The
 ``bist`` timing mode (``constraints/porthole_bist.sdc``) times the test paths at the functional
 clock.
 
-From release 1.4 the read data reach their registers through the bypass muxes, which the low
-``test_mode`` of the memory test keeps on DOUT. ``make bist-dout`` holds 20 DOUT nets of both
+The read data reach their registers through the bypass muxes, which the low ``test_mode`` of
+the memory test keeps on DOUT, and through the capture banks' clock gates, which the BIST's
+reads open. ``make bist-dout`` holds 20 DOUT nets of both
 ports and all three SRAM types, drawn with seed 1, at 0 and then at 1 during the memory test of
 the ``bist`` run on the final netlist, and each of the 40 runs must end with fail on
-``gpio[2]`` (``runs/atpg-2.rst``). The patterns do not test these nets.
+``gpio[2]`` (``runs/atpg-3.rst``: 40 of 40). The patterns do not test these nets.
 
 Keep-out for the process monitor and temperature sensor
 --------------------------------------------------------
 
-The square from (384.00, 1,745.84) to (634.00, 1,995.84) is held free for the process monitor
+The square from (384.00, 1,734.50) to (634.00, 1,984.50) is held free for the process monitor
 and temperature sensor of the automotive grade. Its west and north edges are the core edges,
 with the core ring outside them. Its east edge faces the 40 um halo of the Ethernet queue, and
 standard-cell rows lie south of it.
@@ -524,8 +588,9 @@ standard-cell rows lie south of it.
 The floorplan makes the square a hard placement blockage and a routing obstruction on Metal1 to
 Metal5, and cuts the cell rows at its east edge, so no cell, fill or Metal1 follow-pin
 enters it. The final layout of route-3 had no signal wire and no shape on Metal1 to Metal5
-inside it. route-4 and route-5 keep the same floorplan and blockages. The netlist has no port
-or net for the monitor or the sensor.
+inside it, and ``make check-targets-final`` finds no cell inside it in route-6. Release 2.0
+moves the square 11.34 um down with the core's north-west corner. The netlist has no port or
+net for the monitor or the sensor.
 
 Only the core grid's top-metal stripes cross the square, 4 um wide at 90 um per net.
 
@@ -537,10 +602,10 @@ Only the core grid's top-metal stripes cross the square, 4 um wide at 90 um per 
      - TopMetal2, horizontal (y)
    * - VDD
      - 449, 539, 629
-     - 1,776.98, 1,866.98, 1,956.98
+     - 1,784.54, 1,874.54, 1,964.54
    * - VSS
      - 404, 494, 584
-     - 1,821.98, 1,911.98
+     - 1,739.54, 1,829.54, 1,919.54
 
 TopVia2 arrays join the stripes of one net where they cross. Nothing below TopMetal1 is
 connected to them inside the square, because it holds no rows. A block placed there reaches VDD
@@ -558,7 +623,7 @@ typical corner (1.20 V, 25 C). A second run of its power and drop checks takes t
 (1.32 V, -40 C), where the switching current is highest. All figures are estimates, with the
 SRAMs as abstract views.
 
-.. list-table:: Power and supply of run route-5 at 1.25 times the workload
+.. list-table:: Power and supply of release 2.0 (route-6), at 1.25 times the workload unless noted
    :header-rows: 1
 
    * - figure
@@ -566,36 +631,40 @@ SRAMs as abstract views.
      - fast corner
      - limit
    * - power, whole chip, at the workload
-     - 60.29 mW
-     - 73.34 mW
+     - 49.784 mW (release 1.4: 60.335 mW)
+     - 60.528 mW (release 1.4: 73.4 mW)
      -
    * - power in the pads, at the workload
-     - 33.87 mW
-     - 41.10 mW
+     - 33.870 mW
+     - 41.100 mW
+     -
+   * - core power, at the workload
+     - 15.913 mW (release 1.4: 26.461 mW)
+     - 19.428 mW
      -
    * - core current carried by the grid
-     - 27.5 mA
-     - 30.5 mA
+     - 16.58 mA
+     - 18.40 mA
      -
    * - current of one core supply pad, largest (VSS, east)
-     - 9.27 mA
-     - 10.28 mA
+     - 4.79 mA
+     - 5.32 mA
      -
    * - static drop, VDD
-     - 2.59 mV (0.22%)
-     - 2.86 mV (0.22%)
+     - 1.77 mV (0.148%)
+     - 1.95 mV (0.147%)
      - 2% of the supply per rail
    * - static drop, VSS
-     - 2.83 mV (0.24%)
-     - 3.13 mV (0.24%)
+     - 2.13 mV (0.178%)
+     - 2.36 mV (0.179%)
      - 2% of the supply per rail
    * - worst supply wire or via, VDD and VSS
-     - 0.26 and 0.33 of half the LEF limit
-     - 0.28 and 0.37 of half the LEF limit
+     - 0.247 and 0.225 of half the LEF limit
+     - 0.274 and 0.253 of half the LEF limit
      - below 1
 
 The core current enters through the two or three straps of each core supply pad, from
-3.5 mA to 9.3 mA per pad at 1.25 times at the typical corner and 3.9 mA to 10.3 mA at the fast
+2.0 mA to 4.8 mA per pad at 1.25 times at the typical corner and 2.3 mA to 5.3 mA at the fast
 corner. The drop is measured from the feed points on the pad straps. The pad cells, bond wires
 and package lie outside it, so their drop adds to the figure above within the same 2% budget.
 The pads draw their power from the I/O ring, which is not analysed. The Power integrity document
@@ -627,8 +696,8 @@ Hand-off views
      - the constraints of ``func``, ``shift`` and ``bist`` as the timer writes them
 
 Each view is read back once by the tool that takes it, and ``make views`` fails when a
-read-back fails. The results for release 1.4 (run eco-2), in ``build/views/readback.txt`` of the
-clean-checkout ``make signoff`` that ``runs/release-1.4.rst`` records:
+read-back fails. The results for release 2.0 (run route-6), in ``build/views/readback.txt`` of
+release 2.0's sign-off run, where all 46 read-back checks passed:
 
 .. list-table::
    :header-rows: 1
@@ -638,13 +707,13 @@ clean-checkout ``make signoff`` that ``runs/release-1.4.rst`` records:
      - result
    * - LEF and netlists
      - the router, into a new database
-     - the netlist without physical cells links 33,144 cells and the one with them 121,084,
+     - the netlist without physical cells links 29,471 cells and the one with them 114,080,
        as many as the DEF holds; 72 signal ports, and 76 LEF pins (the 72 ports on their bond
        pads and the four supplies); the outline equals the die; obstructions on Metal1 to
        TopMetal2
    * - SPEF
      - the timer, on the flat netlist
-     - every driver annotated at all three corners, apart from the 430 open outputs of the
+     - every driver annotated at all three corners, apart from the 180 open outputs of the
        spare cells, which have no net
    * - Liberty models
      - the timer, at nine sample ports against the flat netlist
@@ -653,9 +722,13 @@ clean-checkout ``make signoff`` that ``runs/release-1.4.rst`` records:
      - the timer
      - the same worst setup and hold as the source constraints within 1 ps, in each mode
 
-Against release 1.2 the netlists, timing models, SPEF and GDS are new. The chip LEF is byte for
-byte release 1.2's (both written in the same checkout, sha256 bc819d91a7f43dce), and the pad
-order is the same, so the package, the bonding diagram and the abstract stand.
+Against release 1.4 the netlists, timing models, SPEF, GDS and written SDC are new. The chip LEF
+is byte for byte release 1.4's: ``build/views/porthole.lef`` was compared with the LEF that
+``make views`` wrote from release 1.4's database in the same working folder
+(``build/views_dft``), whose sha256 bc819d91a7f43dce is the one recorded for release 1.4 and
+release 1.2. The rebuilt release 1.4 in ``build/release-1.4`` has no views to compare. The pad
+order is the same, so the package, the bonding diagram and the abstract stand, while the core
+inside the die has moved (Outline).
 
 The SPEF files come from the kit's one calibrated extraction rule set, at nominal for the
 typical corner and with wire capacitance scaled by 1.12 for the slow corner and 0.88 for the
@@ -674,12 +747,18 @@ names in ``doc/fast/``).
 Sign-off
 --------
 
+Release 2.0 is being signed off. Its sign-off run on route-6's layout passed 29 checks and
+failed ``record`` only on the four recorded figures that the revision changes by design (power,
+setup slack, synthesized cells and excepted endpoints), and its own checks passed. The
+clean-checkout ``make signoff`` and the release run are recorded in ``runs/release-2.0.rst``.
+
 The chip is signed off at release 1.4. From a clean checkout of commit 1c9af4a, ``make
 signoff`` built release 1.1's and release 1.2's layouts byte for byte, made the bypass ECO on
 release 1.2's and ended in SIGNOFF PASS with 30 checks passed on release 1.4, ``frozen``
 against release 1.2's final DEF among them, and every own check of a target passed (28 of 28).
 ``signoff run signoff/porthole_dft.toml --release`` on that layout then ended in SIGNOFF PASS
-with 31 checks passed and none open. ``runs/release-1.4.rst`` has both runs' check lines.
+with 31 checks passed and none open. ``runs/release-1.4.rst`` has both runs' check lines, and
+``make release-1.4`` rebuilds it (``runs/rebuild-1.4.rst``).
 
 Release 1.3 was signed off on release 1.2's configuration (``runs/release-1.3.rst``), and release
 1.2 from a clean checkout of commit f771d90 (``runs/release-1.2.rst``). In release 1.4's
@@ -700,6 +779,6 @@ supplies).
 Beyond the sign-off: the kit's recommended rule Pad.fR (7 um of metal leaving a bond pad) marks
 1,044 places where a bond pad meets its I/O cell, which the sign-off does not count; power,
 drop and current are estimates on abstract SRAM views, at the typical and fast corners; the pad
-ring's own supply currents are not analysed; the stuck-at patterns reach 98.416% test
-coverage, below release 1.4's 99.0% target, and no transition-delay patterns are made; and a link reset within about 6 ns of the PHY's first sample of TX_EN can send a
+ring's own supply currents are not analysed; the stuck-at patterns of release 2.0 reach 98.200%
+test coverage, below the 99.0% target, and no transition-delay patterns are made; and a link reset within about 6 ns of the PHY's first sample of TX_EN can send a
 frame again after a preamble stub (``eco/README.rst``).

@@ -5,10 +5,84 @@ The placed chip is taken to a routed database and a GDS in six stages of ``tools
 reading the database of the one before: ``cts``, ``global_route``, ``detail_route``, ``final``,
 ``gds`` and ``report_route``. Every stage from the clock tree on times the slow (1.08 V, 125 C)
 and fast (1.32 V, -40 C) corners together, with the SRAMs' and pads' own views at both. The
-figures below are those of run route-2 (``runs/route-2.rst``), and a picture of the routed chip
-is ``runs/route-2.png``. Release 1.2 changes release 1.1's routed database by a functional ECO,
-and release 1.4 adds a memory bypass for scan test to release 1.2's, both described at the end
-of this chapter.
+figures below are those of release 2.0's layout (run route-6, ``runs/route-6.rst``) and of
+release 2.0's sign-off run on it, and a picture of the routed chip is
+``runs/route-6-layout.png``.
+
+Core
+----
+
+The die, the pad ring and order, the core's x origin and width, and the order and pin sides of
+the SRAM rows are fixed, and ``flow/floorplan.py`` sizes the core's height at each RTL freeze for 52%
+utilization. It counts every standard cell of the netlist after scan, flops at the size of their
+scan flop, together with the cells that layout adds and no RTL statement names: the memory bypass
+of the scan step (a mux for each capture register, an XOR gate for each fold input past the
+first of its bit and a buffer for every eight muxes) and one 12-cell spare kit for each
+hundredth of the cells. The height is rounded up to whole rows of 3.78 um and centred on the
+row grid of the die, and the generator stops when the core would exceed the goal of
+2,485,556 um2.
+
+.. list-table:: Core of release 2.0 (``build/flow/floorplan/floorplan.txt``, ``make check-targets-final``)
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 1.4
+   * - core
+     - 1,951.20 x 1,254.96 um (332 rows) at (384.00, 729.54), 2,448,678 um2
+     - 1,951.20 x 1,273.86 um (337 rows) at (384.00, 721.98), 2,485,556 um2
+   * - cells counted at the floorplan
+     - 20,595 after scan (563,466 um2), bypass 510 (8,346 um2), 18 spare kits (2,874 um2)
+     - 24,445 after scan (592,824 um2); bypass and spares added later by ECO
+   * - SRAMs
+     - 663,258 um2
+     - 663,258 um2
+   * - utilization (core less the keep-out)
+     - 51.88% at the floorplan, 51.86% on the scan DEF with the bypass inserted
+     - 51.84%
+   * - keep-out at the north-west corner
+     - (384.0, 1,734.5) to (634.0, 1,984.5)
+     - (384.0, 1,745.84) to (634.0, 1,995.84)
+
+The core is 5 rows lower than release 1.4's, because the gated banks need no hold logic. It moves
+its north edge down by 11.34 um and its south edge up by 7.56 um. The north and south SRAM rows
+move with the edge they stand on, the keep-out with the north-west corner and the core ring with
+the outline, while the island SRAM keeps its place. The clock trunks keep their rule and follow
+the core edge.
+
+.. list-table:: Cells in the final DEF by kind (run route-6)
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - logic
+     - 10,930
+   * - buffers and inverters of repair
+     - 7,979
+   * - registers
+     - 6,724
+   * - clock tree buffers and inverters
+     - 1,420
+   * - tie cells
+     - 826
+   * - bypass tap buffers
+     - 402
+   * - bypass muxes
+     - 320
+   * - spare kit cells
+     - 216
+   * - hold delay cells
+     - 204
+   * - clock gates
+     - 181
+   * - bypass fold XOR gates
+     - 150
+   * - pads
+     - 90
+   * - antenna diodes
+     - 23
+   * - SRAMs
+     - 6
 
 Clock tree
 ----------
@@ -19,25 +93,82 @@ subtrees hang below their muxes. The kit's Liberty limits every net to a fanout 
 included, so each leaf buffer drives 8 sinks at most. Skew within a clock is bounded to 0.15 ns,
 which keeps the registers on port paths near their clock's mean arrival.
 
-.. list-table:: Tree after placement repair, slow corner, estimated wires
+The tree builder takes the 181 clock gates (``psl_clock_gate``, ``sg13g2_slgcp_1``) as nodes of
+the tree. Each gate is placed at the centre of its registers and drives them, or a subtree of
+buffers where its bank has more than 8, and the gate is balanced with the registers that run
+free. Its clock pin is therefore reached earlier than its registers, by up to 0.75 ns on
+``core_clk`` at the tree step, and the enables have that much less of the period (the
+specification's Clock gates section). ``make clock-report`` (``scripts/clock_report.py``) counts
+the final DEF:
+
+.. list-table:: Registers below the gates and free, final DEF
+   :header-rows: 1
+
+   * - clock
+     - gated registers
+     - free registers
+   * - ``core_clk``
+     - 4,271
+     - 1,284
+   * - ``pix_clk``
+     - 288
+     - 81
+   * - ``link_clk``
+     - 0
+     - 167
+   * - ``ref_clk``
+     - 292
+     - 341
+   * - all
+     - 4,851
+     - 1,873
+
+The tree holds 1,405 buffers and inverters, against 1,513 in release 1.4, where 4,120 registers
+ran free.
+
+.. list-table:: Tree figures
    :header-rows: 1
 
    * - figure
      - value
-   * - sinks of the tree
-     - 6,710 registers and clock gates
-   * - tree buffers
-     - 1,323
+     - source
+   * - sinks of the tree, levels
+     - 6,725, 12 levels
+     - tree step, slow corner, estimated wires
    * - latency at the registers
-     - 2.59 to 2.68 ns, leaf slew 92 ps at most
+     - 2.54 to 2.65 ns (0.115 ns skew), largest register slew 86 ps
+     - tree step, slow corner, estimated wires
+   * - mean arrival at the registers, slow, typical, fast
+     - ``core_clk`` 2.367, 1.496, 0.990 ns; ``link_clk`` 1.829, 1.135, 0.735 ns; ``pix_clk``
+       1.589, 0.998, 0.658 ns; ``ref_clk`` 3.604, 2.234, 1.449 ns
+     - sign-off ``clocks``, ``func``
+   * - clock skew, port skew, worst clock slew
+     - 0.296 ns (release 1.4: 0.208 ns), 0.174 ns (``core_clk`` in ``shift``, at most 1.2 ns),
+       53.7 ps (at most 150 ps)
+     - sign-off figures
+   * - spread of the sinks' arrival, slow corner, rising edge
+     - ``core_clk`` 1.74 to 2.61 ns with the SRAM clock pins, ``link_clk`` 1.67 to 1.98 ns,
+       ``pix_clk`` 1.45 to 1.74 ns, ``ref_clk`` 3.34 to 3.86 ns
+     - ``report_route/latency.txt``, gates and SRAM pins included
+
+The routed spread is wider than the tree step's 0.15 ns bound. It counts the gates' and the
+SRAMs' clock pins, which lead by design, and the wires and repair buffers that came after the
+tree, and no check holds it to the bound. Every port group stays within the sign-off's port
+skew, and every gate enable meets its timing:
+``make gating-paths`` times all 181 gates in every mode at both corners on the sign-off's
+parasitics, with the worst setup +1.768 ns (link FIFO word 7, slow) and the worst hold +0.253 ns
+(fast).
 
 Two groups of pins are kept out of the tree while it is built and joined afterwards.
 
 * Each SRAM's four clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) are driven by
   a buffer on a tree net three levels above the leaves that clock its capture registers, the
-  nearest such net with room under the fanout limit. The SRAM clock then arrives two buffer stages
-  ahead of those registers. The read path gains that time, and the SRAM inputs need less hold
-  delay. Where no net of that level has room, the next level up is taken.
+  nearest such net with room under the fanout limit, so that the SRAM clock arrives two buffer
+  stages ahead of those registers. The capture registers now hang below their bank's gate, so
+  the walk up from them passes through the gate to its clock input and takes only a net above
+  the gates, which runs free. The read path gains that time, and the SRAM inputs need less
+  hold delay. On the routed layout every SRAM clock leads its capture registers by 0.35 to
+  0.52 ns at the slow corner and 0.14 to 0.20 ns at the fast one (``sram_clocks.txt``).
 * The forwarded clocks (``link_txclk``, ``rmii_ref_clk``, ``up_clk``) are driven from their clock
   mux through a chain of buffers, one every 600 um or less towards the core edge nearest the pad.
   Hung on the tree's leaves, a forwarded clock came later than the data it strobes by its own wire
@@ -58,16 +189,86 @@ layers only. Both are single nets from the pad into the core edge.
      - other layers (pin access)
    * - ``core_clk``
      - pad to ``clkbuf_0`` at the north core edge
-     - 406 um
+     - 417.1 um
      - 1.5 um
    * - ``link_clk``
      - pad to ``clkbuf_0`` at the northeast corner
-     - 424 um
+     - 431.5 um
      - 1.2 um
 
 After the tree the constraints are read again with ``::clock_tree_built`` set, so that the port
 budgets count from each clock's mean arrival at its registers. Setup is then repaired, and hold
 with a margin of 0.1 ns, because the SRAMs' input hold time reaches 1.0 ns at the slow corner.
+
+Memory bypass
+-------------
+
+The bypass of the SRAMs' read data for scan test is inserted by the scan step
+(``flow/bypass.tcl``) into the netlist before placement, by the rule of release 1.4. In front of
+each of the 320 capture registers a 2:1 mux, selected by ``test_mode``, takes DOUT on one input
+and one bit of an XOR fold of its port's logic-driven input nets on the other. Clocks and tied
+pins stay out of the fold. Each net feeds exactly one fold bit, at most four nets a bit. The step
+writes the fold table ``build/flow/scan/fold.tsv``, which names for each fold input the macro pin
+whose net it must observe (470 inputs). The 320 selects are joined to ``test_mode`` as it leaves
+its pad, and placement repair builds its buffer tree under the fanout limit. Every new cell and
+net is named ``dft_bypass_*``, and the muxes stand in their SRAM's capture fence beside their
+registers.
+
+Repair later puts buffers and hold delay cells between a tapped net and its macro pin, which
+would leave those cells in the SRAMs' shadow. So placement, after its design repair, and the
+``eco`` stage, after the last hold repair, move each fold input that is no longer on its macro
+pin's net back onto it (``flow/fold_taps.tcl``). A ``sg13g2_buf_2`` is placed at the pin and takes
+the pin and the fold input, so that a delay cell drives one short wire and the fold's wire hangs
+on the buffer, and a full net gains no load under the fanout limit. The ``eco`` stage routes the
+moved nets again. In the first layout of route-6 the fold input went straight onto the delay
+cell's net, and the slews on the SRAM BIST data pins broke the limit.
+
+.. list-table:: Bypass of run route-6
+   :header-rows: 1
+
+   * - item
+     - count
+   * - muxes, fold XOR gates
+     - 320, 150
+   * - fold inputs moved behind a tap buffer by placement and by the ``eco`` stage
+     - 205 and 197 (402 tap buffers)
+   * - fold inputs on their macro pins' nets in the final DEF
+     - 470 of 470
+
+The fold table names one pin of each net as the scan step saw it. A net that repair later splits
+into a buffer tree, as it does the BIST write data that feed every SRAM, is observed only at
+that pin, so buffers that drive other pins alone stay unobserved (``runs/atpg-3.rst``).
+
+The floorplan and scan target check fails on a fold input that is not on its macro pin's net,
+and it was seen to fail on one left in front of a delay cell. It also admits the bypass muxes
+and the capture banks' clock gates in the capture fences by name and fails on any other cell
+there that is not in the fence's group.
+
+Spare cells
+-----------
+
+The floorplan places the spare kits, 1% of the cells it counts, on a grid of three rows over the
+logic band with its columns spread evenly across the core, clear of the island SRAM. A kit holds
+a NAND2, a NOR2, two inverters, a 2:1 mux, an AOI21, an OAI21, a buffer and a scan flop, side by
+side on one row, with a tie-high and two tie-low cells that hold every input, the flop's reset
+high and its clock low. The kits are fixed, every cell is dont_touch, outputs are open, and the
+names are ``spare_kNN_*``.
+
+.. list-table:: Spare cells of run route-6
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - kits, cells
+     - 18, 216
+   * - area
+     - 2,874 um2
+   * - share of the cells
+     - 1.0% of the 21,105 that the floorplan counts, 0.74% of the placed cells
+
+The floorplan and scan target check holds each spare to its kit's tie cells and open outputs and
+keeps the spare flops out of the chain checks. A fix that uses a spare reconnects its pins by
+metal and vias alone.
 
 Routing
 -------
@@ -98,8 +299,8 @@ The ``final`` stage works on the routed database.
   wires the incremental global route removed, is routed again.
 
 The ``eco`` stage (``flow/eco.tcl``) reads the final database and gives the layout. It first
-routes again the nets of any router marker that an earlier stage left, then times the six scenes
-and, where an end misses by more than ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` (0 by default),
+routes again the nets of any router marker that an earlier stage left and moves the fold inputs
+onto their macro pins' nets (Memory bypass), then times the six scenes and, where an end misses by more than ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` (0 by default),
 runs up to ``ECO_ROUNDS`` repair rounds of the same kind, extracting after each. It fails if a
 miss remains or a round adds router markers or antenna violations, and passes the database on
 unchanged when nothing misses.
@@ -148,8 +349,8 @@ fill keeps off the pad ring, the passivation openings and, below Metal5, the SRA
      - 3.0
      - 25 to 70%
 
-The fill brings Activ to 43.1% of the die, GatPoly to 22.0%, Metal1 to Metal5 to 39.3 to 48.8%,
-and TopMetal1 and TopMetal2 to 47.0 and 41.6%. A GatPoly bar overhangs its Activ square by 0.2 um
+The fill brings Activ to 40.1% of the die, GatPoly to 19.8%, Metal1 to Metal5 to 38.8 to 51.6%,
+and TopMetal1 and TopMetal2 to 49.6 and 44.0% (run route-6). A GatPoly bar overhangs its Activ square by 0.2 um
 at both ends (rule GFil.j asks 0.18 um).
 Metal2 fill is denser than the other metals because the SRAMs and pads hold little Metal2. The
 small squares go only where the large ones don't fit, mostly between the routes of the logic
@@ -157,86 +358,18 @@ band, whose 800 um windows otherwise held 21 to 24% of Metal2 and Metal3. Each t
 out the large squares of its neighbours, so that its small squares keep their space to them. Metal fill also keeps
 1.0 um (TopMetal 4.9 um) from the TRANS marking layer.
 
-Functional ECO of release 1.2
------------------------------
+Earlier releases
+----------------
 
-Release 1.2 is made on release 1.1's final database (route-5) by ``make functional_eco``
-(``tools/eco.mk``), so that the floorplan, every placed cell, the clock tree, the supply grid and
-the pins stay as they were. The RTL patch in ``eco/`` is applied to a copy of the frozen RTL and
-synthesized with the release's own script. ``flow/eco_cones.py`` pairs the registers of the new
-netlist with those of the routed one by name and writes the fan-in cones whose logic differs as
-database edits, and ``flow/eco_patch.tcl`` applies them:
-
-#. the changed cones are copied in and the gates left without loads are removed, new registers
-   are added as scan flops on their clock and spliced into the nearest chain of that clock;
-#. spare kits are placed in free sites, then the fill is taken out, every existing cell is
-   locked, the new cells are placed beside their drivers and loads, and the fill goes back;
-#. every mode is timed at both corners on extracted wires, and repair runs only where a path
-   through the patch misses;
-#. only the nets whose pins changed are routed again, incrementally on Metal1 to Metal5, and the
-   router's markers and antennas are checked.
-
-The stage fails when an existing cell has moved, when a router marker or antenna violation
-remains, or when a path misses. Run eco-1 (``runs/eco-1.rst``) added 28 cells for the patch,
-removed 2 and rerouted 136 nets, in 197 s, 158 s of it the GDS.
-
-Spare cells
-~~~~~~~~~~~
-
-Release 1.2 carries 43 spare kits for later fixes that change metal alone. Six stand at the
-SRAMs' pin edges, 45 um into the logic, and 37 on a square grid of 200 um over the standard-cell
-rows. A kit holds a NAND2, a NOR2, two inverters, a 2:1 mux, an AOI21, an OAI21, a buffer and a
-scan flop, with a tie-high and two tie-low cells that hold every input, the flop's reset high and
-its clock low. Outputs are open, every cell is dont_touch, and the names are ``spare_kNN_*``.
-
-.. list-table:: Spare cells of run eco-1
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - kits, cells
-     - 43, 516
-   * - area
-     - 6,866 um2 (1.4% of the patched netlist's cell area, 2.1% of its cells)
-   * - leakage at the typical corner, inputs as tied
-     - 80.2 nW
-
-.. figure:: ../runs/eco-1-spares.png
-
-   Spare kits (red) of run eco-1.
-
-The floorplan and scan target check holds each spare to its kit's tie cells and open outputs and
-keeps the spare flops out of the chain checks. A fix that uses a spare reconnects its pins by
-metal and vias alone.
-
-Memory bypass of release 1.4
-----------------------------
-
-Release 1.4 is made on release 1.2's final database (eco-1) by ``make dft_eco``
-(``tools/dft.mk``, ``flow/dft_bypass.tcl``), as an all-layer ECO that only adds test logic. The
-script finds each SRAM's read-data nets, their capture registers and the port's logic-driven
-input nets by query, and then:
-
-#. puts a 2:1 mux in front of each of the 320 read-data registers, selected by ``test_mode``,
-   with DOUT on one input and one bit of an XOR fold of the port's input nets on the other;
-   a tapped net at the fanout limit of 8 feeds the fold through a tap buffer;
-#. buffers ``test_mode`` to the 320 selects from the pad's buffer chain, with a branch of
-   repeaters to each SRAM and a leaf buffer for every eight muxes;
-#. places each mux in its SRAM's capture fence beside its register and each XOR gate in the
-   soft strip beside the pins it taps, with every existing cell locked, and puts the fill back;
-#. routes only the nets whose pins changed and times every mode at both corners, failing when an
-   existing cell moved or changed, a router marker or antenna violation remains, or a path
-   misses.
-
-Every new cell and net is named ``dft_bypass_*``. The floorplan and scan target check admits
-the bypass muxes in the capture fences by name and fails on any other cell there that is not
-in the fence's group. Run eco-2 (``runs/eco-2.rst``) added 642 cells, rerouted 1,397 nets and
-moved none.
-
-.. figure:: ../runs/eco-2-bypass.png
-
-   Bypass muxes (cyan), fold gates (magenta) and the ``test_mode`` tree and tap buffers (red)
-   of run eco-2.
+Releases 1.2 and 1.4 were made as ECOs on release 1.1's routed database (route-5), so that its
+floorplan, placement, clock tree and grid stayed as they were. Release 1.2 (run eco-1) patched the
+RMII transmit reset into the routed netlist and added 43 spare kits, six at the SRAMs' pin edges
+and the rest on a 200 um grid, which took 2.1% of the cells. Release 1.4 (run eco-2) added the
+memory bypass after routing, with a ``test_mode`` tree of its own, and tapped the fold at the
+nets behind the hold delay cells. Release 2.0 builds both into the flow: the RMII fix is in the
+RTL, the bypass is inserted before placement and the spares are placed by the floorplan. The ECO
+scripts stay with release 1.4's commit, and ``make release-1.4`` rebuilds those layouts byte for
+byte (``runs/rebuild-1.4.rst``). ``runs/eco-1.rst`` and ``runs/eco-2.rst`` describe them.
 
 Checks
 ------
@@ -265,6 +398,12 @@ Checks
    * - fill shapes
      - ``flow/stream.py``
      - the merged fill of a layer is narrower, wider or closer than the kit's filler rules allow
+   * - fold inputs
+     - ``scripts/check_targets.py`` (``make check-targets-final``)
+     - a fold input of the bypass is not on the net of its macro pin in the fold table
+   * - core size
+     - ``flow/floorplan.py``
+     - the counted cells and SRAMs need a core over the goal of 2,485,556 um2 at 52%
 
 The routed reports (``make report_route``) time the ``func``, ``shift`` and ``bist`` modes on
 extracted wires and write each clock's worst and total negative slack at both corners, the router

@@ -12,111 +12,151 @@ junction and 15 years powered. Static drop scales with current, so the sign-off'
 holds 1.6% at the workload's power, which is 2% at 1.25 times. Electromigration is not judged by
 the sign-off, so ``scripts/check_em.py`` judges it from the sign-off's current files.
 
-The figures in this document come from run route-5, the layout of release 1.1, except where
-release 1.2 (run eco-1) or release 1.4 (run eco-2) is named; the next sections compare them. Every power,
-drop and current figure is an estimate. Power and currents come from the cell, pad and SRAM
-Liberty at the typical corner (1.20 V, 25 C), which the sign-off judges, and again at the fast
-corner (1.32 V, -40 C), where the switching current is highest. The SRAMs draw their current at
-their LEF pins as abstract views, and glitch power is left out.
+The figures in this document come from release 2.0's sign-off run on the layout of run route-6
+and from the fast-corner run after it, beside release 1.4's (run eco-2) where they are compared.
+Every power, drop and current figure is an estimate. Power and currents come from the cell, pad
+and SRAM Liberty at the typical corner (1.20 V, 25 C), which the sign-off judges, and again at
+the fast corner (1.32 V, -40 C), where the switching current is highest. The SRAMs draw their
+current at their LEF pins as abstract views, and glitch power is left out.
 
-Release 1.4
------------
+Workload power
+--------------
 
-Release 1.4 keeps release 1.2's grid, pads and placement and adds the 642 cells of the memory
-bypass (``runs/eco-2.rst``). Its whole sign-off and the fast-corner run after it, both in the
-clean-checkout ``make signoff`` of ``runs/release-1.4.rst``, give the figures below. The fold
-toggles with the SRAM inputs in function, so power rises by 31 uW at the typical corner, 13.4 uW
-of it in the bypass cells. Drop and electromigration are release 1.2's to the digits
-given.
+The sign-off runs the testbench's workload (279.8 us) on the routed netlist, with parasitics
+extracted from the final layout, and all 109,989 pins are annotated. It reports the power by
+group: registers, the clock network (every cell whose outputs are all clock nets, the clock gates
+among them), combinational cells, SRAMs and pads. The pad cells draw their power from the pad
+ring, so the core's power, which the grid carries, is the total less the pads' own. ``make
+core-power`` (``scripts/core_power.py``) takes it so from the sign-off's report and fails unless
+it is at most 85% of release 1.4's 26.461 mW, which is 22.492 mW. The check was seen to fail on
+release 1.4's own report.
 
-.. list-table:: Release 1.4 (eco-2) against release 1.2 (eco-1), at 1.25 times the workload unless noted (estimate)
+.. list-table:: Power at the workload by group, typical corner (estimate)
    :header-rows: 1
 
-   * - figure
-     - limit
-     - eco-1
-     - eco-2
-   * - power at the workload, typical corner
+   * - group
+     - release 2.0 (route-6)
+     - release 1.4 (eco-2)
+     - release 2.0 against 1.4
+   * - registers
+     - 8.889 mW
+     - 16.828 mW
+     - 52.8%
+   * - clock network
+     - 5.272 mW
+     - 7.752 mW
+     - 68.0%
+   * - combinational cells
+     - 1.189 mW
+     - 1.319 mW
+     - 90.2%
+   * - SRAMs
+     - 0.563 mW
+     - 0.562 mW
+     - 100.1%
+   * - leakage (in the groups above)
+     - 0.010 mW
+     - 0.010 mW
      -
-     - 60.30 mW
+   * - core, carried by the grid
+     - 15.913 mW
+     - 26.461 mW
+     - 60.1% (goal at most 85%)
+   * - pads
+     - 33.870 mW
+     - 33.874 mW
+     -
+   * - total (``power_mw``)
+     - 49.784 mW
      - 60.335 mW
-   * - power at the workload, fast corner
+     - 82.5%
+   * - workload energy
+     - 13.93 uJ
+     - 16.88 uJ
      -
-     - 73.36 mW
-     - 73.4 mW
-   * - drop on VDD, VSS, typical corner
-     - 2%
-     - 0.216%, 0.236%
-     - 0.216%, 0.236%
-   * - drop on VDD, VSS, fast corner
-     - 2%
-     - 0.217%, 0.237%
-     - 0.217%, 0.237%
-   * - worst electromigration ratio, typical and fast corner
-     - 1 (half the LEF limit)
-     - 0.328, 0.366
-     - 0.328, 0.366
-   * - core supply current at the workload, typical and fast corner
-     -
-     -
-     - 22.05 mA and 24.47 mA a rail, at most 8.24 mA in one pad (VSS east, fast)
 
-The maps at the end of this chapter are release 1.4's.
+Most of the saving is the registers' own clock pin power. 4,851 of the 6,724 registers now load
+only through their bank's gate, and the tree below the gates switches only in load cycles
+(``runs/power-1.rst`` estimated 15.94 mW before the RTL was written). At the fast corner the
+same run gives the figures below.
 
-Release 1.2
------------
-
-Release 1.2 keeps release 1.1's grid, pads and placement and adds the ECO's 28 cells and 516
-spare cells (``runs/eco-1.rst``). Its whole sign-off and the fast-corner run after it, both in
-the clean-checkout ``make signoff`` of ``runs/release-1.2.rst``, give the figures below beside
-release 1.1's. Every one is within the requirements.
-
-.. list-table:: Release 1.2 (eco-1) against release 1.1 (route-5), at 1.25 times the workload unless noted (estimate)
+.. list-table:: Power at the workload, fast corner (estimate)
    :header-rows: 1
 
    * - figure
-     - limit
-     - route-5
-     - eco-1
-   * - power at the workload, typical corner
-     -
-     - 60.29 mW
-     - 60.30 mW
-   * - power at the workload, fast corner
-     -
-     - 73.34 mW
-     - 73.36 mW
-   * - drop on VDD, typical corner
-     - 2%
-     - 0.22%
-     - 0.216%
-   * - drop on VSS, typical corner
-     - 2%
-     - 0.24%
-     - 0.236%
-   * - drop on VDD, fast corner
-     - 2%
-     - 0.22%
-     - 0.217%
-   * - drop on VSS, fast corner
-     - 2%
-     - 0.24%
-     - 0.237%
-   * - worst electromigration ratio, typical corner
-     - 1 (half the LEF limit)
-     - 0.33
-     - 0.328
-   * - worst electromigration ratio, fast corner
-     - 1 (half the LEF limit)
-     - 0.37
-     - 0.366
+     - release 2.0
+     - release 1.4
+   * - total
+     - 60.528 mW
+     - 73.4 mW
+   * - pads
+     - 41.100 mW
+     - 41.1 mW
+   * - core (registers 10.752, clock network 6.465, combinational 1.448, SRAMs 0.764 mW)
+     - 19.428 mW
+     - about 32.3 mW
+   * - core supply current at the workload, at 1.25 times
+     - 14.72 mA, 18.40 mA a rail
+     - 24.47 mA at the workload
+
+The fast corner's figures come from ``signoff/porthole_fast.toml``, which runs the sign-off's
+``power`` and ``ir`` with ``[power] corner`` at ``fast_1p32V_m40C`` and every other setting and
+limit of the release configuration. At the typical corner the core draws 13.26 mA at 1.2 V, and
+16.58 mA at 1.25 times.
+
+The core current enters through the two or three straps of each core supply pad. The table gives
+each pad's current at 1.25 times the workload, summed over its feed points
+(``scripts/pad_currents.py``, ``make pad-currents``).
+
+.. list-table:: Current of each core supply pad at 1.25 times the workload, release 2.0 (estimate)
+   :header-rows: 1
+
+   * - pad
+     - VDD typical
+     - VDD fast
+     - VSS typical
+     - VSS fast
+   * - east
+     - 4.73 mA
+     - 5.25 mA
+     - 4.79 mA
+     - 5.32 mA
+   * - north, west pair
+     - 2.03 mA
+     - 2.25 mA
+     - 2.23 mA
+     - 2.47 mA
+   * - north, east pair
+     - 2.47 mA
+     - 2.74 mA
+     - 2.29 mA
+     - 2.54 mA
+   * - south
+     - 3.52 mA
+     - 3.91 mA
+     - 2.98 mA
+     - 3.31 mA
+   * - west
+     - 3.83 mA
+     - 4.25 mA
+     - 4.28 mA
+     - 4.75 mA
+   * - all five
+     - 16.58 mA
+     - 18.40 mA
+     - 16.58 mA
+     - 18.40 mA
+
+The east pads carry the most, as in release 1.4, whose largest pad current was 8.24 mA (VSS
+east, fast, at the workload).
 
 Grid
 ----
 
 ``flow/pdn.tcl`` builds the grid, whose geometry is set out in the Floorplan document (section
 Power grid). The table lists what carries current, with the via arrays counted in the route-5
-layout over both nets.
+layout over both nets. Release 2.0's core is 18.9 um lower, so it has 5,630 stacked vias from the
+follow-pins and 782 TopVia2 arrays (route-6), and the pad straps and feed points are unchanged.
 
 .. list-table:: Supply grid of VDD and VSS
    :header-rows: 1
@@ -199,94 +239,6 @@ at the ideal supply. The table gives them per pad, each point on the centre line
      - x = 300, y = 1552.33, 1575.99, 1599.65
      - x = 310, y = 1629.66, 1650.98, 1672.30
 
-Workload power
---------------
-
-The sign-off runs the testbench's workload on the routed netlist, with parasitics extracted from
-the final layout, and all 118,863 pins are annotated. The pads draw their own power from the pad
-ring, so the grid carries the rest: 26.41 mW at the typical corner, which is 22.0 mA at 1.2 V
-and 27.5 mA at 1.25 times, and 32.24 mW at the fast corner, 24.4 mA at 1.32 V and 30.5 mA at
-1.25 times. The fast corner's figures come from ``signoff/porthole_fast.toml``, which runs the
-sign-off's ``power`` and ``ir`` with ``[power] corner`` at ``fast_1p32V_m40C`` and every other
-setting and limit of the release configuration.
-
-.. list-table:: Power of the workload on route-5 (estimate)
-   :header-rows: 1
-
-   * - figure
-     - typical corner
-     - fast corner
-   * - total (``power_mw``)
-     - 60.29 mW
-     - 73.34 mW
-   * - pads
-     - 33.87 mW
-     - 41.10 mW
-   * - clock network
-     - 7.73 mW
-     - 9.53 mW
-   * - sequential cells
-     - 16.82 mW
-     - 20.37 mW
-   * - combinational cells
-     - 1.30 mW
-     - 1.58 mW
-   * - SRAMs
-     - 0.56 mW
-     - 0.76 mW
-   * - leakage
-     - 0.009 mW
-     - 0.021 mW
-   * - core, carried by the grid
-     - 26.41 mW
-     - 32.24 mW
-   * - workload length, energy
-     - 279.8 us, 16.9 uJ
-     - 279.8 us, 20.5 uJ
-
-The core current enters through the two or three straps of each core supply pad. The table gives
-each pad's current at 1.25 times the workload, summed over its feed points
-(``scripts/pad_currents.py``, ``make pad-currents``).
-
-.. list-table:: Current of each core supply pad at 1.25 times the workload, route-5 (estimate)
-   :header-rows: 1
-
-   * - pad
-     - VDD typical
-     - VDD fast
-     - VSS typical
-     - VSS fast
-   * - east
-     - 7.70 mA
-     - 8.54 mA
-     - 9.27 mA
-     - 10.28 mA
-   * - north, west pair
-     - 3.59 mA
-     - 3.98 mA
-     - 3.54 mA
-     - 3.93 mA
-   * - north, east pair
-     - 4.85 mA
-     - 5.38 mA
-     - 3.91 mA
-     - 4.33 mA
-   * - south
-     - 5.22 mA
-     - 5.80 mA
-     - 4.16 mA
-     - 4.62 mA
-   * - west
-     - 6.15 mA
-     - 6.83 mA
-     - 6.64 mA
-     - 7.37 mA
-   * - all five
-     - 27.5 mA
-     - 30.5 mA
-     - 27.5 mA
-     - 30.5 mA
-
 Static IR drop
 --------------
 
@@ -295,39 +247,44 @@ instance's power at its supply pins, and holds the feed points at the ideal supp
 bond wires and package are outside the figure. The limit is 2% of the corner's supply at 1.25
 times.
 
-.. list-table:: Worst static drop on route-5 (estimate)
+.. list-table:: Worst static drop, release 2.0 (estimate)
    :header-rows: 1
 
    * - rail, corner
      - at the workload
      - at 1.25 times
      - limit at 1.25 times
+     - release 1.4 at 1.25 times
      - where (um)
    * - VDD, typical
-     - 2.07 mV (0.17%)
-     - 2.59 mV (0.22%)
+     - 1.42 mV (0.118%)
+     - 1.77 mV (0.148%)
      - 24 mV
-     - ``_28131_`` at (1667.4, 1330.2)
+     - 0.216%
+     - ``clkbuf_4_0__f__00337_`` at (1103.3, 1338.6)
    * - VSS, typical
-     - 2.27 mV (0.19%)
-     - 2.83 mV (0.24%)
+     - 1.71 mV (0.142%)
+     - 2.13 mV (0.178%)
      - 24 mV
-     - ``clkbuf_leaf_0__00340_`` at (1453.2, 1265.9)
+     - 0.236%
+     - ``_15160_`` at (1445.5, 1182.8)
    * - VDD, fast
-     - 2.29 mV (0.17%)
-     - 2.86 mV (0.22%)
+     - 1.56 mV (0.118%)
+     - 1.95 mV (0.147%)
      - 26.4 mV
-     - ``_28131_`` at (1667.4, 1330.2)
+     - 0.217%
+     - ``clkbuf_4_0__f__00337_`` at (1103.3, 1338.6)
    * - VSS, fast
-     - 2.50 mV (0.19%)
-     - 3.13 mV (0.24%)
+     - 1.89 mV (0.143%)
+     - 2.36 mV (0.179%)
      - 26.4 mV
-     - ``clkbuf_4_2_0__00340_`` at (1512.2, 1198.7)
+     - 0.237%
+     - ``_15160_`` at (1445.5, 1182.8)
 
-The worst points lie in the middle of the logic band, far from every pad strap. At the fast
-corner the current rises by about a tenth, and so does the drop in millivolts, while the higher
-supply keeps the drop at the same fraction of it. Both rails stay under an eighth of the limit
-at both corners.
+The worst points lie in the middle of the logic band, far from every pad strap. The drop falls
+with the core's current and stays under a tenth of the limit on both rails at both corners. At the fast
+corner the current and the drop in millivolts rise by about a tenth, while the higher supply keeps
+the drop at the same fraction of it.
 
 Electromigration
 ----------------
@@ -376,122 +333,86 @@ file, on a line that it cannot parse and on a via segment that matches no via ar
      - 10 mA per cut
      - 5 mA per cut
 
-.. list-table:: Worst wire or via per layer on route-5, both rails, at 1.25 times (estimate)
+.. list-table:: Worst ratio per layer, both rails, at 1.25 times, release 2.0 (estimate)
    :header-rows: 1
 
    * - layer
      - items
-     - worst at the typical corner
-     - current
-     - allowed
-     - ratio
-     - ratio at the fast corner
+     - worst ratio, typical corner
+     - its current
+     - worst ratio, fast corner
    * - Metal1
-     - 380,363
-     - VSS cell pin, 0.26 um, at (2013.8, 1281.7)
-     - 0.043 mA
-     - 0.130 mA
-     - 0.33
-     - 0.37
-   * - Via1
-     - 5,746
-     - VSS stack, 10 cuts, at (1934.0, 1485.5)
-     - 0.045 mA
-     - 2.0 mA
-     - 0.022
-     - 0.025
+     - 376,392
+     - 0.247
+     - 0.032 mA
+     - 0.274
+   * - Via1 to Via3
+     - 5,630 each
+     - 0.019
+     - 0.039 mA
+     - 0.021
    * - Metal2
-     - 1,660
-     - VSS via pad under the west ring, 0.29 um, at (370.7, 1402.4)
-     - 0.004 mA
-     - 0.29 mA
-     - 0.014
-     - 0.015
-   * - Via2, Via3
-     - 5,746 each
-     - as Via1
-     - 0.045 mA
-     - 2.0 mA
-     - 0.022
-     - 0.025
+     - 1,630
+     - 0.010
+     - 0.003 mA
+     - 0.011
    * - Metal3
-     - 2,712
-     - VDD rail of the pad ring at the south-west corner, 1 um, at (309.0, 322.5)
-     - 0.050 mA
-     - 1.0 mA
-     - 0.050
-     - 0.056
-   * - Metal4
-     - 4,618
-     - as Metal3
-     - 0.044 mA
-     - 1.0 mA
-     - 0.044
-     - 0.049
-   * - Via4
-     - 8,226
-     - as Via1
-     - 0.045 mA
-     - 2.0 mA
-     - 0.022
-     - 0.025
-   * - Metal5
-     - 7,425
-     - VSS SRAM strap, 2 um, at (851.3, 1988.1)
-     - 0.110 mA
-     - 2.0 mA
-     - 0.055
-     - 0.061
-   * - TopVia1
-     - 6,243
-     - VSS SRAM strap to stripe, 4 cuts, at (854.0, 1988.8)
-     - 0.233 mA
-     - 2.8 mA
-     - 0.083
-     - 0.092
-   * - TopMetal1
-     - 7,179
-     - VDD ring beside the east pad, 10 um, at (2361.2, 1221.5)
-     - 3.86 mA
-     - 75 mA
-     - 0.051
-     - 0.057
-   * - TopVia2
-     - 783
-     - VSS stripe crossing, 4 cuts, at (2294.0, 1282.0)
-     - 0.62 mA
-     - 20 mA
-     - 0.031
+     - 2,672
      - 0.035
+     - 0.035 mA
+     - 0.038
+   * - Metal4
+     - 4,588
+     - 0.030
+     - 0.030 mA
+     - 0.034
+   * - Via4
+     - 8,110
+     - 0.019
+     - 0.039 mA
+     - 0.021
+   * - Metal5
+     - 7,385
+     - 0.034
+     - 0.034 mA
+     - 0.038
+   * - TopVia1
+     - 6,127
+     - 0.051
+     - 0.142 mA
+     - 0.056
+   * - TopMetal1
+     - 6,970
+     - 0.033
+     - 2.43 mA
+     - 0.036
+   * - TopVia2
+     - 782
+     - 0.026
+     - 0.51 mA
+     - 0.029
    * - TopMetal2
-     - 7,021
-     - VSS stripe, 4 um, at (2293.0, 1282.0)
-     - 2.28 mA
-     - 32 mA
-     - 0.071
-     - 0.079
+     - 7,027
+     - 0.051
+     - 1.63 mA
+     - 0.057
 
-Every supply wire and via passes at both corners. At the typical corner the worst ratio is 0.26
-on VDD and 0.33 on VSS, and on the fast corner's currents 0.28 and 0.37. The highest ratios are
-on Metal1, most of them in the eastern third of the logic band. The worst item is a cell pin of
-0.26 um at (2013.8, 1281.7) um, through which the solver lets follow-pin current pass beside the
-stacked vias of a VSS stripe. The worst follow-pin segment carries 0.060 mA (0.066 mA at the fast
-corner) in 0.44 um beside the stacked vias of the VSS stripe at x = 2204 um, a ratio of 0.27
-(0.30). The top layers are used at under a tenth of their allowance, because the ring and
-straps are sized for drop.
-
-Each pad's whole current runs in its two or three straps, so the split straps carry the highest
-current per wire of the grid, in metal 14 to 20 um wide. They stay far below the layer's worst:
-the worst TopMetal1 and TopMetal2 items are a 10 um ring segment and a 4 um stripe (0.057 and
-0.079 at the fast corner), and the worst TopVia2 array is a stripe crossing (0.035), so every
-strap and every strap's via array lies below these ratios at 1.25 times.
+Every supply wire and via passes at both corners. At the typical corner the worst ratio is 0.247
+on VDD and 0.225 on VSS, and on the fast corner's currents 0.274 and 0.253. Release 1.4's worst
+ratios were 0.328 (typical) and 0.366 (fast). The highest ratios are on Metal1, where cell pins of 0.25 to 0.26 um carry
+follow-pin current beside the stacked vias of a stripe. The worst item is a VDD cell pin at
+(1888.6, 1353.2) um, with 0.032 mA against 0.130 mA allowed. The worst follow-pin segments carry
+0.048 mA (0.051 mA at the fast corner) in 0.44 um of VDD rail at y = 1338.1 um between x = 1079
+and 1098 um, a ratio of 0.217 (0.233). The top layers are used at under a tenth of their
+allowance, because the ring and straps are sized for drop, so every pad strap and its via arrays
+lie below these ratios.
 
 The kit's process specification (SG13G2 Process Specification, section 2.15, Maximum Current
 Densities) gives the same limits for 0.01% failures in 11 years at 105 C. Derated by Black's
 equation with a current exponent of 2, a junction at 125 C for 15 years allows 0.50 of them for
 an activation energy of 0.7 eV and 0.43 for 0.9 eV. Half the limit therefore covers the
-requirement's conditions only up to about 0.7 eV. The worst ratio here, 0.37 of half the limit
-on the fast corner's currents, is 0.18 of the LEF's figure and leaves room for either case.
+requirement's conditions only up to about 0.7 eV. The worst ratio of release 2.0, 0.274 of half the
+limit on the fast corner's currents, is 0.14 of the LEF's figure and leaves room for either case.
 
 Maps
 ----
@@ -503,63 +424,62 @@ quarter or an eighth) that still holds the worst drop, and the electromigration 
 0.0001 to 1 on a logarithmic scale. Full-size maps are written to ``build/power``, and the copies
 below to ``doc/``, together with ``doc/power_maps.txt``, which names the run.
 
-The maps below come from release 1.4's whole sign-off run on eco-2, at the typical corner, and
-from the fast-corner run that ``make signoff`` makes after it on the same layout. Their layout
-and configuration are those of the runs behind the tables, so the maps show the same figures.
+The maps below come from release 2.0's sign-off run on route-6's layout, at the typical corner,
+and from the fast-corner run on the same layout. Their layout and configuration are those of the
+runs behind the tables, so the maps show the same figures.
 
 .. include:: power_maps.txt
 
 .. figure:: ir_vdd.png
 
-   Static drop on VDD at 1.25 times the workload's power, typical corner, eco-2 (estimate).
+   Static drop on VDD at 1.25 times the workload's power, typical corner, route-6 (estimate).
 
 .. figure:: ir_vss.png
 
-   Static drop on VSS at 1.25 times the workload's power, typical corner, eco-2 (estimate).
+   Static drop on VSS at 1.25 times the workload's power, typical corner, route-6 (estimate).
 
 .. figure:: em_vdd.png
 
-   VDD current at 1.25 times the workload over half the LEF limit, typical corner, eco-2
+   VDD current at 1.25 times the workload over half the LEF limit, typical corner, route-6
    (estimate).
 
 .. figure:: em_vss.png
 
-   VSS current at 1.25 times the workload over half the LEF limit, typical corner, eco-2
+   VSS current at 1.25 times the workload over half the LEF limit, typical corner, route-6
    (estimate).
 
 .. include:: fast/power_maps.txt
 
 .. figure:: fast/ir_vdd.png
 
-   Static drop on VDD at 1.25 times the workload's power, fast corner, eco-2 (estimate).
+   Static drop on VDD at 1.25 times the workload's power, fast corner, route-6 (estimate).
 
 .. figure:: fast/ir_vss.png
 
-   Static drop on VSS at 1.25 times the workload's power, fast corner, eco-2 (estimate).
+   Static drop on VSS at 1.25 times the workload's power, fast corner, route-6 (estimate).
 
 .. figure:: fast/em_vdd.png
 
-   VDD current at 1.25 times the workload over half the LEF limit, fast corner, eco-2
+   VDD current at 1.25 times the workload over half the LEF limit, fast corner, route-6
    (estimate).
 
 .. figure:: fast/em_vss.png
 
-   VSS current at 1.25 times the workload over half the LEF limit, fast corner, eco-2
+   VSS current at 1.25 times the workload over half the LEF limit, fast corner, route-6
    (estimate).
 
 Running the checks
 ------------------
 
-The typical-corner figures come from release 1.1's whole sign-off run on route-5 (``make
-signoff`` from a clean checkout at commit 5e20dee, layout ``build/flow/eco/porthole.def``,
-sha256 5f004386377ab70b; the first clean run at 8065f4f built the same layout and gave the same
-figures) with the 27 feed points above. Its power check passed (5 of 5) with
-60.29 mW and every pin annotated, and its ir check passed with 0.172% on VDD and 0.189% on VSS
-against its 1.6%. ``make em`` on its currents passed with a worst ratio of 0.3281, and ``make
-power-maps`` drew the maps. In the same ``make signoff``, ``make power-fast`` ran
-``signoff/porthole_fast.toml`` on the same layout (``power`` 5 of 5 with 73.34 mW, ``ir`` 2 of 2
-with 0.174% and 0.190% of 1.32 V), ``make em-fast`` passed on its currents with a worst ratio of
-0.3663, and ``make power-maps-fast`` drew the fast-corner maps into ``doc/fast/``.
+The typical-corner figures come from release 2.0's sign-off run on route-6's layout
+(``build/flow/eco/porthole.def``, sha256 4d0db03dbf872cf7) with the 27 feed points above. Its
+power check passed (5 of 5) with 49.78 mW and every pin annotated, and its ir check passed with
+0.118% on VDD and 0.142% on VSS against its 1.6%. ``make core-power`` gave 15.913 mW, ``make em``
+on its currents passed with a worst ratio of 0.2466, and ``make power-maps`` drew the maps.
+``make power-fast`` then ran ``signoff/porthole_fast.toml`` on the same layout (``power`` 5 of 5
+with 60.53 mW, ``ir`` 2 of 2 with 0.118% and 0.143% of 1.32 V), ``make em-fast`` passed on its
+currents with a worst ratio of 0.2736, ``make power-maps-fast`` drew the fast-corner maps into
+``doc/fast/``, and ``make pad-currents`` gave the pad table.
 
 Both scripts read the ``ir`` folder of a sign-off run and the layout, LEF list and report that the
 run keeps beside it. ``make em`` runs the electromigration check, writes every checked wire and via
@@ -568,6 +488,17 @@ to ``build/power/VDD.em.csv`` and ``build/power/VSS.em.csv``, and exits non-zero
 ``IR_RUN=build/signoff/NAME`` points them at another run. ``make em-fast`` and ``make
 power-maps-fast`` do the same on the fast-corner run (``build/signoff/porthole_fast``, written to
 ``build/power_fast``).
+
+Earlier releases
+----------------
+
+Releases 1.1 to 1.4 shared route-5's grid, pads and placement. Their typical-corner power was
+60.29 mW (route-5), 60.30 mW (eco-1) and 60.335 mW (eco-2), 33.87 mW of it in the pads, and
+their fast-corner power 73.34 to 73.4 mW. At 1.25 times the workload the drop was at most 0.216%
+on VDD and 0.236% on VSS at the typical corner (0.217% and 0.237% fast), and the worst
+electromigration ratio 0.328 on typical-corner and 0.366 on fast-corner currents. The release
+notes and the run records (``runs/route-5.rst``, ``runs/eco-1.rst``, ``runs/eco-2.rst``) give
+their tables.
 
 What is not covered:
 

@@ -1,11 +1,13 @@
 Release notes
 =============
 
-``porthole`` has had five releases, all on the RTL frozen at commit ``13a3554`` and the outline
-fixed with it. Each was built from a clean checkout by ``make signoff`` and then judged by a
-release run of the sign-off command (``--release``) on the same layout. Releases 1.1 to 1.4 are
-signed off. Release 1.0 is not. The newest release comes first. The README gives release 1.4's
-targets, open items and weaknesses, and this document those of the releases before it.
+``porthole`` has had five releases on the RTL frozen at commit ``13a3554`` and the outline fixed
+with it, and release 2.0 is a new revision of every layer on the same die and pads. Each release
+is built from a clean checkout by ``make signoff`` and then judged by a release run of the
+sign-off command (``--release``) on the same layout. Releases 1.1 to 1.4 are signed off, release
+1.0 is not, and release 2.0 is being signed off. The newest release comes first. The README gives
+release 2.0's targets, open items and weaknesses, and this document those of the releases before
+it.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +18,14 @@ targets, open items and weaknesses, and this document those of the releases befo
      - commit of its figures
      - release run
      - record
+   * - 2.0
+     - route-6
+     - clock gates on 4,851 registers, the RMII fix in the RTL, the memory bypass and spare kits
+       built into the flow, the core sized again for 52%; core power 15.913 mW against 26.461 mW;
+       new stuck-at patterns (run atpg-3, 98.200%)
+     - ``204aa33`` and later
+     - in progress
+     - ``runs/release-2.0.rst``
    * - 1.4
      - eco-2
      - a bypass of the SRAMs' read data for scan test as an all-layer ECO on eco-1, and new
@@ -49,15 +59,101 @@ targets, open items and weaknesses, and this document those of the releases befo
      - SIGNOFF FAIL, 29 checks passed, ``electrical`` open
      - ``runs/release-1.0.rst``
 
-The RTL is frozen at commit ``13a3554`` with ``DESC_DEPTH`` = 24 (24,524 cells after synthesis
+Releases 1.0 to 1.4 share the RTL frozen at commit ``13a3554`` with ``DESC_DEPTH`` = 24 (24,524 cells after synthesis
 in route-3, 24,530 in route-4 and 24,541 in route-5, which synthesizes with the platform's cell
 views). The outline is fixed with it, as constants of ``flow/floorplan.py``: a die of 2,720 x
 2,720 um (7.40 mm2) and a core of 1,951.20 x 1,273.86 um (2.49 mm2) at (384.00, 721.98) um,
 which the frozen netlist fills to 51.84%. The floorplan chapter derives both. Later RTL changes
 need a reason from a report, a review finding or a failing test, and are made as patches in
 ``eco/`` on a copy of the frozen RTL, so that ``rtl/`` and the flow still build release 1.1
-byte for byte. The one patch so far, ``eco/rmii_tx_reset.patch``, fixes erratum T17 and is
-release 1.2. ``eco/README.rst`` gives its cause, failing case and fix.
+byte for byte. The one patch, ``eco/rmii_tx_reset.patch``, fixes erratum T17 and is release 1.2.
+``eco/README.rst`` gives its cause, failing case and fix. Release 2.0 freezes new RTL at commit
+``d7d6824`` and sizes its own core, and ``make release-1.4`` rebuilds release 1.4 and the
+releases under it from their release commit.
+
+Release 2.0
+-----------
+
+Release 2.0 lowers the core's power. Its RTL clocks every register bank that loads on one
+enable through a clock gate (``psl_clock_gate``) instead of a hold mux, 4,851 of the 6,724
+registers below 181 gates, chosen bank by bank by the pre-RTL estimate of run power-1
+(``runs/power-1.rst``). The layout is run route-6 (``runs/route-6.rst``) and the stuck-at
+patterns run atpg-3 (``runs/atpg-3.rst``). Function at the ports is release 1.4's, and the
+testbench runs on it unchanged.
+
+Changes
+~~~~~~~
+
+* The RTL gates the FIFO storage, the SRAM capture registers, the configuration, status and SPI
+  registers, the memory BIST and the I2S, I2C and event samplers (the specification's Clock gates
+  section), and the RMII transmit fix of release 1.2 is merged. Synthesis gives 20,667 cells
+  against 24,488.
+* The scan step inserts release 1.4's memory bypass before placement, with a fold table, and
+  placement and the ``eco`` stage keep each fold input on its macro pin's net behind a tap
+  buffer.
+* The floorplan places 18 spare kits, 1.0% of the cells it counts, and sizes the core for 52%
+  with the bypass and the kits counted: 1,951.20 x 1,254.96 um against 1,951.20 x 1,273.86 um.
+  Die, pads, pad order, bond pads and pins are unchanged.
+* The tree builder takes the gates as tree nodes, and the SRAM clock tap walks up through the
+  capture banks' gates.
+* New own checks: ``make core-power`` (core power at most 85% of release 1.4's), ``make
+  clock-report`` and ``make gating-paths``.
+
+Sign-off
+~~~~~~~~
+
+Release 2.0's sign-off run on route-6's layout passed 29 checks. ``record`` failed on the four
+figures that the revision changes by design against the recorded ones (power, setup slack,
+synthesized cells, excepted endpoints). Every own check of ``make signoff`` that was run on it
+passed, the redundancy proofs once their known answers named release 2.0's netlist
+(``runs/atpg-3.rst``). The clean-checkout ``make signoff`` and the release run are recorded in
+``runs/release-2.0.rst``.
+
+.. list-table:: Release 2.0 against release 1.4 (release 2.0's sign-off run and own checks; power, drop and EM are estimates)
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (eco-2)
+     - release 2.0 (route-6)
+   * - core power at the workload, typical corner
+     - 26.461 mW
+     - 15.913 mW (60.1%, goal at most 85%)
+   * - total power, typical and fast corner
+     - 60.335 mW, 73.4 mW
+     - 49.784 mW, 60.528 mW
+   * - registers below clock gates, gates
+     - 2,592, 96
+     - 4,851, 181
+   * - setup slack, func slow; hold slack, fast
+     - +0.710 ns; +0.052 ns
+     - +0.486 ns; +0.050 ns (shift)
+   * - synthesized cells
+     - 24,488
+     - 20,667
+   * - core, utilization at the floorplan
+     - 2,485,556 um2, 51.84% (before the ECOs)
+     - 2,448,678 um2, 51.88% (bypass and kits counted)
+   * - spare kits
+     - 43 kits, 2.1% of the cells
+     - 18 kits, 1.0% of the cells counted
+   * - drop at 1.25 times, typical corner, VDD and VSS
+     - 0.216%, 0.236%
+     - 0.148%, 0.178%
+   * - worst EM ratio, typical and fast corner
+     - 0.328, 0.366
+     - 0.247, 0.274
+   * - stuck-at test coverage
+     - 98.416% (973 patterns)
+     - 98.200% (1,003 patterns)
+
+Open items at release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stuck-at test coverage, 98.200%, stays below the 99.0% target that release 1.4 set, and the
+target stays listed. The fall from 98.416% comes from the hold logic that the gated banks no
+longer need, the ``test_mode`` tree that placement repair now builds, and the buffer tree of the
+BIST write data, which the fold observes only at the pins of its table (``runs/atpg-3.rst``).
+Transition-delay patterns and the Pad.fR markers are open as in release 1.4.
 
 Release 1.4
 -----------
@@ -67,7 +163,180 @@ Release 1.4 adds to release 1.2's routed layout a test-mode bypass of the six SR
 XOR fold of the SRAM port's logic-driven input nets while ``test_mode`` is high. The pattern
 generator's new run (atpg-2, ``runs/atpg-2.rst``) reaches 98.416% test coverage, up from
 97.721%, below the 99.0% that release 1.4 set. Its sign-off configuration is
-``signoff/porthole_dft.toml``, and the README gives its figures.
+``signoff/porthole_dft.toml`` at commit ``1c9af4a``.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures come from release 1.4's whole sign-off run (recorded in ``runs/signoff.csv`` under
+``porthole_dft``), its own checks and its release run, unless another source is named. Every
+target is met except stuck-at test coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (requirements)
+     - limit
+     - result
+     - source
+   * - core clock
+     - 115 MHz (8.696 ns)
+     - met in func, shift and bist at slow, typical and fast (sign-off slack 63 of 63): setup
+       +0.710 ns (func, slow), hold +0.052 ns (fast)
+     - release sign-off
+   * - link, ref, pixel clocks
+     - 100, 50, 96 MHz
+     - met (sign-off slack 63 of 63 over every clock)
+     - release sign-off
+   * - port budgets, board model, uncertainty, 5% derate
+     - as locked
+     - sign-off sdc 31 of 31, electrical 28 of 28, clocks 27 of 27, constrained 26 of 26,
+       exceptions 3 of 3
+     - release sign-off
+   * - clock-domain crossings
+     - a listed scheme each
+     - 18 of 18
+     - release sign-off
+   * - uncut 256-byte video packet
+     - at most 106 link cycles
+     - 106
+     - bench ``workload``
+   * - control packet to link FIFO
+     - at most 12 core cycles
+     - 8 (worst seen; RTL assertion on every packet)
+     - bench ``workload``
+   * - link reset during RMII transmit
+     - a frame that had not begun on the wire is sent after the release
+     - ``reset_rmii_window`` passes at all 35 points on the RTL and the routed netlist
+     - release sign-off bench and gatesim, ``runs/rmii-reset-window.rst``
+   * - throughput at ``DESC_DEPTH`` 8
+     - unchanged
+     - same traffic and figures as at 24
+     - ``make depth-check`` in ``make signoff``
+   * - size
+     - about 31,000 cells after scan (estimate)
+     - 24,488 cells after synthesis of the patched RTL (6,712 registers); the bypass adds 642
+     - release sign-off, ``runs/eco-2.rst``
+   * - die outline, core
+     - at most 7,398,400 um2 and 2,485,556 um2 (goals)
+     - 2,720 x 2,720 um; core 1,951.20 x 1,273.86 um
+     - release sign-off goals 4 of 4
+   * - utilization
+     - 52%, core fixed at RTL freeze
+     - 51.84% at the floorplan; 675,661 um2 of cells routed
+     - ``make check-targets-final``, release sign-off
+   * - static IR drop at 1.25 x workload
+     - 2% per rail
+     - typical corner: 0.216% VDD, 0.236% VSS at 1.25 x (sign-off ir 0.189% at the workload);
+       fast corner: 0.217% VDD, 0.237% VSS (estimates)
+     - release sign-off, ``make power-maps power-maps-fast``
+   * - supply EM at 1.25 x workload
+     - half the LEF DC limit (125 C, 15 years)
+     - worst 0.328 of it on typical-corner currents, 0.366 on fast-corner currents (estimates)
+     - ``make em em-fast`` in ``make signoff``
+   * - power at the workload
+     -
+     - typical corner 60.335 mW, fast corner 73.4 mW (estimates)
+     - release sign-off, ``signoff/porthole_dft_fast.toml``
+   * - clock trunks
+     - 2x width and spacing, Metal4 and Metal5
+     - core_clk 406 um, link_clk 424 um on the rule
+     - ``make trunks`` in ``make signoff``
+   * - signal layers
+     - Metal1 to Metal5
+     - sign-off routing 6 of 6, 0 router markers, no signal wire on TopMetal1 or TopMetal2
+     - release sign-off
+   * - LVS
+     - clean
+     - 26 of 26
+     - release sign-off
+   * - DRC
+     - clean, no waiver
+     - main, density and extra decks clean (3 of 3); see Pad.fR under open items
+     - whole sign-off
+   * - bench, coverage, mutants
+     - pass, 90%, 85% and 70%
+     - 12 runs pass; lines 97.6%, branches 95.7%; mutants 28 of 30 (93%) and 20 of 20
+     - release sign-off
+   * - BIST on the final netlist
+     - passes, fail shown on ``gpio[2]``
+     - gatesim 24 of 24: ``bist`` passes on ``gpio[3]``, ``bist_fault`` fails on ``gpio[2]``; 20
+       read-data nets each held at 0 and at 1 fail it, 40 of 40
+     - release sign-off, ``make bist-dout``
+   * - equivalence
+     - proved
+     - final netlist equal to the resynthesized patched RTL (equiv 6 of 6) and to the patched
+       RTL (rtl 6 of 6), ``test_mode`` held low
+     - release sign-off
+   * - stuck-at test coverage
+     - at least 99.0% of the collapsed faults less the undetectable (release 1.4); aborted at
+       most 0.1%
+     - 98.416% (98.801% of all faults), not met; 0 aborted; fault coverage 94.978%; 973
+       patterns, 1,081,143 cycles, 43.2 ms at 25 MHz
+     - run atpg-2 in ``make signoff``, ``runs/atpg-2.rst``
+   * - pattern checks
+     - every expected bit on the routed netlist; forced faults; redundancy proofs; SDF sample
+     - 6,554,894 bits, none wrong; a flipped bit fails alone; 200 of 200 forced faults fail
+       where the generator says; 569 of 569 proofs; the SDF sample passes at slow and fast
+     - own checks of ``make signoff``, ``runs/atpg-2.rst``
+   * - full scan, 8 chains
+     - shift through every chain
+     - 8 chains of 167 to 1,109 flops shift clean on the final database
+     - ``make scan-shift-final`` in ``make signoff``
+   * - floorplan and scan targets
+     - as planned
+     - met on the final database; the capture fences hold their registers, the bypass muxes and
+       release 1.1's repair buffers, nothing else
+     - ``make check-targets-final`` in ``make signoff``
+
+The bypass ECO's own targets, which the limits don't hold (before is release 1.2, after is
+release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO target
+     - result
+     - source
+   * - ``frozen`` against release 1.2's final DEF: ports, pins, pin order, outline, placement,
+       clock tree, TopMetal1 and TopMetal2 with their vias
+     - 10 of 10; cells added 642, removed 0, resized 0, moved 0; nets rerouted 1,645 as the
+       check counts them
+     - release sign-off
+   * - cells added by kind
+     - 320 ``sg13g2_mux2_1``, 234 ``sg13g2_xor2_1``, 32 tap buffers, a ``test_mode`` tree of 56
+       buffers
+     - ``runs/eco-2.rst``
+   * - worst setup and hold of every mode and corner
+     - setup unchanged within 2 ps in every scene (func and bist slow +0.709, shift slow +2.616
+       before, +2.614 after); hold at fast +0.052 before, +0.070 (func, bist) and +0.053 (shift)
+       after; the sign-off's worst +0.710 ns setup and +0.052 ns hold before and after
+     - stage timing, ``runs/eco-2.rst``
+   * - each SRAM port's worst read path, slow corner, func and bist
+     - every port keeps at least +1.148 ns on the sign-off's parasitics (Ethernet memory, port
+       A; +1.315 ns before (Ethernet memory, port B)); the mux takes 0.159 to 0.177 ns
+     - ``make read-paths``, ``runs/eco-2.rst``
+   * - power at the workload, typical corner
+     - 60.304 mW before, 60.335 mW after; the bypass cells take 13.4 uW (fold gates 7.6, muxes
+       5.8), the rest is the tapped nets' added load; fast corner 73.36 and 73.4 mW (estimates)
+     - release sign-off, ``runs/eco-2.rst``
+
+Open items at release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` held release 1.1's erratum and one own target. Stuck-at test coverage was
+98.416% against 99.0%: the fold leaves the SRAMs' tied pins out, so their 812 tie cells stay
+unobserved, and the muxes' selects add 734 classes that no scan pattern can test while the SRAMs
+are black boxes (``runs/atpg-2.rst``, design review rows T18 and R10). Transition-delay patterns
+were not made, and the Pad.fR markers stood as in release 1.3.
+
+Known weaknesses at release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No check fails on these. Beyond those of release 1.3 below, the 640 DOUT-net classes count as
+covered by the memory BIST only for the 20 nets that ``make bist-dout`` holds stuck (all 320
+once on release 1.2's netlist), and only while the BIST runs. The spare kits took 1.4% of the
+cell area and 2.1% of the cells, above the 1% planned.
 
 Release 1.3
 -----------

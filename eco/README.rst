@@ -1,21 +1,11 @@
 ECO patches
 ===========
 
-The RTL of release 1.1 is frozen at commit 13a3554 and stays unchanged under ``rtl/``. A
-functional change after the release is kept here as a patch against the repository root. The
-ECO build copies the sources, ``rtl/`` among them, into a folder of its own and applies every
-patch of this folder there. The patched copy then feeds the ECO's synthesis, layout change and
-sign-off. By hand, the same copy is made as follows.
-
-.. code-block:: sh
-
-   mkdir -p build/eco/rtl
-   cp rtl/*.sv build/eco/rtl/
-   patch -d build/eco -p1 < eco/rmii_tx_reset.patch
-
-Each patch names its files as ``a/rtl/...`` and ``b/rtl/...``, so ``-p1`` in a folder that holds
-``rtl/`` finds them. The lines ahead of the first diff give the cause, the failing bench run, the
-fix and the registers that the change touches.
+Releases 1.2 to 1.4 kept the RTL of release 1.1 (commit 13a3554) unchanged under ``rtl/`` and
+applied functional changes as patches to a copy. Release 2.0 merged the one patch,
+``rmii_tx_reset.patch``, into ``rtl/`` and removed it; ``git show 1c9af4a:eco/rmii_tx_reset.patch``
+gives it, and ``make release-1.4`` builds the releases that used it. The record of the patch
+follows.
 
 rmii_tx_reset.patch
 -------------------

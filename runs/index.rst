@@ -153,8 +153,19 @@ named in the records.
      - not run
      - not run
      - 585,647 cells (estimate), core 2,470,805 at 52%
+   * - atpg-3
+     - stuck-at patterns of route-6's routed netlist (release 2.0), no layout: 1,003 patterns,
+       test coverage 98.200% against 99.0%, 1 class aborted
+     - 20,667 synthesized (sign-off's count)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
 
-Runs that built no layout have records too: ``atpg-2.rst`` (release 1.4's stuck-at patterns of
+Runs that built no layout have records too: ``atpg-3.rst`` (release 2.0's stuck-at patterns of
+route-6's routed netlist: 1,003 patterns, test coverage 98.200%), ``atpg-2.rst`` (release 1.4's stuck-at patterns of
 eco-2's routed netlist: 973 patterns, test coverage 98.416%), ``atpg-1.rst`` (release 1.3's stuck-at patterns of
 eco-1's routed netlist: 991 patterns, test coverage 97.72%), ``release-1.3.rst`` (release 1.2's
 sign-off again with the patterns' checks, and its release run), ``rmii-reset-window.rst`` (the
