@@ -230,6 +230,34 @@ word at the read side of the upstream link FIFO (its empty flag and read multipl
 the writer's packet state. It is not registered, because the Ethernet transmit reader may take
 an entry in the cycle after its push.
 
+Release 2.0's RTL is compared with release 1.4's patched RTL by equivalence, with each gate taken
+as the enable of its bank and ``scan_en`` and ``test_mode`` at 0 (``make equiv-1.4``, run
+equiv-2). Test mode is not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - result against release 1.4
+   * - link FIFO, camera, RMII receive, upstream link and Ethernet transmit FIFOs, frame list
+     - equal, register by register
+   * - register file, SPI slave, I2S receiver, I2C monitor, event sampler, and the audio and
+       event ingress around them
+     - equal at the ports. The register file, SPI slave, I2S receiver and event sampler are
+       equal where a reset does not end on a clock edge, since their gates open in reset
+   * - video and Ethernet ingress, upstream, and ``porthole_core`` with the changed units as
+       boxes
+     - equal
+   * - SRAM wrapper, every size
+     - not equal in ``a_rdata`` and ``b_rdata``, which release 1.4 loads at every edge. With
+       those registers cut, every macro pin and the read data are equal
+   * - BIST controller
+     - not proved whole, since ``wait_count`` holds in IDLE. With ``wait_count`` cut it is equal
+       after a reset
+
+The capture registers and ``wait_count`` are covered by the testbench's BIST and traffic runs
+and its mutants.
+
 Resets
 ------
 

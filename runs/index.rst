@@ -153,10 +153,32 @@ named in the records.
      - not run
      - not run
      - 585,647 cells (estimate), core 2,470,805 at 52%
+   * - route-6
+     - release 2.0's layout from the gated RTL: resized core, bypass in the scan step, spares by
+       the floorplan, fold inputs moved after the last hold repair, GDS, whole sign-off
+     - 20,667 synthesized (29,375 placed)
+     - +0.486, 0
+     - +0.050, 0 (every mode)
+     - 0
+     - 0
+     - 0 (sign-off drc 3 of 3)
+     - 653,672 cells and 663,258 SRAMs (sign-off)
    * - atpg-3
      - stuck-at patterns of route-6's routed netlist (release 2.0), no layout: 1,003 patterns,
        test coverage 98.200% against 99.0%, 1 class aborted
      - 20,667 synthesized (sign-off's count)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - equiv-2
+     - release 2.0's RTL (d7d6824) against release 1.4's patched RTL by equivalence, unit by
+       unit, gates as enables: every unit equal but the SRAM wrappers' capture registers (not
+       equal, as designed) and the BIST controller (equal with ``wait_count`` cut, from reset);
+       no layout
+     - not counted
      - not run
      - not run
      - not run
