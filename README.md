@@ -14,17 +14,16 @@ which drive RMII transmit, an I2C master and the GPIO outputs. The chip is one f
 
 ## Current release
 
-**Release 2.0, the power recovery revision, is being signed off.** It is a new revision of every
-layer on the same die, pads and pad order. The RTL clocks 4,851 of the 6,724 registers through
-181 clock gates instead of hold logic (`runs/power-1.rst` chose the banks before the RTL), the
-RMII reset fix of release 1.2 is merged, the scan step adds release 1.4's memory bypass before
-placement, the floorplan places spare kits, and the core is re-sized for 52% (`runs/route-6.rst`).
-Core power at the workload falls from 26.461 mW to 15.913 mW. Stuck-at coverage is 98.200% (run
-atpg-3), below the 99.0% target. The figures below come from release 2.0's working-folder
-sign-off run of commit `204aa33` (29 checks passed; `record` failed only because release 2.0's
-figures were not yet recorded) and the own checks on it. The clean-checkout `make signoff
-SIGNOFF_FLAGS=--record` and the release run are in `runs/release-2.0.rst`. Release 1.4 and
-older are in `doc/release_notes.rst` and rebuild with `make release-1.4`.
+**Release 2.0, the power recovery revision.** A new revision of every layer on the same die,
+pads and pad order: the RTL clocks 4,851 of the 6,724 registers through 181 clock gates instead
+of hold logic (banks chosen by run power-1), the RMII reset fix of release 1.2 is merged, the scan
+step adds release 1.4's memory bypass before placement, the floorplan places spare kits, and the
+core is re-sized for 52% (run route-6). Core power at the workload falls from 26.461 to
+15.913 mW. A clean-checkout `make signoff SIGNOFF_FLAGS=--record` at commit `204aa33` ended in
+SIGNOFF PASS (29 checks) with every own check passed (28 of 28) in 79 minutes; the release run is
+in `runs/release-2.0.rst`. The figures below come from those runs. Stuck-at coverage (run
+atpg-3) stays below the 99.0% target. Older releases are in `doc/release_notes.rst` and rebuild
+with `make release-1.4`.
 
 ## Targets and results
 
@@ -57,8 +56,6 @@ older are in `doc/release_notes.rst` and rebuild with `make release-1.4`.
 * Stuck-at coverage is 98.200% against 99.0% (`tb/pending`). The SRAMs' tied pins stay in their
   shadow as in release 1.4; the fault base lost the hold logic (0.12 points), and the `test_mode`
   tree and the BIST write-data tree, now built by repair, add lost classes (`runs/atpg-3.rst`).
-* The clean-checkout sign-off and the release run of release 2.0 are recorded in
-  `runs/release-2.0.rst`; until both pass, release 1.4 is the signed-off release.
 * Transition-delay patterns are not made. Pad.fR marks where bond pads meet their I/O cells (see
   `doc/release_notes.rst`).
 
@@ -98,6 +95,7 @@ check and a shift through every chain.
 | `make signoff` | from a clean checkout: the layout, the whole sign-off, every own check and the views; `SIGNOFF_FLAGS=--record` records the figures |
 | `make release-1.4` | release 1.4 built again from commit `1c9af4a` in `build/release-1.4`, its three final DEFs and run atpg-2's STIL compared with their recorded sha256 (19 minutes at 8 threads, `runs/rebuild-1.4.rst`) |
 | `make power-estimate` | run power-1's bank duties and estimate (reads release 1.4's sign-off run) |
+| `make equiv-1.4` | release 2.0's RTL against release 1.4's, unit by unit, clock gates as enables (`runs/equiv-2.rst`) |
 | `make core-power` | core power of the last sign-off run against 85% of release 1.4's |
 | `make clock-report` | gated and free registers by clock, gates and tree buffers |
 | `make gating-paths` | setup and hold of every clock gate's enable in each mode at the slow and fast corners |
@@ -108,16 +106,11 @@ check and a shift through every chain.
 | `make mutant-proofs` | the two surviving mutants of release 1.4 against their original units (`runs/mutant-proofs.rst`) |
 | `make depth-check` | the workload at `DESC_DEPTH` 8 and at the chosen depth |
 | `make em power-maps`, `make power-fast em-fast power-maps-fast`, `make pad-currents` | electromigration, the drop and current maps and the pad currents at the typical and fast corners |
-| `make pad-order` | `doc/pad_order.rst` from the final layout |
-| `make run_pictures RUN=name` | layout, density and congestion pictures of a run into `runs/` |
-| `make test-atpg`, `make test-scripts` | the pattern generator's and the target checks' own tests |
+| `make run_pictures RUN=name` | layout, density and congestion pictures of a run |
 | `make pattern-sim pattern-sim-flip pattern-sim-parallel pattern-faults pattern-faults-unforced redundancy-proofs pattern-sdf` | the pattern checks of `runs/atpg-3.rst` |
 
-Besides the sign-off command, `make signoff` runs the placed and routed reports, the target and
-scan checks on the final database, the trunk, clock, reset and depth checks, the pattern
-generator and every pattern check, the forced read-data check, the read and gating paths, core
-power, electromigration, the maps and the pad currents at both corners, and the views. It fails
-when any of them fails or when the command's verdict is neither PASS nor OPEN.
+Besides the sign-off command, `make signoff` runs every own check named above and fails when one
+fails or when the command's verdict is neither PASS nor OPEN.
 
 ## Documents
 
