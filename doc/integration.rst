@@ -747,12 +747,12 @@ names in ``doc/fast/``).
 Sign-off
 --------
 
-Release 2.0 is being signed off. Its sign-off run on route-6's layout passed 29 checks and
-failed ``record`` only on the four recorded figures that the revision changes by design (power,
-setup slack, synthesized cells and excepted endpoints), and its own checks passed. The
-clean-checkout ``make signoff`` and the release run are recorded in ``runs/release-2.0.rst``.
+The chip is signed off at release 2.0. From a clean checkout of commit 204aa33, ``make signoff
+SIGNOFF_FLAGS=--record`` built route-6 and ended in SIGNOFF PASS with 29 checks passed, and every
+own check passed (28 of 28). ``signoff run signoff/porthole.toml --release`` on that layout then
+ended in SIGNOFF PASS with 30 checks passed and none open (``runs/release-2.0.rst``).
 
-The chip is signed off at release 1.4. From a clean checkout of commit 1c9af4a, ``make
+Release 1.4 was signed off the same way. From a clean checkout of commit 1c9af4a, ``make
 signoff`` built release 1.1's and release 1.2's layouts byte for byte, made the bypass ECO on
 release 1.2's and ended in SIGNOFF PASS with 30 checks passed on release 1.4, ``frozen``
 against release 1.2's final DEF among them, and every own check of a target passed (28 of 28).

@@ -4,8 +4,8 @@ Release notes
 ``porthole`` has had five releases on the RTL frozen at commit ``13a3554`` and the outline fixed
 with it, and release 2.0 is a new revision of every layer on the same die and pads. Each release
 is built from a clean checkout by ``make signoff`` and then judged by a release run of the
-sign-off command (``--release``) on the same layout. Releases 1.1 to 1.4 are signed off, release
-1.0 is not, and release 2.0 is being signed off. The newest release comes first. The README gives
+sign-off command (``--release``) on the same layout. Releases 1.1 to 2.0 are signed off and release
+1.0 is not. The newest release comes first. The README gives
 release 2.0's targets, open items and weaknesses, and this document those of the releases before
 it.
 
@@ -23,8 +23,8 @@ it.
      - clock gates on 4,851 registers, the RMII fix in the RTL, the memory bypass and spare kits
        built into the flow, the core sized again for 52%; core power 15.913 mW against 26.461 mW;
        new stuck-at patterns (run atpg-3, 98.200%)
-     - ``204aa33`` and later
-     - in progress
+     - ``204aa33``
+     - SIGNOFF PASS, 30 checks passed
      - ``runs/release-2.0.rst``
    * - 1.4
      - eco-2

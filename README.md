@@ -14,14 +14,15 @@ which drive RMII transmit, an I2C master and the GPIO outputs. The chip is one f
 
 ## Current release
 
-**Release 2.0, the power recovery revision.** A new revision of every layer on the same die,
+**Release 2.0, the power recovery revision, is signed off.** A new revision of every layer on the same die,
 pads and pad order: the RTL clocks 4,851 of the 6,724 registers through 181 clock gates instead
 of hold logic (banks chosen by run power-1), the RMII reset fix of release 1.2 is merged, the scan
 step adds release 1.4's memory bypass before placement, the floorplan places spare kits, and the
 core is re-sized for 52% (run route-6). Core power at the workload falls from 26.461 to
 15.913 mW. A clean-checkout `make signoff SIGNOFF_FLAGS=--record` at commit `204aa33` ended in
-SIGNOFF PASS (29 checks) with every own check passed (28 of 28) in 79 minutes; the release run is
-in `runs/release-2.0.rst`. The figures below come from those runs. Stuck-at coverage (run
+SIGNOFF PASS (29 checks) with every own check passed (28 of 28) in 79 minutes, and the release
+run on it, `signoff run signoff/porthole.toml --release`, in SIGNOFF PASS with 30 checks and none
+open (`runs/release-2.0.rst`). The figures below come from those runs. Stuck-at coverage (run
 atpg-3) stays below the 99.0% target. Older releases are in `doc/release_notes.rst` and rebuild
 with `make release-1.4`.
 
