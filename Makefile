@@ -208,7 +208,10 @@ gating-paths: $(READ_PATHS_NETLIST)
 	    cat $(GATING_OUT)/$$mode.$$corner.txt; \
 	done; done
 
-# release 1.4 rebuilt from its commit and checked by hash
-.PHONY: release-1.4
+# releases rebuilt from their commits and checked by hash
+.PHONY: release-1.4 release-2.0
 release-1.4:
 	bash scripts/rebuild_release.sh 1c9af4a build/release-1.4 scripts/release-1.4-hashes.txt
+
+release-2.0:
+	bash scripts/rebuild_release.sh bedfabb build/release-2.0 scripts/release-2.0-hashes.txt

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # builds a release again from its commit in a folder of its own and compares its results with a
-# table of names, paths in the checkout and sha256 sums
+# table of names, paths in the checkout and sha256 sums; the table's targets line names the make
+# targets that build them
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,6 +37,40 @@ if [ ! -s "$table" ]; then
   exit 2
 fi
 
+# table
+targets=()
+names=()
+paths=()
+sums=()
+while read -r -a fields; do
+  case "${fields[0]:-}" in
+    '' | '#'*) continue ;;
+    targets)
+      if [ ${#targets[@]} -ne 0 ] || [ ${#fields[@]} -lt 2 ]; then
+        echo "rebuild_release: $table needs exactly one targets line with at least one target" >&2
+        exit 2
+      fi
+      targets=("${fields[@]:1}")
+      continue ;;
+  esac
+  if [ ${#fields[@]} -ne 3 ] || ! [[ ${fields[2]} =~ ^[0-9a-f]{64}$ ]]; then
+    echo "rebuild_release: $table: not a line of name, path and sha256: ${fields[*]}" >&2
+    exit 2
+  fi
+  names+=("${fields[0]}")
+  paths+=("${fields[1]}")
+  sums+=("${fields[2]}")
+done < "$table"
+
+if [ ${#names[@]} -eq 0 ]; then
+  echo "rebuild_release: $table lists no result" >&2
+  exit 2
+fi
+if [ $build -eq 1 ] && [ ${#targets[@]} -eq 0 ]; then
+  echo "rebuild_release: $table names no make targets" >&2
+  exit 2
+fi
+
 # checkout and build
 status=0
 if [ $build -eq 1 ]; then
@@ -57,7 +92,7 @@ if [ $build -eq 1 ]; then
     fi
   done
   (cd "$folder/src" && env -i "${environment[@]}" \
-    make --no-print-directory FLOW_THREADS=8 ATPG_THREADS=8 gds functional_eco dft_eco atpg) || status=$?
+    make --no-print-directory FLOW_THREADS=8 ATPG_THREADS=8 "${targets[@]}") || status=$?
 
   elapsed=$(( $(date +%s) - start ))
   echo "rebuild_release: make ended with status $status at $(date -u '+%Y-%m-%d %H:%M:%S UTC'), $((elapsed / 60)) min $((elapsed % 60)) s"
@@ -66,28 +101,20 @@ fi
 # results against the table
 results=()
 mismatches=0
-rows=0
-while read -r name path expected; do
-  case "$name" in
-    '' | '#'*) continue ;;
-  esac
-  rows=$((rows + 1))
+rows=${#names[@]}
+for index in "${!names[@]}"; do
   got=missing
-  if [ -f "$folder/src/$path" ]; then
-    got=$(sha256sum "$folder/src/$path" | cut -d' ' -f1)
+  if [ -f "$folder/src/${paths[$index]}" ]; then
+    got=$(sha256sum "$folder/src/${paths[$index]}" | cut -d' ' -f1)
   fi
   verdict=match
-  if [ "$got" != "$expected" ]; then
+  if [ "$got" != "${sums[$index]}" ]; then
     verdict=MISMATCH
     mismatches=$((mismatches + 1))
   fi
-  results+=("$name $expected $got $verdict")
-done < "$table"
+  results+=("${names[$index]} ${sums[$index]} $got $verdict")
+done
 
-if [ $rows -eq 0 ]; then
-  echo "rebuild_release: $table lists no result" >&2
-  exit 2
-fi
 mkdir -p "$folder"
 printf '%s\n' "${results[@]}" | tee "$folder/hashes.txt"
 
