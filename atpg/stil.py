@@ -15,7 +15,11 @@ SCAN_OUTPUTS = "scan_outputs"
 LOAD_UNLOAD = "load_unload"
 CAPTURE = "capture"
 RESET_CAPTURE = "reset_capture"
+RESET_CAPTURE_DRIVE = "reset_capture_drive"
+MULTI_CAPTURE = "multi_capture_%d"
 TEST_SETUP = "test_setup"
+MACROS = "macros"
+KINDS = ("chain_test", "capture", "reset", "readback")
 
 DATA_ORDER = """Scan data are written in shift order. The first character of a scan input's
 string is applied in the first shift cycle and the first character of a scan output's string is
@@ -25,6 +29,12 @@ as the longest chain. A shorter chain's load is padded with 0 at its start, so t
 last, and its unload is compared on its first ScanLength shifts and is X after them. The unload
 of each load_unload call is the expected state of the pattern before it; the first unload is all
 X and the last call loads padding alone."""
+
+READBACK_ORDER = """A read-back pattern calls multi_capture_K, which pulses core_clk K times with scan_en low
+and strobes no output. Its call passes the capture vector K times, once for each pulse, and the
+copies are equal. The annotation "macros" in front of the call names the SRAM instances whose
+read data the pattern's unload relies on. A bidirectional pin given 0 or 1 in a capture call is
+driven by the tester through that call and strobed in none of it."""
 
 LINE_WIDTH = 100
 
@@ -38,6 +48,12 @@ def wrap(text, indent):
         return text
     pieces = [text[i:i + LINE_WIDTH] for i in range(0, len(text), LINE_WIDTH)]
     return ("\n" + indent).join(pieces)
+
+
+def repeated(vector, copies):
+    if copies == 1:
+        return vector
+    return "\n      ".join([vector] * copies)
 
 
 def load_protocol(protocol):
@@ -70,6 +86,22 @@ def rest_values(patterns, protocol, clock_char, reset_level, scan_enable_level):
     return values
 
 
+def multi_capture(pulses):
+    return MULTI_CAPTURE % pulses
+
+
+def check_drive(name, pattern, bidirectionals):
+    drive = pattern.get("drive", {})
+    if not isinstance(drive, dict):
+        raise ValueError("%s: drive must map bidirectional pins to 0 or 1" % name)
+    loose = sorted(set(drive) - set(bidirectionals))
+    if loose:
+        raise ValueError("%s: drive names pins that are not bidirectional: %s" % (name, ", ".join(loose)))
+    if set(drive.values()) - set("01"):
+        raise ValueError("%s: drive takes 0 and 1 only" % name)
+    return drive
+
+
 def check(patterns):
     ports = set(patterns["inputs"]) | set(patterns["outputs"]) | set(patterns["bidirectional"])
     if len(ports) != len(patterns["inputs"]) + len(patterns["outputs"]) + len(patterns["bidirectional"]):
@@ -91,12 +123,13 @@ def check(patterns):
                     raise ValueError("%s: %s of chain %s is not %d characters of %s"
                                      % (name, field, chain["name"], len(chain["cells"]), allowed))
         if pattern["kind"] == "chain_test":
-            if pattern.get("inputs") or pattern.get("outputs"):
+            if pattern.get("inputs") or pattern.get("outputs") or pattern.get("drive"):
                 raise ValueError("%s: a chain test applies no capture vector, so it takes no "
-                                 "inputs or outputs" % name)
+                                 "inputs, outputs or drive" % name)
             continue
-        if pattern["kind"] not in ("capture", "reset"):
+        if pattern["kind"] not in KINDS:
             raise ValueError("%s: unknown kind" % name)
+        drive = check_drive(name, pattern, patterns["bidirectional"])
         if set(pattern["inputs"]) != set(patterns["inputs"]):
             raise ValueError("%s: the capture vector must set every input" % name)
         if set(pattern["inputs"].values()) - set("01"):
@@ -106,8 +139,23 @@ def check(patterns):
                 raise ValueError("%s: the strobe must give every output and bidirectional pin" % name)
             if set(pattern["outputs"].values()) - set("LHX"):
                 raise ValueError("%s: outputs take L, H and X only" % name)
+            strobed_driven = sorted(pin for pin in drive if pattern["outputs"][pin] != "X")
+            if strobed_driven:
+                raise ValueError("%s: driven pins are strobed: %s" % (name, ", ".join(strobed_driven)))
         elif pattern["outputs"]:
-            raise ValueError("%s: a reset pattern strobes no output" % name)
+            raise ValueError("%s: a %s pattern strobes no output" % (name, pattern["kind"]))
+        if pattern["kind"] == "readback":
+            pulses = pattern.get("pulses")
+            if not isinstance(pulses, int) or isinstance(pulses, bool) or pulses < 2:
+                raise ValueError("%s: a read-back pattern takes two or more pulses" % name)
+            macros = pattern.get("macros")
+            if not isinstance(macros, list) or not all(isinstance(macro, str) and macro and not
+                                                       set(macro) & set(" *\"\n") for macro in macros):
+                raise ValueError("%s: macros must list SRAM instance names" % name)
+            if "drive" not in pattern:
+                raise ValueError("%s: a read-back pattern gives its drive, empty or not" % name)
+        elif "pulses" in pattern or "macros" in pattern:
+            raise ValueError("%s: only a read-back pattern takes pulses and macros" % name)
 
 
 def write(patterns, protocol, path):
@@ -129,6 +177,14 @@ def write(patterns, protocol, path):
     reset_idle = "1" if reset_active == "0" else "0"
     if protocol.get("bidirectional", {}).get("tester_drives", False):
         raise ValueError("the writer has no drive waveform for bidirectional pins")
+    records = patterns["patterns"]
+    driving = any(pattern.get("drive") for pattern in records)
+    if driving and not protocol.get("bidirectional", {}).get("capture_drive", False):
+        raise ValueError("a pattern drives a bidirectional pin, which the protocol does not allow")
+    pulse_counts = sorted({pattern["pulses"] for pattern in records if pattern["kind"] == "readback"})
+    for pattern in records:
+        if pattern["kind"] == "readback" and pattern["inputs"][clock] != "1":
+            raise ValueError("pattern %d (readback): the clock must pulse" % pattern["index"])
 
     lines = []
     emit = lines.append
@@ -147,7 +203,8 @@ def write(patterns, protocol, path):
     emit("")
     emit("Header {")
     emit("  Title %s;" % quote(patterns["design"]))
-    emit("  Ann {* %s *}" % "\n  ".join(DATA_ORDER.splitlines()))
+    note = DATA_ORDER + ("\n" + READBACK_ORDER if pulse_counts or driving else "")
+    emit("  Ann {* %s *}" % "\n  ".join(note.splitlines()))
     emit("}")
     emit("")
 
@@ -197,8 +254,9 @@ def write(patterns, protocol, path):
     emit("      %s { P { '%gns' D; '%gns' U; } }" % (quote(clock), timing["clock_fall_ns"], timing["clock_rise_ns"]))
     emit("      %s { X { '0ns' X; } LH { '0ns' X; '%gns' L/H; } }" % (quote(ALL_OUTPUTS), strobe))
     if bidirectionals:
-        emit("      %s { Z { '0ns' Z; } X { '0ns' Z; '%gns' X; } LH { '0ns' Z; '%gns' L/H; } }"
-             % (quote(ALL_BIDIRECTIONALS), strobe, strobe))
+        emit("      %s { Z { '0ns' Z; } X { '0ns' Z; '%gns' X; } LH { '0ns' Z; '%gns' L/H; }%s }"
+             % (quote(ALL_BIDIRECTIONALS), strobe, strobe,
+                " 01 { '%gns' D/U; }" % timing["input_ns"] if driving else ""))
     emit("    }")
     emit("  }")
     emit("}")
@@ -246,6 +304,28 @@ def write(patterns, protocol, path):
                 emit("      %s = \\r%d Z;" % (quote(ALL_BIDIRECTIONALS), len(bidirectionals)))
         emit("    }")
         emit("  }")
+    if any(pattern["kind"] == "reset" and pattern.get("drive") for pattern in records):
+        emit("  %s {" % quote(RESET_CAPTURE_DRIVE))
+        emit("    W %s;" % quote(WAVEFORM_TABLE))
+        emit("    V {")
+        emit("      %s = \\r%d #;" % (quote(ALL_INPUTS), len(inputs)))
+        emit("      %s = \\r%d X;" % (quote(ALL_OUTPUTS), len(outputs)))
+        emit("      %s = \\r%d #;" % (quote(ALL_BIDIRECTIONALS), len(bidirectionals)))
+        emit("    }")
+        emit("  }")
+
+    # one vector a pulse, each taking its own copy of the capture vector
+    for pulses in pulse_counts:
+        emit("  %s {" % quote(multi_capture(pulses)))
+        emit("    W %s;" % quote(WAVEFORM_TABLE))
+        for _ in range(pulses):
+            emit("    V {")
+            emit("      %s = \\r%d #;" % (quote(ALL_INPUTS), len(inputs)))
+            emit("      %s = \\r%d X;" % (quote(ALL_OUTPUTS), len(outputs)))
+            if bidirectionals:
+                emit("      %s = \\r%d #;" % (quote(ALL_BIDIRECTIONALS), len(bidirectionals)))
+            emit("    }")
+        emit("  }")
     emit("}")
     emit("")
 
@@ -284,21 +364,34 @@ def write(patterns, protocol, path):
     emit("  W %s;" % quote(WAVEFORM_TABLE))
     emit("  %s: Macro %s;" % (quote("setup"), quote(TEST_SETUP)))
     previous = {}
-    for pattern in patterns["patterns"]:
+    for pattern in records:
         load_unload("pattern %d" % pattern["index"], pattern["load"], previous)
-        if pattern["kind"] != "chain_test":
+        kind = pattern["kind"]
+        drive = pattern.get("drive", {})
+        if kind != "chain_test":
             values = input_chars(pattern["inputs"])
-            procedure = CAPTURE if pattern["kind"] == "capture" else RESET_CAPTURE
+            copies = 1
+            if kind == "capture":
+                procedure = CAPTURE
+                pins = {**pattern["outputs"], **drive}
+            elif kind == "reset":
+                procedure = RESET_CAPTURE_DRIVE if drive else RESET_CAPTURE
+                pins = {pin: drive.get(pin, "Z") for pin in bidirectionals}
+            else:
+                procedure = multi_capture(pattern["pulses"])
+                pins = {pin: drive.get(pin, "Z") for pin in bidirectionals}
+                copies = pattern["pulses"]
+                emit("  Ann {* %s *}" % " ".join([MACROS] + pattern["macros"]))
             emit("  Call %s {" % quote(procedure))
-            emit("    %s = %s;" % (quote(ALL_INPUTS), vector_text(inputs, values)))
-            if pattern["kind"] == "capture":
+            emit("    %s = %s;" % (quote(ALL_INPUTS), repeated(vector_text(inputs, values), copies)))
+            if kind == "capture":
                 emit("    %s = %s;" % (quote(ALL_OUTPUTS), vector_text(outputs, pattern["outputs"])))
-                if bidirectionals:
-                    emit("    %s = %s;" % (quote(ALL_BIDIRECTIONALS),
-                                           vector_text(bidirectionals, pattern["outputs"])))
+            if bidirectionals and (kind != "reset" or drive):
+                emit("    %s = %s;" % (quote(ALL_BIDIRECTIONALS),
+                                       repeated(vector_text(bidirectionals, pins), copies)))
             emit("  }")
         previous = pattern["unload"]
-    if patterns["patterns"]:
+    if records:
         load_unload("unload", {}, previous)
     emit("}")
 
@@ -334,7 +427,7 @@ def tokens(text):
             raise ValueError("STIL: can't read at offset %d" % position)
         position = match.end()
         kind = match.lastgroup
-        if kind in ("space", "comment", "annotation"):
+        if kind in ("space", "comment"):
             continue
         yield kind, match.group(kind)
     if position != len(text):
@@ -352,7 +445,11 @@ def parse_block(stream, closed):
             if not closed:
                 raise ValueError("STIL: '}' without '{'")
             return statements
-        if kind == "punctuation" and text == ";":
+        if kind == "annotation":
+            if not words and label is None:
+                body = re.fullmatch(r"Ann\s*\{\*(.*)\*\}", text, re.S).group(1)
+                statements.append(Statement(None, ["Ann", body], None))
+        elif kind == "punctuation" and text == ";":
             statements.append(Statement(label, words, None))
             label, words = None, []
         elif kind == "punctuation" and text == "{":
@@ -470,11 +567,27 @@ def read(path):
     shift_cycles = max((len(chain["cells"]) for chain in chains), default=0)
     patterns = []
     current = None
+    macros = None
+
+    def copies(port, data, count):
+        if len(data) != count or len(set(data)) != 1:
+            raise ValueError("STIL: the %d pulses of a read-back pattern take different values on %s"
+                             % (count, port))
+        return data[0]
+
     for statement in blocks[0].block:
+        if statement.keyword() == "Ann":
+            words = statement.words[1].split()
+            if words and words[0] == MACROS:
+                macros = words[1:]
+            continue
         if statement.keyword() != "Call":
             continue
         procedure = unquote(statement.words[1])
         values = by_signal(assignments(statement)) if statement.block else {}
+        multi = re.fullmatch(MULTI_CAPTURE.replace("%d", r"(\d+)"), procedure)
+        if macros is not None and not multi:
+            raise ValueError("STIL: macros annotated in front of a call to %s" % procedure)
         if procedure == LOAD_UNLOAD:
             cycles = {len(values[chain["scan_in"]]) for chain in chains}
             if len(cycles) != 1:
@@ -501,13 +614,24 @@ def read(path):
                 if set(text[:len(text) - length]) - {"0"}:
                     raise ValueError("STIL: chain %s padded with other than 0" % chain["name"])
                 current["load"][chain["name"]] = text[len(text) - length:][::-1]
-        elif procedure in (CAPTURE, RESET_CAPTURE):
+        elif procedure in (CAPTURE, RESET_CAPTURE, RESET_CAPTURE_DRIVE) or multi:
             if current is None:
                 raise ValueError("STIL: %s before the first load" % procedure)
-            current["kind"] = "capture" if procedure == CAPTURE else "reset"
+            pulses = int(multi.group(1)) if multi else 1
+            values = {port: copies(port, data, pulses) for port, data in values.items()}
             current["inputs"] = {port: ("1" if values[port] == "P" else values[port]) for port in inputs}
+            drive = {port: values[port] for port in bidirectionals if values.get(port) in ("0", "1")}
             if procedure == CAPTURE:
+                current["kind"] = "capture"
                 current["outputs"] = {port: values[port] for port in outputs + bidirectionals}
+                current["outputs"].update({port: "X" for port in drive})
+            elif multi:
+                current.update({"kind": "readback", "pulses": pulses, "macros": macros or []})
+            else:
+                current["kind"] = "reset"
+            if drive or multi:
+                current["drive"] = drive
+            macros = None
 
     return {"design": design, "shift_cycles": shift_cycles, "chains": chains, "inputs": inputs,
             "outputs": outputs, "bidirectional": bidirectionals, "patterns": patterns}

@@ -1,7 +1,9 @@
 import copy
+import hashlib
 import random
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 import pytest
@@ -137,3 +139,135 @@ def test_refuses_inconsistent_patterns(tmp_path):
     del design["patterns"][2]["outputs"]["gpio[0]"]
     with pytest.raises(ValueError, match="strobe"):
         stil.write(design, PROTOCOL, tmp_path / "bad.stil")
+
+
+# the writer's bytes for records without read-back or drive, as release 2.0's writer gave them
+CAPTURE_ONLY_SHA256 = "1c843d61823c4e02512fd11f31c5f4ed02e49a2024fc0ad05b4d250cca0c0bd8"
+MACROS = ["u_core.u_sram_audio.g_256x32.u_macro", "u_core.u_sram_video.g_512x32.u_macro"]
+
+
+def readback_design(seed=3):
+    design = small_design(seed)
+    generator = random.Random(seed + 100)
+    patterns = design["patterns"]
+    patterns[3]["drive"] = {"i2c_sda": "1"}
+    patterns[4]["drive"] = {"gpio[0]": "0"}
+    patterns[4]["outputs"]["gpio[0]"] = "X"
+    for index, (pulses, drive, macros) in enumerate(
+            ((3, {}, MACROS), (3, {"gpio[0]": "1", "i2c_sda": "0"}, MACROS[:1]), (2, {}, [])), start=len(patterns)):
+        patterns.append({"index": index, "kind": "readback", "pulses": pulses,
+                         "load": {chain["name"]: "".join(generator.choice("01") for _ in chain["cells"])
+                                  for chain in design["chains"]},
+                         "inputs": capture_inputs(generator, False), "drive": drive, "outputs": {},
+                         "unload": {chain["name"]: "".join(generator.choice("LHX") for _ in chain["cells"])
+                                    for chain in design["chains"]},
+                         "macros": list(macros)})
+    return design
+
+
+def test_capture_only_records_keep_their_bytes(tmp_path):
+    path = tmp_path / "small.stil"
+    stil.write(small_design(), PROTOCOL, path)
+    assert hashlib.sha256(path.read_bytes()).hexdigest() == CAPTURE_ONLY_SHA256
+    text = path.read_text()
+    assert "multi_capture" not in text and "reset_capture_drive" not in text
+    assert "\"all_bidirectionals\" { Z { '0ns' Z; } X { '0ns' Z; '20ns' X; } LH { '0ns' Z; '20ns' L/H; } }\n" in text
+
+
+def test_readback_and_drive_read_back_the_same(tmp_path):
+    design = readback_design()
+    path = tmp_path / "readback.stil"
+    stil.write(design, PROTOCOL, path)
+    assert stil.read(path) == design
+    assert stil.read(path)["patterns"][2] == small_design()["patterns"][2]
+
+
+def test_readback_procedures(tmp_path):
+    design = readback_design()
+    path = tmp_path / "readback.stil"
+    stil.write(design, PROTOCOL, path)
+    text = path.read_text()
+
+    # one vector a pulse, no strobe
+    body = re.search(r'"multi_capture_3" \{(.*?)\n  \}', text, re.S).group(1)
+    assert body.count("V {") == 3
+    assert body.count('"all_outputs" = \\r4 X;') == 3
+    assert body.count('"all_inputs" = \\r9 #;') == 3
+    assert re.search(r'"multi_capture_2" \{', text)
+    assert text.count('Call "multi_capture_3"') == 2 and text.count('Call "multi_capture_2"') == 1
+
+    # the call carries one copy of the vector a pulse, after the macros it relies on
+    readback = design["patterns"][7]
+    call = re.search(r'Ann \{\* macros %s \*\}\n  Call "multi_capture_3" \{(.*?)\n  \}' % re.escape(MACROS[0]),
+                     text, re.S).group(1)
+    data = dict(re.findall(r'"(all_\w+)" = ([^;]*);', call))
+    vector = "".join("P" if port == "core_clk" else readback["inputs"][port] for port in INPUTS)
+    assert data["all_inputs"].split() == [vector] * 3
+    assert data["all_bidirectionals"].split() == ["10"] * 3
+    assert "all_outputs" not in data
+    assert "Ann {* macros *}" in text
+
+    # drive waveform, and a reset that drives takes its own procedure
+    assert "LH { '0ns' Z; '20ns' L/H; } 01 { '0ns' D/U; } }" in text
+    assert re.search(r'Call "reset_capture_drive" \{[^}]*"all_bidirectionals" = Z1;', text)
+    capture = re.search(r'"pattern 4": Call "load_unload".*?Call "capture" \{(.*?)\n  \}', text, re.S).group(1)
+    assert re.search(r'"all_bidirectionals" = 0[LHX];', capture)
+
+
+def test_readback_copies_must_agree(tmp_path):
+    design = readback_design()
+    path = tmp_path / "readback.stil"
+    stil.write(design, PROTOCOL, path)
+    text = path.read_text()
+    start = text.index('Call "multi_capture_3"')
+    position = text.index('"all_inputs" = ', start) + len('"all_inputs" = ')
+    second = text.index("\n", position) + 1
+    while text[second] == " ":
+        second += 1
+    flipped = {"0": "1", "1": "0", "P": "0"}[text[second]]
+    path.write_text(text[:second] + flipped + text[second + 1:])
+    with pytest.raises(ValueError, match="pulses of a read-back pattern"):
+        stil.read(path)
+
+
+def test_refuses_bad_readback_and_drive(tmp_path):
+    bad = tmp_path / "bad.stil"
+    cases = [
+        (lambda p: p[6].update(outputs={"spi_miso": "H"}), "strobes no output"),
+        (lambda p: p[6].update(pulses=1), "two or more pulses"),
+        (lambda p: p[6].pop("macros"), "macros must list"),
+        (lambda p: p[6].update(macros=["two words"]), "macros must list"),
+        (lambda p: p[6].pop("drive"), "gives its drive"),
+        (lambda p: p[2].update(pulses=3), "only a read-back pattern"),
+        (lambda p: p[3].update(drive={"spi_miso": "1"}), "not bidirectional"),
+        (lambda p: p[3].update(drive={"gpio[0]": "Z"}), "0 and 1 only"),
+        (lambda p: p[0].update(drive={"gpio[0]": "1"}), "chain test"),
+        (lambda p: p[4]["outputs"].update({"gpio[0]": "H"}), "driven pins are strobed"),
+        (lambda p: p[6]["inputs"].update({"core_clk": "0"}), "clock must pulse"),
+    ]
+    for change, message in cases:
+        design = readback_design()
+        change(design["patterns"])
+        with pytest.raises(ValueError, match=message):
+            stil.write(design, PROTOCOL, bad)
+
+    protocol = tomllib.loads(PROTOCOL.read_text())
+    protocol["bidirectional"]["capture_drive"] = False
+    with pytest.raises(ValueError, match="does not allow"):
+        stil.write(readback_design(), protocol, bad)
+    design = readback_design()
+    for pattern in design["patterns"]:
+        if "drive" in pattern:
+            pattern["drive"] = {}
+    stil.write(design, protocol, bad)
+    assert "LH { '0ns' Z; '20ns' L/H; } }\n" in bad.read_text()
+
+
+def test_macros_annotation_belongs_to_a_readback_call(tmp_path):
+    design = readback_design()
+    path = tmp_path / "readback.stil"
+    stil.write(design, PROTOCOL, path)
+    text = path.read_text()
+    path.write_text(text.replace('  Call "capture" {', '  Ann {* macros x *}\n  Call "capture" {', 1))
+    with pytest.raises(ValueError, match="macros annotated"):
+        stil.read(path)
