@@ -185,6 +185,16 @@ named in the records.
      - not run
      - not run
      - not measured
+   * - rebuild-2.0
+     - ``make release-2.0``: release 2.0 and run atpg-3's patterns built again from bedfabb, final
+       DEF and STIL equal by sha256 to route-6's and atpg-3's; no sign-off
+     - not counted (DEF equal to route-6's)
+     - not timed
+     - not timed
+     - not recorded
+     - not counted
+     - not run
+     - not measured
 
 Runs that built no layout have records too: ``atpg-3.rst`` (release 2.0's stuck-at patterns of
 route-6's routed netlist: 1,003 patterns, test coverage 98.200%), ``atpg-2.rst`` (release 1.4's stuck-at patterns of
