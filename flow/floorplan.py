@@ -21,13 +21,16 @@ PAD_GAP = 3.0
 BONDPAD_OFFSET = (5.0, -70.0)
 DIE_GRID = 10.0
 
-# outline kept from release 1.1: die, core x origin and core width in um; the core height is sized
-# for the utilization target, within the core goal
+# outline kept from release 1.1: die, core x origin and core width in um; the core height was sized
+# for the utilization target at release 2.0's RTL freeze (332 rows), and the test revision keeps it,
+# with the utilization held within half a point of the target
 FROZEN_DIE = 2720.0
 FROZEN_CORE_X = 384.0
 FROZEN_CORE_WIDTH = 1951.2
+FROZEN_CORE_HEIGHT = 1254.96
 CORE_GOAL = 2485556.0
 UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.005
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -74,12 +77,14 @@ SCAN_SWAP = {
 }
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap)_")
 
-# cells that layout adds to the netlist: the memory bypass (a mux for each capture register, an XOR
-# for each fold input past the first of its bit, a buffer for each eight muxes on test_mode) and the
-# spare kits, one twelve-cell kit for each hundredth of the cells
+# cells that layout adds to the netlist: the memory bypass and the spare kits, one twelve-cell kit
+# for each hundredth of the cells
 BYPASS_MUX = "sg13g2_mux2_1"
 BYPASS_XOR = "sg13g2_xor2_1"
-BYPASS_BUFFER = "sg13g2_buf_2"
+BYPASS_TIE = "sg13g2_tiehi"
+BYPASS_LEAF = ("sg13g2_buf_1", "sg13g2_buf_2")
+BYPASS_SELECT = ("sg13g2_sdfrbpq_1", "sg13g2_and2_1", "sg13g2_buf_2")
+FOLD_PINS = 7
 SPARE_KIT = [("nand2", "sg13g2_nand2_1"), ("nor2", "sg13g2_nor2_1"), ("inv_a", "sg13g2_inv_1"),
              ("inv_b", "sg13g2_inv_1"), ("mux2", "sg13g2_mux2_1"), ("aoi21", "sg13g2_a21oi_1"),
              ("oai21", "sg13g2_o21ai_1"), ("buf", "sg13g2_buf_1"), ("flop", "sg13g2_sdfrbp_1"),
@@ -300,26 +305,46 @@ def main():
             width, height = masters[master]["size"]
             cell_area += width * height
             cell_count += 1
-    # the bypass that the scan step adds: the fold takes each port's logic-driven input nets,
-    # clocks and tied pins left out
+    # the bypass that the scan step adds, port by port: a mux for each capture register; a shared
+    # tie cell for each seven tied pins of a pin group, and a leaf buffer for each seven pins of
+    # the port on one net, each of them a fold input; an XOR for each fold input past the first of
+    # its bit; and the select, a flop and an AND gate with a buffer for each eight muxes
     tied = set()
     for master, name, connections in instances:
         if master in ("sg13g2_tiehi", "sg13g2_tielo"):
             tied.update(net for nets in connections.values() for net in nets)
-    bypass = {BYPASS_MUX: 0, BYPASS_XOR: 0, BYPASS_BUFFER: 0}
+    bypass = {}
+
+    def add(master, count):
+        bypass[master] = bypass.get(master, 0) + count
+
     for master, name, connections in instances:
         if not masters[master]["class"].startswith("BLOCK"):
             continue
         for port in "AB":
             bits = len(connections.get(port + "_DOUT", []))
-            nets = set()
+            inputs = 0
+            pins_of_net = {}
             for pin, pin_nets in connections.items():
                 if not pin.startswith(port + "_") or pin.endswith("CLK") or pin == port + "_DOUT":
                     continue
-                nets.update(net for net in pin_nets if "'" not in net and net not in tied)
-            bypass[BYPASS_MUX] += bits
-            bypass[BYPASS_XOR] += max(0, len(nets) - bits)
-    bypass[BYPASS_BUFFER] = -(-bypass[BYPASS_MUX] // 8)
+                constant = [net for net in pin_nets if "'" in net or net in tied]
+                if constant:
+                    chunks = -(-len(constant) // FOLD_PINS)
+                    add(BYPASS_TIE, chunks)
+                    inputs += chunks
+                for net in pin_nets:
+                    if net not in constant:
+                        pins_of_net[net] = pins_of_net.get(net, 0) + 1
+            for net, pins in pins_of_net.items():
+                chunks = -(-pins // FOLD_PINS)
+                add(BYPASS_LEAF[1] if pins > 2 * chunks else BYPASS_LEAF[0], chunks)
+                inputs += chunks
+            add(BYPASS_MUX, bits)
+            add(BYPASS_XOR, max(0, inputs - bits))
+            add(BYPASS_SELECT[0], 1)
+            add(BYPASS_SELECT[1], 1)
+            add(BYPASS_SELECT[2], -(-bits // 8))
     bypass_area = sum(count * masters[master]["size"][0] * masters[master]["size"][1]
                       for master, count in bypass.items())
     bypass_count = sum(bypass.values())
@@ -353,15 +378,17 @@ def main():
     if core_width < max(KEEP_OUT + HALO + north_length + NORTH_OPENING, south_length + HALO):
         sys.exit("floorplan: the core is too narrow for the SRAM rows")
     counted_area = cell_area + bypass_area + spare_area
-    needed = (counted_area + sram_area) / UTILIZATION + KEEP_OUT * KEEP_OUT
-    core_height = snap(needed / core_width, ROW_HEIGHT, up=True)
+    core_height = FROZEN_CORE_HEIGHT
     if core_width * core_height > CORE_GOAL:
-        sys.exit("floorplan: %.0f um2 of cells and SRAMs need a core of %.2f x %.2f um at %.0f%%, "
-                 "over the goal of %.0f um2" % (counted_area + sram_area, core_width, core_height,
-                                                100 * UTILIZATION, CORE_GOAL))
+        sys.exit("floorplan: the kept core of %.2f x %.2f um exceeds the goal of %.0f um2"
+                 % (core_width, core_height, CORE_GOAL))
     core_x = FROZEN_CORE_X
     core_y = snap((die - core_height) / 2, ROW_HEIGHT)
     utilization = (counted_area + sram_area) / (core_width * core_height - KEEP_OUT * KEEP_OUT)
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        sys.exit("floorplan: %.0f um2 of cells and SRAMs fill %.2f%% of the kept core, off the target of "
+                 "%.0f%% by more than %.1f points" % (counted_area + sram_area, 100 * utilization,
+                                                     100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
     if core_width > opening or core_height > opening:
         sys.exit("floorplan: core %.1f x %.1f um does not fit the ring opening of %.1f um"
                  % (core_width, core_height, opening))

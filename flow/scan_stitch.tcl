@@ -99,7 +99,7 @@ if {[llength $flops] == 0} {
 }
 
 proc may_end {name} {
-    upvar sync_last sync_last
+    global sync_last
     if {[regexp {^(.*)\.stage\\\[(\d+)\\\]} $name -> sync index]} {
         return [expr {$index == [dict get $sync_last $sync]}]
     }
@@ -186,6 +186,169 @@ dict for {domain count} $chains_of {
         lappend chains [list $mean_y $domain $order]
     }
 }
+
+# the register that feeds a register's data pin, straight or through buffers and inverters, and
+# whether the path inverts
+proc data_source {inst} {
+    set net [[$inst findITerm D] getNet]
+    set inverted 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set iterm [driver_of $net]
+        if {$iterm eq ""} {
+            return ""
+        }
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_sdfrbp* $master]} {
+            return [list [$driver getName] [expr {$inverted ^ ([[$iterm getMTerm] getName] eq "Q_N")}]]
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            return ""
+        }
+        set inverted [expr {$inverted ^ [string match sg13g2_inv* $master]}]
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# the chain test shifts 0011 and its complement through every chain in step, so a register whose
+# scan enable sticks at 0 loads its data source instead of the register in front of it, and the
+# test can't see that where both hold the same bit: the register in front is the data source or a
+# multiple of four cells from it (two cells where the path inverts); such a register, or else its
+# data source, is swapped with a near neighbour of its chain until no register of the chains stands so
+set sources {}
+set dependents {}
+set position {}
+foreach chain $chains {
+    set index 0
+    foreach inst [lindex $chain 2] {
+        dict set position [$inst getName] $index
+        incr index
+        set source [data_source $inst]
+        if {$source ne ""} {
+            dict set sources [$inst getName] $source
+            dict lappend dependents [lindex $source 0] [$inst getName]
+        }
+    }
+}
+
+proc blind {name} {
+    global sources position
+    if {![dict exists $sources $name]} {
+        return 0
+    }
+    lassign [dict get $sources $name] source inverted
+    if {![dict exists $position $source]} {
+        return 0
+    }
+    set offset [expr {[dict get $position $name] - 1 - [dict get $position $source]}]
+    return [expr {$offset % 4 == ($inverted ? 2 : 0)}]
+}
+
+proc blind_count {names} {
+    set count 0
+    foreach name $names {
+        incr count [blind $name]
+    }
+    return $count
+}
+
+# the swap of two registers of a chain that leaves the fewest blind registers among those it moves
+# and those whose data source it moves, or "" where none leaves fewer
+proc best_swap {c j} {
+    global chains position dependents
+    set order [lindex $chains $c 2]
+    set length [llength $order]
+    set name [[lindex $order $j] getName]
+    set best ""
+    for {set distance 1} {$distance <= 24} {incr distance} {
+        foreach k [list [expr {$j + $distance}] [expr {$j - $distance}]] {
+            if {$k < 0 || $k >= $length} {
+                continue
+            }
+            set other [[lindex $order $k] getName]
+            if {($k == $length - 1 && ![may_end $name]) || ($j == $length - 1 && ![may_end $other])} {
+                continue
+            }
+            set affected [list $name $other]
+            foreach moved [list $name $other] {
+                if {[dict exists $dependents $moved]} {
+                    lappend affected {*}[dict get $dependents $moved]
+                }
+            }
+            set affected [lsort -unique $affected]
+            set before [blind_count $affected]
+            dict set position $name $k
+            dict set position $other $j
+            set after [blind_count $affected]
+            dict set position $name $j
+            dict set position $other $k
+            if {$after < $before && ($best eq "" || $before - $after > $best_gain)} {
+                set best $k
+                set best_gain [expr {$before - $after}]
+            }
+        }
+        if {$best ne "" && $best_gain >= 1 && $distance >= 4} {
+            break
+        }
+    }
+    return $best
+}
+
+proc swap {c j k} {
+    global chains position
+    set order [lindex $chains $c 2]
+    set first [lindex $order $j]
+    set second [lindex $order $k]
+    dict set position [$first getName] $k
+    dict set position [$second getName] $j
+    lset order $j $second
+    lset order $k $first
+    lset chains $c 2 $order
+}
+
+# chain and place of each register
+set place {}
+for {set c 0} {$c < [llength $chains]} {incr c} {
+    foreach inst [lindex $chains $c 2] {
+        dict set place [$inst getName] $c
+    }
+}
+
+# a blind register is swapped with a neighbour, or else its data source is
+set swaps 0
+for {set pass 0} {$pass < 16} {incr pass} {
+    set before $swaps
+    foreach name [dict keys $sources] {
+        if {![blind $name]} {
+            continue
+        }
+        set c [dict get $place $name]
+        set j [dict get $position $name]
+        set k [best_swap $c $j]
+        if {$k eq ""} {
+            set source [lindex [dict get $sources $name] 0]
+            if {![dict exists $place $source]} {
+                continue
+            }
+            set c [dict get $place $source]
+            set j [dict get $position $source]
+            set k [best_swap $c $j]
+        }
+        if {$k ne ""} {
+            swap $c $j $k
+            incr swaps
+        }
+    }
+    if {$swaps == $before} {
+        break
+    }
+}
+set remaining [blind_count [dict keys $sources]]
+if {$remaining} {
+    error "scan: $remaining registers stand where the chain test can't see their scan enable"
+}
+puts "scan: $swaps swaps keep [dict size $sources] registers with a register as data source off the chain test's blind offsets"
 
 # ports by height: the southernmost chain enters on the southernmost camera pad
 set scan_ins {}

@@ -15,15 +15,15 @@ KEEP_OUT = 250.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS = 8
 
-# outline: die side, core x origin and width in um kept from release 1.1; the core height is sized
-# for the utilization, centred on the row grid, within the core goal
+# outline: die side, core x origin and width in um kept from release 1.1, and the core height of
+# release 2.0 (332 rows), centred on the row grid, within the core goal
 FROZEN_DIE = 2720.0
 CORE_X = 384.0
 CORE_WIDTH = 1951.2
+CORE_HEIGHT = 1254.96
 CORE_GOAL = 2485556.0
 ROW_HEIGHT = 3.78
 
-# the core is rounded up to whole rows, and a row is about 0.05 points of utilization
 UTILIZATION_TOLERANCE = 0.005
 
 PAD_SIDES = {
@@ -58,7 +58,17 @@ NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
 SPARE = re.compile(r"(^|\.)spare")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)")
 BYPASS_MUX = re.compile(r"^dft_bypass_\w+_mux\d+$")
+SELECT_CELL = {"flop": re.compile(r"^dft_bypass_\w+_select_flop$"),
+               "and": re.compile(r"^dft_bypass_\w+_select_and$"),
+               "buffer": re.compile(r"^dft_bypass_\w+_select_buf\d+$")}
+SELECT_MASTER = {"flop": re.compile(r"^sg13g2_sdfrbpq?_\d$"), "and": re.compile(r"^sg13g2_and2_\d$"),
+                 "buffer": re.compile(r"^sg13g2_buf_\d+$")}
 CAPTURE_GATE = re.compile(r"\.u_[ab]_capture_gate\.")
+FOLD_HEADER = ["macro", "port", "bit", "register", "fold_cell", "fold_pin", "macro_pins", "signal"]
+SELECT_HEADER = ["memory", "port", "flop", "and_gate", "buffers", "muxes"]
+
+# fold inputs a bit: four on the 32-bit ports, eight on a 16-bit port
+FOLD_BIT_INPUTS = {32: 4, 16: 8}
 
 failures = []
 
@@ -300,6 +310,60 @@ def check_srams(design, masters, core):
             fail("no SRAM for %s" % wrapper)
 
 
+class Netlist:
+    """drivers and loads of a design's nets, with the pin directions of the masters"""
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.components = design["components"]
+        self.driver = {}
+        self.net_of = {}
+        self.loads = {}
+        for net, pins in design["nets"].items():
+            for instance, pin in pins:
+                if instance == "PIN":
+                    continue
+                self.net_of[(instance, pin)] = net
+                direction = masters[self.components[instance]["master"]]["pins"].get(pin, "INOUT")
+                if direction == "OUTPUT":
+                    self.driver[net] = (instance, pin)
+                elif direction == "INPUT":
+                    self.loads.setdefault(net, []).append((instance, pin))
+
+    # the cell and pin behind a pin, through buffers, inverters and delay cells, and whether the path
+    # inverts
+    def source(self, instance, pin):
+        inverted = False
+        for depth in range(64):
+            net = self.net_of.get((instance, pin))
+            if net is None or net not in self.driver:
+                return None
+            instance, pin = self.driver[net]
+            master = self.components[instance]["master"]
+            if not PASS_THROUGH.match(master):
+                return (instance, pin, inverted)
+            inverted ^= bool(INVERTING.match(master))
+            pin = "A"
+        return None
+
+    def pad_output(self, port):
+        for instance, pin in self.design["nets"].get(port, []):
+            master = self.components.get(instance, {}).get("master", "")
+            if pin == "pad" and master.startswith("sg13g2_IOPad"):
+                return (instance, "p2c", False)
+        return None
+
+
+def read_table(path, header):
+    with open(path) as file:
+        if file.readline().rstrip("\n").split("\t") != header:
+            raise ValueError("%s does not begin with the header %s" % (path, " ".join(header)))
+        rows = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in file if line.strip()]
+    if not rows or any(len(row) != len(header) for row in rows):
+        raise ValueError("%s holds no rows or a short one" % path)
+    return rows
+
+
 # a capture fence holds its group's registers and, by name, the bypass muxes of release 1.4
 def check_fences(design, masters):
     if not design["fences"]:
@@ -315,6 +379,9 @@ def check_fences(design, masters):
                 continue
             if BYPASS_MUX.match(name) and component["master"] == "sg13g2_mux2_1":
                 kind = "bypass muxes"
+            elif any(SELECT_CELL[role].match(name) and SELECT_MASTER[role].match(component["master"])
+                     for role in SELECT_CELL):
+                kind = "select cells"
             elif CAPTURE_GATE.search(name) and component["master"] == "sg13g2_slgcp_1":
                 kind = "clock gates"
             elif name in design["groups"].get(fence, set()):
@@ -324,42 +391,181 @@ def check_fences(design, masters):
                 continue
             counts[(fence, kind)] = counts.get((fence, kind), 0) + 1
     for fence in sorted(design["fences"]):
-        print("fence %-28s %4d registers, %4d clock gates, %4d bypass muxes, %4d repair buffers"
+        print("fence %-28s %4d registers, %4d clock gates, %4d bypass muxes, %4d select cells, %4d repair buffers"
               % (fence, *(counts.get((fence, kind), 0)
-                          for kind in ("registers", "clock gates", "bypass muxes", "buffers"))))
+                          for kind in ("registers", "clock gates", "bypass muxes", "select cells", "buffers"))))
     if strangers:
         fail("%d cells stand in a capture fence that is not theirs: %s" % (len(strangers), ", ".join(strangers[:10])))
 
 
-# every fold input of the memory bypass on the net of its own macro pin, so that no delay cell that
-# hold repair put in front of the pin stays unobserved
-def check_folds(design, table):
-    net_of = {}
-    for net, pins in design["nets"].items():
-        for pin in pins:
-            net_of[pin] = net
-    rows = 0
+# the fold of the memory bypass: each fold input on the net of its macro pins, every data net at a
+# macro input pin observed by a fold input (the clocks excepted), no two copies of one signal on a
+# fold bit, where a stuck buffer above both would flip both and leave the XOR as it was, and each
+# fold input reaching its bit's capture register
+def check_folds(design, masters, table):
+    netlist = Netlist(design, masters)
+    components = design["components"]
+    rows = read_table(table, FOLD_HEADER)
     off = []
-    with open(table) as file:
-        header = file.readline().rstrip("\n").split("\t")
-        if header != ["macro", "port", "bit", "register", "fold_cell", "fold_pin", "macro_pin"]:
-            raise ValueError("%s is not a fold table" % table)
-        for line in file:
-            macro, port, bit, register, cell, pin, macro_pin = line.rstrip("\n").split("\t")
-            rows += 1
-            if cell not in design["components"]:
-                off.append("%s is missing" % cell)
-                continue
-            tap = net_of.get((cell, pin))
-            target = net_of.get((macro, macro_pin))
-            if tap is None or target is None or tap != target:
+    observed = {}
+    signals = {}
+    for row in rows:
+        cell, pin, macro = row["fold_cell"], row["fold_pin"], row["macro"]
+        if cell not in components or macro not in components:
+            off.append("%s or %s is missing" % (cell, macro))
+            continue
+        tap = netlist.net_of.get((cell, pin))
+        observed.setdefault(tap, []).append(row)
+        for macro_pin in row["macro_pins"].split():
+            target = netlist.net_of.get((macro, macro_pin))
+            if tap is None or target != tap:
                 off.append("%s/%s on %s, %s/%s on %s" % (cell, pin, tap, macro, macro_pin, target))
-    if not rows:
-        raise ValueError("%s holds no fold input" % table)
-    folds = sum(1 for name in design["components"] if name.startswith("dft_bypass_"))
-    print("fold: %d inputs, %d on their macro pins' nets; %d bypass cells" % (rows, rows - len(off), folds))
+        source = netlist.source(cell, pin)
+        signal = source and source[:2]
+        key = (macro, row["port"], row["bit"])
+        signals.setdefault(key, []).append((signal, tap))
+
+        # forward through the fold's XOR gates to the mux and the register behind it
+        instance = cell
+        for depth in range(8):
+            if not instance.startswith("dft_bypass_") or components[instance]["master"] == "sg13g2_mux2_1":
+                break
+            output = netlist.net_of.get((instance, "X"))
+            loads = netlist.loads.get(output, [])
+            instance = loads[0][0] if len(loads) == 1 else ""
+        register = netlist.loads.get(netlist.net_of.get((instance, "X")), [(None, None)])[0][0]
+        if register != row["register"]:
+            off.append("%s/%s reaches %s, not the register %s of bit %s" % (cell, pin, register or "no register",
+                                                                            row["register"], row["bit"]))
     if off:
-        fail("%d fold inputs are not on their macro pin's net, among them %s" % (len(off), "; ".join(off[:3])))
+        fail("%d fold inputs are off their macro pins' nets or their bit, among them %s" % (len(off), "; ".join(off[:3])))
+
+    # every net at a data or control input of a macro
+    unobserved = []
+    data_pins = 0
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if master["class"] != "BLOCK":
+            continue
+        for pin, direction in master["pins"].items():
+            net = netlist.net_of.get((name, pin))
+            if direction != "INPUT" or pin.endswith("CLK") or net is None:
+                continue
+            data_pins += 1
+            if net not in observed:
+                unobserved.append("%s/%s on %s" % (name, pin, net))
+    if not data_pins:
+        raise ValueError("the design has no macro input pin")
+    if unobserved:
+        fail("%d macro input pins are on nets that no fold input observes, among them %s"
+             % (len(unobserved), "; ".join(unobserved[:3])))
+
+    # one signal a bit, and at most four nets a bit on the 32-bit ports and eight on a 16-bit one
+    widths = {}
+    for macro, port, bit in signals:
+        widths[(macro, port)] = widths.get((macro, port), 0) + 1
+    copies = []
+    crowded = []
+    for (macro, port, bit), inputs in sorted(signals.items()):
+        seen = {}
+        for signal, net in inputs:
+            if signal is None or signal in seen:
+                copies.append("%s %s bit %s: %s and %s carry %s" % (macro, port, bit, seen.get(signal), net,
+                                                                 "/".join(signal) if signal else "no driven signal"))
+            seen[signal] = net
+        if len(inputs) > FOLD_BIT_INPUTS.get(widths[(macro, port)], 4):
+            crowded.append("%s %s bit %s holds %d" % (macro, port, bit, len(inputs)))
+    if copies:
+        fail("%d fold bits take two copies of one signal, among them %s" % (len(copies), "; ".join(copies[:3])))
+    if crowded:
+        fail("%d fold bits hold more inputs than their port allows, among them %s" % (len(crowded), "; ".join(crowded[:3])))
+    bypass = sum(1 for name in components if name.startswith("dft_bypass_"))
+    print("fold: %d inputs on %d bits, %d macro data pins, %d unobserved, %d copies on a bit; %d bypass cells"
+          % (len(rows), len(signals), data_pins, len(unobserved), len(copies), bypass))
+
+
+# the select of each port's bypass muxes: test_mode AND the port's select flop, whose data pin
+# takes its own output, so that it holds through capture; a buffer for each eight muxes at most;
+# the flop, the gate, the buffers and the muxes in the port's capture fence
+def check_selects(design, masters, table):
+    netlist = Netlist(design, masters)
+    components = design["components"]
+    test_mode = netlist.pad_output("test_mode")
+    rows = read_table(table, SELECT_HEADER)
+    wrong = []
+    listed = set()
+    for row in rows:
+        label = "%s port %s" % (row["memory"], row["port"])
+        flop, gate = row["flop"], row["and_gate"]
+        buffers = row["buffers"].split()
+        muxes = row["muxes"].split()
+        listed.update(muxes)
+        cells = [flop, gate] + buffers + muxes
+        missing = [cell for cell in cells if cell not in components]
+        if missing:
+            wrong.append("%s: %s missing" % (label, ", ".join(missing[:3])))
+            continue
+        if netlist.source(flop, "D") != (flop, "Q", False):
+            wrong.append("%s: %s does not hold its value through capture" % (label, flop))
+        inputs = sorted([netlist.source(gate, "A"), netlist.source(gate, "B")], key=str)
+        if inputs != sorted([test_mode, (flop, "Q", False)], key=str):
+            wrong.append("%s: %s takes %s, not test_mode and %s" % (label, gate, inputs, flop))
+        for buffer in buffers:
+            if netlist.driver.get(netlist.net_of.get((buffer, "A"))) != (gate, "X"):
+                wrong.append("%s: %s is not driven by %s" % (label, buffer, gate))
+            fed = [load for load in netlist.loads.get(netlist.net_of.get((buffer, "X")), []) if load[1] == "S"]
+            if len(fed) > 8:
+                wrong.append("%s: %s drives %d muxes" % (label, buffer, len(fed)))
+        for mux in muxes:
+            driver = netlist.driver.get(netlist.net_of.get((mux, "S")))
+            if driver is None or driver[0] not in buffers:
+                wrong.append("%s: the select of %s comes from %s, not a buffer of the plan" % (label, mux, driver))
+
+        # the fence of the memory's capture registers
+        wrapper = next((part for part in row["memory"].split(".") if part.startswith("u_sram_")), None)
+        fence = design["fences"].get("%s_capture" % wrapper)
+        if fence is None:
+            wrong.append("%s: no capture fence" % label)
+            continue
+        for cell in cells:
+            if components[cell]["place"] is None or not any(covers(box, box_of(components[cell], masters))
+                                                            for box in fence):
+                wrong.append("%s: %s stands outside the capture fence" % (label, cell))
+    strays = sorted(name for name in components if BYPASS_MUX.match(name) and name not in listed)
+    if strays:
+        wrong.append("%d bypass muxes are in no select's plan, among them %s" % (len(strays), ", ".join(strays[:3])))
+    if wrong:
+        fail("%d selects are not driven as planned: %s" % (len(wrong), "; ".join(wrong[:5])))
+    print("selects: %d ports, %d muxes, %d buffers" % (len(rows), len(listed), sum(len(row["buffers"].split()) for row in rows)))
+
+
+# the chain test shifts 0011 and its complement through every chain in step; a register whose scan
+# enable sticks at 0 loads its data source instead of the register in front of it, and the test
+# can't see that where both hold the same bit, which is where the register in front is the data
+# source or a multiple of four cells from it (two where the path inverts)
+def check_offsets(design, masters, chain_file):
+    netlist = Netlist(design, masters)
+    chains = json.load(open(chain_file))["chains"]
+    position = {}
+    for chain in chains:
+        for index, name in enumerate(chain["registers"]):
+            position[name] = index
+    if not position:
+        raise ValueError("%s lists no register" % chain_file)
+    blind = []
+    fed = 0
+    for name, index in position.items():
+        source = netlist.source(name, "D")
+        if source is None or source[0] not in position or source[1] not in ("Q", "Q_N"):
+            continue
+        fed += 1
+        inverted = source[2] ^ (source[1] == "Q_N")
+        if (index - 1 - position[source[0]]) % 4 == (2 if inverted else 0):
+            blind.append("%s at %d, fed by %s at %d" % (name, index, source[0], position[source[0]]))
+    print("chain offsets: %d registers fed straight by a register, %d at a blind offset" % (fed, len(blind)))
+    if blind:
+        fail("%d registers stand where the chain test can't see their scan enable, among them %s"
+             % (len(blind), "; ".join(blind[:3])))
 
 
 def check_layers(design, flow):
@@ -436,38 +642,9 @@ def check_chains(design, masters, chain_file, design_file):
     definition = json.load(open(chain_file))
     chains = definition["chains"]
     components = design["components"]
-    driver = {}
-    loads = {}
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            if instance == "PIN":
-                continue
-            direction = masters[components[instance]["master"]]["pins"].get(pin, "INOUT")
-            if direction == "OUTPUT":
-                driver[net] = (instance, pin)
-            loads[(instance, pin)] = net
-
-    # the cell and pin behind a pin, through buffers and inverter pairs
-    def source(instance, pin):
-        inverted = False
-        for depth in range(64):
-            net = loads.get((instance, pin))
-            if net is None or net not in driver:
-                return None
-            instance, pin = driver[net]
-            master = components[instance]["master"]
-            if not PASS_THROUGH.match(master):
-                return (instance, pin, inverted)
-            inverted ^= bool(INVERTING.match(master))
-            pin = "A"
-        return None
-
-    def pad_output(port):
-        for instance, pin in design["nets"].get(port, []):
-            master = design["components"].get(instance, {}).get("master", "")
-            if pin == "pad" and master.startswith("sg13g2_IOPad"):
-                return (instance, "p2c", False)
-        return None
+    netlist = Netlist(design, masters)
+    source = netlist.source
+    pad_output = netlist.pad_output
 
     # clock domains: the core clock pad and the test clock muxes
     def domain(instance):
@@ -487,7 +664,7 @@ def check_chains(design, masters, chain_file, design_file):
             return match.group(1) if match else None
         return None
 
-    spares = check_spares(design, masters, driver)
+    spares = check_spares(design, masters, netlist.driver)
     flops = {name for name, component in components.items()
              if component["master"].startswith("sg13g2_sdfrbp") and name not in spares}
     scan_en = pad_output("scan_en")
@@ -585,7 +762,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan figures (floorplan.json)")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts and settings")
-    parser.add_argument("--fold", required=True, help="fold table of the memory bypass (fold.tsv)")
+    parser.add_argument("--fold", required=True,
+                        help="fold table of the memory bypass (fold.tsv), with the select table beside it")
     args = parser.parse_args()
 
     lefs = [os.path.join(PLATFORM, "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
@@ -619,8 +797,9 @@ def main():
     core = (x0, y0, x0 + width, y0 + height)
     rows_high = height / ROW_HEIGHT
     centred = ROW_HEIGHT * int((FROZEN_DIE - height) / 2 / ROW_HEIGHT + 1e-9)
-    if abs(x0 - CORE_X) > 1e-3 or abs(width - CORE_WIDTH) > 1e-3:
-        fail("core origin x %.2f and width %.2f differ from the kept %.2f and %.2f" % (x0, width, CORE_X, CORE_WIDTH))
+    if abs(x0 - CORE_X) > 1e-3 or abs(width - CORE_WIDTH) > 1e-3 or abs(height - CORE_HEIGHT) > 1e-3:
+        fail("core origin x %.2f, width %.2f and height %.2f differ from the kept %.2f, %.2f and %.2f"
+             % (x0, width, height, CORE_X, CORE_WIDTH, CORE_HEIGHT))
     if abs(rows_high - round(rows_high)) > 1e-6 or abs(y0 - centred) > 1e-3:
         fail("core height %.2f um at y %.2f is not whole rows centred on the row grid (y %.2f)" % (height, y0, centred))
     if width * height > CORE_GOAL:
@@ -644,7 +823,9 @@ def main():
         lambda: check_fences(placed, masters),
         lambda: check_layers(placed, args.flow),
         lambda: check_chains(placed, masters, args.chains, args.design),
-        lambda: check_folds(placed, args.fold),
+        lambda: check_offsets(placed, masters, args.chains),
+        lambda: check_folds(placed, masters, args.fold),
+        lambda: check_selects(placed, masters, os.path.join(os.path.dirname(args.fold), "select.tsv")),
     ]
     for check in checks:
         try:

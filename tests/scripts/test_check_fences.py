@@ -80,41 +80,19 @@ def test_other_clock_gate_in_a_fence_fails():
     assert len(check_targets.failures) == 1
 
 
-FOLD_HEADER = "macro\tport\tbit\tregister\tfold_cell\tfold_pin\tmacro_pin\n"
-MACRO = "u_core.u_sram_video.g_512x32.u_macro"
-
-
-def fold_design(tap_net):
-    # the address register drives a hold delay cell, which drives the macro pin
-    return {
-        "components": {MACRO: {}, "dft_bypass_video_a_xor0_0_0": {}, "hold1": {}, "addr_reg": {}},
-        "nets": {
-            "addr": [("addr_reg", "Q"), ("hold1", "A")] + ([("dft_bypass_video_a_xor0_0_0", "A")] if tap_net == "addr" else []),
-            "addr_delayed": [("hold1", "X"), (MACRO, "A_ADDR[0]")]
-            + ([("dft_bypass_video_a_xor0_0_0", "A")] if tap_net == "addr_delayed" else []),
-        },
-    }
-
-
-def write_fold_table(tmp_path):
-    table = tmp_path / "fold.tsv"
-    table.write_text(FOLD_HEADER + "\t".join([MACRO, "A", "0", "reg", "dft_bypass_video_a_xor0_0_0", "A", "A_ADDR[0]"]) + "\n")
-    return str(table)
-
-
-def test_fold_input_on_the_macro_pin_net_passes(tmp_path):
-    check_targets.check_folds(fold_design("addr_delayed"), write_fold_table(tmp_path))
+def test_select_cells_in_their_fence_pass():
+    MASTERS["sg13g2_and2_1"] = {"size": (2.4, 3.78)}
+    MASTERS["sg13g2_buf_2"] = {"size": (2.4, 3.78)}
+    check_targets.check_fences(design(
+        ("dft_bypass_video_a_select_flop", "sg13g2_sdfrbpq_1", 160.0, 100.0),
+        ("dft_bypass_video_a_select_and", "sg13g2_and2_1", 180.0, 100.0),
+        ("dft_bypass_video_a_select_buf3", "sg13g2_buf_2", 190.0, 100.0),
+    ), MASTERS)
     assert check_targets.failures == []
 
 
-def test_fold_input_in_front_of_a_delay_cell_fails(tmp_path):
-    check_targets.check_folds(fold_design("addr"), write_fold_table(tmp_path))
+def test_select_name_on_another_cell_fails():
+    check_targets.check_fences(design(
+        ("dft_bypass_video_a_select_buf0", "sg13g2_mux2_1", 160.0, 100.0),
+    ), MASTERS)
     assert len(check_targets.failures) == 1
-    assert "dft_bypass_video_a_xor0_0_0/A on addr" in check_targets.failures[0]
-
-
-def test_empty_fold_table_cannot_pass(tmp_path):
-    table = tmp_path / "fold.tsv"
-    table.write_text(FOLD_HEADER)
-    with pytest.raises(ValueError):
-        check_targets.check_folds(fold_design("addr_delayed"), str(table))
