@@ -71,9 +71,20 @@ scan-shift-final: $(FINAL)/porthole.def $(FINAL_CHAINS)
 	$(PYTHON) scripts/scan_shift_sim.py --def $(FINAL)/porthole.def \
 	    --chains $(FINAL_CHAINS) --build build/scan_shift_final
 
-# registers gated and free by clock, clock gates and tree buffers of the final layout
+# registers gated and free by clock, clock gates and tree buffers of the final layout, and the
+# skew among each clock's registers on the sign-off's parasitics beside the sign-off's figure
+CLOCK_OUT ?= build/clock_report
+CLOCK_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/porthole/report.json
 clock-report: $(FINAL)/porthole.def
-	$(PYTHON) scripts/clock_report.py --def $(FINAL)/porthole.def
+	mkdir -p $(CLOCK_OUT)
+	for spef in slow_1p08V_125C fast_1p32V_m40C; do \
+	    corner=$${spef%%_*}; rm -f $(CLOCK_OUT)/skew.$$corner.txt; \
+	    DEF=$(FINAL)/porthole.def CORNER=$$corner SPEF=$(SIGNOFF_PARASITICS)/$$spef.spef OUT=$(CLOCK_OUT)/skew.$$corner.txt \
+	        openroad -no_init -exit -threads 4 scripts/register_skew.tcl > $(CLOCK_OUT)/skew.$$corner.log 2>&1 \
+	        || { tail -5 $(CLOCK_OUT)/skew.$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_report.py --def $(FINAL)/porthole.def --skew $(CLOCK_OUT)/skew.slow.txt \
+	    --skew $(CLOCK_OUT)/skew.fast.txt --signoff $(CLOCK_SIGNOFF_REPORT) --bound 0.15
 
 # core and link clock trunks on their width and spacing rule
 trunks: $(FINAL)/porthole.def
@@ -196,17 +207,25 @@ signoff:
 	bash scripts/signoff.sh $(SIGNOFF_FLAGS)
 
 # setup and hold of every clock gate's enable, slow and fast corner in each mode, on the final
-# netlist with the sign-off's parasitics
+# netlist with the sign-off's parasitics; every mode and corner runs before the verdict
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/porthole/parasitics
+GATING_CONSTRAINTS ?= constraints
 GATING_OUT ?= build/gating_paths
 gating-paths: $(READ_PATHS_NETLIST)
 	mkdir -p $(GATING_OUT)
-	for mode in func shift bist; do for corner in slow fast; do \
-	    spef=$$(ls $(dir $(READ_PATHS_SPEF))$${corner}_*.spef); \
-	    MODE=$$mode CORNER=$$corner NETLIST=$(READ_PATHS_NETLIST) SPEF=$$spef OUT=$(GATING_OUT)/$$mode.$$corner.txt \
-	        sta -no_init -exit -threads 4 scripts/gating_paths.tcl > $(GATING_OUT)/$$mode.$$corner.log 2>&1 \
-	        || { tail -20 $(GATING_OUT)/$$mode.$$corner.log; exit 1; }; \
-	    cat $(GATING_OUT)/$$mode.$$corner.txt; \
-	done; done
+	failed=0; \
+	for mode in func shift bist; do for spef in slow_1p08V_125C fast_1p32V_m40C; do \
+	    corner=$${spef%%_*}; out=$(GATING_OUT)/$$mode.$$corner; rm -f $$out.txt; \
+	    MODE=$$mode CORNER=$$corner NETLIST=$(READ_PATHS_NETLIST) SDC=$(GATING_CONSTRAINTS)/porthole_$$mode.sdc \
+	        SPEF=$(SIGNOFF_PARASITICS)/$$spef.spef OUT=$$out.txt \
+	        sta -no_init -exit -threads 4 scripts/gating_paths.tcl > $$out.log 2>&1 || { tail -3 $$out.log; failed=1; }; \
+	    test ! -f $$out.txt || cat $$out.txt; \
+	    for check in setup hold; do \
+	        grep -Eq "^$$mode $$corner $$check ([0-9]+) of \1 gate enables timed, worst \+.*, 0 below zero$$" $$out.txt 2>/dev/null \
+	            || { echo "gating paths: $$mode $$corner $$check not met or not reported"; failed=1; }; \
+	    done; \
+	done; done; \
+	test $$failed = 0
 
 # releases rebuilt from their commits and checked by hash
 .PHONY: release-1.4 release-2.0

@@ -38,7 +38,6 @@ run check-targets make --no-print-directory check-targets-final
 run test-scripts make --no-print-directory test-scripts
 run scan-shift make --no-print-directory scan-shift-final
 run trunks make --no-print-directory trunks
-run clock-report make --no-print-directory clock-report
 run x-after-reset make --no-print-directory x-after-reset
 run depth-check make --no-print-directory depth-check
 run report-route make --no-print-directory report_route
@@ -72,7 +71,11 @@ esac
 # and each memory port's read path on them
 run pattern-sdf make --no-print-directory pattern-sdf
 run read-paths make --no-print-directory read-paths
+
+# clock gate enables in every mode, and the skew among each clock's registers beside the command's
+# skew figure, on the same parasitics
 run gating-paths make --no-print-directory gating-paths
+run clock-report make --no-print-directory clock-report
 
 # core power against 85% of release 1.4's
 run core-power make --no-print-directory core-power
