@@ -19,6 +19,7 @@ class Template:
     state: int = None
     inverted_state: int = None
     next: int = None
+    tristate: dict = field(default_factory=dict)
 
     def local(self, name):
         return self.pins.index(name)
@@ -182,6 +183,7 @@ def build_template(cell, pulse_pins=frozenset(), zero_pins=frozenset()):
             data = emitter.tree(function, env)
             off = emitter.tree(pin.three_state, env)
             unknown = emitter.gate(CONSTX, [])
+            template.tristate[name] = (off, unknown)
             emitter.gate(MUX, [off, data, unknown], env[name])
         else:
             emitter.tree(function, env, env[name])

@@ -64,6 +64,8 @@ struct Model {
     std::vector<std::int32_t> fanout;
     std::vector<std::uint8_t> observe_flags;
     std::vector<std::int32_t> input_positions;
+    int copies = 1;
+    int stride = 0;
 };
 
 // the planted error inverts every forced stuck value, for the known-answer tests to catch
@@ -338,8 +340,14 @@ Word propagate(const Model& m, const Pair* good, Scratch& s, int site, int value
 {
     Pair forced_value = forced(value);
     std::uint32_t stamp = s.next_stamp();
-    if (same(forced_value, good[site]))
+    bool differs = false;
+    for (int c = 0; c < m.copies; ++c)
+        differs = differs || !same(forced_value, good[site + c * m.stride]);
+    if (!differs)
         return 0;
+    auto is_site = [&](int net) {
+        return m.copies > 1 && net >= site && (net - site) % m.stride == 0 && (net - site) / m.stride < m.copies;
+    };
 
     Word detected = 0;
     int low = m.levels, high = -1;
@@ -363,11 +371,15 @@ Word propagate(const Model& m, const Pair* good, Scratch& s, int site, int value
     };
     auto fetch = [&](int net) { return s.net_mark[net] == stamp ? s.faulty[net] : good[net]; };
 
-    change(site, forced_value);
+    for (int c = 0; c < m.copies; ++c)
+        if (!same(forced_value, good[site + c * m.stride]))
+            change(site + c * m.stride, forced_value);
     for (int level = low; level <= high; ++level) {
         auto& bucket = s.bucket[level];
         for (std::size_t i = 0; i < bucket.size(); ++i) {
             int g = bucket[i];
+            if (is_site(m.out[g]))
+                continue;
             int begin = m.first[g];
             Pair v = evaluate(m.op[g], &m.fanin[begin], m.first[g + 1] - begin, fetch);
             if (!same(v, good[m.out[g]]))
@@ -986,6 +998,19 @@ void* fsim_create(int nets, int gates, const std::uint8_t* op, const std::int32_
     return m;
 }
 
+// a stuck-at fault of an unrolled model holds its net in every frame
+int fsim_copies(void* model, int copies, int stride)
+{
+    Model& m = *static_cast<Model*>(model);
+    return guarded([&] {
+        if (copies < 1 || stride < 0 || (copies > 1 && (stride < 1 || static_cast<long>(copies) * stride > m.nets)))
+            return refuse("bad copies or stride");
+        m.copies = copies;
+        m.stride = stride;
+        return 0;
+    });
+}
+
 void fsim_destroy(void* model)
 {
     delete static_cast<Model*>(model);
@@ -1030,7 +1055,7 @@ int fsim_detect(void* model, int words, const Word* values0, const Word* values1
     const Model& m = *static_cast<Model*>(model);
     return guarded([&] {
         for (int f = 0; f < faults; ++f)
-            if (fault_nets[f] < 0 || fault_nets[f] >= m.nets || fault_values[f] > 1)
+            if (fault_nets[f] < 0 || fault_nets[f] >= (m.copies > 1 ? m.stride : m.nets) || fault_values[f] > 1)
                 return refuse(at("bad fault at index", f));
 
         std::vector<Pair> good(static_cast<std::size_t>(m.nets) * words);
@@ -1059,7 +1084,7 @@ int fsim_differences(void* model, const Word* values0, const Word* values1, int 
 {
     const Model& m = *static_cast<Model*>(model);
     return guarded([&] {
-        if (fault_net < 0 || fault_net >= m.nets || fault_value < 0 || fault_value > 1 || bit < 0 || bit > 63)
+        if (fault_net < 0 || fault_net >= (m.copies > 1 ? m.stride : m.nets) || fault_value < 0 || fault_value > 1 || bit < 0 || bit > 63)
             return refuse("bad fault or pattern bit");
         std::vector<Pair> good(m.nets);
         simulate_good(m, values0, values1, 1, 0, good.data());

@@ -72,6 +72,8 @@ def _declare(handle):
     handle.fsim_create.restype = _pointer
     handle.fsim_create.argtypes = [_int, _int, _pointer, _pointer, _pointer, _pointer, _int, _pointer,
                                    _int, _pointer, _pointer, _int, _pointer, _pointer]
+    handle.fsim_copies.restype = _int
+    handle.fsim_copies.argtypes = [_pointer, _int, _int]
     handle.fsim_destroy.restype = None
     handle.fsim_destroy.argtypes = [_pointer]
     handle.fsim_levels.restype = _int
@@ -167,6 +169,9 @@ class Model:
         self.input_nets = self.sources[self.input_positions]
         self.levels = self._library.fsim_levels(self._handle)
         self.planted = bool(self._library.fsim_planted())
+
+    def set_copies(self, copies, stride):
+        self._check(self._library.fsim_copies(self._handle, int(copies), int(stride)))
 
     def __del__(self):
         handle = getattr(self, "_handle", None)

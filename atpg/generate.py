@@ -2,8 +2,9 @@ import numpy as np
 
 from atpg import search
 from atpg.chain import chain_test, shift_disturbing
+from atpg.frames import Unrolled
 from atpg.sat import Circuit
-from atpg.sim import X, ZERO
+from atpg.sim import ONE, X, ZERO, Simulator
 
 BLOCK = 64
 RANDOM_BLOCKS = 64
@@ -14,6 +15,9 @@ CHUNK = 16
 ROUND = 512
 EXTEND_TRIES = 24
 PLACE_TRIES = 8
+PULSES = 3
+READBACK_REASONS = {("AU", "macro"), ("AU", "protocol"), ("ND", "aborted"), ("ND", "xblocked"),
+                    ("ND", "untargeted")}
 
 
 class Pattern:
@@ -83,18 +87,56 @@ class Generator:
     # patterns and their fault simulation
 
     def random_pattern(self, kind):
-        inputs = self.simulator.frame_inputs(kind)
+        inputs = self.simulator.frame_inputs("capture" if kind == "readback" else kind)
         for name in self.protocol.free:
             inputs[name] = int(self.random.integers(2))
+        if kind == "capture" and self.protocol.tester_drives:
+            for name in self.protocol.bidirectional:
+                inputs[name] = int(self.random.integers(2))
         load = self.random.integers(0, 2, len(self.model.flops)).astype(np.uint8)
         return Pattern(kind, inputs, load)
 
+    def lawful(self, block):
+        # the tester drives a bidirectional pin only in a capture pulse whose whole cycle, the
+        # capture edge included, has the chip's driver off
+        if not self.protocol.tester_drives:
+            return
+        pins = self.protocol.bidirectional
+        driving = [p for p in block if any(p.inputs.get(name, X) != X for name in pins)]
+        for pattern in driving:
+            if pattern.kind != "capture":
+                for name in pins:
+                    pattern.inputs[name] = X
+        driving = [p for p in driving if p.kind == "capture"]
+        if not driving:
+            return
+        stride = self.model.nets
+        values = self.readback_sim.good([(p.inputs, p.load) for p in driving])
+        for k, pattern in enumerate(driving):
+            for name in pins:
+                off = self.model.bidirectional_off.get(name)
+                if off is None or values[off, k] != ONE or values[off + stride, k] != ONE:
+                    pattern.inputs[name] = X
+
     def simulate(self, block, targets):
-        pairs = [(p.inputs, p.load) for p in block]
-        strobe = [p.kind == "capture" for p in block]
-        return self.simulator.detect(pairs, strobe, self.nets[targets], self.forced[targets])
+        result = np.zeros(len(targets), dtype=np.uint64)
+        groups = {}
+        for bit, pattern in enumerate(block):
+            groups.setdefault(pattern.kind == "readback", []).append(bit)
+        for readback, bits in groups.items():
+            part = [block[bit] for bit in bits]
+            simulator = self.readback_sim if readback else self.simulator
+            pairs = [(p.inputs, p.load) for p in part]
+            strobe = [p.kind == "capture" for p in part]
+            found = simulator.detect(pairs, strobe, self.nets[targets], self.forced[targets])
+            if len(bits) == len(block):
+                return found
+            for local, bit in enumerate(bits):
+                result |= ((found >> np.uint64(local)) & np.uint64(1)) << np.uint64(bit)
+        return result
 
     def keep(self, block):
+        self.lawful(block)
         targets = np.flatnonzero(self.alive())
         if len(targets) == 0:
             return 0
@@ -109,8 +151,7 @@ class Generator:
         for bit in used:
             self.patterns.append(block[bit])
         for k, bit in zip(targets[hits], lowest):
-            kind = block[bit].kind
-            self.status[k] = ("DT", "capture" if kind == "capture" else "reset")
+            self.status[k] = ("DT", block[bit].kind)
             self.pattern_of[k] = index[bit]
         return len(hits)
 
@@ -135,8 +176,9 @@ class Generator:
     def task(self, numbers):
         return [(int(k), int(self.nets[k]), int(self.forced[k])) for k in numbers]
 
-    def fill(self, care):
-        kind = "capture" if care.get("frame", 1) else "reset"
+    def fill(self, care, kind=None):
+        if kind is None:
+            kind = "capture" if care.get("frame", 1) else "reset"
         pattern = self.random_pattern(kind)
         for net, value in care.items():
             if net == "frame":
@@ -284,9 +326,105 @@ class Generator:
             raise ValueError(f"{int(np.sum(first < 0))} detected classes lost in the reverse pass")
         self.pattern_of[targets] = first
         for k in targets:
-            kind = self.patterns[self.pattern_of[k] - 2].kind
-            self.status[k] = ("DT", "capture" if kind == "capture" else "reset")
+            self.status[k] = ("DT", self.patterns[self.pattern_of[k] - 2].kind)
         self.log(f"reverse pass: {before} patterns, {len(self.patterns)} kept")
+
+    # read-back patterns: several pulses, with the SRAMs' model between them
+
+    def prepare_pulses(self):
+        self.unrolled = None
+        self.readback_sim = None
+        if not self.model.macro_pins and not self.protocol.tester_drives:
+            return
+        unrolled = Unrolled(self.model, self.chains, self.protocol, self.simulator, PULSES)
+        simulator = Simulator(unrolled.model, self.protocol, self.threads)
+        simulator.engine.set_copies(PULSES, self.model.nets)
+        self.unrolled, self.readback_sim = unrolled, simulator
+
+    def run_readback(self):
+        if not self.model.macro_pins:
+            return
+        protocol = self.protocol
+        stride = self.model.nets
+        unrolled, simulator = self.unrolled, self.readback_sim
+        values = {**protocol.held, protocol.scan_enable: ZERO, protocol.clock: ONE,
+                  protocol.reset: 1 - protocol.reset_active}
+        constants = simulator.constants(values)
+        self.log(f"read-back model: {PULSES} pulses, {unrolled.model.nets} nets, {len(unrolled.model.op)} gates")
+
+        # the search forces the fault in the last pulse only; the fault simulation holds it in every
+        # pulse and decides
+        saved = {k: s for k, s in enumerate(self.status) if s is not None and tuple(s) in READBACK_REASONS}
+        for k in saved:
+            self.status[k] = None
+        circuit = Circuit(unrolled.model, protocol, {"readback": constants}, [(PULSES - 1) * stride])
+        pool = search.start_pool(circuit, self.threads)
+        before = len(self.patterns)
+        try:
+            targeted = np.zeros(len(self.status), dtype=bool)
+            rounds = 0
+            while True:
+                order = np.flatnonzero(self.alive() & ~targeted)
+                if len(order) == 0:
+                    break
+                rounds += 1
+                chosen = order[::max(1, len(order) // ROUND)][:ROUND]
+                targeted[chosen] = True
+                count = max(1, len(chosen) // CHUNK)
+                chunks = [self.task(chosen[i::count]) for i in range(count)]
+                merged = []
+                for results in search.run_tasks(pool, search.readback, chunks):
+                    for number, outcome, care in results:
+                        if outcome != "cube":
+                            continue
+                        for pattern in merged:
+                            if all(pattern[0].get(n, v) == v for n, v in care.items()):
+                                pattern[0].update(care)
+                                pattern[1].append(number)
+                                break
+                        else:
+                            merged.append((dict(care), [number]))
+                spare = np.flatnonzero(self.alive() & ~targeted)
+                limit = len(self.model.flops) // 4
+                tasks = [(care, self.task(spare[j::len(merged)][:EXTEND_TRIES]), limit)
+                         for j, (care, numbers) in enumerate(merged)]
+                block = []
+                for full_care, added in search.run_tasks(pool, search.readback_extend, tasks):
+                    block.append(self.fill(full_care, "readback"))
+                block = self.kept_rules(block)
+                for start in range(0, len(block), BLOCK):
+                    self.keep(block[start:start + BLOCK])
+                self.log(f"read-back round {rounds}: {len(chosen)} targets, {len(merged)} patterns, "
+                         f"{len(self.patterns) - before} kept in all, {int(np.sum(self.alive()))} classes left")
+        finally:
+            if pool is not None:
+                pool.close()
+                pool.join()
+        for k, status in saved.items():
+            if self.status[k] is None:
+                self.status[k] = status
+
+    def readback_values(self, block):
+        return self.readback_sim.good([(p.inputs, p.load) for p in block])
+
+    def relied_macros(self, column):
+        unrolled = self.unrolled
+        return sorted(instance for instance, nets in unrolled.outputs.items()
+                      if any(column[net] != X for net in nets))
+
+    def kept_rules(self, block):
+        # a macro whose read data a pattern relies on must keep its access rules through every pulse
+        if not block:
+            return block
+        kept = []
+        for start in range(0, len(block), BLOCK):
+            part = block[start:start + BLOCK]
+            values = self.readback_values(part)
+            for offset, pattern in enumerate(part):
+                column = values[:, offset]
+                if all(column[self.unrolled.violations[m]] == ZERO for m in self.relied_macros(column)):
+                    kept.append(pattern)
+        return kept
 
     def run(self):
         model, protocol = self.model, self.protocol
@@ -304,6 +442,7 @@ class Generator:
             "reset": capture,
         }
         constants = {mode: self.simulator.constants(values) for mode, values in modes.items()}
+        self.prepare_pulses()
         self.run_chain_test()
         self.run_random()
         circuit = Circuit(model, protocol, constants)
@@ -315,6 +454,7 @@ class Generator:
             if pool is not None:
                 pool.close()
                 pool.join()
+        self.run_readback()
         self.compact()
         for k in range(len(self.status)):
             if self.status[k] is None:

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from atpg.cells import BUF, CONST0, CONST1, CONSTX, build_template, clock_passing, clock_pins
+from atpg.cells import BUF, CONST0, CONST1, CONSTX, MUX, build_template, clock_passing, clock_pins
 
 
 @dataclass
@@ -38,6 +38,8 @@ class Model:
     wires: dict = None
     clock_ports: list = None
     cells: dict = None
+    macro_pins: dict = None
+    bidirectional_off: dict = None
 
     @property
     def nets(self):
@@ -258,6 +260,16 @@ class Builder:
                 inputs[bit] = source
                 self.gate(BUF, [source], stem[bit])
 
+        # the tester's drive of a bidirectional pin, which the pad passes where its driver is off
+        drives = {}
+        if self.protocol.tester_drives:
+            for bit in self.protocol.bidirectional:
+                drives[bit] = self.net(f"{bit}~drive")
+                sources.append(drives[bit])
+                inputs[bit] = drives[bit]
+        self.bidirectional_off = {}
+        self.strobe_net = {}
+
         # load pins, with a branch of its own where a wire has several loads
         load_net = {}
         for name in sorted(self.wires):
@@ -285,6 +297,7 @@ class Builder:
         flops = []
         pins = {}
         macro_inputs = []
+        self.macro_pins = {}
         kept = {}
         for index, instance in enumerate(instances):
             kind = self.kind[instance.name]
@@ -293,17 +306,24 @@ class Builder:
             cell = self.cells[instance.master]
             connections = dict(connection_bits(instance, cell))
             if kind == "macro":
+                pin_nets = self.macro_pins.setdefault(instance.name, {"master": instance.master})
                 for pin, net in connections.items():
                     if net is None:
                         continue
                     direction = cell.pins[pin.split("[")[0]].direction
                     if net.startswith("1'b"):
+                        if direction == "input":
+                            tied = self.net(f"{instance.name}/{pin}~{net}")
+                            self.gate({"1'b0": CONST0, "1'b1": CONST1}.get(net, CONSTX), [], tied)
+                            pin_nets[pin] = tied
                         continue
                     if direction == "input":
                         macro_inputs.append(load_net[(index, pin)])
+                        pin_nets[pin] = load_net[(index, pin)]
                     else:
                         self.gate(CONSTX, [], stem[net])
                         self.xsources[stem[net]] = ("macro", f"{instance.name}/{pin}")
+                        pin_nets[pin] = stem[net]
                 continue
 
             template = self.template(index)
@@ -338,7 +358,22 @@ class Builder:
             for position in range(len(template.pins), template.locals):
                 if local[position] is None:
                     local[position] = self.net(f"{instance.name}~{position}")
+            # where the tester may drive, the pad's wire takes the drive while the chip's driver is
+            # off, and the strobe sees the chip's side alone
+            driven = {}
+            for pin, (off, unknown) in template.tristate.items():
+                net = connections.get(pin)
+                if net in drives:
+                    driven[template.pins.index(pin)] = (net, unknown)
+                    self.bidirectional_off[net] = (off, local)
             for op, out, ins in template.gates:
+                if out in driven and op == MUX and ins[2] == driven[out][1]:
+                    bit = driven[out][0]
+                    seen = self.net(f"{bit}~chip")
+                    self.gate(op, [local[i] for i in ins], seen)
+                    self.strobe_net[bit] = seen
+                    self.gate(MUX, [local[ins[0]], local[ins[1]], drives[bit]], local[out])
+                    continue
                 self.gate(op, [local[i] for i in ins], local[out])
             if template.state is not None:
                 flop["next"] = local[template.next]
@@ -368,7 +403,7 @@ class Builder:
             kind.append(0)
             label.append(("cell", flop["chain"], flop["position"]))
         for bit in sorted(self.protocol.strobed):
-            observed.append(ports[bit])
+            observed.append(self.strobe_net.get(bit, ports[bit]))
             kind.append(1)
             label.append(("output", bit))
 
@@ -421,7 +456,9 @@ class Builder:
             observed_label=label, clock=np.array(self.clock_net, dtype=bool), pins=pins,
             ports=ports, xsources=self.xsources, templates=kept, instances=dict(self.kind),
             macro_inputs=macro_inputs, physical=dict(self.physical), macros=dict(self.macros),
-            wires=self.wires, clock_ports=self.clock_ports, cells=self.cells)
+            wires=self.wires, clock_ports=self.clock_ports, cells=self.cells,
+            macro_pins=self.macro_pins,
+            bidirectional_off={bit: local[off] for bit, (off, local) in self.bidirectional_off.items()})
 
 
 def build_model(netlist, cells, protocol, chains):

@@ -10,7 +10,7 @@ from atpg.sim import ONE, ZERO
 EXPECT = {ZERO: "L", ONE: "H"}
 CLASSES = ("DT", "UD", "AU", "ND")
 REASONS = {
-    "DT": ("chain", "capture", "reset"),
+    "DT": ("chain", "capture", "reset", "readback"),
     "UD": ("tied", "unused", "redundant"),
     "AU": ("protocol", "macro"),
     "ND": ("aborted", "shift", "xblocked", "untargeted"),
@@ -47,10 +47,18 @@ def pattern_records(generator, netlist):
     for start in range(0, len(patterns), 64):
         block = patterns[start:start + 64]
         values = simulator.good([(p.inputs, p.load) for p in block])
+        readback = [p for p in block if p.kind == "readback"]
+        if readback:
+            later = generator.readback_values(readback)
+            column_of = {id(p): later[:, k] for k, p in enumerate(readback)}
+            flops = generator.unrolled.model.flops
         for offset, pattern in enumerate(block):
             column = values[:, offset]
+            cells = model.flops
+            if pattern.kind == "readback":
+                column, cells = column_of[id(pattern)], flops
             unload = {c["name"]: ["X"] * len(c["cells"]) for c in chains}
-            for flop in model.flops:
+            for flop in cells:
                 unload[chains[flop["chain"]]["name"]][flop["position"]] = EXPECT.get(column[flop["next"]], "X")
             outputs = {}
             if pattern.kind == "capture":
@@ -59,14 +67,25 @@ def pattern_records(generator, netlist):
                         outputs[port] = EXPECT.get(column[model.observed[observed[port]]], "X")
                     else:
                         outputs[port] = "X"
-            records.append({
+            record = {
                 "index": len(records),
                 "kind": pattern.kind,
                 "load": loads_of(model, chains, pattern.load),
                 "inputs": {name: str(pattern.inputs[name]) for name in inputs},
                 "outputs": outputs,
                 "unload": {name: "".join(bits) for name, bits in unload.items()},
-            })
+            }
+            drive = {name: str(pattern.inputs[name]) for name in generator.protocol.bidirectional
+                     if generator.protocol.tester_drives and pattern.inputs.get(name, 2) in (0, 1)}
+            for name in drive:
+                if name in record["outputs"]:
+                    record["outputs"][name] = "X"
+            if drive or pattern.kind == "readback":
+                record["drive"] = drive
+            if pattern.kind == "readback":
+                record["pulses"] = generator.unrolled.pulses
+                record["macros"] = generator.relied_macros(column)
+            records.append(record)
     return records
 
 
@@ -137,11 +156,13 @@ def summary(generator, rows, class_of, inputs, stil, physical, run_seconds, desi
 
     kinds = Counter(p.kind for p in generator.patterns)
     patterns = {"chain_test": len(generator.chain_loads), "capture": kinds.get("capture", 0),
-                "reset": kinds.get("reset", 0)}
+                "reset": kinds.get("reset", 0), "readback": kinds.get("readback", 0)}
     patterns["total"] = sum(patterns.values())
     protocol = generator.protocol
     setup = protocol.setup_reset_cycles + protocol.setup_release_cycles
-    cycles = setup + (patterns["total"] + 1) * generator.shift_cycles + kinds.get("capture", 0) + kinds.get("reset", 0)
+    pulses = generator.unrolled.pulses if generator.unrolled else 0
+    cycles = (setup + (patterns["total"] + 1) * generator.shift_cycles + kinds.get("capture", 0)
+              + kinds.get("reset", 0) + pulses * kinds.get("readback", 0))
     rule = int(np.sum(generator.rule))
     clock_rule = int(np.sum(generator.rule & generator.model.clock[generator.nets]))
     return {

@@ -9,7 +9,8 @@ SOLVER = "cadical195"
 
 
 class Circuit:
-    def __init__(self, model, protocol, constants):
+    def __init__(self, model, protocol, constants, offsets=(0,)):
+        self.offsets = tuple(offsets)
         self.op = model.op.tolist()
         self.out = model.out.tolist()
         first = model.first.tolist()
@@ -36,6 +37,7 @@ class Instance:
     def __init__(self, circuit, site, forced, mode="protocol"):
         self.circuit = circuit
         self.site = site
+        self.sites = {site + offset for offset in circuit.offsets}
         self.forced = forced
         self.mode = mode
         self.free = mode == "free"
@@ -172,8 +174,8 @@ class Instance:
         constants = c.constants[self.mode]
 
         # cone of the fault and the good values it needs
-        cone = {self.site}
-        work = [self.site]
+        cone = set(self.sites)
+        work = list(self.sites)
         while work:
             net = work.pop()
             for g in c.users[net]:
@@ -211,7 +213,7 @@ class Instance:
 
         forced = (TRUE, FALSE) if self.forced else (FALSE, TRUE)
         for net in sorted(cone, key=lambda n: (c.driver[n], n)):
-            if net == self.site:
+            if net in self.sites:
                 self.faulty[net] = forced
                 continue
             g = c.driver[net]
@@ -297,7 +299,7 @@ class Instance:
             if (net, faulty) in seen:
                 continue
             seen.add((net, faulty))
-            if faulty and net == self.site:
+            if faulty and net in self.sites:
                 continue
             if not faulty and constants[net] != 2:
                 continue

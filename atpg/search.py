@@ -92,3 +92,32 @@ def recoverable(task):
     circuit = shared["circuit"]
     mode, faults = task
     return [bool(Instance(circuit, site, forced, mode).solve(CLASSIFY_BUDGET)) for _, site, forced in faults]
+
+
+def readback(task):
+    circuit = shared["circuit"]
+    results = []
+    for number, site, forced in task:
+        instance = Instance(circuit, site, forced, "readback")
+        status = instance.solve(PRIMARY_BUDGET)
+        if status:
+            results.append((number, "cube", instance.justify()))
+        else:
+            results.append((number, "aborted" if status is None else "untestable", None))
+    return results
+
+
+def readback_extend(task):
+    circuit = shared["circuit"]
+    care, candidates, limit = task
+    care = dict(care)
+    added = []
+    for number, site, forced in candidates:
+        if len(care) >= limit:
+            break
+        instance = Instance(circuit, site, forced, "readback")
+        status = instance.solve(EXTEND_BUDGET, instance.assumptions(care))
+        if status:
+            care.update(instance.justify())
+            added.append(number)
+    return care, added

@@ -27,6 +27,9 @@ class Simulator:
         reset = kind == "reset"
         values[p.reset] = p.reset_active if reset else 1 - p.reset_active
         values[p.clock] = ZERO if reset else ONE
+        if p.tester_drives:
+            for name in p.bidirectional:
+                values[name] = X
         return values
 
     def planes(self, patterns):

@@ -229,10 +229,11 @@ def test_hand_patterns_summary_and_stil(hand_run):
     summary = hand_run.summary
     patterns = hand_run.patterns["patterns"]
     kinds = Counter(p["kind"] for p in patterns)
-    assert summary["patterns"] == {**{k: kinds.get(k, 0) for k in ("chain_test", "capture", "reset")},
+    assert summary["patterns"] == {**{k: kinds.get(k, 0) for k in ("chain_test", "capture", "reset", "readback")},
                                    "total": len(patterns)}
     shift = hand_run.patterns["shift_cycles"]
-    cycles = 4 + 2 + shift * (len(patterns) + 1) + kinds["capture"] + kinds["reset"]
+    pulses = sum(p.get("pulses", 1) for p in patterns if p["kind"] != "chain_test")
+    cycles = 4 + 2 + shift * (len(patterns) + 1) + pulses
     assert summary["test_time"]["cycles"] == cycles
     assert abs(summary["test_time"]["milliseconds"] - cycles * 40e-6) <= 0.0005
     data = hand_run.stil.read_bytes()
