@@ -31,7 +31,7 @@ class Protocol:
     macro_patterns: list
     chain_test: str
     period_ns: float
-    tester_drives: bool = False
+    capture_drive: bool = False
 
     def is_macro(self, master):
         return any(wildcard(p).match(master) for p in self.macro_patterns)
@@ -59,7 +59,7 @@ def read_protocol(path, inputs, outputs, bidirectional):
         macro_patterns=text.get("macros", {}).get("cells", []),
         chain_test=text.get("patterns", {}).get("chain_test", "0011"),
         period_ns=float(text["timing"]["period_ns"]),
-        tester_drives=bool(text.get("bidirectional", {}).get("tester_drives", False)),
+        capture_drive=bool(text.get("bidirectional", {}).get("capture_drive", False)),
     )
 
     named = set(held) | {protocol.clock, protocol.scan_enable, protocol.reset} | set(protocol.free)

@@ -90,7 +90,7 @@ class Generator:
         inputs = self.simulator.frame_inputs("capture" if kind == "readback" else kind)
         for name in self.protocol.free:
             inputs[name] = int(self.random.integers(2))
-        if kind == "capture" and self.protocol.tester_drives:
+        if kind == "capture" and self.protocol.capture_drive:
             for name in self.protocol.bidirectional:
                 inputs[name] = int(self.random.integers(2))
         load = self.random.integers(0, 2, len(self.model.flops)).astype(np.uint8)
@@ -99,7 +99,7 @@ class Generator:
     def lawful(self, block):
         # the tester drives a bidirectional pin only in a capture pulse whose whole cycle, the
         # capture edge included, has the chip's driver off
-        if not self.protocol.tester_drives:
+        if not self.protocol.capture_drive:
             return
         pins = self.protocol.bidirectional
         driving = [p for p in block if any(p.inputs.get(name, X) != X for name in pins)]
@@ -334,7 +334,7 @@ class Generator:
     def prepare_pulses(self):
         self.unrolled = None
         self.readback_sim = None
-        if not self.model.macro_pins and not self.protocol.tester_drives:
+        if not self.model.macro_pins and not self.protocol.capture_drive:
             return
         unrolled = Unrolled(self.model, self.chains, self.protocol, self.simulator, PULSES)
         simulator = Simulator(unrolled.model, self.protocol, self.threads)

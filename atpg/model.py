@@ -262,7 +262,7 @@ class Builder:
 
         # the tester's drive of a bidirectional pin, which the pad passes where its driver is off
         drives = {}
-        if self.protocol.tester_drives:
+        if self.protocol.capture_drive:
             for bit in self.protocol.bidirectional:
                 drives[bit] = self.net(f"{bit}~drive")
                 sources.append(drives[bit])

@@ -76,7 +76,7 @@ def pattern_records(generator, netlist):
                 "unload": {name: "".join(bits) for name, bits in unload.items()},
             }
             drive = {name: str(pattern.inputs[name]) for name in generator.protocol.bidirectional
-                     if generator.protocol.tester_drives and pattern.inputs.get(name, 2) in (0, 1)}
+                     if generator.protocol.capture_drive and pattern.inputs.get(name, 2) in (0, 1)}
             for name in drive:
                 if name in record["outputs"]:
                     record["outputs"][name] = "X"

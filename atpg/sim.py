@@ -27,7 +27,7 @@ class Simulator:
         reset = kind == "reset"
         values[p.reset] = p.reset_active if reset else 1 - p.reset_active
         values[p.clock] = ZERO if reset else ONE
-        if p.tester_drives:
+        if p.capture_drive:
             for name in p.bidirectional:
                 values[name] = X
         return values

@@ -111,7 +111,7 @@ def build(folder, fold=True, pad=False, drives=False):
     text = circuits.protocol_text("memo", ["free", "si"], ["so"] + (["io"] if pad else []), [], {"test_mode": 1},
                                   chains.name, ["io"] if pad else [])
     if drives:
-        text = text.replace("tester_drives = false", "tester_drives = true")
+        text = text.replace("tester_drives = false", "tester_drives = false\ncapture_drive = true")
     protocol.write_text(text)
     definition = folder / "memo.def"
     circuits.write_def(definition, "memo", circuits.verilog_instances(netlist), [])
