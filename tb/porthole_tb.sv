@@ -13,7 +13,11 @@ module porthole_tb;
   logic link_clk = 1'b0;
   logic cam_pclk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic started = 1'b0;
+
+  // core_hold stops core_clk low, and its release gives a rising edge at once
+  logic core_hold = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
@@ -21,6 +25,9 @@ module porthole_tb;
     end
     forever begin
       #(core_period / 2.0);
+      if (!core_clk && core_hold) begin
+        wait (!core_hold);
+      end
       core_clk = ~core_clk;
     end
   end
@@ -106,7 +113,7 @@ module porthole_tb;
     .link_clk(link_clk),
     .rst_n(rst_n),
     .test_mode(1'b0),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .rmii_ref_clk(rmii_ref_clk),
     .rmii_txd(rmii_txd),
     .rmii_tx_en(rmii_tx_en),
@@ -1812,7 +1819,7 @@ module porthole_tb;
     int bad_frames;
     int eth_file_frames;
 
-    watchdog_ns = 900000;
+    watchdog_ns = 1200000;
     gpio_drive = 4'b1111;
 
     fork
@@ -1874,6 +1881,33 @@ module porthole_tb;
       fail($sformatf("%0d rmii transmit frames, 4 expected", rmii_tx_frames));
     end
     check_no_underrun("after bad frames and packets");
+
+    // the rejected count runs through 16 and wraps after 255
+    reg_read(REG_UP_STATUS, value);
+    if (value[23:16] > 8'd15) begin
+      fail($sformatf("UP_STATUS %08h before the rejected packets", value));
+    end
+    reject_packets(16 - int'(value[23:16]), value, 8'd16);
+    reject_packets(239, value, 8'd255);
+    reject_packets(3, value, 8'd2);
+  endtask
+
+  // control commands with a bad CRC, each rejected and counted once. the accepted and dropped
+  // counts stay as they were
+  task automatic reject_packets(input int count, input logic [31:0] start,
+                                input logic [7:0] rejected);
+    logic [31:0] value;
+    for (int i = 0; i < count; i++) begin
+      u_up.push_command(16'h0000, 16'h0, 16'h0, 16'h0, 32'h0000_0001);
+    end
+    while (u_up.queued() > 0) #100;
+    #2000;
+    reg_read(REG_UP_STATUS, value);
+    note($sformatf("UP_STATUS %08h after %0d rejected packets", value, count));
+    if (value != {start[31:24], rejected, start[15:0]}) begin
+      fail($sformatf("UP_STATUS %08h after %0d more rejected packets, %08h expected", value, count,
+                     {start[31:24], rejected, start[15:0]}));
+    end
   endtask
 
   // lone control packets over many clock phases, then control right behind audio
@@ -2350,11 +2384,78 @@ module porthole_tb;
     check_status(1'b0);
   endtask
 
+  // scan shift with only the pixel clock running: scan_en opens every camera FIFO word's gate, so
+  // each word loads the write data at every edge, and none of the one-word lines that waited in
+  // the FIFO may reach the link. the shift outlasts any scan chain, because on the scan netlist
+  // the pixel domain's flops shift instead, and nothing of the waiting lines must be left there
+  localparam int SHIFT_CYCLES = 2000;
+
+  task automatic test_pixel_shift();
+    int fragments_before;
+    int received_before;
+    logic [31:0] earlier;
+    logic [31:0] value;
+
+    watchdog_ns = 200000;
+    gpio_drive = 4'b1111;
+    stop_sources();
+    wait (!camera_busy && !rmii_rx_busy);
+    while (u_up.queued() > 0) #100;
+    #5000;
+    reg_read(REG_VIDEO_STATUS, earlier);
+    fragments_before = u_board.fragments;
+    received_before = u_board.received[CLASS_VIDEO];
+
+    // the core and link clocks stop before the lines come, so the FIFO keeps all eight
+    clocks_checked = 1'b0;
+    core_hold = 1'b1;
+    link_hold = 1'b1;
+    #(2.0 * link_period);
+    u_camera.send_frame(video_frame, 8, '{2, 2, 2, 2, 2, 2, 2, 2});
+    video_frame++;
+    repeat (4) @(posedge cam_pclk);
+
+    @(negedge cam_pclk);
+    scan_en = 1'b1;
+    repeat (SHIFT_CYCLES) @(posedge cam_pclk);
+    @(negedge cam_pclk);
+    scan_en = 1'b0;
+    repeat (4) @(posedge cam_pclk);
+
+    link_hold = 1'b0;
+    core_hold = 1'b0;
+    #5000;
+    clocks_checked = 1'b1;
+    if (u_board.fragments != fragments_before) begin
+      fail($sformatf("%0d packets reached the link from camera lines that waited through a shift",
+                     u_board.fragments - fragments_before));
+    end
+
+    // the port carries the next frame as before
+    camera_frame(2, '{64, 63, 64, 63, 64, 63, 64, 63}, 0);
+    drain(50000);
+    report_traffic();
+    if (u_board.received[CLASS_VIDEO] != received_before + 2) begin
+      fail($sformatf("%0d video packets after the shift, 2 expected",
+                     u_board.received[CLASS_VIDEO] - received_before));
+    end
+    reg_read(REG_VIDEO_STATUS, value);
+    note($sformatf("VIDEO_STATUS %08h after the shift", value));
+    if (value[15:0] != earlier[15:0] + 16'd2 || value[31:16] != earlier[31:16]) begin
+      fail($sformatf("VIDEO_STATUS %08h after the shift, %08h before it and two packets since", value,
+                     earlier));
+    end
+  endtask
+
   task automatic run_test(input string name);
     test_started_ns = $time;
     case (name)
       "workload": test_workload();
-      "reset_pix": test_reset(0);
+      "reset_pix": begin
+        test_reset(0);
+        test_started_ns = $time;
+        test_pixel_shift();
+      end
       "reset_link": test_reset(1);
       "reset_datapath": test_reset(2);
       "reset_rmii": test_reset_rmii();
@@ -2366,6 +2467,7 @@ module porthole_tb;
       "control_burst": test_control_burst();
       "upstream": test_upstream();
       "registers": test_registers();
+      "pixel_shift": test_pixel_shift();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
