@@ -121,6 +121,8 @@ def main():
     parser.add_argument("--simulator-low", required=True, help="the same command with every flop starting at 0")
     parser.add_argument("--simulator-high", required=True, help="the same command with every flop starting at 1")
     parser.add_argument("--count", type=int, default=200)
+    parser.add_argument("--readback-count", type=int, default=0,
+                        help="faults drawn besides --count among those that a read-back pattern detects")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--clock-to-q", type=float, default=0.1)
@@ -149,9 +151,22 @@ def main():
                           key=lambda row: (row["site"], row["stuck"]))
     if len(detected) < args.count:
         fail("only %d detected faults to draw %d from" % (len(detected), args.count))
-    drawn = sorted(random.Random(args.seed).sample(detected, args.count),
-                   key=lambda row: (row["site"], row["stuck"]))
+    draw = random.Random(args.seed)
+    drawn = draw.sample(detected, args.count)
     print("%d faults drawn from %d detected, seed %d" % (len(drawn), len(detected), args.seed))
+
+    # faults of read-back patterns, which a draw over all detected faults may miss
+    if args.readback_count:
+        taken = {id(row) for row in drawn}
+        readback = [row for row in detected if id(row) not in taken and row["pattern"].isdigit()
+                    and by_index.get(int(row["pattern"]), {}).get("kind") == "readback"]
+        if len(readback) < args.readback_count:
+            fail("only %d more detected faults name a read-back pattern, to draw %d from"
+                 % (len(readback), args.readback_count))
+        drawn += draw.sample(readback, args.readback_count)
+        print("%d faults drawn from the %d more that read-back patterns detect"
+              % (args.readback_count, len(readback)))
+    drawn.sort(key=lambda row: (row["site"], row["stuck"]))
     if args.explained:
         answers = {(record["site"], str(record["stuck"])): record
                    for record in map(json.loads, filter(str.strip, open(args.explained)))}
@@ -232,9 +247,12 @@ def main():
                          verdict, sorted(named)[:5], sorted(failing)[:5]))
     reasons = {}
     for fault, (verdict, answer, named, failing) in zip(drawn, results):
-        reasons.setdefault(fault["reason"], [0, 0])
-        reasons[fault["reason"]][0] += 1
-        reasons[fault["reason"]][1] += verdict.startswith("match")
+        number = int(answer["pattern"]) if answer and str(answer["pattern"]).isdigit() else None
+        kind = by_index[number]["kind"] if number in by_index else "unknown"
+        for key in (fault["reason"], "%s patterns" % kind):
+            reasons.setdefault(key, [0, 0])
+            reasons[key][0] += 1
+            reasons[key][1] += verdict.startswith("match")
     for reason, (count, matching) in sorted(reasons.items()):
         print("%s: %d of %d fail where the generator says" % (reason, matching, count))
     for verdict, count in sorted(verdicts.items()):

@@ -17,7 +17,14 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.r
 CELL_MODELS = os.path.join(KIT, "sg13g2_stdcell", "verilog")
 IO_MODELS = os.path.join(KIT, "sg13g2_io", "verilog", "sg13g2_io.v")
 SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
+MONITOR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "sram_access_monitor.sv")
 FLOP = re.compile(r"^module (sg13g2_s?dfr\w+) .*?^endmodule", re.M | re.S)
+SRAM = re.compile(r"^\s*(RM_IHPSG13_2P_(\d+)x\d+\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
+KINDS = ["chain_test", "capture", "reset", "readback"]
+RULES = {"address": "both ports on one address at one edge",
+         "bist_en": "an access next to a BIST_EN edge"}
+MONITOR_PINS = ["CLK", "MEN", "WEN", "REN", "ADDR", "BIST_CLK", "BIST_EN", "BIST_MEN", "BIST_WEN",
+                "BIST_REN", "BIST_ADDR"]
 SHOWN = 20
 
 # physical cells that no kit model describes
@@ -29,6 +36,7 @@ TESTBENCH = """`timescale 1ns / 1ps
 module pattern_tb;
   localparam int INPUTS = %(inputs)d;
   localparam int STROBES = %(strobes)d;
+  localparam int BIDIRECTIONALS = %(bidirectionals)d;
   localparam int CHAINS = %(chains)d;
   localparam int CELLS = %(cells)d;
   localparam int CYCLES = %(cycles)d;
@@ -43,10 +51,13 @@ module pattern_tb;
   localparam logic [INPUTS-1:0] SETUP_RELEASE = %(inputs)d'b%(setup_release)s;
   localparam logic [INPUTS-1:0] SHIFT = %(inputs)d'b%(shift)s;
 
-  // kind 0 chain test, 1 capture, 2 reset
+  // kind 0 chain test, 1 capture, 2 reset, 3 read-back
   int index [STEPS];
   int kind [STEPS];
+  int pulses [STEPS];
   logic [INPUTS-1:0] applied [STEPS];
+  logic [BIDIRECTIONALS-1:0] drive_value [STEPS];
+  logic [BIDIRECTIONALS-1:0] drive_care [STEPS];
   logic [STROBES-1:0] strobe_value [STEPS];
   logic [STROBES-1:0] strobe_care [STEPS];
   logic [CELLS-1:0] load [STEPS];
@@ -56,6 +67,12 @@ module pattern_tb;
   logic [INPUTS-1:0] pi = SETUP_RESET;
   logic clock = 1'b0;
   wire [STROBES-1:0] po;
+  logic [BIDIRECTIONALS-1:0] drive_on = '0;
+  logic [BIDIRECTIONALS-1:0] drive_bits = '0;
+
+  // the SRAM access monitors look from the last shift edge through the last capture pulse
+  logic window = 1'b0;
+  int current = -1;
 
 %(ports)s
 
@@ -64,6 +81,8 @@ module pattern_tb;
   );
 
 %(parallel_code)s
+
+%(monitors)s
 
   int compared [STEPS];
   int wrong [STEPS];
@@ -135,6 +154,10 @@ module pattern_tb;
           values[SCAN_IN[chain]] = load[next][OFFSET[chain] + CYCLES - 1 - k];
         end
       end
+      if (next >= 0 && k == CYCLES - 1 && kind[next] != 0) begin
+        window = 1'b1;
+        current = index[next];
+      end
       cycle(values, 1'b1);
       if (previous >= 0) begin
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -156,7 +179,10 @@ module pattern_tb;
     logic [STROBES-1:0] outputs [STEPS];
     $readmemh("index.mem", index);
     $readmemh("kind.mem", kind);
+    $readmemh("pulses.mem", pulses);
     $readmemb("applied.mem", applied);
+    $readmemb("drive_value.mem", drive_value);
+    $readmemb("drive_care.mem", drive_care);
     $readmemb("strobe_value.mem", strobe_value);
     $readmemb("strobe_care.mem", strobe_care);
     $readmemb("load.mem", load);
@@ -181,7 +207,16 @@ module pattern_tb;
       end
       strobed = 'x;
       if (kind[step] != 0) begin
-        cycle(applied[step], applied[step][%(clock)d]);
+        // a parallel load has no last shift edge to watch
+        if (PARALLEL) begin
+          window = 1'b1;
+          current = index[step];
+        end
+        drive_bits = drive_value[step];
+        drive_on = drive_care[step];
+        repeat (pulses[step]) cycle(applied[step], applied[step][%(clock)d]);
+        drive_on = '0;
+        window = 1'b0;
         if (kind[step] == 1) begin
           compare_strobes(step);
         end
@@ -230,6 +265,10 @@ SERIAL_CODE = """  wire [CELLS-1:0] state = 'x;
 
 def fail(message):
     sys.exit("pattern simulation: %s" % message)
+
+
+def edge_name(edge):
+    return "last shift edge" if edge == 0 else "capture pulse %d" % edge
 
 
 def run(command, log, cwd):
@@ -324,8 +363,13 @@ def write_memories(folder, steps, patterns, strobes):
     rows = collections.defaultdict(list)
     for step in steps:
         rows["index"].append("%x" % step["index"])
-        rows["kind"].append("%x" % ["chain_test", "capture", "reset"].index(step["kind"]))
+        rows["kind"].append("%x" % KINDS.index(step["kind"]))
+        rows["pulses"].append("%x" % step.get("pulses", 1))
         rows["applied"].append(bits(step["inputs"], patterns["inputs"], {"0": "0", "1": "1", None: "0"}))
+        drive = step.get("drive", {})
+        bidirectionals = patterns["bidirectional"] or [None]
+        rows["drive_value"].append(bits(drive, bidirectionals, {"0": "0", "1": "1", None: "0"}))
+        rows["drive_care"].append(bits(drive, bidirectionals, {"0": "1", "1": "1", None: "0"}))
         rows["strobe_value"].append(bits(step["outputs"], strobes, {"H": "1", "L": "0", "X": "0", None: "0"}))
         rows["strobe_care"].append(bits(step["outputs"], strobes, {"H": "1", "L": "1", "X": "0", None: "0"}))
         rows["load"].append(flat("load", {"0": "0", "1": "1"}))
@@ -337,7 +381,27 @@ def write_memories(folder, steps, patterns, strobes):
     return cells
 
 
-def testbench(patterns, protocol, ports, steps, parallel, cells, strobes, top, extra="", shown=SHOWN):
+def sram_instances(netlist):
+    text = open(netlist).read()
+    found = []
+    for cell, words, name in SRAM.findall(text):
+        found.append((cell, (int(words) - 1).bit_length(), name[1:] if name.startswith("\\") else name))
+    return found
+
+
+def monitor_code(macros, clock):
+    blocks = []
+    for number, (cell, address_bits, name) in enumerate(macros):
+        pins = [".clock(%s)" % clock, ".window(window)", ".pattern(current)"]
+        for port in "AB":
+            for pin in MONITOR_PINS:
+                pins.append(".%s_%s(dut.%s.%s_%s)" % (port.lower(), pin.lower(), escaped(name), port, pin))
+        blocks.append("  sram_access_monitor #(.ADDRESS_BITS(%d), .MACRO(\"%s\")) access_monitor_%d (\n    %s\n  );"
+                      % (address_bits, name, number, ",\n    ".join(pins)))
+    return "\n".join(blocks)
+
+
+def testbench(patterns, protocol, ports, steps, parallel, cells, strobes, top, extra="", shown=SHOWN, macros=()):
     inputs = patterns["inputs"]
     timing = protocol["timing"]
     chains = patterns["chains"]
@@ -356,6 +420,8 @@ def testbench(patterns, protocol, ports, steps, parallel, cells, strobes, top, e
         assigns.append("  assign %s = %s;" % (port, source))
     for i, port in enumerate(strobes):
         assigns.append("  assign po[%d] = %s;" % (i, port))
+    for i, port in enumerate(patterns["bidirectional"]):
+        assigns.append("  assign %s = drive_on[%d] ? drive_bits[%d] : 1'bz;" % (port, i, i))
     connections = ",\n".join("    .%s(%s)" % (name, name) for name in ports)
 
     parallel_code = SERIAL_CODE
@@ -371,6 +437,7 @@ def testbench(patterns, protocol, ports, steps, parallel, cells, strobes, top, e
     return TESTBENCH % dict(
         protocol_vectors(protocol, inputs),
         inputs=len(inputs), strobes=len(strobes), chains=len(chains), cells=len(cells),
+        bidirectionals=max(1, len(patterns["bidirectional"])), monitors=monitor_code(macros, "clock"),
         cycles=patterns["shift_cycles"], steps=len(steps),
         lengths=", ".join(map(str, lengths)), offsets=", ".join(map(str, offsets)),
         scan_in=", ".join(str(inputs.index(chain["scan_in"])) for chain in chains),
@@ -389,12 +456,15 @@ def simulate(name, patterns, protocol, ports, steps, parallel, args, models, net
     os.makedirs(folder, exist_ok=True)
     strobes = patterns["outputs"] + patterns["bidirectional"]
     cells = write_memories(folder, steps, patterns, strobes)
+    netlist = os.path.abspath(netlist or args.netlist)
+    macros = sram_instances(netlist)
     bench = os.path.join(folder, "pattern_tb.sv")
     with open(bench, "w") as out:
-        out.write(testbench(patterns, protocol, ports, steps, parallel, cells, strobes, args.top, extra, shown))
+        out.write(testbench(patterns, protocol, ports, steps, parallel, cells, strobes, args.top, extra, shown,
+                            macros))
     files = os.path.join(folder, "files.f")
     with open(files, "w") as out:
-        out.write("\n".join(models + [os.path.abspath(netlist or args.netlist), bench]) + "\n")
+        out.write("\n".join(models + [MONITOR, netlist, bench]) + "\n")
     checks = os.path.join(folder, "timing_checks.txt")
     if os.path.exists(checks):
         os.remove(checks)
@@ -435,25 +505,80 @@ def simulate(name, patterns, protocol, ports, steps, parallel, args, models, net
             column = rows[0].index("cell")
             violations.update(row[column] for row in rows[1:] if len(row) > column)
     delay = float(re.search(r"^DELAY (\S+)", text, re.M).group(1))
+
+    # access rules of the macros, with the macros each pattern reads back
+    relied = {step["index"]: set(step.get("macros", [])) for step in steps}
+    accesses = []
+    for index, macro, port, rule, moment, cycle, unknown in re.findall(
+            r"^ACCESS pattern (-?\d+) macro (\S+) port (\S+) rule (\S+) time (\S+) cycle (\d+)( unknown)?$",
+            text, re.M):
+        # a parallel load opens the window at the first capture pulse
+        edge = int(cycle) + (1 if parallel else 0)
+        accesses.append((int(index), macro, port, rule, float(moment), edge, bool(unknown),
+                         macro in relied.get(int(index), ())))
+    overflows = re.findall(r"^ACCESS pattern (-?\d+) macro (\S+) overflow$", text, re.M)
+    unparsed = [line for line in text.splitlines() if line.startswith("ACCESS ")
+                and not re.match(r"ACCESS pattern -?\d+ macro \S+ (port \S+ rule (address|bist_en) time \S+ "
+                                 r"cycle \d+( unknown)?|overflow)$", line)]
+    if unparsed or overflows:
+        fail("%s: the access monitor wrote %s" % (name, (unparsed or ["overflow of %s in pattern %s"
+                                                                       % overflows[0][::-1]])[0]))
+    with open(os.path.join(folder, "access_rules.txt"), "w") as out:
+        for index, macro, port, rule, moment, edge, unknown, judged in accesses:
+            out.write("pattern %d macro %s port %s rule %s time %.3f %s%s%s\n"
+                      % (index, macro, port, rule, moment, edge_name(edge).replace(" ", "_"),
+                         " unknown" if unknown else "", " read_back" if judged else ""))
     return {"results": results, "observed": observed, "seconds": seconds, "mismatches": mismatches,
-            "violations": violations, "delay": delay}
+            "violations": violations, "delay": delay, "accesses": accesses, "macros": macros}
 
 
 def flip(patterns, protocol, args):
     chosen = [pattern for pattern in patterns["patterns"] if pattern["index"] == args.flip_expected]
     if not chosen:
         fail("no pattern %d to flip a bit of" % args.flip_expected)
+    pattern = chosen[0]
+    known = [(chain["name"], i) for chain in patterns["chains"]
+             for i, value in enumerate(pattern["unload"][chain["name"]]) if value != "X"]
+    if not known:
+        fail("pattern %d expects no known bit" % args.flip_expected)
+
+    # a read-back pattern's flip goes to a capture register of a macro it reads back, where one is known
+    units = tuple(macro.split(".g_")[0] + "." for macro in pattern.get("macros", []))
+    cells = {chain["name"]: chain["cells"] for chain in patterns["chains"]}
+    read = [(name, i) for name, i in known if cells[name][i].startswith(units) and "rdata" in cells[name][i]]
+    name, i = (read or known)[0]
+    text = pattern["unload"][name]
+    pattern["unload"][name] = text[:i] + {"L": "H", "H": "L"}[text[i]] + text[i + 1:]
+    path = os.path.join(args.build, "flipped.stil")
+    stil.write(patterns, protocol, path)
+    args.stil = path
+    return stil.read(path), "chain %s cell %d" % (name, i)
+
+
+def break_access_rule(patterns, protocol, index, args):
+    # the register holds its neighbour's load until the last shift edge and its own after it
+    pattern = [pattern for pattern in patterns["patterns"] if pattern["index"] == index][0]
     for chain in patterns["chains"]:
-        text = chosen[0]["unload"][chain["name"]]
-        known = [i for i, value in enumerate(text) if value != "X"]
-        if known:
-            i = known[0]
-            chosen[0]["unload"][chain["name"]] = text[:i] + {"L": "H", "H": "L"}[text[i]] + text[i + 1:]
-            path = os.path.join(args.build, "flipped.stil")
-            stil.write(patterns, protocol, path)
-            args.stil = path
-            return stil.read(path), "chain %s cell %d" % (chain["name"], i)
-    fail("pattern %d expects no known bit" % args.flip_expected)
+        if args.break_access_rule in chain["cells"]:
+            position = chain["cells"].index(args.break_access_rule)
+            if position + 1 == len(chain["cells"]):
+                fail("%s is the last cell of chain %s and has no neighbour" % (args.break_access_rule, chain["name"]))
+            text = pattern["load"][chain["name"]]
+            pattern["load"][chain["name"]] = (text[:position + 1] + "10"[int(text[position])]
+                                              + text[position + 2:])
+            break
+    else:
+        fail("no chain holds %s" % args.break_access_rule)
+    pattern["unload"] = {name: "X" * len(text) for name, text in pattern["unload"].items()}
+    everything = patterns["patterns"]
+    place = everything.index(pattern)
+    args.select = ",".join(str(other["index"]) for other in everything[max(0, place - 1):place + 2])
+    path = os.path.join(args.build, "broken.stil")
+    stil.write(patterns, protocol, path)
+    args.stil = path
+    print("pattern %d: %s loaded %s after its neighbour's %s at the last shift edge"
+          % (index, args.break_access_rule, text[position], "10"[int(text[position])]))
+    return stil.read(path)
 
 
 def known_positions(pattern, chains, strobes):
@@ -481,14 +606,24 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="simulations run side by side")
     parser.add_argument("--select", help="comma-separated pattern indices to simulate, serially")
     parser.add_argument("--sample", type=int, metavar="COUNT",
-                        help="simulate the chain test, COUNT capture patterns spread over the set and "
-                             "the first reset pattern, serially")
+                        help="simulate the chain test, COUNT capture patterns spread over the set, COUNT "
+                             "read-back patterns spread over theirs and the first reset pattern, serially")
     parser.add_argument("--sdf", help="timing of the netlist; the models then keep their own delays")
     parser.add_argument("--clock-to-q", type=float, default=0.1,
                         help="Q delay in ns given to the flop models in a run without SDF")
     parser.add_argument("--flip-expected", type=int, metavar="PATTERN",
                         help="flip the first known expected bit of this pattern's unload in a copy "
                              "of the STIL, simulate the copy and pass only if that bit fails alone")
+    parser.add_argument("--flip-readback", action="store_true",
+                        help="the same on the first read-back pattern, simulated with its neighbours")
+    parser.add_argument("--expect-access-failure", type=int, metavar="PATTERN",
+                        help="bad input: pass only if the access monitor fails this pattern alone, on a "
+                             "macro that it reads back, and no expected bit fails")
+    parser.add_argument("--break-access-rule", metavar="CELL",
+                        help="bad input: in a copy of the STIL, give CELL's chain neighbour toward the scan "
+                             "output the complement of CELL's load in the first read-back pattern, whose "
+                             "unload becomes unknown, simulate it with its neighbours and pass only if the "
+                             "access monitor fails it alone; CELL is the register of a macro's BIST_EN")
     args = parser.parse_args()
 
     start = time.time()
@@ -503,8 +638,21 @@ def main():
         fail("can't read %s: %s" % (args.stil, error))
     with open(args.protocol, "rb") as handle:
         protocol = tomllib.load(handle)
+    readbacks = [pattern for pattern in patterns["patterns"] if pattern["kind"] == "readback"]
+    if args.flip_readback:
+        if not readbacks:
+            fail("the STIL holds no read-back pattern to flip a bit of")
+        args.flip_expected = readbacks[0]["index"]
+        position = patterns["patterns"].index(readbacks[0])
+        args.select = ",".join(str(pattern["index"]) for pattern in patterns["patterns"][max(0, position - 1):position + 2])
     if args.flip_expected is not None:
         patterns, flipped = flip(patterns, protocol, args)
+    if args.break_access_rule:
+        if not readbacks:
+            fail("the STIL holds no read-back pattern to break an access rule in")
+        patterns = break_access_rule(patterns, protocol, readbacks[0]["index"], args)
+        if args.expect_access_failure is None:
+            args.expect_access_failure = readbacks[0]["index"]
 
     ports = port_declarations(args.netlist, args.top)
     netlist_bits = bits_of(ports)
@@ -516,6 +664,11 @@ def main():
         fail("the STIL's signals are not the netlist's ports: %s" % different[:10])
     if not patterns["patterns"]:
         fail("the STIL holds no pattern")
+    instances = {name for cell, address_bits, name in sram_instances(args.netlist)}
+    for pattern in readbacks:
+        missing = sorted(set(pattern["macros"]) - instances)
+        if missing:
+            fail("pattern %d reads back %s, which the netlist does not hold" % (pattern["index"], ", ".join(missing)))
 
     models = model_files(args.build, 0 if args.sdf else args.clock_to_q)
     everything = patterns["patterns"]
@@ -525,11 +678,16 @@ def main():
         if args.select:
             chosen = [by_index[int(index)] for index in args.select.split(",")]
         else:
-            captures = [pattern for pattern in everything if pattern["kind"] == "capture"]
-            spread = [captures[k * len(captures) // args.sample] for k in range(min(args.sample, len(captures)))]
+            spread = []
+            for kind in ("capture", "readback"):
+                some = [pattern for pattern in everything if pattern["kind"] == kind]
+                count = min(args.sample, len(some))
+                spread += [some[k * len(some) // count] for k in range(count)]
             chosen = ([pattern for pattern in everything if pattern["kind"] == "chain_test"] + spread
                       + [pattern for pattern in everything if pattern["kind"] == "reset"][:1])
             chosen.sort(key=lambda pattern: pattern["index"])
+            print("sample: %d of %d read-back patterns" % (sum(1 for pattern in chosen if pattern["kind"] == "readback"),
+                                                           len(readbacks)))
         runs.append(("selected", "selected", chosen, False))
     else:
         # each serial part starts from test setup, so every pattern is still loaded and unloaded
@@ -554,7 +712,21 @@ def main():
 
     failed = False
     groups = collections.OrderedDict()
+    broken = collections.defaultdict(list)
     for name, mode, steps, parallel in runs:
+        logged = collections.Counter()
+        for index, macro, port, rule, moment, edge, unknown, judged in outcome[name]["accesses"]:
+            if judged:
+                broken[name, index].append((macro, port, rule, moment))
+                if len(broken[name, index]) <= SHOWN:
+                    print("%s: pattern %d reads back %s, whose port %s breaks the access rule: %s at %.3f ns "
+                          "(%s)%s" % (mode, index, macro, port, RULES[rule], moment, edge_name(edge),
+                                      ", unknown" if unknown else ""))
+            else:
+                logged[rule] += 1
+        for rule, count in sorted(logged.items()):
+            print("%s: %d accesses logged on macros that their pattern does not read back: %s (%s)"
+                  % (name, count, RULES[rule], os.path.join(args.build, name, "access_rules.txt")))
         results = outcome[name]["results"]
         for index, point, expected, read in outcome[name]["mismatches"]:
             print("%s: pattern %d %s expected %s read %s" % (mode, index, point, expected, read))
@@ -567,19 +739,21 @@ def main():
                 print("%s: pattern %d compared %d bits of %d expected"
                       % (mode, pattern["index"], compared, expected_bits(pattern)))
                 failed = True
-            group = groups.setdefault((mode, pattern["kind"]), [0, 0, 0, 0, []])
+            group = groups.setdefault((mode, pattern["kind"]), [0, 0, 0, 0, [], 0])
             group[0] += 1
             group[1] += compared
             group[2] += wrong
-            group[3] += 1 if wrong else 0
+            group[3] += 1 if wrong or (name, pattern["index"]) in broken else 0
             group[4].append(pattern["index"])
+            group[5] += len(broken.get((name, pattern["index"]), ()))
         for cell, count in sorted(outcome[name]["violations"].items()):
             print("%s: %d timing check violations in %s" % (name, count, cell))
         print("%s: %d patterns, %s load, %.0f s" % (name, len(steps), "parallel" if parallel else "serial",
                                                   outcome[name]["seconds"]))
-    for (mode, kind), (count, compared, wrong, failing, indices) in groups.items():
-        print("%s %s: %d patterns (%d to %d), %d bits compared, %d wrong, %d patterns failing"
-              % (mode, kind, count, min(indices), max(indices), compared, wrong, failing))
+    for (mode, kind), (count, compared, wrong, failing, indices, rules) in groups.items():
+        print("%s %s: %d patterns (%d to %d), %d bits compared, %d wrong, %d access rules broken on macros "
+              "read back, %d patterns failing" % (mode, kind, count, min(indices), max(indices), compared, wrong,
+                                                  rules, failing))
 
     failed = failed or any(outcome[name]["violations"] for name in outcome)
     delay = max(outcome[name]["delay"] for name in outcome)
@@ -618,15 +792,22 @@ def main():
 
     mismatches = [(index, point) for name in outcome for index, point, expected, read in outcome[name]["mismatches"]]
     wrong_total = sum(wrong for name in outcome for compared, wrong in outcome[name]["results"].values())
-    failed = failed or wrong_total > 0
+    failed = failed or wrong_total > 0 or bool(broken)
     print("run time %.0f s" % (time.time() - start))
     print("PATTERNS FAIL" if failed else "PATTERNS PASS")
     if args.flip_expected is not None:
         holding = sum(1 for name, mode, steps, parallel in runs
                       if any(pattern["index"] == args.flip_expected for pattern in steps))
-        caught = holding > 0 and wrong_total == holding and mismatches == [(args.flip_expected, flipped)] * holding
-        print("flipped bit of pattern %d, %s: %s" % (args.flip_expected, flipped,
-              "fails alone, as it must" if caught else "NOT CAUGHT ALONE"))
+        caught = (holding > 0 and wrong_total == holding and not broken
+                  and mismatches == [(args.flip_expected, flipped)] * holding)
+        print("flipped bit of pattern %d (%s), %s: %s" % (args.flip_expected, by_index[args.flip_expected]["kind"],
+              flipped, "fails alone, as it must" if caught else "NOT CAUGHT ALONE"))
+        sys.exit(0 if caught else 1)
+    if args.expect_access_failure is not None:
+        caught = wrong_total == 0 and {index for name, index in broken} == {args.expect_access_failure}
+        print("pattern %d breaks an access rule on a macro it reads back: %s"
+              % (args.expect_access_failure, "the monitor fails it alone, as it must" if caught
+                 else "NOT CAUGHT ALONE (failing %s)" % sorted({index for name, index in broken})))
         sys.exit(0 if caught else 1)
     sys.exit(1 if failed else 0)
 
