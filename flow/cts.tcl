@@ -71,8 +71,11 @@ foreach sram $srams {
     }
 }
 
-# the tree: IHP's fanout limit of 8 binds the clock nets too
-build_clock_tree -sink_clustering_size 8 -apply_ndr none
+# the tree: IHP's fanout limit of 8 binds the clock nets too; buffers only, because on the test
+# revision's netlist the builder otherwise chose a tree of inverter pairs, 1,999 cells and 15 levels
+# against 1,339 buffers and 12 levels
+build_clock_tree -sink_clustering_size 8 -apply_ndr none \
+    -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # forwarded clocks: each pad is driven from its clock mux through a chain of buffers, one every
 # 600 um or less towards the core edge nearest the pad, so that the clock leaves ahead of the

@@ -23,6 +23,49 @@ read_corner_parasitics $nominal $out
 write_slacks [clock_slacks] $out/slacks_$mode.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/paths_$mode.txt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $out/hold_paths_$mode.txt
+
+# the memory bypass and the multi-pulse patterns in shift at both corners: the fold and the select
+# into the capture registers, the read data through the muxes and the writes at the SRAM inputs;
+# a group with no timed end fails, because its paths would go unchecked
+proc timed_ends {side corner args} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -scenes $corner {*}$args -format end -group_path_count 100000 \
+            -endpoint_path_count 1 -digits 3
+    }
+    set slacks [lmap {match slack} [regexp -all -inline -line {\s(-?[\d.]+) \((?:MET|VIOLATED)\)\s*$} $text] {
+        set slack
+    }]
+    if {![llength $slacks]} {
+        return [list "" 0]
+    }
+    return [list [tcl::mathfunc::min {*}$slacks] [llength $slacks]]
+}
+if {$mode eq "shift"} {
+    set sram_inputs [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_2P_*"] \
+        -filter "direction == input"] {expr {[string match *CLK [get_name $pin]] ? [continue] : $pin}}]
+    set groups [list \
+        fold [list -through [get_pins dft_bypass_*_mux*/A1]] \
+        select [list -through [get_pins dft_bypass_*_mux*/S]] \
+        read [list -through [get_pins dft_bypass_*_mux*/A0]] \
+        write [list -to $sram_inputs]]
+    set file [open $out/bypass_paths.txt w]
+    puts $file [format "%-8s %-6s %9s %6s %9s %6s" paths corner setup_wns ends hold_wns ends]
+    set untimed {}
+    foreach {group selection} $groups {
+        foreach corner {slow fast} {
+            lassign [timed_ends max $corner {*}$selection] setup setup_ends
+            lassign [timed_ends min $corner {*}$selection] hold hold_ends
+            puts $file [format "%-8s %-6s %9s %6d %9s %6d" $group $corner $setup $setup_ends $hold $hold_ends]
+            if {!$setup_ends || !$hold_ends} {
+                lappend untimed "$group at $corner"
+            }
+        }
+    }
+    close $file
+    if {[llength $untimed]} {
+        error "report: no timed end for the shift paths of [join $untimed {, }]"
+    }
+}
 if {$mode ne "func"} {
     exit
 }
