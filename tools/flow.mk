@@ -39,8 +39,9 @@ $(FLOW)/$(1)/porthole.def: $(FLOW)/$(1)/inputs.sha
 	    $(LAYPNR) flow/$(1).tcl > $(FLOW)/$(1)/$(1).log 2>&1 || (tail -20 $(FLOW)/$(1)/$(1).log; exit 1)
 $(1): $(FLOW)/$(1)/porthole.def
 endef
-# the scan step adds the memory bypass and its fold table, whose inputs placement and the eco stage
-# move back onto their macro pins' nets
+# the scan step adds the memory bypass with its fold and select tables; placement puts the fold's leaf
+# buffers and shared ties at their macro pins, and placement and the eco stage keep every fold input
+# on its pins' net
 FOLD_TABLE := $(FLOW)/scan/fold.tsv
 export FOLD_TABLE
 $(eval $(call stage,scan,floorplan,FLOW_THREADS,flow/bypass.tcl))
@@ -98,7 +99,8 @@ $(FLOW)/gds/porthole.gds: $(FLOW)/gds/inputs.sha
 	mv $@.part $@
 gds: $(FLOW)/gds/porthole.gds
 
-# routed timing by mode and corner on extracted wires, SRAM clocks, trunks, counts and a picture
+# routed timing by mode and corner on extracted wires, the bypass paths in shift, SRAM clocks, trunks,
+# counts and a picture
 $(FLOW)/report_route/inputs.sha: $(FLOW)/eco/porthole.def FORCE
 	@$(STAMP) $< flow/report_route.tcl flow/slacks.tcl flow/check_trunks.py flow/picture.py $(CORNERS_TCL) \
 	    $(FLOW_HOOKS) $(SDC) --env FLOW_THREADS
@@ -113,7 +115,7 @@ $(FLOW)/report_route/summary.txt: $(FLOW)/report_route/inputs.sha $(FLOW)/gds/po
 	(sed -n '/Final congestion report/,/GRT-9011/p' $(FLOW)/global_route/global_route.log; \
 	 echo "router markers $$(grep -c 'violation type' $(@D)/drc.rpt)"; \
 	 grep "Found .* violations" $(@D)/report_func.log; \
-	 cat $(@D)/area.txt; grep "density" $(FLOW)/gds/stream.log; cat $(@D)/trunks.txt) > $@.part
+	 cat $(@D)/area.txt; grep "density" $(FLOW)/gds/stream.log; cat $(@D)/trunks.txt; cat $(@D)/bypass_paths.txt) > $@.part
 	mv $@.part $@
 report_route: $(FLOW)/report_route/summary.txt
 
