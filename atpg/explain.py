@@ -6,6 +6,7 @@ import numpy as np
 
 from atpg.chain import ShiftPlan
 from atpg.faults import fault_list, unit_map
+from atpg.frames import Unrolled
 from atpg.sim import X
 
 SYMBOL = {"L": 0, "H": 1, "0": 0, "1": 1}
@@ -58,6 +59,7 @@ def explain(arguments, load_design, simulator_class):
     simulator = simulator_class(model, protocol, summary["threads"])
     faults, _ = fault_list(model, unit_map(model, netlist))
     by_site = {(f.site, f.stuck): f for f in faults}
+    pulsed = {}
     with open(folder / "faults.csv") as handle:
         records = {(row["site"], int(row["stuck"])): row for row in csv.DictReader(handle)}
 
@@ -95,8 +97,18 @@ def explain(arguments, load_design, simulator_class):
             result["points"] = [text for window, text in found if window == number]
         else:
             inputs = {name: int(value) for name, value in pattern["inputs"].items()}
+            if protocol.capture_drive:
+                for name in protocol.bidirectional:
+                    inputs[name] = int(pattern.get("drive", {}).get(name, X))
             load = load_array(model, chains, pattern["load"])
-            indices = simulator.differences((inputs, load), pattern["kind"] == "capture",
-                                            fault.net, fault.forced)
-            result["points"] = [point(model.observed_label[k], chains) for k in indices.tolist()]
+            engine, labels = simulator, model.observed_label
+            if pattern["kind"] == "readback":
+                if pattern["pulses"] not in pulsed:
+                    unrolled = Unrolled(model, chains, protocol, simulator, pattern["pulses"])
+                    pulsed[pattern["pulses"]] = simulator_class(unrolled.model, protocol, summary["threads"])
+                    pulsed[pattern["pulses"]].engine.set_copies(pattern["pulses"], model.nets)
+                engine = pulsed[pattern["pulses"]]
+                labels = engine.model.observed_label
+            indices = engine.differences((inputs, load), pattern["kind"] == "capture", fault.net, fault.forced)
+            result["points"] = [point(labels[k], chains) for k in indices.tolist()]
         print(json.dumps(result))
