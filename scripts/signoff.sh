@@ -44,11 +44,13 @@ run report-route make --no-print-directory report_route
 
 # stuck-at patterns of the routed netlist: the generator's own tests, the generator,
 # then its patterns on the netlist with the kit's cell models, a flipped expected bit that must
-# fail, forced faults apart from the generator, and the redundancy proofs
+# fail, a read-back pattern that breaks a macro's access rule and must fail, forced faults apart
+# from the generator, and the redundancy proofs
 run test-atpg make --no-print-directory test-atpg
 run atpg make --no-print-directory atpg ATPG_THREADS=8
 run pattern-sim make --no-print-directory pattern-sim
 run pattern-sim-flip make --no-print-directory pattern-sim-flip
+run pattern-sim-access make --no-print-directory pattern-sim-access
 run pattern-sim-parallel make --no-print-directory pattern-sim-parallel
 run pattern-faults make --no-print-directory pattern-faults
 run pattern-faults-unforced make --no-print-directory pattern-faults-unforced
@@ -57,7 +59,7 @@ run redundancy-proofs make --no-print-directory redundancy-proofs REDUNDANCY_THR
 # read data nets forced stuck in the memory test of the final netlist
 run bist-dout make --no-print-directory bist-dout
 
-# the command, whole; SIGNOFF OPEN means every failure is a row of tb/pending
+# the command, whole; SIGNOFF OPEN means every failure is a row of signoff/pending
 echo "=== signoff run ${flags[*]}"
 mkdir -p build/signoff
 signoff run signoff/porthole.toml --out build/signoff/porthole "${flags[@]}" 2>&1 | tee build/signoff/porthole.log
