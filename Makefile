@@ -16,7 +16,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci model test-model vectors function early depth-check check-targets scan-shift x-after-reset em power-maps signoff
 .PHONY: check-targets-final scan-shift-final trunks pad-order power-fast em-fast power-maps-fast liberty-revisions pad-currents core-power clock-report
-.PHONY: mutant-proofs atpg test-atpg test-scripts read-paths gating-paths
+.PHONY: mutant-proofs atpg test-atpg test-scripts read-paths gating-paths coverage-estimate
 
 all: place
 
@@ -177,6 +177,19 @@ $(ATPG)/run/summary.json: $(ATPG)/run/inputs.sha
 	{ test ! -d $(@D) || mv $(@D) $(@D).old; } && mv $(@D).part $(@D) && rm -rf $(@D).old
 atpg: $(ATPG)/run/summary.json
 	$(PYTHON) -c "import json; s = json.load(open('$<')); print(json.dumps(s['coverage'] if 'coverage' in s else s, indent=1)[:2000])"
+
+# the coverage estimate before layout: the generator on the stitched netlist, ahead of placement's
+# repair, with the chains of the scan stage's record
+ESTIMATE ?= build/coverage_estimate
+coverage-estimate: $(FLOW)/scan_stitch/porthole.def
+	rm -rf $(ESTIMATE) && mkdir -p $(ESTIMATE)
+	FLOW_THREADS=4 FLOW_IN=$< FLOW_OUT=$(ESTIMATE)/porthole.v openroad -exit -no_init -threads 4 \
+	    flow/final_netlist.tcl > $(ESTIMATE)/netlist.log 2>&1 || { tail -20 $(ESTIMATE)/netlist.log; exit 1; }
+	$(PYTHON) -m atpg run --netlist $(ESTIMATE)/porthole.v --def $< \
+	    $(foreach lib,$(ATPG_LIBERTY),--liberty $(lib)) --chains $(FLOW)/scan_stitch/scan_chains.json \
+	    --protocol atpg/protocol.toml --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --out $(ESTIMATE)/run \
+	    > $(ESTIMATE)/atpg.log 2>&1 || { tail -20 $(ESTIMATE)/atpg.log; exit 1; }
+	$(PYTHON) -c "import json; s = json.load(open('$(ESTIMATE)/run/summary.json')); print(s['coverage'], s['patterns'])"
 
 # the pattern generator's own tests, on small netlists with known answers
 test-atpg:
