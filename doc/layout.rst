@@ -5,84 +5,105 @@ The placed chip is taken to a routed database and a GDS in six stages of ``tools
 reading the database of the one before: ``cts``, ``global_route``, ``detail_route``, ``final``,
 ``gds`` and ``report_route``. Every stage from the clock tree on times the slow (1.08 V, 125 C)
 and fast (1.32 V, -40 C) corners together, with the SRAMs' and pads' own views at both. The
-figures below are those of release 2.0's layout (run route-6, ``runs/route-6.rst``) and of
-release 2.0's sign-off run on it, and a picture of the routed chip is
-``runs/route-6-layout.png``.
+figures below are those of release 2.1's layout (run route-7, ``runs/route-7.rst``) beside
+release 2.0's (run route-6) where they differ, and a picture of the routed chip is
+``runs/route-7-layout.png``. Sign-off figures are release 2.0's until release 2.1 is signed off.
 
 Core
 ----
 
-The die, the pad ring and order, the core's x origin and width, and the order and pin sides of
-the SRAM rows are fixed, and ``flow/floorplan.py`` sizes the core's height at each RTL freeze for 52%
-utilization. It counts every standard cell of the netlist after scan, flops at the size of their
-scan flop, together with the cells that layout adds and no RTL statement names: the memory bypass
-of the scan step (a mux for each capture register, an XOR gate for each fold input past the
-first of its bit and a buffer for every eight muxes) and one 12-cell spare kit for each
-hundredth of the cells. The height is rounded up to whole rows of 3.78 um and centred on the
-row grid of the die, and the generator stops when the core would exceed the goal of
+The die, the pad ring and order, the core and the order and pin sides of the SRAM rows are those
+of release 2.0. ``flow/floorplan.py`` sized the core's height for 52% utilization at release
+2.0's RTL freeze (332 rows of 3.78 um, centred on the row grid of the die), and release 2.1, on
+the same RTL, keeps it. The generator counts every standard cell of the netlist after scan, flops
+at the size of their scan flop, together with the cells that layout adds and no RTL statement
+names: the memory bypass of the scan step (Memory bypass below) and one 12-cell spare kit for
+each hundredth of the cells. It stops when the counted cells and SRAMs fill the core less the
+keep-out more than half a point away from 52%, or when the core exceeds the goal of
 2,485,556 um2.
 
-.. list-table:: Core of release 2.0 (``build/flow/floorplan/floorplan.txt``, ``make check-targets-final``)
+.. list-table:: Core (``build/flow/floorplan/floorplan.txt``, ``make check-targets-final``)
    :header-rows: 1
 
    * - item
+     - release 2.1
      - release 2.0
-     - release 1.4
    * - core
      - 1,951.20 x 1,254.96 um (332 rows) at (384.00, 729.54), 2,448,678 um2
-     - 1,951.20 x 1,273.86 um (337 rows) at (384.00, 721.98), 2,485,556 um2
+     - the same
    * - cells counted at the floorplan
-     - 20,595 after scan (563,466 um2), bypass 510 (8,346 um2), 18 spare kits (2,874 um2)
-     - 24,445 after scan (592,824 um2); bypass and spares added later by ECO
+     - 20,595 after scan (563,466 um2), bypass 1,324 (16,206 um2), 18 spare kits (2,874 um2)
+     - 20,595 after scan, bypass 510 (8,346 um2), 18 spare kits
    * - SRAMs
      - 663,258 um2
      - 663,258 um2
    * - utilization (core less the keep-out)
-     - 51.88% at the floorplan, 51.86% on the scan DEF with the bypass inserted
-     - 51.84%
+     - 52.21% at the floorplan and on the scan DEF with the bypass inserted
+     - 51.88% and 51.86%
    * - keep-out at the north-west corner
      - (384.0, 1,734.5) to (634.0, 1,984.5)
-     - (384.0, 1,745.84) to (634.0, 1,995.84)
+     - the same
 
-The core is 5 rows lower than release 1.4's, because the gated banks need no hold logic. It moves
-its north edge down by 11.34 um and its south edge up by 7.56 um. The north and south SRAM rows
-move with the edge they stand on, the keep-out with the north-west corner and the core ring with
-the outline, while the island SRAM keeps its place. The clock trunks keep their rule and follow
-the core edge.
+Release 2.0's core was 5 rows lower than release 1.4's, because the gated banks need no hold
+logic. It moved its north edge down by 11.34 um and its south edge up by 7.56 um. The north and
+south SRAM rows moved with the edge they stand on, the keep-out with the north-west corner and
+the core ring with the outline, while the island SRAM kept its place. The clock trunks keep their
+rule and follow the core edge.
 
-.. list-table:: Cells in the final DEF by kind (run route-6)
+The bypass that release 2.1 adds counts more cells than release 2.0's, while placement no longer
+adds a tie cell for every tied SRAM pin, so the placed cells fall by 1,332:
+
+.. list-table:: Cells in the final DEF by kind
    :header-rows: 1
 
    * - kind
-     - cells
+     - route-7
+     - route-6
    * - logic
      - 10,930
+     - 10,930
    * - buffers and inverters of repair
+     - 7,076
      - 7,979
    * - registers
      - 6,724
-   * - clock tree buffers and inverters
+     - 6,724
+   * - clock tree buffers
+     - 1,355
      - 1,420
-   * - tie cells
+   * - tie cells (without the spare kits')
+     - 156, 154 of them shared at the SRAM pins
      - 826
+   * - bypass leaf buffers
+     - 476
+     -
    * - bypass tap buffers
+     - 0
      - 402
    * - bypass muxes
      - 320
+     - 320
+   * - bypass fold XOR gates
+     - 310
+     - 150
+   * - bypass select flops, AND gates and buffers
+     - 12, 12, 40
+     -
    * - spare kit cells
      - 216
+     - 216
    * - hold delay cells
+     - 213
      - 204
    * - clock gates
      - 181
-   * - bypass fold XOR gates
-     - 150
-   * - pads
-     - 90
+     - 181
    * - antenna diodes
+     - 22
      - 23
-   * - SRAMs
-     - 6
+   * - placed cells, pads and SRAMs left out
+     - 28,043
+     - 29,375
 
 Clock tree
 ----------
@@ -91,15 +112,19 @@ One tree is built from the ``core_clk`` pad through the three test clock muxes, 
 mode every register shifts on a balanced tree, and the ``pix_clk``, ``link_clk`` and ``ref_clk``
 subtrees hang below their muxes. The kit's Liberty limits every net to a fanout of 8, clock nets
 included, so each leaf buffer drives 8 sinks at most. Skew within a clock is bounded to 0.15 ns,
-which keeps the registers on port paths near their clock's mean arrival.
+which keeps the registers on port paths near their clock's mean arrival. The tree is built of
+buffers alone (``sg13g2_buf_1`` to ``sg13g2_buf_16``), because on release 2.1's netlist the
+builder otherwise chose pairs of inverters, 1,999 cells in 15 levels, against 1,339 buffers in 12
+levels with the buffer list.
 
 The tree builder takes the 181 clock gates (``psl_clock_gate``, ``sg13g2_slgcp_1``) as nodes of
 the tree. Each gate is placed at the centre of its registers and drives them, or a subtree of
 buffers where its bank has more than 8, and the gate is balanced with the registers that run
 free. Its clock pin is therefore reached earlier than its registers, by up to 0.75 ns on
 ``core_clk`` at the tree step, and the enables have that much less of the period (the
-specification's Clock gates section). ``make clock-report`` (``scripts/clock_report.py``) counts
-the final DEF:
+specification's Clock gates section). The 12 select flops of the memory bypass run free on the net
+that clocks their port's capture gate. ``make clock-report`` (``scripts/clock_report.py``) counts
+the final DEF of route-7:
 
 .. list-table:: Registers below the gates and free, final DEF
    :header-rows: 1
@@ -109,7 +134,7 @@ the final DEF:
      - free registers
    * - ``core_clk``
      - 4,271
-     - 1,284
+     - 1,296, the 12 select flops among them
    * - ``pix_clk``
      - 288
      - 81
@@ -121,10 +146,10 @@ the final DEF:
      - 341
    * - all
      - 4,851
-     - 1,873
+     - 1,885
 
-The tree holds 1,405 buffers and inverters, against 1,513 in release 1.4, where 4,120 registers
-ran free.
+The tree holds 1,338 buffers, against 1,405 in release 2.0 and 1,513 in release 1.4, where 4,120
+registers ran free.
 
 .. list-table:: Tree figures
    :header-rows: 1
@@ -133,31 +158,32 @@ ran free.
      - value
      - source
    * - sinks of the tree, levels
-     - 6,725, 12 levels
+     - 6,737, 12 levels (release 2.0: 6,725, 12)
      - tree step, slow corner, estimated wires
    * - latency at the registers
-     - 2.54 to 2.65 ns (0.115 ns skew), largest register slew 86 ps
+     - 2.58 to 2.69 ns (0.112 ns skew), largest register slew 102 ps (release 2.0: 2.54 to
+       2.65 ns, 86 ps)
      - tree step, slow corner, estimated wires
    * - mean arrival at the registers, slow, typical, fast
-     - ``core_clk`` 2.367, 1.496, 0.990 ns; ``link_clk`` 1.829, 1.135, 0.735 ns; ``pix_clk``
-       1.589, 0.998, 0.658 ns; ``ref_clk`` 3.604, 2.234, 1.449 ns
+     - release 2.0: ``core_clk`` 2.367, 1.496, 0.990 ns; ``link_clk`` 1.829, 1.135, 0.735 ns;
+       ``pix_clk`` 1.589, 0.998, 0.658 ns; ``ref_clk`` 3.604, 2.234, 1.449 ns
      - sign-off ``clocks``, ``func``
    * - clock skew, port skew, worst clock slew
-     - 0.296 ns (release 1.4: 0.208 ns), 0.174 ns (``core_clk`` in ``shift``, at most 1.2 ns),
-       53.7 ps (at most 150 ps)
+     - release 2.0: 0.296 ns (release 1.4: 0.208 ns), 0.174 ns (``core_clk`` in ``shift``, at
+       most 1.2 ns), 53.7 ps (at most 150 ps)
      - sign-off figures
    * - spread of the sinks' arrival, slow corner, rising edge
-     - ``core_clk`` 1.74 to 2.61 ns with the SRAM clock pins, ``link_clk`` 1.67 to 1.98 ns,
-       ``pix_clk`` 1.45 to 1.74 ns, ``ref_clk`` 3.34 to 3.86 ns
+     - ``core_clk`` 1.62 to 2.70 ns with the SRAM clock pins, ``link_clk`` 1.59 to 1.88 ns,
+       ``pix_clk`` 1.68 to 1.98 ns, ``ref_clk`` 3.44 to 3.98 ns (release 2.0: 1.74 to 2.61,
+       1.67 to 1.98, 1.45 to 1.74, 3.34 to 3.86 ns)
      - ``report_route/latency.txt``, gates and SRAM pins included
 
 The routed spread is wider than the tree step's 0.15 ns bound. It counts the gates' and the
 SRAMs' clock pins, which lead by design, and the wires and repair buffers that came after the
-tree, and no check holds it to the bound. Every port group stays within the sign-off's port
-skew, and every gate enable meets its timing:
-``make gating-paths`` times all 181 gates in every mode at both corners on the sign-off's
-parasitics, with the worst setup +1.768 ns (link FIFO word 7, slow) and the worst hold +0.253 ns
-(fast).
+tree, and no check holds it to the bound. In release 2.0's sign-off every port group stayed
+within the sign-off's port skew, and every gate enable met its timing: ``make gating-paths`` times
+all 181 gates in every mode at both corners on the sign-off's parasitics, with the worst setup
++1.768 ns (link FIFO word 7, slow) and the worst hold +0.253 ns (fast).
 
 Two groups of pins are kept out of the tree while it is built and joined afterwards.
 
@@ -167,8 +193,8 @@ Two groups of pins are kept out of the tree while it is built and joined afterwa
   stages ahead of those registers. The capture registers now hang below their bank's gate, so
   the walk up from them passes through the gate to its clock input and takes only a net above
   the gates, which runs free. The read path gains that time, and the SRAM inputs need less
-  hold delay. On the routed layout every SRAM clock leads its capture registers by 0.35 to
-  0.52 ns at the slow corner and 0.14 to 0.20 ns at the fast one (``sram_clocks.txt``).
+  hold delay. On route-7's layout every SRAM clock leads its capture registers by 0.35 to
+  0.75 ns at the slow corner and 0.14 to 0.30 ns at the fast one (``sram_clocks.txt``).
 * The forwarded clocks (``link_txclk``, ``rmii_ref_clk``, ``up_clk``) are driven from their clock
   mux through a chain of buffers, one every 600 um or less towards the core edge nearest the pad.
   Hung on the tree's leaves, a forwarded clock came later than the data it strobes by its own wire
@@ -193,7 +219,7 @@ layers only. Both are single nets from the pad into the core edge.
      - 1.5 um
    * - ``link_clk``
      - pad to ``clkbuf_0`` at the northeast corner
-     - 431.5 um
+     - 433.9 um
      - 1.2 um
 
 After the tree the constraints are read again with ``::clock_tree_built`` set, so that the port
@@ -204,45 +230,167 @@ Memory bypass
 -------------
 
 The bypass of the SRAMs' read data for scan test is inserted by the scan step
-(``flow/bypass.tcl``) into the netlist before placement, by the rule of release 1.4. In front of
-each of the 320 capture registers a 2:1 mux, selected by ``test_mode``, takes DOUT on one input
-and one bit of an XOR fold of its port's logic-driven input nets on the other. Clocks and tied
-pins stay out of the fold. Each net feeds exactly one fold bit, at most four nets a bit. The step
-writes the fold table ``build/flow/scan/fold.tsv``, which names for each fold input the macro pin
-whose net it must observe (470 inputs). The 320 selects are joined to ``test_mode`` as it leaves
-its pad, and placement repair builds its buffer tree under the fanout limit. Every new cell and
-net is named ``dft_bypass_*``, and the muxes stand in their SRAM's capture fence beside their
-registers.
+(``flow/bypass.tcl``) into the netlist before placement. In front of each of the 320 capture
+registers a 2:1 mux takes DOUT on one input and one bit of an XOR fold of its port's input nets on
+the other. In function and BIST ``test_mode`` is low, every mux passes DOUT and the capture
+registers work as in release 2.0. In scan test each port's muxes follow a select that the patterns
+load, so that a capture pulse can take either the fold or the SRAM's read data. Every new cell is
+named ``dft_bypass_<memory>_<port>_*``, and every new net likewise with a name apart from its
+cell's.
 
-Repair later puts buffers and hold delay cells between a tapped net and its macro pin, which
-would leave those cells in the SRAMs' shadow. So placement, after its design repair, and the
-``eco`` stage, after the last hold repair, move each fold input that is no longer on its macro
-pin's net back onto it (``flow/fold_taps.tcl``). A ``sg13g2_buf_2`` is placed at the pin and takes
-the pin and the fold input, so that a delay cell drives one short wire and the fold's wire hangs
-on the buffer, and a full net gains no load under the fanout limit. The ``eco`` stage routes the
-moved nets again. In the first layout of route-6 the fold input went straight onto the delay
-cell's net, and the slews on the SRAM BIST data pins broke the limit.
+Fold inputs
+~~~~~~~~~~~
 
-.. list-table:: Bypass of run route-6
+Every net at a data or control input pin of an SRAM is a fold input. The clock pins (``A_CLK``,
+``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``) are left out, because a fold bit on an SRAM clock would
+race the capture edge. The scan step gives each of these nets a form that repair keeps whole:
+
+* The pins that the RTL ties (bit masks, ``DLY``, ``A_REN``, ``B_WEN``, ``B_DIN``) are driven from
+  shared tie cells, at most seven pins of one port's pin group a cell, so that the tie net with
+  its fold input has eight loads, the kit's fanout limit. Release 2.0's placement gave every such
+  pin a tie cell of its own (824).
+* Every other pin is driven from a leaf buffer, at most seven pins of one port on one net a
+  buffer. A net that repair builds a buffer tree over, such as the BIST write data
+  (``u_mbist.data_out``, 320 pins) or the BIST addresses, then ends at leaves that the fold
+  observes, and a stuck buffer anywhere in the tree flips at least one fold bit.
+* The tie and leaf nets are marked ``dont_touch``, so that no buffer or delay cell comes between a
+  fold input and its pins. Hold repair pads in front of a leaf buffer instead.
+
+Placement puts each leaf buffer and shared tie cell at the middle of its pins before its design
+repair, because global placement sees a leaf on a plain two-pin path. In the first placement it
+left leaves beside their source registers, 380 um of wire from the pin, and the SRAM inputs saw
+slews up to 1.09 ns against their limit of 0.60 ns.
+
+Each fold input goes to the fold bit whose DOUT pin is nearest its pins along the macro edge and
+that has room, at most four inputs a bit (eight on a 16-bit port that needs them, which none
+does). A bit never takes two inputs of one signal, that is two nets below the same first cell that
+is no buffer, inverter or delay cell, such as two leaves of the BIST write data or ``a_en`` on
+``A_MEN`` and ``A_WEN``: a stuck buffer above both would flip both, and the XOR would not change.
+A bit left without an input takes the nearest input of a bit that has two or more. The fold table
+``build/flow/scan/fold.tsv`` lists each fold input with its bit, capture register, XOR or mux pin,
+the macro pins on its net and its signal.
+
+.. list-table:: Fold inputs by port (run route-7)
    :header-rows: 1
 
-   * - item
-     - count
-   * - muxes, fold XOR gates
-     - 320, 150
-   * - fold inputs moved behind a tap buffer by placement and by the ``eco`` stage
-     - 205 and 197 (402 tap buffers)
-   * - fold inputs on their macro pins' nets in the final DEF
-     - 470 of 470
+   * - port
+     - 512x32 (three SRAMs)
+     - 256x32 (audio)
+     - 256x16 (two SRAMs)
+   * - A
+     - 72
+     - 70
+     - 48
+   * - B
+     - 45
+     - 43
+     - 35
 
-The fold table names one pin of each net as the scan step saw it. A net that repair later splits
-into a buffer tree, as it does the BIST write data that feed every SRAM, is observed only at
-that pin, so buffers that drive other pins alone stay unobserved (``runs/atpg-3.rst``).
+Of the 630 inputs 154 are tie nets and 476 leaf nets, against release 2.0's 470 inputs, which left
+the tied pins out and observed a repair-built tree at one pin of each port.
 
-The floorplan and scan target check fails on a fold input that is not on its macro pin's net,
-and it was seen to fail on one left in front of a delay cell. It also admits the bypass muxes
-and the capture banks' clock gates in the capture fences by name and fails on any other cell
-there that is not in the fence's group.
+Placement, after its design repair, and the ``eco`` stage, after the last hold repair, hold every
+fold input to the fold table (``flow/fold_taps.tcl``). Where a row's net was split all the same,
+its pins and its fold input are joined again on a net of their own behind a ``sg13g2_buf_2``,
+driven from the net of its pins that lies furthest down the split, and buffers and delay cells
+left without a load are removed. A buffer is needed there because in the first layout of route-6
+a delay cell driving the fold's wire broke the slew limit. In route-7 neither stage found a split
+net.
+
+Select
+~~~~~~
+
+Each port's 32 or 16 muxes take their select from ``test_mode`` AND the output of the port's
+select flop. The flop's data input takes its own output, so that a capture pulse reloads the value
+that shifting gave it, and it shifts with its chain. It is clocked from the net that clocks its
+port's capture gate, which runs free, and reset with the capture registers. The AND gate drives a
+buffer for each eight muxes. The flop, the AND gate and the buffers stand in the port's capture
+fence, which admits them by name, and the AND gate, the buffers and their nets are marked
+``dont_touch``, so that the select stays as the scan step builds it. Only the tree from the
+``test_mode`` pad to the AND gates and the other test-mode selects is built by repair: 41 buffers
+for 47 loads, against 165 buffers for 355 loads in release 2.0, where every mux took
+``test_mode``.
+
+.. list-table:: Select cells of a port (``build/flow/scan/select.tsv``)
+   :header-rows: 1
+
+   * - cell
+     - name
+     - kit cell
+   * - select flop
+     - ``dft_bypass_<memory>_<port>_select_flop``
+     - ``sg13g2_sdfrbpq_1``
+   * - AND gate
+     - ``dft_bypass_<memory>_<port>_select_and``
+     - ``sg13g2_and2_1``
+   * - buffers, 4 (32-bit port) or 2 (16-bit port)
+     - ``dft_bypass_<memory>_<port>_select_buf<n>``
+     - ``sg13g2_buf_2``
+
+The select table lists for each memory and port its flop, AND gate, buffers and muxes, for the
+pattern generator and the checks.
+
+In ``shift`` the fold, the select, the read data through the muxes and the writes at the SRAM
+inputs are all timed, since ``test_mode`` high leaves the selects to the flops. ``func`` and
+``bist`` hold ``test_mode`` low, which holds every select low.
+
+.. list-table:: Bypass paths in ``shift`` (``report_route/bypass_paths.txt``, run route-7)
+   :header-rows: 1
+
+   * - paths
+     - timed ends
+     - setup slow, fast (ns)
+     - hold slow, fast (ns)
+   * - fold into the capture registers
+     - 253
+     - +33.812, +36.963
+     - +0.777, +0.287
+   * - select into the capture registers
+     - 320
+     - +36.604, +37.944
+     - +0.927, +0.364
+   * - read data through the muxes
+     - 320
+     - +31.752, +36.228
+     - +4.551, +1.629
+   * - writes at the SRAM inputs
+     - 744
+     - +33.693, +36.905
+     - +0.219, +0.062
+
+The fold paths end at 253 registers, because 67 bits take tie nets alone.
+
+Scan chains
+-----------
+
+After global placement the ``scan_stitch`` stage stitches the flops by place into eight chains,
+one for each clock domain and the other four to ``core_clk``. The chain test shifts 0011 and its
+complement through every chain in step. A register whose scan enable sticks at 0 then loads its
+data source (the register whose output reaches its data pin straight or through buffers,
+inverters and delay cells) in place of the register in front of it, and the test can't see that
+where both hold the same bit. That is the case where the register in front is the data source or
+a multiple of four cells from it, or two cells from it where the path inverts. The stage swaps
+each such register, or else its data source, with a near neighbour of its chain until none is
+left, which keeps the chain lengths. Run atpg-3 lost 62 classes to such registers.
+
+.. list-table:: Chains (``build/flow/scan_stitch/scan_chains.txt``)
+   :header-rows: 1
+
+   * - figure
+     - route-7
+     - route-6
+   * - registers, of them select flops
+     - 6,736, 12
+     - 6,724
+   * - lengths: core, ref, pix, link
+     - 1,113 to 1,114, 633, 369, 167
+     - 1,111, 633, 369, 167
+   * - registers fed straight by a register, at a blind place
+     - 3,669, none (641 swaps)
+     - 960 at a blind place by the same rule
+   * - wire between neighbours in the chains (Manhattan)
+     - 152,437 um (126,513 um before the swaps)
+     - 124,955 um
 
 Spare cells
 -----------
@@ -254,17 +402,17 @@ side on one row, with a tie-high and two tie-low cells that hold every input, th
 high and its clock low. The kits are fixed, every cell is dont_touch, outputs are open, and the
 names are ``spare_kNN_*``.
 
-.. list-table:: Spare cells of run route-6
+.. list-table:: Spare cells of run route-7
    :header-rows: 1
 
    * - figure
      - value
    * - kits, cells
-     - 18, 216
+     - 18, 216, placed as in release 2.0
    * - area
      - 2,874 um2
    * - share of the cells
-     - 1.0% of the 21,105 that the floorplan counts, 0.74% of the placed cells
+     - 1.0% of the 21,919 that the floorplan counts, 0.77% of the placed cells
 
 The floorplan and scan target check holds each spare to its kit's tie cells and open outputs and
 keeps the spare flops out of the chain checks. A fix that uses a spare reconnects its pins by
@@ -299,11 +447,12 @@ The ``final`` stage works on the routed database.
   wires the incremental global route removed, is routed again.
 
 The ``eco`` stage (``flow/eco.tcl``) reads the final database and gives the layout. It first
-routes again the nets of any router marker that an earlier stage left and moves the fold inputs
-onto their macro pins' nets (Memory bypass), then times the six scenes and, where an end misses by more than ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` (0 by default),
-runs up to ``ECO_ROUNDS`` repair rounds of the same kind, extracting after each. It fails if a
-miss remains or a round adds router markers or antenna violations, and passes the database on
-unchanged when nothing misses.
+routes again the nets of any router marker that an earlier stage left, then times the six scenes
+and, where an end misses by more than ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` (0 by default),
+runs up to ``ECO_ROUNDS`` repair rounds of the same kind, extracting after each. After the last
+repair it holds the fold inputs to the fold table (Memory bypass) and repairs again where a join
+costs slack. It fails if a miss remains or a round adds router markers or antenna violations, and
+passes the database on unchanged when nothing misses, as in route-7.
 
 Every routed stage times the chip as the sign-off does: clocks propagated in every mode, the
 flow platform's standard-cell views, wires extracted by openroad's extractor from a DEF with the
@@ -349,9 +498,9 @@ fill keeps off the pad ring, the passivation openings and, below Metal5, the SRA
      - 3.0
      - 25 to 70%
 
-The fill brings Activ to 40.1% of the die, GatPoly to 19.8%, Metal1 to Metal5 to 38.8 to 51.6%,
-and TopMetal1 and TopMetal2 to 49.6 and 44.0% (run route-6). A GatPoly bar overhangs its Activ square by 0.2 um
-at both ends (rule GFil.j asks 0.18 um).
+The fill brings Activ to 40.1% of the die, GatPoly to 19.8%, Metal1 to Metal5 to 38.8 to 51.5%,
+and TopMetal1 and TopMetal2 to 49.6 and 44.0% (run route-7). A GatPoly bar overhangs its Activ
+square by 0.2 um at both ends (rule GFil.j asks 0.18 um).
 Metal2 fill is denser than the other metals because the SRAMs and pads hold little Metal2. The
 small squares go only where the large ones don't fit, mostly between the routes of the logic
 band, whose 800 um windows otherwise held 21 to 24% of Metal2 and Metal3. Each tile also works
@@ -369,7 +518,9 @@ memory bypass after routing, with a ``test_mode`` tree of its own, and tapped th
 nets behind the hold delay cells. Release 2.0 builds both into the flow: the RMII fix is in the
 RTL, the bypass is inserted before placement and the spares are placed by the floorplan. The ECO
 scripts stay with release 1.4's commit, and ``make release-1.4`` rebuilds those layouts byte for
-byte (``runs/rebuild-1.4.rst``). ``runs/eco-1.rst`` and ``runs/eco-2.rst`` describe them.
+byte (``runs/rebuild-1.4.rst``). ``runs/eco-1.rst`` and ``runs/eco-2.rst`` describe them. Release
+2.1 lays out release 2.0's RTL again with the bypass of this chapter (run route-7), and release
+2.0's own layout is run route-6.
 
 Checks
 ------
@@ -399,11 +550,30 @@ Checks
      - ``flow/stream.py``
      - the merged fill of a layer is narrower, wider or closer than the kit's filler rules allow
    * - fold inputs
-     - ``scripts/check_targets.py`` (``make check-targets-final``)
-     - a fold input of the bypass is not on the net of its macro pin in the fold table
+     - ``scripts/check_targets.py`` (``make check-targets``, ``make check-targets-final``)
+     - a fold input is not on the net of every macro pin of its row in the fold table, or does not
+       reach its bit's capture register; a bit holds more inputs than its port allows
+   * - observed macro inputs
+     - ``scripts/check_targets.py``
+     - a net at an SRAM data or control input pin (the clock pins excepted) has no fold input
+   * - signal copies
+     - ``scripts/check_targets.py``
+     - two fold inputs of one bit carry one signal
+   * - selects
+     - ``scripts/check_targets.py``, with ``select.tsv`` beside the fold table
+     - an AND gate takes other than ``test_mode`` and its port's select flop, the flop does not
+       take its own output, a buffer drives over eight muxes, a mux's select comes from another
+       driver, or a select cell or mux stands outside its capture fence
+   * - chain-test offsets
+     - ``scripts/check_targets.py``
+     - a register stands where the chain test can't see its scan enable (Scan chains)
+   * - bypass paths in ``shift``
+     - ``flow/report_route.tcl``, ``bypass_paths.txt``
+     - a group of the bypass paths has no timed end at a corner
    * - core size
      - ``flow/floorplan.py``
-     - the counted cells and SRAMs need a core over the goal of 2,485,556 um2 at 52%
+     - the counted cells and SRAMs fill the kept core more than half a point away from 52%, or the
+       core exceeds the goal of 2,485,556 um2
 
 The routed reports (``make report_route``) time the ``func``, ``shift`` and ``bist`` modes on
 extracted wires and write each clock's worst and total negative slack at both corners, the router
