@@ -46,7 +46,8 @@ proc move_fold_taps {table tag} {
                 set source $net
             }
         }
-        foreach net [concat $nets [list [$tap getNet]]] {
+        set left [lsort -unique [concat $nets [list [$tap getNet]]]]
+        foreach net $left {
             $net setDoNotTouch 0
         }
         set name dft_bypass_${tag}_tap[llength $buffers]
@@ -67,7 +68,7 @@ proc move_fold_taps {table tag} {
         incr moved
 
         # buffers and delay cells that the join left without a load
-        set nets [lsearch -all -inline -not -exact $nets $source]
+        set nets [lsearch -all -inline -not -exact $left $source]
         while {[llength $nets]} {
             set net [lindex $nets 0]
             set nets [lrange $nets 1 end]
