@@ -23,8 +23,10 @@ their scan enable. ``doc/layout.rst`` describes each part.
 The kept run is ``make gds`` at the default 8 threads on a build folder emptied of its stages, at
 ``f54fd70`` for the flow, followed by ``make report_route``, ``make report_place``, ``make
 check-targets-final scan-shift-final`` and ``make run_pictures RUN=route-7``. It took 5 minutes to
-the GDS. An earlier 8-thread build of the same scripts gave the same final DEF byte for byte. The
-trials ran at 4 threads; on release 2.0's netlist 4 and 8 threads give the same placement.
+the GDS. An earlier 8-thread build of the same scripts gave the same final DEF byte for byte, and
+so did ``make gds`` again after the fold step's change of ``cf2dffa``, which ran placement and the
+eco stage anew. The trials ran at 4 threads; on release 2.0's netlist 4 and 8 threads give the
+same placement.
 
 Leaf buffers away from their pins
 ---------------------------------
@@ -128,7 +130,10 @@ Final run
      - 4d0db03dbf872cf7...
 
 The final stage routed no net again, and the eco stage found nothing to repair and no fold input
-off its net. Its timing on the extracted wires, worst slack of every end in each scene
+off its net. The fold step's join was therefore seen working only on a copy of the placed
+database, in which one leaf net was split behind a delay cell at three of its six pins and
+another behind a buffer in front of its fold input: both rows were joined again behind a tap
+buffer, the loose buffer removed, and the target check found no macro input unobserved. Its timing on the extracted wires, worst slack of every end in each scene
 (``eco/slacks_before.txt``):
 
 .. list-table:: Setup and hold by mode and corner, ns
