@@ -234,9 +234,9 @@ The bypass of the SRAMs' read data for scan test is inserted by the scan step
 registers a 2:1 mux takes DOUT on one input and one bit of an XOR fold of its port's input nets on
 the other. In function and BIST ``test_mode`` is low, every mux passes DOUT and the capture
 registers work as in release 2.0. In scan test each port's muxes follow a select that the patterns
-load, so that a capture pulse can take either the fold or the SRAM's read data. Every new cell is
-named ``dft_bypass_<memory>_<port>_*``, and every new net likewise with a name apart from its
-cell's.
+load, so that a capture pulse can take either the fold or the SRAM's read data. Every cell that the
+scan step adds is named ``dft_bypass_<memory>_<port>_*``, and every net likewise with a name apart
+from its cell's.
 
 Fold inputs
 ~~~~~~~~~~~
