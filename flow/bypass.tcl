@@ -178,7 +178,7 @@ foreach macro $macros {
 set fold_table [open $out/fold.tsv w]
 puts $fold_table "macro\tport\tbit\tregister\tfold_cell\tfold_pin\tmacro_pins\tsignal"
 set select_table [open $out/select.tsv w]
-puts $select_table "memory\tport\tflop\tand_gate\tbuffers\tmuxes"
+puts $select_table "memory\tport\tflop\tor_gate\tand_gate\tbuffers\tmuxes"
 set muxes {}
 set xors {}
 set selects 0
@@ -287,9 +287,12 @@ dict for {key fold} $folds {
         }
     }
 
-    # the port's select: test_mode AND a scan flop that reloads its own value in capture, clocked
-    # beside the capture bank's gate and reset with its registers; a buffer for each eight muxes,
-    # all in the capture fence and kept from repair
+    # the port's select: test_mode AND (scan_en OR a scan flop that reloads its own value in
+    # capture), the flop clocked beside the capture bank's gate and reset with its registers; a
+    # buffer for each eight muxes, all in the capture fence and kept from repair
+    # scan_en holds the select high through shift, so that a capture register whose scan enable
+    # sticks at 0 loads the known fold there and not the SRAM's unknown read data, which the chain
+    # test could not see
     set register [[lindex $bits 0 1] getInst]
     set clock_net [[$register findITerm CLK] getNet]
     set clock_driver [bypass_driver $clock_net]
@@ -304,13 +307,21 @@ dict for {key fold} $folds {
     [$flop findITerm SCE] connect $scan_en
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm RESET_B] connect [[$register findITerm RESET_B] getNet]
+    set or [bypass_cell sg13g2_or2_1 ${tag}_select_or]
+    set enable [bypass_net ${tag}_select_or_net]
+    [$or findITerm A] connect $scan_en
+    [$or findITerm B] connect $state
+    [$or findITerm X] connect $enable
     set and [bypass_cell sg13g2_and2_1 ${tag}_select_and]
     set select [bypass_net ${tag}_select_net]
     [$and findITerm A] connect $test_mode
-    [$and findITerm B] connect $state
+    [$and findITerm B] connect $enable
     [$and findITerm X] connect $select
+    $or setDoNotTouch 1
     $and setDoNotTouch 1
+    $enable setDoNotTouch 1
     $fence addInst $flop
+    $fence addInst $or
     $fence addInst $and
     set buffers {}
     for {set first 0} {$first < [llength $port_muxes]} {incr first 8} {
@@ -328,7 +339,7 @@ dict for {key fold} $folds {
         lappend buffers $name
     }
     $select setDoNotTouch 1
-    puts $select_table [join [list [$macro getName] $port [$flop getName] [$and getName] [join $buffers] \
+    puts $select_table [join [list [$macro getName] $port [$flop getName] [$or getName] [$and getName] [join $buffers] \
         [join [lmap mux $port_muxes {$mux getName}]]] "\t"]
     incr selects
 }
@@ -341,4 +352,4 @@ dict for {key fold} $folds {
         [lindex $input 0] setDoNotTouch 1
     }
 }
-puts "bypass: [llength $muxes] muxes, [llength $xors] fold gates, $tie_count shared tie cells, $leaf_count leaf buffers, $selects selects on [$test_mode getName]"
+puts "bypass: [llength $muxes] muxes, [llength $xors] fold gates, $tie_count shared tie cells, $leaf_count leaf buffers, $selects selects on [$test_mode getName] and [$scan_en getName]"

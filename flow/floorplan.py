@@ -83,7 +83,7 @@ BYPASS_MUX = "sg13g2_mux2_1"
 BYPASS_XOR = "sg13g2_xor2_1"
 BYPASS_TIE = "sg13g2_tiehi"
 BYPASS_LEAF = ("sg13g2_buf_1", "sg13g2_buf_2")
-BYPASS_SELECT = ("sg13g2_sdfrbpq_1", "sg13g2_and2_1", "sg13g2_buf_2")
+BYPASS_SELECT = ("sg13g2_sdfrbpq_1", "sg13g2_or2_1", "sg13g2_and2_1", "sg13g2_buf_2")
 FOLD_PINS = 7
 SPARE_KIT = [("nand2", "sg13g2_nand2_1"), ("nor2", "sg13g2_nor2_1"), ("inv_a", "sg13g2_inv_1"),
              ("inv_b", "sg13g2_inv_1"), ("mux2", "sg13g2_mux2_1"), ("aoi21", "sg13g2_a21oi_1"),
@@ -308,7 +308,7 @@ def main():
     # the bypass that the scan step adds, port by port: a mux for each capture register; a shared
     # tie cell for each seven tied pins of a pin group, and a leaf buffer for each seven pins of
     # the port on one net, each of them a fold input; an XOR for each fold input past the first of
-    # its bit; and the select, a flop and an AND gate with a buffer for each eight muxes
+    # its bit; and the select, a flop, an OR and an AND gate with a buffer for each eight muxes
     tied = set()
     for master, name, connections in instances:
         if master in ("sg13g2_tiehi", "sg13g2_tielo"):
@@ -344,7 +344,8 @@ def main():
             add(BYPASS_XOR, max(0, inputs - bits))
             add(BYPASS_SELECT[0], 1)
             add(BYPASS_SELECT[1], 1)
-            add(BYPASS_SELECT[2], -(-bits // 8))
+            add(BYPASS_SELECT[2], 1)
+            add(BYPASS_SELECT[3], -(-bits // 8))
     bypass_area = sum(count * masters[master]["size"][0] * masters[master]["size"][1]
                       for master, count in bypass.items())
     bypass_count = sum(bypass.values())
