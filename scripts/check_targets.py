@@ -59,13 +59,15 @@ SPARE = re.compile(r"(^|\.)spare")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)")
 BYPASS_MUX = re.compile(r"^dft_bypass_\w+_mux\d+$")
 SELECT_CELL = {"flop": re.compile(r"^dft_bypass_\w+_select_flop$"),
+               "or": re.compile(r"^dft_bypass_\w+_select_or$"),
                "and": re.compile(r"^dft_bypass_\w+_select_and$"),
                "buffer": re.compile(r"^dft_bypass_\w+_select_buf\d+$")}
-SELECT_MASTER = {"flop": re.compile(r"^sg13g2_sdfrbpq?_\d$"), "and": re.compile(r"^sg13g2_and2_\d$"),
+SELECT_MASTER = {"flop": re.compile(r"^sg13g2_sdfrbpq?_\d$"), "or": re.compile(r"^sg13g2_or2_\d$"),
+                 "and": re.compile(r"^sg13g2_and2_\d$"),
                  "buffer": re.compile(r"^sg13g2_buf_\d+$")}
 CAPTURE_GATE = re.compile(r"\.u_[ab]_capture_gate\.")
 FOLD_HEADER = ["macro", "port", "bit", "register", "fold_cell", "fold_pin", "macro_pins", "signal"]
-SELECT_HEADER = ["memory", "port", "flop", "and_gate", "buffers", "muxes"]
+SELECT_HEADER = ["memory", "port", "flop", "or_gate", "and_gate", "buffers", "muxes"]
 
 # fold inputs a bit: four on the 32-bit ports, eight on a 16-bit port
 FOLD_BIT_INPUTS = {32: 4, 16: 8}
@@ -484,32 +486,45 @@ def check_folds(design, masters, table):
           % (len(rows), len(signals), data_pins, len(unobserved), len(copies), bypass))
 
 
-# the select of each port's bypass muxes: test_mode AND the port's select flop, whose data pin
-# takes its own output, so that it holds through capture; a buffer for each eight muxes at most;
-# the flop, the gate, the buffers and the muxes in the port's capture fence
+# the select of each port's bypass muxes: test_mode AND (scan_en OR the port's select flop), the
+# flop's data pin taking its own output, so that it holds through capture; a buffer for each eight
+# muxes at most; the flop, the gates, the buffers and the muxes in the port's capture fence
 def check_selects(design, masters, table):
     netlist = Netlist(design, masters)
     components = design["components"]
     test_mode = netlist.pad_output("test_mode")
+    scan_en = netlist.pad_output("scan_en")
+    if test_mode is None or scan_en is None:
+        raise ValueError("no pad drives test_mode or scan_en into the core")
     rows = read_table(table, SELECT_HEADER)
     wrong = []
     listed = set()
+
+    def named(inputs):
+        return " and ".join("%s/%s" % source[:2] if source else "nothing" for source in inputs)
+
     for row in rows:
         label = "%s port %s" % (row["memory"], row["port"])
-        flop, gate = row["flop"], row["and_gate"]
+        flop, or_gate, gate = row["flop"], row["or_gate"], row["and_gate"]
         buffers = row["buffers"].split()
         muxes = row["muxes"].split()
         listed.update(muxes)
-        cells = [flop, gate] + buffers + muxes
+        cells = [flop, or_gate, gate] + buffers + muxes
         missing = [cell for cell in cells if cell not in components]
         if missing:
             wrong.append("%s: %s missing" % (label, ", ".join(missing[:3])))
             continue
+        for role, cell in (("flop", flop), ("or", or_gate), ("and", gate)):
+            if not SELECT_MASTER[role].match(components[cell]["master"]):
+                wrong.append("%s: %s is a %s" % (label, cell, components[cell]["master"]))
         if netlist.source(flop, "D") != (flop, "Q", False):
             wrong.append("%s: %s does not hold its value through capture" % (label, flop))
+        inputs = sorted([netlist.source(or_gate, "A"), netlist.source(or_gate, "B")], key=str)
+        if inputs != sorted([scan_en, (flop, "Q", False)], key=str):
+            wrong.append("%s: %s takes %s, not scan_en and %s" % (label, or_gate, named(inputs), flop))
         inputs = sorted([netlist.source(gate, "A"), netlist.source(gate, "B")], key=str)
-        if inputs != sorted([test_mode, (flop, "Q", False)], key=str):
-            wrong.append("%s: %s takes %s, not test_mode and %s" % (label, gate, inputs, flop))
+        if inputs != sorted([test_mode, (or_gate, "X", False)], key=str):
+            wrong.append("%s: %s takes %s, not test_mode and %s" % (label, gate, named(inputs), or_gate))
         for buffer in buffers:
             if netlist.driver.get(netlist.net_of.get((buffer, "A"))) != (gate, "X"):
                 wrong.append("%s: %s is not driven by %s" % (label, buffer, gate))

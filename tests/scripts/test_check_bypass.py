@@ -25,6 +25,8 @@ MASTERS = {
     "sg13g2_xor2_1": master((3.84, 3.78), A="INPUT", B="INPUT", X="OUTPUT"),
     "sg13g2_mux2_1": master((4.8, 3.78), A0="INPUT", A1="INPUT", S="INPUT", X="OUTPUT"),
     "sg13g2_and2_1": master((2.4, 3.78), A="INPUT", B="INPUT", X="OUTPUT"),
+    "sg13g2_or2_1": master((2.4, 3.78), A="INPUT", B="INPUT", X="OUTPUT"),
+    "sg13g2_tielo": master((1.92, 3.78), L_LO="OUTPUT"),
     "sg13g2_IOPadIn": {"class": "PAD", "size": (80.0, 180.0), "pins": {"pad": "INPUT", "p2c": "OUTPUT"}},
 }
 
@@ -131,15 +133,18 @@ def test_fold_table_without_rows_cannot_pass(tmp_path):
         check_targets.check_folds(fold_design(), MASTERS, write_fold_table(tmp_path, []))
 
 
-# one port's select: test_mode from its pad AND the select flop, which reloads its own output, and a
-# buffer for the muxes, all in the capture fence
+# one port's select: test_mode from its pad AND (scan_en from its pad OR the select flop, which
+# reloads its own output), and a buffer for the muxes, all in the capture fence
 FENCE = [[100.0, 100.0, 300.0, 115.12]]
 
 
 def select_design(muxes=2):
     cells = {
         "u_pad_test_mode": ("sg13g2_IOPadIn", 0.0, 0.0),
+        "u_pad_scan_en": ("sg13g2_IOPadIn", 80.0, 0.0),
+        "scan_en_buffer": ("sg13g2_buf_2", 400.0, 400.0),
         "dft_bypass_video_a_select_flop": ("sg13g2_sdfrbpq_1", 110.0, 100.0),
+        "dft_bypass_video_a_select_or": ("sg13g2_or2_1", 127.0, 100.0),
         "dft_bypass_video_a_select_and": ("sg13g2_and2_1", 130.0, 100.0),
         "dft_bypass_video_a_select_buf0": ("sg13g2_buf_2", 140.0, 103.78),
         "tree_buffer": ("sg13g2_buf_2", 500.0, 500.0),
@@ -148,8 +153,12 @@ def select_design(muxes=2):
         "test_mode": [("PIN", "test_mode"), ("u_pad_test_mode", "pad")],
         "test_mode_core": [("u_pad_test_mode", "p2c"), ("tree_buffer", "A")],
         "test_mode_tree": [("tree_buffer", "X"), ("dft_bypass_video_a_select_and", "A")],
+        "scan_en": [("PIN", "scan_en"), ("u_pad_scan_en", "pad")],
+        "scan_en_core": [("u_pad_scan_en", "p2c"), ("scan_en_buffer", "A"), ("dft_bypass_video_a_select_flop", "SCE")],
+        "scan_en_tree": [("scan_en_buffer", "X"), ("dft_bypass_video_a_select_or", "A")],
         "state": [("dft_bypass_video_a_select_flop", "Q"), ("dft_bypass_video_a_select_flop", "D"),
-                  ("dft_bypass_video_a_select_and", "B")],
+                  ("dft_bypass_video_a_select_or", "B")],
+        "enable": [("dft_bypass_video_a_select_or", "X"), ("dft_bypass_video_a_select_and", "B")],
         "select": [("dft_bypass_video_a_select_and", "X"), ("dft_bypass_video_a_select_buf0", "A")],
         "select0": [("dft_bypass_video_a_select_buf0", "X")],
     }
@@ -164,7 +173,8 @@ def select_design(muxes=2):
 
 def write_select_table(tmp_path, muxes=2, buffers="dft_bypass_video_a_select_buf0"):
     table = tmp_path / "select.tsv"
-    row = [MACRO, "A", "dft_bypass_video_a_select_flop", "dft_bypass_video_a_select_and", buffers,
+    row = [MACRO, "A", "dft_bypass_video_a_select_flop", "dft_bypass_video_a_select_or",
+           "dft_bypass_video_a_select_and", buffers,
            " ".join("dft_bypass_video_a_mux%d" % index for index in range(muxes))]
     table.write_text("\t".join(check_targets.SELECT_HEADER) + "\n" + "\t".join(row) + "\n")
     return str(table)
@@ -177,21 +187,57 @@ def test_planned_select_passes(tmp_path):
 
 def test_select_from_scan_enable_fails(tmp_path):
     design = select_design()
-    design["components"]["u_pad_scan_en"] = {"master": "sg13g2_IOPadIn", "place": (0.0, 0.0, "N")}
-    design["nets"]["scan_en"] = [("PIN", "scan_en"), ("u_pad_scan_en", "pad")]
     design["nets"]["test_mode_core"] = [("u_pad_test_mode", "p2c")]
-    design["nets"]["scan_en_core"] = [("u_pad_scan_en", "p2c"), ("tree_buffer", "A")]
+    design["nets"]["scan_en_core"].append(("tree_buffer", "A"))
     check_targets.check_selects(design, MASTERS, write_select_table(tmp_path))
     assert len(check_targets.failures) == 1
-    assert "not test_mode and dft_bypass_video_a_select_flop" in check_targets.failures[0]
+    assert "not test_mode and dft_bypass_video_a_select_or" in check_targets.failures[0]
+
+
+def test_select_straight_from_the_flop_fails(tmp_path):
+    # the select without scan_en follows the flop in shift too
+    design = select_design()
+    design["nets"]["state"] = [("dft_bypass_video_a_select_flop", "Q"), ("dft_bypass_video_a_select_flop", "D"),
+                               ("dft_bypass_video_a_select_or", "B"), ("dft_bypass_video_a_select_and", "B")]
+    design["nets"]["enable"] = [("dft_bypass_video_a_select_or", "X")]
+    check_targets.check_selects(design, MASTERS, write_select_table(tmp_path))
+    assert len(check_targets.failures) == 1
+    assert "not test_mode and dft_bypass_video_a_select_or" in check_targets.failures[0]
+
+
+def test_or_gate_on_a_tie_cell_fails(tmp_path):
+    design = select_design()
+    design["components"]["scan_en_tie"] = {"master": "sg13g2_tielo", "place": (127.0, 103.78, "N")}
+    design["nets"]["scan_en_tree"] = [("scan_en_buffer", "X")]
+    design["nets"]["tied"] = [("scan_en_tie", "L_LO"), ("dft_bypass_video_a_select_or", "A")]
+    check_targets.check_selects(design, MASTERS, write_select_table(tmp_path))
+    assert len(check_targets.failures) == 1
+    assert "takes dft_bypass_video_a_select_flop/Q and scan_en_tie/L_LO, not scan_en" in check_targets.failures[0]
+
+
+def test_or_gate_without_scan_enable_fails(tmp_path):
+    design = select_design()
+    design["nets"]["scan_en_tree"] = [("scan_en_buffer", "X")]
+    check_targets.check_selects(design, MASTERS, write_select_table(tmp_path))
+    assert len(check_targets.failures) == 1
+    assert "takes dft_bypass_video_a_select_flop/Q and nothing, not scan_en" in check_targets.failures[0]
+
+
+def test_select_gate_of_another_kind_fails(tmp_path):
+    design = select_design()
+    design["components"]["dft_bypass_video_a_select_or"]["master"] = "sg13g2_and2_1"
+    check_targets.check_selects(design, MASTERS, write_select_table(tmp_path))
+    assert len(check_targets.failures) == 1
+    assert "dft_bypass_video_a_select_or is a sg13g2_and2_1" in check_targets.failures[0]
 
 
 def test_select_flop_that_shifts_in_capture_fails(tmp_path):
     design = select_design()
-    design["nets"]["state"] = [("dft_bypass_video_a_select_flop", "Q"), ("dft_bypass_video_a_select_and", "B")]
+    design["nets"]["state"] = [("dft_bypass_video_a_select_flop", "Q"), ("dft_bypass_video_a_select_or", "B")]
     design["nets"]["data"] = [("tree_buffer", "X"), ("dft_bypass_video_a_select_flop", "D")]
     check_targets.check_selects(design, MASTERS, write_select_table(tmp_path))
     assert len(check_targets.failures) == 1
+    assert check_targets.failures[0].startswith("1 selects")
     assert "does not hold its value through capture" in check_targets.failures[0]
 
 

@@ -81,10 +81,12 @@ def test_other_clock_gate_in_a_fence_fails():
 
 
 def test_select_cells_in_their_fence_pass():
+    MASTERS["sg13g2_or2_1"] = {"size": (2.4, 3.78)}
     MASTERS["sg13g2_and2_1"] = {"size": (2.4, 3.78)}
     MASTERS["sg13g2_buf_2"] = {"size": (2.4, 3.78)}
     check_targets.check_fences(design(
         ("dft_bypass_video_a_select_flop", "sg13g2_sdfrbpq_1", 160.0, 100.0),
+        ("dft_bypass_video_a_select_or", "sg13g2_or2_1", 175.0, 100.0),
         ("dft_bypass_video_a_select_and", "sg13g2_and2_1", 180.0, 100.0),
         ("dft_bypass_video_a_select_buf3", "sg13g2_buf_2", 190.0, 100.0),
     ), MASTERS)
@@ -96,3 +98,11 @@ def test_select_name_on_another_cell_fails():
         ("dft_bypass_video_a_select_buf0", "sg13g2_mux2_1", 160.0, 100.0),
     ), MASTERS)
     assert len(check_targets.failures) == 1
+
+
+def test_or_name_on_another_cell_fails():
+    check_targets.check_fences(design(
+        ("dft_bypass_video_a_select_or", "sg13g2_xor2_1", 160.0, 100.0),
+    ), MASTERS)
+    assert len(check_targets.failures) == 1
+    assert "dft_bypass_video_a_select_or (sg13g2_xor2_1)" in check_targets.failures[0]
