@@ -6,7 +6,9 @@ reading of the plan. Rows T1 to T14 come from a third reading, of the routed chi
 scripts, T15 and T16 from the record of release 1.0, T17 from a known weakness of release
 1.1, and T18 to T21 from the stuck-at patterns of release 1.3 (run atpg-1). R10 comes from a
 reading of the plan for the memory bypass of release 1.4, and R11 to R13 from a reading of the
-plan for the power recovery revision, release 2.0. Each row gives the
+plan for the power recovery revision, release 2.0. R14 to R19 come from a reading of the plan for
+the test coverage revision, release 2.1, and R20 from that revision's coverage estimate (run
+coverage-1). Each row gives the
 failing case, its severity, the fix now in the design (or the reason for none) and the test or
 run that covers it.
 Bench runs are named by their ``+test=`` argument.
@@ -139,6 +141,69 @@ Bench runs are named by their ``+test=`` argument.
        check fails where a fold input is off that net.
      - ``make check-targets-final``; ``tests/scripts`` holds a fold input left in front of a
        delay cell, which fails the check; run atpg-3's classes by cause beside atpg-2's
+   * - R14
+     - Every net at an SRAM input pin in the fold takes in the SRAM clock pins, and the select
+       muxes' functional inputs are the clock pad nets. The generator's model refuses a clock
+       net at a data pin, a fold bit on an SRAM clock would race the capture edge, and the held
+       pads' stuck-at 0 can't be seen.
+     - high
+     - Clock nets stay out of the fold and out of its check, and the SRAM clock buffers stay
+       lost. No test point is put on the selects' functional inputs.
+     - ``make check-targets-final`` (clocks left out, every other macro input net observed);
+       run atpg-4's classes by cause (``runs/atpg-4.rst``)
+   * - R15
+     - A shared tie cell on eight macro pins and its fold input has nine loads, over the kit's
+       fanout limit of 8.
+     - medium
+     - At most seven pins of one port's pin group a tie cell.
+     - the sign-off's electrical check; the tie cells counted in runs route-7 and route-8
+   * - R16
+     - Observation alone was counted at 98.93%, but the 65 classes of the select-mux input pins
+       themselves, 39 other held classes and the SRAM clock buffers stay lost whatever the
+       observation.
+     - medium
+     - The test points are dropped, those rows stay lost with their cause, and the margin comes
+       from the known read data.
+     - the estimate by row in ``runs/coverage-1.rst``
+   * - R17
+     - On release 2.0's netlist every select is ``test_mode``, held at 1, so no model of the
+       macros can bring read data to a capture register, and the estimate that decides the
+       layout can't be made there.
+     - medium
+     - The estimate is made on the scan step's stitched netlist with the changes in, before the
+       layout run (``make coverage-estimate``), and must reach 99.2%.
+     - run coverage-1 (``runs/coverage-1.rst``)
+   * - R18
+     - Two leaves of one repair-built tree on one fold bit cancel: a stuck buffer above both flips
+       both and the XOR does not change.
+     - high
+     - The scan step drives every macro input from a leaf buffer or a shared tie whose net repair
+       keeps whole, and deals fold bits by driving signal, never two copies of one signal on a
+       bit. The floorplan and scan check fails where two are.
+     - ``tests/scripts`` (two leaves of one signal on one bit fail the check); run atpg-4's classes
+       of the BIST data trees
+   * - R19
+     - ``bist_en`` is a scan flop whose gate is open in shift, so BIST_EN can change at the last
+       shift edge, and a port-A write at the first capture pulse would break the macro's rule
+       while the kit's SRAM model, a plain mux on BIST_EN, still passes.
+     - high
+     - The generator treats the last shift edge as a macro edge, with each scan cell holding its
+       chain successor's load, and a forbidden access leaves the macro's reads unknown. The
+       pattern simulation has a monitor of the macros' access rules that fails a read-back
+       pattern breaking one on a macro it relies on.
+     - ``tests/atpg/test_memory.py`` (an edge at the last shift edge reads unknown);
+       ``make pattern-sim-access``, a read-back pattern that breaks the rule at the last shift
+       edge, which must fail
+   * - R20
+     - With each select following its flop, the select toggles in shift with the chain test's
+       0011 sequence, so half the shift cycles give a capture register the SRAM's unknown read
+       data. A scan enable stuck at 0 on those 320 registers, and the scan enable buffers that
+       feed only them, escape the chain test: 280 lost classes against 63 on release 2.0.
+     - medium
+     - The select is ``test_mode`` AND (``scan_en`` OR the select flop), high through shift as in
+       release 2.0 and the flop's value in capture.
+     - run coverage-1 (the estimate before and after), ``make check-targets-final`` on the
+       select's structure, and run atpg-4's chain test classes
    * - S1
      - On a 20-bit link with no valid or end signal, the receiver cannot find the end of a
        cut fragment: a length in the header is wrong after a cut, and raw pixel data can
