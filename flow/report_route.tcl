@@ -25,8 +25,9 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 3 -digits 3 > $out/hold_paths_$mode.txt
 
 # the memory bypass and the multi-pulse patterns in shift at both corners: the fold and the select
-# into the capture registers, the read data through the muxes and the writes at the SRAM inputs;
-# a group with no timed end fails, because its paths would go unchecked
+# into the capture registers, scan_en through the selects among them, the read data through the
+# muxes and the writes at the SRAM inputs; a group with no timed end fails, because its paths would
+# go unchecked
 proc timed_ends {side corner args} {
     with_output_to_variable text {
         report_checks -path_delay $side -scenes $corner {*}$args -format end -group_path_count 100000 \
@@ -46,6 +47,7 @@ if {$mode eq "shift"} {
     set groups [list \
         fold [list -through [get_pins dft_bypass_*_mux*/A1]] \
         select [list -through [get_pins dft_bypass_*_mux*/S]] \
+        scan_en [list -from [get_ports scan_en] -through [get_pins dft_bypass_*_mux*/S]] \
         read [list -through [get_pins dft_bypass_*_mux*/A0]] \
         write [list -to $sram_inputs]]
     set file [open $out/bypass_paths.txt w]
