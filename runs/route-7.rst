@@ -1,6 +1,9 @@
 route-7: release 2.1's layout, with every SRAM input net in the fold and the bypass under pattern control
 =========================================================================================================
 
+Run route-8 (``runs/route-8.rst``) replaces this layout, with a select that ``scan_en`` also holds
+high in shift.
+
 route-7 lays out release 2.0's frozen RTL (``d7d6824``) again with the scan step of the test
 revision. Run atpg-3 lost 2,529 classes on route-6, and four of its causes lie in the layout:
 
