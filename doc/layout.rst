@@ -5,9 +5,9 @@ The placed chip is taken to a routed database and a GDS in six stages of ``tools
 reading the database of the one before: ``cts``, ``global_route``, ``detail_route``, ``final``,
 ``gds`` and ``report_route``. Every stage from the clock tree on times the slow (1.08 V, 125 C)
 and fast (1.32 V, -40 C) corners together, with the SRAMs' and pads' own views at both. The
-figures below are those of release 2.1's layout (run route-7, ``runs/route-7.rst``) beside
+figures below are those of release 2.1's layout (run route-8, ``runs/route-8.rst``) beside
 release 2.0's (run route-6) where they differ, and a picture of the routed chip is
-``runs/route-7-layout.png``. Sign-off figures are release 2.0's until release 2.1 is signed off.
+``runs/route-8-layout.png``. Sign-off figures are release 2.0's until release 2.1 is signed off.
 
 Core
 ----
@@ -32,7 +32,7 @@ keep-out more than half a point away from 52%, or when the core exceeds the goal
      - 1,951.20 x 1,254.96 um (332 rows) at (384.00, 729.54), 2,448,678 um2
      - the same
    * - cells counted at the floorplan
-     - 20,595 after scan (563,466 um2), bypass 1,324 (16,206 um2), 18 spare kits (2,874 um2)
+     - 20,595 after scan (563,466 um2), bypass 1,336 (16,315 um2), 18 spare kits (2,874 um2)
      - 20,595 after scan, bypass 510 (8,346 um2), 18 spare kits
    * - SRAMs
      - 663,258 um2
@@ -51,25 +51,25 @@ the core ring with the outline, while the island SRAM kept its place. The clock 
 rule and follow the core edge.
 
 The bypass that release 2.1 adds counts more cells than release 2.0's, while placement no longer
-adds a tie cell for every tied SRAM pin, so the placed cells fall by 1,332:
+adds a tie cell for every tied SRAM pin, so the placed cells fall by 559:
 
 .. list-table:: Cells in the final DEF by kind
    :header-rows: 1
 
    * - kind
-     - route-7
+     - route-8
      - route-6
    * - logic
-     - 10,930
+     - 10,929
      - 10,930
    * - buffers and inverters of repair
-     - 7,076
+     - 7,888
      - 7,979
    * - registers
      - 6,724
      - 6,724
    * - clock tree buffers
-     - 1,355
+     - 1,286
      - 1,420
    * - tie cells (without the spare kits')
      - 156, 154 of them shared at the SRAM pins
@@ -86,23 +86,23 @@ adds a tie cell for every tied SRAM pin, so the placed cells fall by 1,332:
    * - bypass fold XOR gates
      - 310
      - 150
-   * - bypass select flops, AND gates and buffers
-     - 12, 12, 40
+   * - bypass select flops, OR gates, AND gates and buffers
+     - 12, 12, 12, 40
      -
    * - spare kit cells
      - 216
      - 216
    * - hold delay cells
-     - 213
+     - 238
      - 204
    * - clock gates
      - 181
      - 181
    * - antenna diodes
-     - 22
+     - 16
      - 23
    * - placed cells, pads and SRAMs left out
-     - 28,043
+     - 28,816
      - 29,375
 
 Clock tree
@@ -115,7 +115,7 @@ included, so each leaf buffer drives 8 sinks at most. Skew within a clock is bou
 which keeps the registers on port paths near their clock's mean arrival. The tree is built of
 buffers alone (``sg13g2_buf_1`` to ``sg13g2_buf_16``), because on release 2.1's netlist the
 builder otherwise chose pairs of inverters, 1,999 cells in 15 levels, against 1,339 buffers in 12
-levels with the buffer list.
+levels with the buffer list (run route-7).
 
 The tree builder takes the 181 clock gates (``psl_clock_gate``, ``sg13g2_slgcp_1``) as nodes of
 the tree. Each gate is placed at the centre of its registers and drives them, or a subtree of
@@ -124,7 +124,7 @@ free. Its clock pin is therefore reached earlier than its registers, by up to 0.
 ``core_clk`` at the tree step, and the enables have that much less of the period (the
 specification's Clock gates section). The 12 select flops of the memory bypass run free on the net
 that clocks their port's capture gate. ``make clock-report`` (``scripts/clock_report.py``) counts
-the final DEF of route-7:
+the final DEF of route-8:
 
 .. list-table:: Registers below the gates and free, final DEF
    :header-rows: 1
@@ -148,7 +148,7 @@ the final DEF of route-7:
      - 4,851
      - 1,885
 
-The tree holds 1,338 buffers, against 1,405 in release 2.0 and 1,513 in release 1.4, where 4,120
+The tree holds 1,272 buffers, against 1,405 in release 2.0 and 1,513 in release 1.4, where 4,120
 registers ran free.
 
 .. list-table:: Tree figures
@@ -158,10 +158,10 @@ registers ran free.
      - value
      - source
    * - sinks of the tree, levels
-     - 6,737, 12 levels (release 2.0: 6,725, 12)
+     - 6,737, 11 levels (release 2.0: 6,725, 12)
      - tree step, slow corner, estimated wires
    * - latency at the registers
-     - 2.58 to 2.69 ns (0.112 ns skew), largest register slew 102 ps (release 2.0: 2.54 to
+     - 2.37 to 2.50 ns (0.131 ns skew), largest register slew 100 ps (release 2.0: 2.54 to
        2.65 ns, 86 ps)
      - tree step, slow corner, estimated wires
    * - mean arrival at the registers, slow, typical, fast
@@ -173,8 +173,8 @@ registers ran free.
        most 1.2 ns), 53.7 ps (at most 150 ps)
      - sign-off figures
    * - spread of the sinks' arrival, slow corner, rising edge
-     - ``core_clk`` 1.62 to 2.70 ns with the SRAM clock pins, ``link_clk`` 1.59 to 1.88 ns,
-       ``pix_clk`` 1.68 to 1.98 ns, ``ref_clk`` 3.44 to 3.98 ns (release 2.0: 1.74 to 2.61,
+     - ``core_clk`` 1.63 to 2.49 ns with the SRAM clock pins, ``link_clk`` 1.49 to 1.81 ns,
+       ``pix_clk`` 1.42 to 1.71 ns, ``ref_clk`` 3.51 to 4.06 ns (release 2.0: 1.74 to 2.61,
        1.67 to 1.98, 1.45 to 1.74, 3.34 to 3.86 ns)
      - ``report_route/latency.txt``, gates and SRAM pins included
 
@@ -193,8 +193,8 @@ Two groups of pins are kept out of the tree while it is built and joined afterwa
   stages ahead of those registers. The capture registers now hang below their bank's gate, so
   the walk up from them passes through the gate to its clock input and takes only a net above
   the gates, which runs free. The read path gains that time, and the SRAM inputs need less
-  hold delay. On route-7's layout every SRAM clock leads its capture registers by 0.35 to
-  0.75 ns at the slow corner and 0.14 to 0.30 ns at the fast one (``sram_clocks.txt``).
+  hold delay. On route-8's layout every SRAM clock leads its capture registers by 0.31 to
+  0.52 ns at the slow corner and 0.13 to 0.19 ns at the fast one (``sram_clocks.txt``).
 * The forwarded clocks (``link_txclk``, ``rmii_ref_clk``, ``up_clk``) are driven from their clock
   mux through a chain of buffers, one every 600 um or less towards the core edge nearest the pad.
   Hung on the tree's leaves, a forwarded clock came later than the data it strobes by its own wire
@@ -219,7 +219,7 @@ layers only. Both are single nets from the pad into the core edge.
      - 1.5 um
    * - ``link_clk``
      - pad to ``clkbuf_0`` at the northeast corner
-     - 433.9 um
+     - 431.9 um
      - 1.2 um
 
 After the tree the constraints are read again with ``::clock_tree_built`` set, so that the port
@@ -270,7 +270,7 @@ A bit left without an input takes the nearest input of a bit that has two or mor
 ``build/flow/scan/fold.tsv`` lists each fold input with its bit, capture register, XOR or mux pin,
 the macro pins on its net and its signal.
 
-.. list-table:: Fold inputs by port (run route-7)
+.. list-table:: Fold inputs by port (run route-8)
    :header-rows: 1
 
    * - port
@@ -294,22 +294,32 @@ fold input to the fold table (``flow/fold_taps.tcl``). Where a row's net was spl
 its pins and its fold input are joined again on a net of their own behind a ``sg13g2_buf_2``,
 driven from the net of its pins that lies furthest down the split, and buffers and delay cells
 left without a load are removed. A buffer is needed there because in the first layout of route-6
-a delay cell driving the fold's wire broke the slew limit. In route-7 neither stage found a split
+a delay cell driving the fold's wire broke the slew limit. In route-8 neither stage found a split
 net.
 
 Select
 ~~~~~~
 
-Each port's 32 or 16 muxes take their select from ``test_mode`` AND the output of the port's
-select flop. The flop's data input takes its own output, so that a capture pulse reloads the value
-that shifting gave it, and it shifts with its chain. It is clocked from the net that clocks its
-port's capture gate, which runs free, and reset with the capture registers. The AND gate drives a
-buffer for each eight muxes. The flop, the AND gate and the buffers stand in the port's capture
-fence, which admits them by name, and the AND gate, the buffers and their nets are marked
-``dont_touch``, so that the select stays as the scan step builds it. Only the tree from the
-``test_mode`` pad to the AND gates and the other test-mode selects is built by repair: 41 buffers
-for 47 loads, against 165 buffers for 355 loads in release 2.0, where every mux took
-``test_mode``.
+Each port's 32 or 16 muxes take their select from ``test_mode`` AND (``scan_en`` OR the output
+of the port's select flop). With ``test_mode`` high the select is therefore high through shift,
+as in release 2.0, and in capture it holds the value that the flop was loaded with. The flop's
+data input takes its own output, so that a capture pulse reloads the value that shifting gave it,
+and it shifts with its chain. It is clocked from the net that clocks its port's capture gate,
+which runs free, and reset with the capture registers.
+
+``scan_en`` joins the select so that the chain test sees the capture registers' scan enables. In
+route-7 the select followed its flop in shift, and in half the shift cycles a capture register
+took the SRAM's unknown read data where it had its fold bit, so a register whose scan enable
+sticks at 0 shifted unknown values. In the coverage estimate the chain test then lost 280 classes,
+where release 2.0 lost 63, and with ``scan_en`` in the select it loses 10 (``runs/route-8.rst``).
+
+The OR gate takes ``scan_en`` as it leaves its pad, through the repair-built tree that serves the
+scan flops. The AND gate drives a buffer for each eight muxes. The flop, the OR and AND gates and
+the buffers stand in the port's capture fence, which admits them by name, and the gates, the
+buffers and their output nets are marked ``dont_touch``, so that the select stays as the scan step
+builds it. Only the tree from the ``test_mode`` pad to the AND gates and the other test-mode
+selects is built by repair: 67 buffers for 47 loads, against 165 buffers for 355 loads in release
+2.0, where every mux took ``test_mode``.
 
 .. list-table:: Select cells of a port (``build/flow/scan/select.tsv``)
    :header-rows: 1
@@ -320,6 +330,9 @@ for 47 loads, against 165 buffers for 355 loads in release 2.0, where every mux 
    * - select flop
      - ``dft_bypass_<memory>_<port>_select_flop``
      - ``sg13g2_sdfrbpq_1``
+   * - OR gate
+     - ``dft_bypass_<memory>_<port>_select_or``
+     - ``sg13g2_or2_1``
    * - AND gate
      - ``dft_bypass_<memory>_<port>_select_and``
      - ``sg13g2_and2_1``
@@ -327,14 +340,16 @@ for 47 loads, against 165 buffers for 355 loads in release 2.0, where every mux 
      - ``dft_bypass_<memory>_<port>_select_buf<n>``
      - ``sg13g2_buf_2``
 
-The select table lists for each memory and port its flop, AND gate, buffers and muxes, for the
-pattern generator and the checks.
+The select table lists for each memory and port its flop, OR gate, AND gate, buffers and muxes,
+for the pattern generator and the checks.
 
 In ``shift`` the fold, the select, the read data through the muxes and the writes at the SRAM
-inputs are all timed, since ``test_mode`` high leaves the selects to the flops. ``func`` and
-``bist`` hold ``test_mode`` low, which holds every select low.
+inputs are all timed, since ``test_mode`` high leaves the selects to ``scan_en`` and the flops.
+The ``scan_en`` paths through the OR gates start at the tester's drive, 10 ns after the clock,
+and set the select's setup slack. ``func`` and ``bist`` hold ``test_mode`` low, which holds every
+select low.
 
-.. list-table:: Bypass paths in ``shift`` (``report_route/bypass_paths.txt``, run route-7)
+.. list-table:: Bypass paths in ``shift`` (``report_route/bypass_paths.txt``, run route-8)
    :header-rows: 1
 
    * - paths
@@ -343,20 +358,24 @@ inputs are all timed, since ``test_mode`` high leaves the selects to the flops. 
      - hold slow, fast (ns)
    * - fold into the capture registers
      - 253
-     - +33.812, +36.963
-     - +0.777, +0.287
+     - +33.680, +36.980
+     - +0.864, +0.316
    * - select into the capture registers
      - 320
-     - +36.604, +37.944
-     - +0.927, +0.364
+     - +26.908, +28.106
+     - +1.097, +0.417
+   * - ``scan_en`` through the selects, among the above
+     - 320
+     - +26.908, +28.106
+     - +9.221, +9.627
    * - read data through the muxes
      - 320
-     - +31.752, +36.228
-     - +4.551, +1.629
+     - +31.749, +36.219
+     - +4.578, +1.644
    * - writes at the SRAM inputs
      - 744
-     - +33.693, +36.905
-     - +0.219, +0.062
+     - +33.795, +37.018
+     - +0.182, +0.055
 
 The fold paths end at 253 registers, because 67 bits take tie nets alone.
 
@@ -371,13 +390,14 @@ inverters and delay cells) in place of the register in front of it, and the test
 where both hold the same bit. That is the case where the register in front is the data source or
 a multiple of four cells from it, or two cells from it where the path inverts. The stage swaps
 each such register, or else its data source, with a near neighbour of its chain until none is
-left, which keeps the chain lengths. Run atpg-3 lost 62 classes to such registers.
+left, which keeps the chain lengths. Run atpg-3 lost 62 classes to such registers. The capture
+registers' scan enables are seen because the bypass select is high through shift (Select).
 
 .. list-table:: Chains (``build/flow/scan_stitch/scan_chains.txt``)
    :header-rows: 1
 
    * - figure
-     - route-7
+     - route-8
      - route-6
    * - registers, of them select flops
      - 6,736, 12
@@ -386,10 +406,10 @@ left, which keeps the chain lengths. Run atpg-3 lost 62 classes to such register
      - 1,113 to 1,114, 633, 369, 167
      - 1,111, 633, 369, 167
    * - registers fed straight by a register, at a blind place
-     - 3,669, none (641 swaps)
+     - 3,669, none (616 swaps)
      - 960 at a blind place by the same rule
    * - wire between neighbours in the chains (Manhattan)
-     - 152,437 um (126,513 um before the swaps)
+     - 149,637 um
      - 124,955 um
 
 Spare cells
@@ -402,7 +422,7 @@ side on one row, with a tie-high and two tie-low cells that hold every input, th
 high and its clock low. The kits are fixed, every cell is dont_touch, outputs are open, and the
 names are ``spare_kNN_*``.
 
-.. list-table:: Spare cells of run route-7
+.. list-table:: Spare cells of run route-8
    :header-rows: 1
 
    * - figure
@@ -412,7 +432,7 @@ names are ``spare_kNN_*``.
    * - area
      - 2,874 um2
    * - share of the cells
-     - 1.0% of the 21,919 that the floorplan counts, 0.77% of the placed cells
+     - 1.0% of the 21,931 that the floorplan counts, 0.75% of the placed cells
 
 The floorplan and scan target check holds each spare to its kit's tie cells and open outputs and
 keeps the spare flops out of the chain checks. A fix that uses a spare reconnects its pins by
@@ -452,7 +472,7 @@ and, where an end misses by more than ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`
 runs up to ``ECO_ROUNDS`` repair rounds of the same kind, extracting after each. After the last
 repair it holds the fold inputs to the fold table (Memory bypass) and repairs again where a join
 costs slack. It fails if a miss remains or a round adds router markers or antenna violations, and
-passes the database on unchanged when nothing misses, as in route-7.
+passes the database on unchanged when nothing misses, as in route-8.
 
 Every routed stage times the chip as the sign-off does: clocks propagated in every mode, the
 flow platform's standard-cell views, wires extracted by openroad's extractor from a DEF with the
@@ -498,8 +518,8 @@ fill keeps off the pad ring, the passivation openings and, below Metal5, the SRA
      - 3.0
      - 25 to 70%
 
-The fill brings Activ to 40.1% of the die, GatPoly to 19.8%, Metal1 to Metal5 to 38.8 to 51.5%,
-and TopMetal1 and TopMetal2 to 49.6 and 44.0% (run route-7). A GatPoly bar overhangs its Activ
+The fill brings Activ to 40.1% of the die, GatPoly to 19.8%, Metal1 to Metal5 to 38.8 to 51.7%,
+and TopMetal1 and TopMetal2 to 49.6 and 44.0% (run route-8). A GatPoly bar overhangs its Activ
 square by 0.2 um at both ends (rule GFil.j asks 0.18 um).
 Metal2 fill is denser than the other metals because the SRAMs and pads hold little Metal2. The
 small squares go only where the large ones don't fit, mostly between the routes of the logic
@@ -519,8 +539,8 @@ nets behind the hold delay cells. Release 2.0 builds both into the flow: the RMI
 RTL, the bypass is inserted before placement and the spares are placed by the floorplan. The ECO
 scripts stay with release 1.4's commit, and ``make release-1.4`` rebuilds those layouts byte for
 byte (``runs/rebuild-1.4.rst``). ``runs/eco-1.rst`` and ``runs/eco-2.rst`` describe them. Release
-2.1 lays out release 2.0's RTL again with the bypass of this chapter (run route-7), and release
-2.0's own layout is run route-6.
+2.1 lays out release 2.0's RTL again with the bypass of this chapter (run route-8, after route-7,
+whose select did not take ``scan_en``), and release 2.0's own layout is run route-6.
 
 Checks
 ------
@@ -561,8 +581,9 @@ Checks
      - two fold inputs of one bit carry one signal
    * - selects
      - ``scripts/check_targets.py``, with ``select.tsv`` beside the fold table
-     - an AND gate takes other than ``test_mode`` and its port's select flop, the flop does not
-       take its own output, a buffer drives over eight muxes, a mux's select comes from another
+     - an AND gate takes other than ``test_mode`` and its port's OR gate, the OR gate takes other
+       than ``scan_en`` and the port's select flop, a select gate is of another kind, the flop does
+       not take its own output, a buffer drives over eight muxes, a mux's select comes from another
        driver, or a select cell or mux stands outside its capture fence
    * - chain-test offsets
      - ``scripts/check_targets.py``
