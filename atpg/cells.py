@@ -157,6 +157,9 @@ def build_template(cell, pulse_pins=frozenset(), zero_pins=frozenset()):
         pulse = emitter.tree(flop["clocked_on"], env)
         following = emitter.tree(flop["next_state"], env)
         value = emitter.gate(MUX, [pulse, template.state, following])
+        # an unknown clock pulse leaves the flop unknown, even where its data equal its state, as
+        # the kit's simulation models do behind a clock gate with an unknown enable
+        value = emitter.gate(XOR, [value, emitter.gate(XOR, [pulse, pulse])])
         if flop["preset"] is not None:
             value = emitter.gate(OR, [emitter.tree(flop["preset"], env), value])
         if flop["clear"] is not None:

@@ -98,7 +98,9 @@ module sram_access_monitor #(
 
   // the macro forbids an access of both ports to one address at one edge (rule address) and an
   // access at either core_clk edge around a change of the port's BIST_EN (rule bist_en); an unknown
-  // enable, address or BIST_EN counts as a break, and the line says so
+  // enable, address or BIST_EN counts as a break, and the line says so. Accesses at the last shift
+  // edge are not judged, since every word is unknown to the patterns until the first capture
+  // pulse, but BIST_EN at that edge still counts for an access at the first pulse.
   always @(negedge window) begin
     int cycle;
     bit unknown;
@@ -112,7 +114,7 @@ module sram_access_monitor #(
         cycle = cycle_of(event_time[port][k]);
         unknown = !known(event_access[port][k]);
         broken = 0;
-        if (cycle < 0) begin
+        if (cycle < 1) begin
           continue;
         end
         if (!known(enable[port][cycle])) begin
@@ -135,7 +137,7 @@ module sram_access_monitor #(
     for (int k = 0; k < events[0]; k++) begin
       for (int j = 0; j < events[1]; j++) begin
         cycle = cycle_of(event_time[0][k]);
-        if (cycle >= 0 && cycle == cycle_of(event_time[1][j])) begin
+        if (cycle >= 1 && cycle == cycle_of(event_time[1][j])) begin
           same = event_address[0][k] == event_address[1][j];
           if (same !== 1'b0) begin
             report("AB", "address", event_time[0][k], cycle,
