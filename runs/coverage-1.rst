@@ -199,5 +199,8 @@ What was not run
 ----------------
 
 The estimate's patterns were not simulated on the kit's models, and the generator's search
-forces a fault only in the last pulse of a read-back pattern. Run atpg-4 on the routed netlist,
+forces a fault only in the last pulse of a read-back pattern. The route-7 column is the first
+run, before the capture drive; the generator of ``59c1c7a`` gives 99.686% on the same netlist
+(``runs/route-8.rst``). Both runs predate ``1dd5674``, after which an unknown clock pulse leaves
+a flop unknown; run atpg-4 uses that generator. Run atpg-4 on the routed netlist,
 with every pattern check, gives the release's figures (``runs/atpg-4.rst``).

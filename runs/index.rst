@@ -195,6 +195,37 @@ named in the records.
      - not counted
      - not run
      - not measured
+   * - route-7
+     - release 2.1's first layout of release 2.0's RTL: shared ties, leaf buffers, every SRAM
+       input net in the fold, selects under pattern control, stitching off the blind places; GDS,
+       no sign-off
+     - 20,667 synthesized (28,043 placed)
+     - +0.890, 0
+     - +0.062, 0 (every mode)
+     - 0
+     - 0
+     - not run
+     - not measured
+   * - coverage-1
+     - the pattern generator with its SRAM model on the stitched netlists of route-7 and route-8
+       before layout (``make coverage-estimate``): 99.678% and 99.882%, the layout's gate 99.2%
+     - 141,185 fault classes (route-8)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - route-8
+     - release 2.1's layout: route-7 with each select held high through shift (``scan_en`` OR the
+       select flop); GDS and whole sign-off (``runs/release-2.1.rst``)
+     - 20,667 synthesized (28,816 placed)
+     - +0.442, 0
+     - +0.055, 0 (every mode)
+     - 0
+     - 0
+     - see release-2.1
+     - see release-2.1
 
 Runs that built no layout have records too: ``atpg-3.rst`` (release 2.0's stuck-at patterns of
 route-6's routed netlist: 1,003 patterns, test coverage 98.200%), ``atpg-2.rst`` (release 1.4's stuck-at patterns of
