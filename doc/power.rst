@@ -12,8 +12,10 @@ junction and 15 years powered. Static drop scales with current, so the sign-off'
 holds 1.6% at the workload's power, which is 2% at 1.25 times. Electromigration is not judged by
 the sign-off, so ``scripts/check_em.py`` judges it from the sign-off's current files.
 
-The figures in this document come from release 2.0's sign-off run on the layout of run route-6
-and from the fast-corner run after it, beside release 1.4's (run eco-2) where they are compared.
+The figures in this document come from release 2.1's sign-off run on the layout of run route-8
+and from the fast-corner run after it, beside release 2.0's (run route-6) where they are compared.
+Release 2.1 keeps release 2.0's grid, so the grid tables and the electromigration table by layer
+are release 2.0's, as their titles say.
 Every power, drop and current figure is an estimate. Power and currents come from the cell, pad
 and SRAM Liberty at the typical corner (1.20 V, 25 C), which the sign-off judges, and again at
 the fast corner (1.32 V, -40 C), where the switching current is highest. The SRAMs draw their
@@ -35,80 +37,82 @@ release 1.4's own report.
    :header-rows: 1
 
    * - group
+     - release 2.1 (route-8)
      - release 2.0 (route-6)
      - release 1.4 (eco-2)
-     - release 2.0 against 1.4
    * - registers
+     - 8.934 mW
      - 8.889 mW
      - 16.828 mW
-     - 52.8%
    * - clock network
+     - 5.009 mW
      - 5.272 mW
      - 7.752 mW
-     - 68.0%
    * - combinational cells
+     - 1.205 mW
      - 1.189 mW
      - 1.319 mW
-     - 90.2%
    * - SRAMs
+     - 0.562 mW
      - 0.563 mW
      - 0.562 mW
-     - 100.1%
    * - leakage (in the groups above)
+     - 0.009 mW
      - 0.010 mW
      - 0.010 mW
-     -
    * - core, carried by the grid
-     - 15.913 mW
+     - 15.711 mW (59.4% of release 1.4's)
+     - 15.913 mW (60.1%)
      - 26.461 mW
-     - 60.1% (goal at most 85%)
    * - pads
      - 33.870 mW
+     - 33.870 mW
      - 33.874 mW
-     -
    * - total (``power_mw``)
+     - 49.581 mW
      - 49.784 mW
      - 60.335 mW
-     - 82.5%
    * - workload energy
+     - 13.87 uJ
      - 13.93 uJ
      - 16.88 uJ
-     -
 
-Most of the saving is the registers' own clock pin power. 4,851 of the 6,724 registers now load
-only through their bank's gate, and the tree below the gates switches only in load cycles
-(``runs/power-1.rst`` estimated 15.94 mW before the RTL was written). At the fast corner the
-same run gives the figures below.
+Most of release 2.0's saving against release 1.4 is the registers' own clock pin power: 4,851 of
+the 6,724 registers load only through their bank's gate, and the tree below the gates switches
+only in load cycles (``runs/power-1.rst`` estimated 15.94 mW before the RTL was written). Release
+2.1's clock tree of buffers alone (1,272 against 1,405 cells) takes 0.26 mW less, and its goal
+is release 2.0's, 22.49 mW. At the fast corner the same run gives the figures below.
 
 .. list-table:: Power at the workload, fast corner (estimate)
    :header-rows: 1
 
    * - figure
+     - release 2.1
      - release 2.0
-     - release 1.4
    * - total
+     - 60.284 mW
      - 60.528 mW
-     - 73.4 mW
    * - pads
      - 41.100 mW
-     - 41.1 mW
-   * - core (registers 10.752, clock network 6.465, combinational 1.448, SRAMs 0.764 mW)
+     - 41.100 mW
+   * - core (release 2.1: registers 10.820, clock network 6.131, combinational 1.469, SRAMs
+       0.764 mW)
+     - 19.184 mW
      - 19.428 mW
-     - about 32.3 mW
    * - core supply current at the workload, at 1.25 times
+     - 14.53 mA, 18.17 mA a rail
      - 14.72 mA, 18.40 mA a rail
-     - 24.47 mA at the workload
 
 The fast corner's figures come from ``signoff/porthole_fast.toml``, which runs the sign-off's
 ``power`` and ``ir`` with ``[power] corner`` at ``fast_1p32V_m40C`` and every other setting and
-limit of the release configuration. At the typical corner the core draws 13.26 mA at 1.2 V, and
-16.58 mA at 1.25 times.
+limit of the release configuration. At the typical corner the core draws 13.09 mA at 1.2 V, and
+16.37 mA at 1.25 times.
 
 The core current enters through the two or three straps of each core supply pad. The table gives
 each pad's current at 1.25 times the workload, summed over its feed points
 (``scripts/pad_currents.py``, ``make pad-currents``).
 
-.. list-table:: Current of each core supply pad at 1.25 times the workload, release 2.0 (estimate)
+.. list-table:: Current of each core supply pad at 1.25 times the workload, release 2.1 (estimate)
    :header-rows: 1
 
    * - pad
@@ -117,35 +121,35 @@ each pad's current at 1.25 times the workload, summed over its feed points
      - VSS typical
      - VSS fast
    * - east
-     - 4.73 mA
-     - 5.25 mA
-     - 4.79 mA
-     - 5.32 mA
+     - 4.82 mA
+     - 5.34 mA
+     - 4.86 mA
+     - 5.39 mA
    * - north, west pair
-     - 2.03 mA
-     - 2.25 mA
-     - 2.23 mA
-     - 2.47 mA
+     - 2.00 mA
+     - 2.21 mA
+     - 2.18 mA
+     - 2.42 mA
    * - north, east pair
-     - 2.47 mA
-     - 2.74 mA
-     - 2.29 mA
-     - 2.54 mA
+     - 2.49 mA
+     - 2.76 mA
+     - 2.31 mA
+     - 2.56 mA
    * - south
-     - 3.52 mA
-     - 3.91 mA
-     - 2.98 mA
-     - 3.31 mA
+     - 3.37 mA
+     - 3.74 mA
+     - 2.86 mA
+     - 3.18 mA
    * - west
-     - 3.83 mA
-     - 4.25 mA
-     - 4.28 mA
-     - 4.75 mA
+     - 3.69 mA
+     - 4.10 mA
+     - 4.16 mA
+     - 4.62 mA
    * - all five
-     - 16.58 mA
-     - 18.40 mA
-     - 16.58 mA
-     - 18.40 mA
+     - 16.37 mA
+     - 18.17 mA
+     - 16.36 mA
+     - 18.17 mA
 
 The east pads carry the most, as in release 1.4, whose largest pad current was 8.24 mA (VSS
 east, fast, at the workload).
@@ -247,44 +251,39 @@ instance's power at its supply pins, and holds the feed points at the ideal supp
 bond wires and package are outside the figure. The limit is 2% of the corner's supply at 1.25
 times.
 
-.. list-table:: Worst static drop, release 2.0 (estimate)
+.. list-table:: Worst static drop, release 2.1 (estimate)
    :header-rows: 1
 
    * - rail, corner
      - at the workload
      - at 1.25 times
      - limit at 1.25 times
-     - release 1.4 at 1.25 times
-     - where (um)
+     - release 2.0 at 1.25 times
    * - VDD, typical
-     - 1.42 mV (0.118%)
-     - 1.77 mV (0.148%)
+     - 1.25 mV (0.104%)
+     - 1.56 mV (0.130%)
      - 24 mV
-     - 0.216%
-     - ``clkbuf_4_0__f__00337_`` at (1103.3, 1338.6)
+     - 0.148%
    * - VSS, typical
-     - 1.71 mV (0.142%)
-     - 2.13 mV (0.178%)
+     - 1.54 mV (0.128%)
+     - 1.92 mV (0.160%)
      - 24 mV
-     - 0.236%
-     - ``_15160_`` at (1445.5, 1182.8)
+     - 0.178%
    * - VDD, fast
-     - 1.56 mV (0.118%)
-     - 1.95 mV (0.147%)
+     - 1.38 mV (0.105%)
+     - 1.73 mV (0.131%)
      - 26.4 mV
-     - 0.217%
-     - ``clkbuf_4_0__f__00337_`` at (1103.3, 1338.6)
+     - 0.147%
    * - VSS, fast
-     - 1.89 mV (0.143%)
-     - 2.36 mV (0.179%)
+     - 1.70 mV (0.129%)
+     - 2.13 mV (0.161%)
      - 26.4 mV
-     - 0.237%
-     - ``_15160_`` at (1445.5, 1182.8)
+     - 0.179%
 
-The worst points lie in the middle of the logic band, far from every pad strap. The drop falls
-with the core's current and stays under a tenth of the limit on both rails at both corners. At the fast
-corner the current and the drop in millivolts rise by about a tenth, while the higher supply keeps
-the drop at the same fraction of it.
+The drop falls with the core's current and stays under a tenth of the limit on both rails at both
+corners. At the fast corner the current and the drop in millivolts rise by about a tenth, while
+the higher supply keeps the drop at the same fraction of it. The maps (section Maps) show where
+the worst points lie.
 
 Electromigration
 ----------------
@@ -397,9 +396,11 @@ file, on a line that it cannot parse and on a via segment that matches no via ar
      - 1.63 mA
      - 0.057
 
-Every supply wire and via passes at both corners. At the typical corner the worst ratio is 0.247
-on VDD and 0.225 on VSS, and on the fast corner's currents 0.274 and 0.253. Release 1.4's worst
-ratios were 0.328 (typical) and 0.366 (fast). The highest ratios are on Metal1, where cell pins of 0.25 to 0.26 um carry
+Every supply wire and via passes at both corners. In release 2.1 the worst ratio at the typical
+corner is 0.250 on VDD and 0.325 on VSS, and on the fast corner's currents 0.277 and 0.361, each
+on a Metal1 cell pin (``doc/power_maps.txt``). The table by layer and the rest of this paragraph
+are release 2.0's: there the worst ratio was 0.247 on VDD and 0.225 on VSS, and 0.274 and 0.253
+at the fast corner. Release 1.4's worst ratios were 0.328 (typical) and 0.366 (fast). The highest ratios are on Metal1, where cell pins of 0.25 to 0.26 um carry
 follow-pin current beside the stacked vias of a stripe. The worst item is a VDD cell pin at
 (1888.6, 1353.2) um, with 0.032 mA against 0.130 mA allowed. The worst follow-pin segments carry
 0.048 mA (0.051 mA at the fast corner) in 0.44 um of VDD rail at y = 1338.1 um between x = 1079
@@ -411,8 +412,8 @@ The kit's process specification (SG13G2 Process Specification, section 2.15, Max
 Densities) gives the same limits for 0.01% failures in 11 years at 105 C. Derated by Black's
 equation with a current exponent of 2, a junction at 125 C for 15 years allows 0.50 of them for
 an activation energy of 0.7 eV and 0.43 for 0.9 eV. Half the limit therefore covers the
-requirement's conditions only up to about 0.7 eV. The worst ratio of release 2.0, 0.274 of half the
-limit on the fast corner's currents, is 0.14 of the LEF's figure and leaves room for either case.
+requirement's conditions only up to about 0.7 eV. The worst ratio of release 2.1, 0.361 of half the
+limit on the fast corner's currents, is 0.18 of the LEF's figure and leaves room for either case.
 
 Maps
 ----
@@ -424,7 +425,7 @@ quarter or an eighth) that still holds the worst drop, and the electromigration 
 0.0001 to 1 on a logarithmic scale. Full-size maps are written to ``build/power``, and the copies
 below to ``doc/``, together with ``doc/power_maps.txt``, which names the run.
 
-The maps below come from release 2.0's sign-off run on route-6's layout, at the typical corner,
+The maps below come from release 2.1's sign-off run on route-8's layout, at the typical corner,
 and from the fast-corner run on the same layout. Their layout and configuration are those of the
 runs behind the tables, so the maps show the same figures.
 
@@ -432,54 +433,56 @@ runs behind the tables, so the maps show the same figures.
 
 .. figure:: ir_vdd.png
 
-   Static drop on VDD at 1.25 times the workload's power, typical corner, route-6 (estimate).
+   Static drop on VDD at 1.25 times the workload's power, typical corner, route-8 (estimate).
 
 .. figure:: ir_vss.png
 
-   Static drop on VSS at 1.25 times the workload's power, typical corner, route-6 (estimate).
+   Static drop on VSS at 1.25 times the workload's power, typical corner, route-8 (estimate).
 
 .. figure:: em_vdd.png
 
-   VDD current at 1.25 times the workload over half the LEF limit, typical corner, route-6
+   VDD current at 1.25 times the workload over half the LEF limit, typical corner, route-8
    (estimate).
 
 .. figure:: em_vss.png
 
-   VSS current at 1.25 times the workload over half the LEF limit, typical corner, route-6
+   VSS current at 1.25 times the workload over half the LEF limit, typical corner, route-8
    (estimate).
 
 .. include:: fast/power_maps.txt
 
 .. figure:: fast/ir_vdd.png
 
-   Static drop on VDD at 1.25 times the workload's power, fast corner, route-6 (estimate).
+   Static drop on VDD at 1.25 times the workload's power, fast corner, route-8 (estimate).
 
 .. figure:: fast/ir_vss.png
 
-   Static drop on VSS at 1.25 times the workload's power, fast corner, route-6 (estimate).
+   Static drop on VSS at 1.25 times the workload's power, fast corner, route-8 (estimate).
 
 .. figure:: fast/em_vdd.png
 
-   VDD current at 1.25 times the workload over half the LEF limit, fast corner, route-6
+   VDD current at 1.25 times the workload over half the LEF limit, fast corner, route-8
    (estimate).
 
 .. figure:: fast/em_vss.png
 
-   VSS current at 1.25 times the workload over half the LEF limit, fast corner, route-6
+   VSS current at 1.25 times the workload over half the LEF limit, fast corner, route-8
    (estimate).
 
 Running the checks
 ------------------
 
-The typical-corner figures come from release 2.0's sign-off run on route-6's layout
-(``build/flow/eco/porthole.def``, sha256 4d0db03dbf872cf7) with the 27 feed points above. Its
-power check passed (5 of 5) with 49.78 mW and every pin annotated, and its ir check passed with
-0.118% on VDD and 0.142% on VSS against its 1.6%. ``make core-power`` gave 15.913 mW, ``make em``
-on its currents passed with a worst ratio of 0.2466, and ``make power-maps`` drew the maps.
+The typical-corner figures come from release 2.1's sign-off run on route-8's layout
+(``build/flow/eco/porthole.def``, sha256 21636e31f72defec) with the 27 feed points above. Its
+power check passed (5 of 5) with 49.58 mW and every pin annotated, and its ir check passed with
+0.104% on VDD and 0.128% on VSS against its 1.6%. ``make core-power`` gave 15.711 mW, ``make em``
+on its currents passed with a worst ratio of 0.3253, and ``make power-maps`` drew the maps.
 ``make power-fast`` then ran ``signoff/porthole_fast.toml`` on the same layout (``power`` 5 of 5
-with 60.53 mW, ``ir`` 2 of 2 with 0.118% and 0.143% of 1.32 V), ``make em-fast`` passed on its
-currents with a worst ratio of 0.2736, ``make power-maps-fast`` drew the fast-corner maps into
-``doc/fast/``, and ``make pad-currents`` gave the pad table.
+with 60.28 mW, ``ir`` 2 of 2 with 0.105% and 0.129% of 1.32 V), ``make em-fast`` passed on its
+currents with a worst ratio of 0.3612, ``make power-maps-fast`` drew the fast-corner maps into
+``doc/fast/``, and ``make pad-currents`` gave the pad table. Release 2.0's run on route-6 gave
+49.78 mW, 15.913 mW in the core, 0.118% and 0.142% and a worst ratio of 0.2466 (fast: 60.53 mW,
+0.2736).
 
 Both scripts read the ``ir`` folder of a sign-off run and the layout, LEF list and report that the
 run keeps beside it. ``make em`` runs the electromigration check, writes every checked wire and via
@@ -492,7 +495,8 @@ power-maps-fast`` do the same on the fast-corner run (``build/signoff/porthole_f
 Earlier releases
 ----------------
 
-Releases 1.1 to 1.4 shared route-5's grid, pads and placement. Their typical-corner power was
+Release 2.0's figures stand beside release 2.1's in the tables above. Releases 1.1 to 1.4
+shared route-5's grid, pads and placement. Their typical-corner power was
 60.29 mW (route-5), 60.30 mW (eco-1) and 60.335 mW (eco-2), 33.87 mW of it in the pads, and
 their fast-corner power 73.34 to 73.4 mW. At 1.25 times the workload the drop was at most 0.216%
 on VDD and 0.236% on VSS at the typical corner (0.217% and 0.237% fast), and the worst

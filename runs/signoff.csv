@@ -1,19 +1,19 @@
 name,figure,value
 porthole,bench_control_latency_cycles,8
 porthole,bench_video_packet_link_cycles,106
-porthole,cell_area_um2,653672
+porthole,cell_area_um2,647799
 porthole,core_area_um2,2.44868e+06
 porthole,die_area_um2,7.3984e+06
-porthole,excepted_endpoints,2576
+porthole,excepted_endpoints,2564
 porthole,exceptions,16
-porthole,hold_slack_ns,0.050302
+porthole,hold_slack_ns,0.055331
 porthole,max_delays_ns,32.696
 porthole,period_ns,8.696
-porthole,power_mw,49.7837
-porthole,setup_slack_ns,0.486245
+porthole,power_mw,49.5809
+porthole,setup_slack_ns,0.442688
 porthole,synth_cells,20667
-porthole,timed_endpoints,65472
-porthole,wire_length_um,1.9699e+06
+porthole,timed_endpoints,65550
+porthole,wire_length_um,1.9418e+06
 porthole_dft,bench_control_latency_cycles,8
 porthole_dft,bench_video_packet_link_cycles,106
 porthole_dft,cell_area_um2,675661
