@@ -4,11 +4,58 @@ Integration notes
 ``porthole`` is handed over as one flat die: a ring of 90 pads around a core that holds the
 logic, six SRAMs and a free square for the process monitor and temperature sensor. Nothing
 inside the die is a separate block for integration. The figures in these notes come from
-release 2.0, the layout of run route-6, and from release 2.0's sign-off run on it, unless
-another run is named. Release 2.0 is a new revision of every layer on release 1.4's die, pads
-and pad order, built to lower the core's power. The next sections say what each release changed
-for integration, and the chapters Test mode, Scan test protocol and Stuck-at patterns describe
-the test. Coordinates are in microns with the die's lower left corner at the origin.
+release 2.1, the layout of run route-8, and from release 2.1's sign-off run on it, unless
+another run is named. Release 2.1 is a new layout of release 2.0's RTL on the same die, pads,
+pad order and core outline, built for the stuck-at test. The next sections say what each release
+changed for integration, and the chapters Test mode, Scan test protocol and Stuck-at patterns
+describe the test. Coordinates are in microns with the die's lower left corner at the origin.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 lays out release 2.0's RTL again with a new scan step, a new test protocol and new
+patterns, and reaches the stuck-at target (``runs/route-8.rst``, ``runs/atpg-4.rst``). The tied
+SRAM pins share tie cells, every net at an SRAM data or control pin is a fold input, each SRAM
+port's bypass select is under pattern control, and the patterns write a word into an SRAM, read
+it back and capture it. Function at the ports does not change: with ``test_mode`` and
+``scan_en`` low the netlist is proved equal to the RTL, and the testbench runs on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1 against release 2.0
+   * - pins, pad cells, bond pads, die and core outline, pad order, SRAM rows
+     - unchanged
+   * - placement, clock tree, routing
+     - new layout; the clock tree is built of buffers alone (1,272 buffers)
+   * - SRAM pins
+     - the tied pins take 154 shared tie cells of at most seven pins, and every other data and
+       control pin a leaf buffer; each tie and leaf net is a fold input (630 in all, clocks left
+       out), and no fold bit takes two copies of one signal
+   * - bypass select
+     - each port's muxes take ``test_mode`` AND (``scan_en`` OR the port's select flop,
+       ``dft_bypass_<memory>_<port>_select_flop``); 12 select flops join the chains and reload
+       their own value in capture; with ``test_mode`` low the select is low as before
+   * - scan
+     - eight chains of 167 to 1,114 flops (6,736 flops); 641 registers moved in the chains so
+       that none stands where the chain test cannot see its scan enable
+   * - test protocol
+     - read-back patterns of three capture pulses (``multi_capture_3``), and the tester drives
+       ``gpio`` and ``i2c`` pins in capture where the chip's driver is off through the cycle
+   * - stuck-at patterns
+     - new (run atpg-4): 1,009 patterns, STIL sha256 21738122458e8aa4bbf4d347dd4e29ccfddaae81f9d6e77fec74fb3b98e3357a, 99.873% test coverage
+   * - timing
+     - every mode and corner met; worst setup +0.443 (func and bist, slow) against +0.486 ns, worst hold +0.055 (fast) against +0.050 ns
+   * - power at the workload (estimates)
+     - 49.581 mW at the typical corner against 49.784 mW, 60.284 mW at the fast corner against 60.528 mW; core 15.711 mW against 15.913 mW
+   * - views
+     - netlists, timing models, SPEF, GDS and written SDC new, each read back
+   * - constraints
+     - unchanged
+
+Release 2.0 rebuilds from its release commit with ``make release-2.0``, which checks its final
+DEF and run atpg-3's STIL against their recorded hashes (``runs/rebuild-2.0.rst``).
 
 Changes in release 2.0
 ----------------------
@@ -385,22 +432,26 @@ synchronizer passes ``rst_n`` straight through and the soft resets are held off.
 clock pins then carry ``core_clk``. ``scan_en`` selects shift, and the clock gates take their
 test enable from it, so that every gated register shifts.
 
-``test_mode`` also switches the bypass of the SRAMs' read data. Each of the
-320 read-data registers has a 2:1 mux in front of it. With ``test_mode`` low it passes the
-SRAM's DOUT, and with ``test_mode`` high it passes one bit of an XOR fold of the same port's
-input nets: the enables, addresses, write data and BIST pins that logic drives, each observed
-on the net of its macro pin. Each such net feeds exactly one fold bit of its port, at most four
-nets a bit. Tied pins and clocks stay out. No capture register reads an SRAM in test mode, so
-the patterns never depend on the SRAMs' contents. The scan step writes the fold as
-``build/flow/scan/fold.tsv``. A capture register loads only in a cycle that its bank's clock
-gate enables, from a register of the port's read enable, which the patterns load like any
-other.
+``test_mode`` also enables the bypass of the SRAMs' read data. Each of the 320 read-data
+registers has a 2:1 mux in front of it, which passes the SRAM's DOUT while its select is low and
+one bit of an XOR fold of the same port's input nets while it is high. Each port's select is
+``test_mode`` AND (``scan_en`` OR the port's select flop): low in function and memory test, high
+through every shift, and in capture the value that the pattern loads into the select flop, which
+reloads itself in capture. The fold takes every net at the port's data and control pins, the
+shared tie nets of the tied pins and the leaf nets in front of the other pins, never two copies
+of one signal on a bit, at most four nets a bit on a 32-bit port and eight on a 16-bit port.
+Clock pins stay out. The scan step writes the fold as ``build/flow/scan/fold.tsv`` and the
+selects as ``build/flow/scan/select.tsv``. A capture register loads only in a cycle that its
+bank's clock gate enables, from a register of the port's read enable, which the patterns load
+like any other.
 
 Every flop is a scan flop in one of eight chains, each within one clock domain. The chains
-shift at 25 MHz, and the longest needs 1,111 shift cycles (44.4 us) for one load. Against release
-1.4 the link domain moved from chain 4 to chain 1.
+shift at 25 MHz, and the longest needs 1,114 shift cycles (44.6 us) for one load. Against release
+2.0 the pixel domain moved to chain 2 and the link domain to chain 3, and 641 registers changed
+place within their chain, so that no register follows its data source at a place where the chain
+test's 0011 sequence repeats.
 
-.. list-table:: Scan chains of release 2.0 (run route-6)
+.. list-table:: Scan chains of release 2.1 (run route-8)
    :header-rows: 1
 
    * - chain
@@ -410,32 +461,32 @@ shift at 25 MHz, and the longest needs 1,111 shift cycles (44.4 us) for one load
      - scan out
    * - 0
      - core
-     - 1,111
+     - 1,113
      - ``cam_data[0]``
      - ``link_txd[0]``
    * - 1
-     - link
-     - 167
+     - core
+     - 1,113
      - ``cam_data[1]``
      - ``link_txd[1]``
    * - 2
-     - core
-     - 1,111
+     - pixel
+     - 369
      - ``cam_data[2]``
      - ``link_txd[2]``
    * - 3
-     - pixel
-     - 369
+     - link
+     - 167
      - ``cam_data[3]``
      - ``link_txd[3]``
    * - 4
      - core
-     - 1,111
+     - 1,114
      - ``cam_data[4]``
      - ``link_txd[4]``
    * - 5
      - core
-     - 1,111
+     - 1,113
      - ``cam_data[5]``
      - ``link_txd[5]``
    * - 6
@@ -445,7 +496,7 @@ shift at 25 MHz, and the longest needs 1,111 shift cycles (44.4 us) for one load
      - ``link_txd[6]``
    * - 7
      - core
-     - 1,111
+     - 1,114
      - ``cam_data[7]``
      - ``link_txd[7]``
 
@@ -482,73 +533,103 @@ one, as the shift mode's constraints assume.
        ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``rmii_rxd``, ``rmii_crs_dv``, ``rmii_rx_er``
      - set by each capture pattern, low in shift
    * - ``gpio[3:0]``, ``i2c_scl``, ``i2c_sda``
-     - never driven by the tester; strobed in capture where the chip drives them
+     - driven by the tester only in the capture cycle of a pattern that lists them, where the
+       chip's output enable is off through the whole cycle, the capture edge included; else
+       never driven, and strobed in capture where the chip drives them
    * - ``link_txd[19:8]``, ``rmii_txd``, ``rmii_tx_en``, ``spi_miso``
      - strobed in capture
    * - ``link_txclk``, ``up_clk``, ``rmii_ref_clk``
      - carry ``core_clk``; never strobed
 
 Test setup holds ``rst_n`` low for four cycles without a clock pulse and then high for two.
-Each load shifts 1,109 times, as the longest chain needs; a shorter chain's data enter last and
-leave first. A capture pattern loads the chains, applies its inputs, strobes the outputs,
-pulses ``core_clk`` once with ``scan_en`` low and unloads while the next pattern loads. A reset
-pattern loads, pulses ``rst_n`` low without a clock and unloads, and strobes no output. The
-memory BIST's enable is a register on a chain, loaded like any other, and the SRAMs are black
-boxes to the patterns: their outputs read unknown and their inputs are not observed.
+Each load shifts 1,114 times, as the longest chain needs; a shorter chain's data enter last and
+leave first. The patterns use four procedures:
+
+.. list-table:: Capture procedures of the STIL
+   :header-rows: 1
+
+   * - procedure
+     - pattern
+   * - ``capture``
+     - loads the chains, applies its inputs and the drive of the listed bidirectional pins,
+       strobes the outputs that the tester does not drive, pulses ``core_clk`` once with
+       ``scan_en`` low and unloads while the next pattern loads
+   * - ``multi_capture_3``
+     - a read-back pattern: loads the chains and applies its inputs unchanged through three
+       ``core_clk`` pulses with ``scan_en`` low, strobes no output and drives no bidirectional
+       pin, then unloads. The first pulse writes a word into an SRAM through the logic that
+       drives a port, the second reads it back, and the third captures it with the port's
+       bypass select off. An annotation before the call names the SRAMs whose read data the
+       unload relies on
+   * - ``reset_capture``, ``reset_capture_drive``
+     - loads, pulses ``rst_n`` low without a clock and unloads, and strobes no output (the
+       second form with a drive)
+
+The SRAMs are written and read only by the patterns' own pulses: every word is unknown at the
+first capture pulse, since the macros see random accesses in shift. Port B reads in function,
+and port A reads only through its BIST pins with BIST_EN high, so its read-back patterns load
+the memory BIST in a march state. The generator takes an access as unknown where the macro's
+rules forbid it (both ports on one address in one cycle, or an access in the cycle before or
+after a BIST_EN edge, the edge at the last shift clock included), and then leaves every read of
+that SRAM unknown. The pattern simulation has a monitor of these rules on the macro pins, which
+fails a read-back pattern that breaks one on an SRAM it relies on.
 
 Stuck-at patterns
 -----------------
 
 ``make atpg`` runs the project's own pattern generator (``atpg/``) on the routed netlist of
-release 2.0, as the flow writes it from the final DEF, with the chains from the scan stage's
+release 2.1, as the flow writes it from the final DEF, with the chains from the scan stage's
 record and the protocol above, at 8 threads and seed 1. It writes the patterns as STIL (IEEE
 1450) in ``build/atpg/run/porthole.stil``, which is built, not committed, and the same file
-every run: 20,137,507 bytes with the SHA-256
-747fe0b88ce58d993db9b6aa924c5b0d54d94ffb8f11f9b2712061519aa50c1f in run atpg-3. The first two
-patterns flush every chain with 0011 and with its complement. Run atpg-3 made 1,003 patterns: 2
-for the chain test, 992 capture patterns and 9 reset patterns, 1,116,451 tester cycles or
-44.7 ms at 25 MHz. Release 1.4's STIL (run atpg-2, SHA-256 3fdec24c...d8256465, ``make
-release-1.4``) fits release 1.4's netlist only.
+every run: 20,317,764 bytes with the SHA-256
+21738122458e8aa4bbf4d347dd4e29ccfddaae81f9d6e77fec74fb3b98e3357a in run atpg-4. The first two
+patterns flush every chain with 0011 and with its complement. Run atpg-4 made 1,009 patterns: 2
+for the chain test, 941 capture patterns, 58 read-back patterns and 8 reset patterns, 1,126,269
+tester cycles or 45.1 ms at 25 MHz. Release 2.0's STIL (run atpg-3, SHA-256 747fe0b8...1aa50c1f,
+``make release-2.0``) fits release 2.0's netlist only.
 
 The fault model is stuck-at 0 and 1 on every pin of every logic cell of the routed netlist, the
 pad cells taken as buffers. Fill, pad-ring fillers, corner cells, bond pads, antenna diodes,
-supply pads and the SRAMs' own pins are left out and counted. The SRAMs are tested by the
-memory BIST.
+supply pads and the SRAMs' own pins are left out and counted. The SRAMs' cells are tested by the
+memory BIST; the patterns test the logic around them, their read data among it.
 
-.. list-table:: Stuck-at faults of release 2.0, run atpg-3 (collapsed classes, all faults in brackets)
+.. list-table:: Stuck-at faults of release 2.1, run atpg-4 (collapsed classes, all faults in brackets)
    :header-rows: 1
 
    * - class
      - faults
-   * - detected by the chain test, capture and reset patterns
-     - 137,937 (208,213)
+   * - detected by the chain test, capture, read-back and reset patterns
+     - 140,758 (211,197)
    * - undetectable: tied, unused and redundant
-     - 4,305 (5,287)
-   * - ATPG-untestable: in an SRAM's shadow and blocked by the protocol
-     - 2,465 (3,024)
-   * - not detected: scan enable faults that the chain test can't see, and one aborted
-     - 64 (64)
+     - 3,654 (4,483)
+   * - ATPG-untestable: the SRAM clock buffers and sites blocked by the protocol
+     - 153 (452)
+   * - not detected: scan enable faults that the chain test can't see, read-back cubes the fault
+       simulation did not confirm, and one aborted
+     - 26 (50)
    * - all
-     - 144,771 (216,588)
+     - 144,591 (216,182)
 
-Test coverage, detected faults over all faults less the undetectable, is 98.200% (98.539% of
-all faults), and fault coverage 95.279%. One class was aborted. The target is 99.0%, so it is
-not met (release 1.4 reached 98.416%). Not covered by the patterns are the tie cells of the SRAM
-pins that the fold leaves out, the DOUT nets (640 classes), which only the deselected mux input
-reads in test mode and which the memory BIST tests, the muxes' selects and the ``test_mode``
-tree, whose stuck-at 0 selects the unknown read data and whose stuck-at 1 equals the held
-value, and the buffers of the BIST write data that the fold does not observe.
-``runs/atpg-3.rst`` lists each group with its cause and the change that would recover it,
-beside run atpg-2's. Transition-delay (at-speed) patterns are not made.
+Test coverage, detected faults over all faults less the undetectable, is 99.873% (99.763% of
+all faults), and fault coverage 97.349%. One class was aborted. The target of 99.0% is met
+(release 2.0 reached 98.200%). Not covered by the patterns are the SRAM clock buffers, which stay
+out of the fold, the ``test_mode`` tree from its pad to the 12 select gates and the held clocks'
+trees, and the functional inputs of the test-mode clock and reset selects. ``runs/atpg-4.rst``
+lists each group with its cause beside run atpg-3's. Transition-delay (at-speed) patterns are not
+made.
 
 ``make signoff`` checks the patterns as the STIL holds them. It reads the STIL back and simulates
-every pattern on the routed netlist with the kit's cell models, loaded and unloaded through the
-chains, and every expected bit must match; a copy with one expected bit flipped must fail there
-alone. It forces 200 detected faults, drawn at random, into that simulation, where the patterns
-must fail at the points the generator names, proves every redundant fault equal to the good
-netlist with the equivalence checker, and simulates a sample of the patterns at 25 MHz on the
-SDF of the sign-off's parasitics at the slow and the fast corner. ``runs/atpg-3.rst`` gives the
-results, and ``runs/atpg-2.rst`` and ``runs/atpg-1.rst`` those of releases 1.4 and 1.3.
+every pattern on the routed netlist with the kit's cell and SRAM models, loaded and unloaded
+through the chains, and every expected bit must match, with a monitor of the SRAMs' access rules
+on the read-back patterns. A copy with one expected bit flipped, in a capture pattern and in a
+read-back pattern, must fail there alone, and a read-back pattern whose BIST enable changes at
+the last shift edge must fail at the monitor. It forces 200 detected faults drawn at random and
+20 more that read-back patterns detect into that simulation, where the patterns must fail at the
+points the generator names, proves every redundant fault equal to the good netlist with the
+equivalence checker, and simulates a sample of the patterns, read-back patterns among them, at
+25 MHz on the SDF of the sign-off's parasitics at the slow and the fast corner.
+``runs/atpg-4.rst`` gives the results, and ``runs/atpg-3.rst`` to ``runs/atpg-1.rst`` those of
+releases 2.0, 1.4 and 1.3.
 
 Memory test
 -----------
@@ -566,7 +647,7 @@ after the 40th ``spi_sck`` edge of the write (route-3's sign-off logs). The ``bi
 starts the test the same way with one read bit of the audio SRAM held at 1, and expects fail on
 ``gpio[2]`` and no pass on ``gpio[3]``. In release 1.1's sign-off both runs passed on the RTL
 and on the routed netlist of route-5, from four start states each (``gatesim`` 24 of 24), and
-in release 2.0's sign-off run they passed again on route-6's netlist (24 of 24). The
+in release 2.1's sign-off run they passed again on route-8's netlist (24 of 24). The
 ``bist`` timing mode (``constraints/porthole_bist.sdc``) times the test paths at the functional
 clock.
 
@@ -588,8 +669,8 @@ standard-cell rows lie south of it.
 The floorplan makes the square a hard placement blockage and a routing obstruction on Metal1 to
 Metal5, and cuts the cell rows at its east edge, so no cell, fill or Metal1 follow-pin
 enters it. The final layout of route-3 had no signal wire and no shape on Metal1 to Metal5
-inside it, and ``make check-targets-final`` finds no cell inside it in route-6. Release 2.0
-moves the square 11.34 um down with the core's north-west corner. The netlist has no port or
+inside it, and ``make check-targets-final`` finds no cell inside it in route-8. Release 2.0
+moved the square 11.34 um down with the core's north-west corner, and release 2.1 keeps it there. The netlist has no port or
 net for the monitor or the sensor.
 
 Only the core grid's top-metal stripes cross the square, 4 um wide at 90 um per net.
@@ -623,7 +704,7 @@ typical corner (1.20 V, 25 C). A second run of its power and drop checks takes t
 (1.32 V, -40 C), where the switching current is highest. All figures are estimates, with the
 SRAMs as abstract views.
 
-.. list-table:: Power and supply of release 2.0 (route-6), at 1.25 times the workload unless noted
+.. list-table:: Power and supply of release 2.1 (route-8), at 1.25 times the workload unless noted
    :header-rows: 1
 
    * - figure
@@ -631,40 +712,40 @@ SRAMs as abstract views.
      - fast corner
      - limit
    * - power, whole chip, at the workload
-     - 49.784 mW (release 1.4: 60.335 mW)
-     - 60.528 mW (release 1.4: 73.4 mW)
+     - 49.581 mW (release 2.0: 49.784 mW)
+     - 60.284 mW (release 2.0: 60.528 mW)
      -
    * - power in the pads, at the workload
      - 33.870 mW
      - 41.100 mW
      -
    * - core power, at the workload
-     - 15.913 mW (release 1.4: 26.461 mW)
-     - 19.428 mW
+     - 15.711 mW (release 2.0: 15.913 mW)
+     - 19.184 mW
      -
    * - core current carried by the grid
-     - 16.58 mA
-     - 18.40 mA
+     - 16.37 mA
+     - 18.17 mA
      -
    * - current of one core supply pad, largest (VSS, east)
-     - 4.79 mA
-     - 5.32 mA
+     - 4.86 mA
+     - 5.39 mA
      -
    * - static drop, VDD
-     - 1.77 mV (0.148%)
-     - 1.95 mV (0.147%)
+     - 1.56 mV (0.130%)
+     - 1.73 mV (0.131%)
      - 2% of the supply per rail
    * - static drop, VSS
-     - 2.13 mV (0.178%)
-     - 2.36 mV (0.179%)
+     - 1.92 mV (0.160%)
+     - 2.13 mV (0.161%)
      - 2% of the supply per rail
    * - worst supply wire or via, VDD and VSS
-     - 0.247 and 0.225 of half the LEF limit
-     - 0.274 and 0.253 of half the LEF limit
+     - 0.250 and 0.325 of half the LEF limit
+     - 0.277 and 0.361 of half the LEF limit
      - below 1
 
 The core current enters through the two or three straps of each core supply pad, from
-2.0 mA to 4.8 mA per pad at 1.25 times at the typical corner and 2.3 mA to 5.3 mA at the fast
+2.0 mA to 4.9 mA per pad at 1.25 times at the typical corner and 2.2 mA to 5.4 mA at the fast
 corner. The drop is measured from the feed points on the pad straps. The pad cells, bond wires
 and package lie outside it, so their drop adds to the figure above within the same 2% budget.
 The pads draw their power from the I/O ring, which is not analysed. The Power integrity document
@@ -696,8 +777,9 @@ Hand-off views
      - the constraints of ``func``, ``shift`` and ``bist`` as the timer writes them
 
 Each view is read back once by the tool that takes it, and ``make views`` fails when a
-read-back fails. The results for release 2.0 (run route-6), in ``build/views/readback.txt`` of
-release 2.0's sign-off run, where all 46 read-back checks passed:
+read-back fails. Release 2.1's sign-off run passed all 46 read-back checks again. The results
+below are release 2.0's (run route-6), in ``build/views/readback.txt`` of its sign-off run, where
+all 46 passed as well:
 
 .. list-table::
    :header-rows: 1
@@ -747,10 +829,14 @@ names in ``doc/fast/``).
 Sign-off
 --------
 
-The chip is signed off at release 2.0. From a clean checkout of commit 204aa33, ``make signoff
-SIGNOFF_FLAGS=--record`` built route-6 and ended in SIGNOFF PASS with 29 checks passed, and every
-own check passed (28 of 28). ``signoff run signoff/porthole.toml --release`` on that layout then
-ended in SIGNOFF PASS with 30 checks passed and none open (``runs/release-2.0.rst``).
+The chip is signed off at release 2.1. From a clean checkout of commit 1dd5674, ``make signoff
+SIGNOFF_FLAGS=--record`` built route-8 and ended in SIGNOFF PASS with 29 checks passed, and every
+own check passed (29 of 29). ``signoff run signoff/porthole.toml --release`` on that layout then
+ended in SIGNOFF PASS with 30 checks passed and none open (``runs/release-2.1.rst``).
+
+Release 2.0 was signed off the same way from a clean checkout of commit 204aa33, with 29 checks
+and 28 own checks passed and a release run of 30 checks passed and none open
+(``runs/release-2.0.rst``).
 
 Release 1.4 was signed off the same way. From a clean checkout of commit 1c9af4a, ``make
 signoff`` built release 1.1's and release 1.2's layouts byte for byte, made the bypass ECO on
@@ -779,6 +865,5 @@ supplies).
 Beyond the sign-off: the kit's recommended rule Pad.fR (7 um of metal leaving a bond pad) marks
 1,044 places where a bond pad meets its I/O cell, which the sign-off does not count; power,
 drop and current are estimates on abstract SRAM views, at the typical and fast corners; the pad
-ring's own supply currents are not analysed; the stuck-at patterns of release 2.0 reach 98.200%
-test coverage, below the 99.0% target, and no transition-delay patterns are made; and a link reset within about 6 ns of the PHY's first sample of TX_EN can send a
+ring's own supply currents are not analysed; no transition-delay patterns are made; and a link reset within about 6 ns of the PHY's first sample of TX_EN can send a
 frame again after a preamble stub (``eco/README.rst``).

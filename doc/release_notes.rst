@@ -2,12 +2,12 @@ Release notes
 =============
 
 ``porthole`` has had five releases on the RTL frozen at commit ``13a3554`` and the outline fixed
-with it, and release 2.0 is a new revision of every layer on the same die and pads. Each release
-is built from a clean checkout by ``make signoff`` and then judged by a release run of the
-sign-off command (``--release``) on the same layout. Releases 1.1 to 2.0 are signed off and release
-1.0 is not. The newest release comes first. The README gives
-release 2.0's targets, open items and weaknesses, and this document those of the releases before
-it.
+with it, release 2.0 is a new revision of every layer on the same die and pads, and release 2.1
+a new layout of release 2.0's RTL for the stuck-at test. Each release is built from a clean
+checkout by ``make signoff`` and then judged by a release run of the sign-off command
+(``--release``) on the same layout. Releases 1.1 to 2.1 are signed off and release 1.0 is not.
+The newest release comes first. The README gives release 2.1's targets, open items and
+weaknesses, and this document those of the releases before it.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,14 @@ it.
      - commit of its figures
      - release run
      - record
+   * - 2.1
+     - route-8
+     - shared ties and every SRAM input net in the fold, bypass selects under pattern control,
+       read-back patterns with a model of the SRAMs, the tester's drive of the bidirectional
+       pins; stuck-at test coverage 99.873% (run atpg-4) against 98.200%
+     - ``1dd5674``
+     - SIGNOFF PASS, 30 checks passed
+     - ``runs/release-2.1.rst``
    * - 2.0
      - route-6
      - clock gates on 4,851 registers, the RMII fix in the RTL, the memory bypass and spare kits
@@ -70,6 +78,42 @@ byte for byte. The one patch, ``eco/rmii_tx_reset.patch``, fixes erratum T17 and
 ``eco/README.rst`` gives its cause, failing case and fix. Release 2.0 freezes new RTL at commit
 ``d7d6824`` and sizes its own core, and ``make release-1.4`` rebuilds release 1.4 and the
 releases under it from their release commit.
+
+Release 2.1
+-----------
+
+Release 2.1 raises the stuck-at test coverage above the 99.0% target. It lays out release 2.0's
+RTL again (run route-8, ``runs/route-8.rst``) on the same die, pads, pad order, core outline and
+SRAM rows, after an estimate on the stitched netlist (run coverage-1) passed the 99.2% that the
+layout needed. The stuck-at patterns are run atpg-4 (``runs/atpg-4.rst``). Function at the ports
+is release 2.0's: with ``test_mode`` and ``scan_en`` low the netlist is proved equal to the RTL.
+
+Changes
+~~~~~~~
+
+* The scan step drives the SRAMs' tied pins from 154 shared tie cells of at most seven pins and
+  every other data and control pin from a leaf buffer, and makes each tie and leaf net a fold
+  input, dealt by driving signal (630 fold inputs). Clocks stay out of the fold.
+* Each port's bypass select is ``test_mode`` AND (``scan_en`` OR a select flop of that port),
+  built by the scan step inside the capture fence.
+* Stitching moves registers off the places where the chain test cannot see their scan enable.
+* The clock tree is built of buffers alone.
+* The pattern generator models the six SRAMs over three capture pulses and makes read-back
+  patterns; the tester drives the bidirectional pins in capture where the chip's driver is off
+  through the cycle; the pattern simulation checks the SRAMs' access rules with a monitor.
+* New own checks and targets: ``make coverage-estimate``, ``make pattern-sim-access``, a
+  read-back flip in ``make pattern-sim-flip``, ``make gating-paths`` inside ``make signoff``,
+  each clock's register skew in ``make clock-report``, and ``make release-2.0``.
+* The testbench, no longer locked, gains tests that kill release 2.0's two new surviving mutants.
+
+Sign-off
+~~~~~~~~
+
+A clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` at ``1dd5674`` ended in SIGNOFF PASS with
+29 checks passed and every own check passed (29 of 29), and the release run on it in SIGNOFF PASS
+with 30 checks passed and none open (``runs/release-2.1.rst``). The README gives the figures
+beside release 2.0's. Stuck-at test coverage is 99.873%, so the target of release 1.4 is met and
+the project lists no open item besides transition-delay patterns and the Pad.fR markers.
 
 Release 2.0
 -----------

@@ -226,8 +226,30 @@ named in the records.
      - 0
      - see release-2.1
      - see release-2.1
+   * - atpg-4
+     - stuck-at patterns of route-8's routed netlist (release 2.1), no layout: 1,009 patterns (58
+       read-back), test coverage 99.873% against 99.0%, 1 class aborted
+     - 20,667 synthesized (sign-off's count)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - release-2.1
+     - clean-checkout ``make signoff`` at 1dd5674 on route-8: SIGNOFF PASS, 29 checks, own checks
+       29 of 29; release run (``--release``): SIGNOFF PASS, 30 checks, none open
+     - 20,667 synthesized (28,816 placed)
+     - +0.443, 0
+     - +0.055, 0 (every mode)
+     - not rerun
+     - 0
+     - 0 (sign-off drc 3 of 3)
+     - 647,799 cells and 663,258 SRAMs (sign-off)
 
-Runs that built no layout have records too: ``atpg-3.rst`` (release 2.0's stuck-at patterns of
+Runs that built no layout have records too: ``atpg-4.rst`` (release 2.1's stuck-at patterns of
+route-8's routed netlist: 1,009 patterns, test coverage 99.873%), ``coverage-1.rst`` (the
+estimate before release 2.1's layout), ``atpg-3.rst`` (release 2.0's stuck-at patterns of
 route-6's routed netlist: 1,003 patterns, test coverage 98.200%), ``atpg-2.rst`` (release 1.4's stuck-at patterns of
 eco-2's routed netlist: 973 patterns, test coverage 98.416%), ``atpg-1.rst`` (release 1.3's stuck-at patterns of
 eco-1's routed netlist: 991 patterns, test coverage 97.72%), ``release-1.3.rst`` (release 1.2's
