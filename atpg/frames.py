@@ -1,11 +1,11 @@
 import os
 import re
-from collections import defaultdict, deque
+from collections import defaultdict
 
 import numpy as np
 
 from atpg.cells import AND, BUF, CONST0, CONST1, CONSTX, MUX, OR, XNOR, XOR
-from atpg.model import Model
+from atpg.model import Model, gate_order
 from atpg.sim import ONE, X, ZERO
 
 PORTS = ("A", "B")
@@ -240,34 +240,7 @@ class Unrolled:
         base = self.base
         count = self.frame_names + len(self.names)
         names = [f"{name}@{frame}" for frame in range(self.pulses) for name in base.names] + self.names
-        driver = np.full(count, -1, dtype=np.int64)
-        for g, (op, out, ins) in enumerate(self.gates):
-            if driver[out] >= 0:
-                raise ValueError(f"net {names[out]} is driven twice in the unrolled model")
-            driver[out] = g
-        source_set = set(base.sources)
-        for net in range(count):
-            if driver[net] < 0 and net not in source_set:
-                raise ValueError(f"net {names[net]} has no driver in the unrolled model")
-
-        pending = np.zeros(len(self.gates), dtype=np.int64)
-        users = defaultdict(list)
-        for g, (op, out, ins) in enumerate(self.gates):
-            for net in set(ins):
-                if driver[net] >= 0:
-                    pending[g] += 1
-                    users[net].append(g)
-        ready = deque(g for g in range(len(self.gates)) if pending[g] == 0)
-        order = []
-        while ready:
-            g = ready.popleft()
-            order.append(g)
-            for user in users[self.gates[g][1]]:
-                pending[user] -= 1
-                if pending[user] == 0:
-                    ready.append(user)
-        if len(order) != len(self.gates):
-            raise ValueError("the unrolled model has a loop")
+        order = gate_order(self.gates, names, base.sources, "the unrolled model")
 
         last = (self.pulses - 1) * self.stride
         flops = [dict(f, next=f["next"] + last) for f in base.flops]

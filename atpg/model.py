@@ -411,37 +411,7 @@ class Builder:
                            macro_inputs)
 
     def finish(self, sources, inputs, scan, observed, kind, label, pins, ports, kept, macro_inputs):
-        count = len(self.names)
-        driver = np.full(count, -1, dtype=np.int64)
-        for g, (op, out, ins) in enumerate(self.gates):
-            if driver[out] >= 0:
-                raise ValueError(f"net {self.names[out]} is driven twice in the model")
-            driver[out] = g
-        source_set = set(sources)
-        for net in range(count):
-            if driver[net] < 0 and net not in source_set:
-                raise ValueError(f"net {self.names[net]} has no driver in the model")
-
-        # topological order of the gates
-        pending = np.zeros(len(self.gates), dtype=np.int64)
-        users = defaultdict(list)
-        for g, (op, out, ins) in enumerate(self.gates):
-            for net in set(ins):
-                if driver[net] >= 0:
-                    pending[g] += 1
-                    users[net].append(g)
-        ready = deque(g for g in range(len(self.gates)) if pending[g] == 0)
-        order = []
-        while ready:
-            g = ready.popleft()
-            order.append(g)
-            for user in users[self.gates[g][1]]:
-                pending[user] -= 1
-                if pending[user] == 0:
-                    ready.append(user)
-        if len(order) != len(self.gates):
-            stuck = [self.names[self.gates[g][1]] for g in range(len(self.gates)) if pending[g] > 0]
-            raise ValueError(f"combinational loop through {len(stuck)} nets, for one {stuck[0]}")
+        order = gate_order(self.gates, self.names, sources, "the model")
 
         op = np.array([self.gates[g][0] for g in order], dtype=np.uint8)
         out = np.array([self.gates[g][1] for g in order], dtype=np.int32)
@@ -459,6 +429,41 @@ class Builder:
             wires=self.wires, clock_ports=self.clock_ports, cells=self.cells,
             macro_pins=self.macro_pins,
             bidirectional_off={bit: local[off] for bit, (off, local) in self.bidirectional_off.items()})
+
+
+def gate_order(gates, names, sources, what):
+    count = len(names)
+    driver = np.full(count, -1, dtype=np.int64)
+    for g, (op, out, ins) in enumerate(gates):
+        if driver[out] >= 0:
+            raise ValueError(f"net {names[out]} is driven twice in {what}")
+        driver[out] = g
+    source_set = set(sources)
+    for net in range(count):
+        if driver[net] < 0 and net not in source_set:
+            raise ValueError(f"net {names[net]} has no driver in {what}")
+
+    # topological order of the gates
+    pending = np.zeros(len(gates), dtype=np.int64)
+    users = defaultdict(list)
+    for g, (op, out, ins) in enumerate(gates):
+        for net in set(ins):
+            if driver[net] >= 0:
+                pending[g] += 1
+                users[net].append(g)
+    ready = deque(g for g in range(len(gates)) if pending[g] == 0)
+    order = []
+    while ready:
+        g = ready.popleft()
+        order.append(g)
+        for user in users[gates[g][1]]:
+            pending[user] -= 1
+            if pending[user] == 0:
+                ready.append(user)
+    if len(order) != len(gates):
+        stuck = [names[gates[g][1]] for g in range(len(gates)) if pending[g] > 0]
+        raise ValueError(f"combinational loop in {what} through {len(stuck)} nets, for one {stuck[0]}")
+    return order
 
 
 def build_model(netlist, cells, protocol, chains):

@@ -61,7 +61,7 @@ def primary(task):
     return results
 
 
-def extend(task):
+def extend(task, mode="protocol"):
     circuit = shared["circuit"]
     care, candidates, limit = task
     care = dict(care)
@@ -69,7 +69,7 @@ def extend(task):
     for number, site, forced in candidates:
         if len(care) >= limit:
             break
-        instance = Instance(circuit, site, forced)
+        instance = Instance(circuit, site, forced, mode)
         assumptions = instance.assumptions(care)
         status = instance.solve(EXTEND_BUDGET, assumptions)
         if status:
@@ -108,16 +108,4 @@ def readback(task):
 
 
 def readback_extend(task):
-    circuit = shared["circuit"]
-    care, candidates, limit = task
-    care = dict(care)
-    added = []
-    for number, site, forced in candidates:
-        if len(care) >= limit:
-            break
-        instance = Instance(circuit, site, forced, "readback")
-        status = instance.solve(EXTEND_BUDGET, instance.assumptions(care))
-        if status:
-            care.update(instance.justify())
-            added.append(number)
-    return care, added
+    return extend(task, "readback")
