@@ -10,7 +10,8 @@ protocol lets the tester drive the bidirectional pins in capture where the chip'
 through the cycle, and an unknown clock pulse leaves a flop unknown. In test mode each SRAM port's
 bypass select is ``test_mode`` AND (``scan_en`` OR its select flop), so a pattern chooses per
 port whether a capture register takes the fold or the read data. The working folder's run on the
-same DEF gave the same STIL byte for byte.
+same DEF gave the same STIL byte for byte, and so did the generator of ``c6019bb``, which shares the
+model's gate ordering with the unrolled model.
 
 How the patterns were made
 --------------------------
