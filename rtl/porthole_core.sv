@@ -281,6 +281,7 @@ module porthole_core (
   psl_downstream u_downstream (
     .clk(core_clk),
     .rst_n(dp_rst_n),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .wr_base(wr_base),
     .free_words(free_words),

@@ -51,7 +51,7 @@ module psl_audio_packetizer (
         left_written <= 1'b0;
       end
 
-      if (right_valid && enable) begin
+      if ((right_valid && enable) || accept_right) begin
         sample_count <= sample_count + 8'd1;
       end
 

@@ -3,6 +3,7 @@ module psl_downstream
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic core_rst_n,
   input  logic scan_en,
 
   // writers
@@ -119,6 +120,7 @@ module psl_downstream
   psl_framer u_framer (
     .clk(clk),
     .rst_n(rst_n),
+    .core_rst_n(core_rst_n),
     .start_valid(start_valid),
     .start_class(start_class),
     .start_continuation(start_continuation),

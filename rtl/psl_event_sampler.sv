@@ -59,7 +59,7 @@ module psl_event_sampler (
   logic event_now;
 
   assign pin_mask = event_mask[3:0] & {~bist_ignore, ~bist_ignore, 2'b11};
-  assign gpio_state = gpio_s & {~bist_ignore, ~bist_ignore, 2'b11};
+  assign gpio_state = gpio_prev & {~bist_ignore, ~bist_ignore, 2'b11};
   assign gpio_change = (gpio_s ^ gpio_prev) & pin_mask & {4{primed & enable}};
   assign i2c_enable = event_mask[4] & enable;
   assign i2c_event = i2c_enable & (i2c_byte_valid | i2c_stop);

@@ -3,6 +3,7 @@ module psl_framer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic core_rst_n,
 
   // registered scheduler choice
   input  logic start_valid,
@@ -213,16 +214,33 @@ module psl_framer
     header_desc[22:15]
   };
 
-  // sequence per class, advanced when a head leaves its queue (sent or discarded)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // sequence per class, advanced when a head leaves its queue (sent or discarded) and cleared
+  // only by the chip reset. a head that a datapath reset removes after its first fragment
+  // started leaves number_used set, so the next packet of its class skips that number
+  logic [3:0] first_start;
+  logic [3:0] number_used;
+
+  always_comb begin
+    first_start = '0;
+    first_start[start_class] = start_valid & ~start_continuation;
+    first_start[CLASS_CONTROL] = control_read & (control_index == 2'd0);
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       for (int c = 0; c < 4; c++) begin
         sequence_number[c] <= '0;
       end
+      number_used <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (pop[c]) begin
+        if (pop[c] || (first_start[c] && number_used[c])) begin
           sequence_number[c] <= sequence_number[c] + 1'b1;
+        end
+        if (first_start[c]) begin
+          number_used[c] <= 1'b1;
+        end else if (pop[c]) begin
+          number_used[c] <= 1'b0;
         end
       end
     end

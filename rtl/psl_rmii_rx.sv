@@ -56,6 +56,12 @@ module psl_rmii_rx (
   assign byte_done = (state == DATA) & crs_dv_q & (dibit_count == 2'd3);
   assign byte_value = {rxd_q, dibits};
 
+  // crs_dv toggles at loss of carrier, so only a low second dibit of a nibble ends the frame
+  logic frame_end;
+  logic error_held;
+
+  assign frame_end = ~crs_dv_q & dibit_count[0];
+
   // fcs over whole bytes
   logic [31:0] crc;
   logic [31:0] crc_next;
@@ -111,6 +117,7 @@ module psl_rmii_rx (
       state <= WAIT_IDLE;
       preamble_seen <= 1'b0;
       sampled <= 1'b0;
+      error_held <= 1'b0;
       dibits <= '0;
       dibit_count <= '0;
       crc <= '0;
@@ -151,6 +158,7 @@ module psl_rmii_rx (
             start_pending <= 1'b1;
             byte_count <= '0;
             rx_error <= rx_er_q;
+            error_held <= 1'b0;
             overflow <= 1'b0;
           end else if (rxd_q != 2'b00 || preamble_seen) begin
             state <= WAIT_IDLE;
@@ -161,12 +169,13 @@ module psl_rmii_rx (
         DATA: begin
           if (!fifo_ready) begin
             state <= WAIT_IDLE;
-          end else if (!crs_dv_q) begin
+          end else if (frame_end) begin
             state <= FINISH;
           end else begin
             dibits <= {rxd_q, dibits[5:2]};
             dibit_count <= dibit_count + 2'd1;
-            if (rx_er_q) begin
+            error_held <= rx_er_q & ~crs_dv_q;
+            if (crs_dv_q && (rx_er_q || error_held)) begin
               rx_error <= 1'b1;
             end
 
