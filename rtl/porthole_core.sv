@@ -497,6 +497,7 @@ module porthole_core (
     .rmii_tx_en(rmii_tx_en),
     .clk(core_clk),
     .rst_n(dp_rst_n),
+    .hold(bist_en),
     .ue_wr_en(ue_wr_en),
     .ue_wr_addr(ue_wr_addr),
     .ue_wr_data(ue_wr_data),

@@ -50,7 +50,9 @@ module psl_scheduler
   // every write up to this edge, so with three reads in the SRAM pipeline a read needs
   // lf_free >= 9, and the read, the cut CRC and the control packet then fill the FIFO
   // exactly even if the link takes nothing. audio needs its whole packet on top of the
-  // same 5, and control is never throttled.
+  // same 5. control needs lf_free >= owed_other + 4, or + 5 when it cuts a fragment. the
+  // reserve leaves that much while the link drains, so control waits for room only on a
+  // stopped link.
   localparam int LINK_DEPTH = 16;
   localparam int GEARBOX_START = 8;
   localparam int RESERVE_BASE = 5;
@@ -88,11 +90,13 @@ module psl_scheduler
   logic room_read;
   logic room_fragment;
   logic room_audio;
+  logic room_control;
 
   assign free = {2'b00, lf_free};
   assign room_read = free >= 7'(owed_other) + 7'(RESERVE_BASE + 1);
   assign room_fragment = free >= 7'(owed_other) + 7'(RESERVE_BASE + 2);
   assign room_audio = free >= 7'(owed_other) + 7'(head_len[CLASS_AUDIO]) + 7'(RESERVE_BASE + 2);
+  assign room_control = free >= 7'(owed_other) + 7'(CONTROL_WORDS) + 7'(active);
 
   // a new packet waits until the framer owes nothing beyond the word it writes now
   logic [3:0] owed_total;
@@ -139,6 +143,7 @@ module psl_scheduler
 
   // choice for the next cycle
   logic stop;
+  logic control_due;
   logic take_control;
   logic take_read;
   logic take_start;
@@ -146,9 +151,10 @@ module psl_scheduler
   logic [3:0] discard_now;
 
   assign stop = ~link_ready | flushing;
-  assign take_control = ~stop & ~control_active & control_ready &
-                        (~active | ((current != CLASS_AUDIO) & fragment_read));
-  assign take_read = ~stop & ~control_active & ~take_control & active &
+  assign control_due = ~stop & ~control_active & control_ready &
+                       (~active | ((current != CLASS_AUDIO) & fragment_read));
+  assign take_control = control_due & room_control;
+  assign take_read = ~stop & ~control_active & ~control_due & active &
                      ((current == CLASS_AUDIO) | ~fragment_read | room_read);
   assign take_start = ~stop & ~control_active & ~control_ready & ~active & framer_free &
                       (|eligible) & choice_room;
@@ -332,7 +338,8 @@ module psl_scheduler
         aged[c] <= head_valid[c] & ~pop[c] & (age[c] >= budget[c]);
       end
       // the bound holds from the first cycle the link can take the packet
-      if (!head_valid[CLASS_CONTROL] | pop[CLASS_CONTROL] | stop) begin
+      if (!head_valid[CLASS_CONTROL] | pop[CLASS_CONTROL] | stop |
+          (control_due & ~room_control)) begin
         control_age <= '0;
       end else if (control_age != '1) begin
         control_age <= control_age + 1'b1;

@@ -11,6 +11,7 @@ module psl_upstream (
 
   input  logic clk,
   input  logic rst_n,
+  input  logic hold,
 
   // upstream Ethernet queue
   output logic ue_wr_en,
@@ -83,12 +84,18 @@ module psl_upstream (
   );
 
   // queue writer
+  logic writer_ready;
   logic frame_valid;
   logic [8:0] frame_addr;
   logic [11:0] frame_bytes;
   logic frame_done;
   logic [8:0] control_commit;
   logic [8:0] control_release;
+
+  // the memory test owns both queues while hold is high, so the writer treats every word as it
+  // would with its FIFO not ready and stores and commits none. the transmit reader and the
+  // control executor, emptied by the datapath reset before the test, then find nothing to read
+  assign writer_ready = link_rd_ready & ~hold;
 
   psl_up_writer u_writer (
     .clk(clk),
@@ -97,7 +104,7 @@ module psl_upstream (
     .in_en(link_rd_en),
     .in_data(link_rd_data),
     .in_empty(link_rd_empty),
-    .in_ready(link_rd_ready),
+    .in_ready(writer_ready),
     .ue_wr_en(ue_wr_en),
     .ue_wr_addr(ue_wr_addr),
     .ue_wr_data(ue_wr_data),
