@@ -78,7 +78,7 @@ All signal pads are 3.3 V I/O cells. Inputs use ``sg13g2_IOPadIn``, outputs
    * - ``spi_miso``
      - north
      - out
-     - asynchronous
+     - ``spi_sck``
      - SPI read data
    * - ``core_clk``
      - north
@@ -141,6 +141,11 @@ Pin timing
    * - RMII transmit
      - ``rmii_ref_clk`` rising
      - output delay 0 to 8 ns
+   * - ``spi_miso``
+     - ``spi_sck`` falling
+     - ``spi_miso`` changes after the edge. At the pins it is valid at most 40 ns after the
+       edge and holds its previous value for at least 17 ns after it, which leaves a master at
+       10 MHz (50 ns half period) 10 ns for its setup time and the board's delays
 
 While CONTROL.link_reset is set, ``link_txd`` is held at idle (zero). It goes to idle
 when the reset asserts, which is not aligned to ``link_txclk``, so the symbol in flight at
@@ -180,7 +185,8 @@ The table gives the outcome wherever two requests can meet on one register, queu
    * - BIST start during traffic
      - ingress closes at packet boundaries, the packet on the scheduler finishes, the
        datapath is reset (queued packets are lost), then the march runs; the datapath is
-       reset again when the march ends
+       reset again when the march ends. Upstream packets that arrive while the test runs are
+       discarded without a count, and none reaches RMII, I2C or GPIO
    * - BIST enable cleared during the march
      - BIST_EN falls under the macro's rule, the datapath is reset, and BIST returns to idle
        without done, pass or fail; the ingress ports reopen on the core clock edge that the
@@ -191,8 +197,10 @@ The table gives the outcome wherever two requests can meet on one register, queu
        control follows its CRC
    * - a control descriptor while an audio packet is being read
      - the audio packet completes, then control follows (at most 10 cycles in all)
-   * - two events within 16 core cycles
-     - one control packet carries both; changed bits are ORed and the state is the latest
+   * - an event within 16 core cycles after a control packet's snapshot
+     - it is carried by the next control packet, whose snapshot is taken 16 cycles after
+       that one (later while the control queue admits nothing). Changed bits are ORed and
+       the state is the latest
    * - two upstream packets of one Ethernet frame out of sequence
      - the whole frame is discarded and counted once in UP_STATUS bits 31:24
    * - an SPI write while ``spi_cs_n`` rises before the 40th edge

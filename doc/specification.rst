@@ -275,8 +275,9 @@ resets in the CONTROL register reset one domain each.
      - SPI slave, register file, BIST controller, GPIO output register, timestamp
    * - ``dp_rst_n``
      - ``rst_n``, CONTROL.dp_reset, BIST
-     - queue manager, scheduler, framer, link FIFO write side, packetizers, event sampler,
-       I2S receiver, upstream writer, Ethernet transmit reader, control executor, I2C master
+     - queue manager, scheduler, framer apart from its sequence numbers, link FIFO write
+       side, packetizers, event sampler, I2S receiver, upstream writer, Ethernet transmit
+       reader, control executor, I2C master
    * - ``pix_rst_n``
      - ``rst_n``, CONTROL.pix_reset
      - camera capture and packer, camera FIFO write side
@@ -362,8 +363,9 @@ A T-packet is a header word, 1 to 62 payload words and a CRC word (at most 64 wo
      - per-class packet count modulo 32; every fragment of a packet repeats it
    * - 7:0
      - tag
-     - video: line number; Ethernet: frame number; audio: sample count; control:
-       snapshot count (each modulo 256)
+     - video: line number; Ethernet: count of frames queued; audio: count of pairs received
+       while audio ingress is open, dropped pairs included; control: snapshot count (each
+       modulo 256)
 
 The CRC word is the CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value
 and final XOR 0xFFFFFFFF) over the fragment's header and payload words, each word taken as
@@ -412,13 +414,20 @@ the header's length delimits the packet. After the CRC word the deframer hunts f
 code again. A packet is rejected and counted (UP_STATUS bits 23:16) when its CRC is bad, its
 class is not Ethernet or control, its length is 0 or 63, it is a control packet whose
 length is not 2, or it has the continuation bit or an offset set. A rejected packet is
-skipped by its length field.
+skipped by its length field. A packet rejected for its header counts only in bits 23:16.
+
+After the deframer leaves reset in the middle of upstream traffic, packets are lost until
+its hunt meets a true start code. A start code found inside a payload is skipped by its
+length and rejected by its CRC, so this can take several packets.
 
 Upstream Ethernet frames arrive as one or more T-packets, the first with first = 1, the last
 with last = 1, and consecutive sequence numbers. The upstream writer commits a frame to the
-upstream Ethernet queue only when every T-packet of it arrived in order with a good CRC. A
-missing, bad or out-of-order T-packet, or a queue overflow, discards the whole frame, so
-RMII transmit never joins the remaining fragments into a frame with a valid FCS.
+upstream Ethernet queue only when every T-packet of it arrived in order with a good CRC. The
+queue holds at most eight frames. A missing or out-of-order T-packet, a queue overflow, or a
+frame that finds eight frames queued discards the whole frame, which is counted in UP_STATUS
+bits 31:24. An Ethernet packet with a bad CRC, counted in bits 23:16, also discards the frame
+that it opens or continues, counted in bits 31:24. RMII transmit therefore never joins the
+remaining fragments into a frame with a valid FCS.
 
 Queues and descriptors
 ----------------------
@@ -458,9 +467,10 @@ Queues and descriptors
 A downstream packet's payload lies at consecutive SRAM addresses (modulo the depth). A
 descriptor {first, last, last_bytes[1:0], tag[7:0], len[5:0], addr[8:0]} (27 bits) is
 written into the class's descriptor FIFO, ``DESC_DEPTH`` entries of flops, only when the
-whole payload is in the SRAM. A writer that cannot fit a packet, or finds the descriptor
-FIFO full, drops the packet and counts it. For the control queue, ``addr`` counts halfwords
-and a packet's two payload words are four halfwords, low half first.
+whole payload is in the SRAM. A packetizer that cannot fit a packet, or finds the
+descriptor FIFO full, drops the packet. Video and Ethernet drops are counted (VIDEO_STATUS
+bits 31:16, ETH_STATUS bits 31:24), and audio drops are not. For the control queue, ``addr``
+counts halfwords and a packet's two payload words are four halfwords, low half first.
 
 The scheduler frees a packet's SRAM space when its last fragment's CRC word is written into
 the link FIFO.
@@ -475,8 +485,10 @@ The scheduler picks a class every core cycle from the heads of the four descript
    the fragment's CRC, then the control packet. Audio packets are never cut.
 2. With no packet in progress, a waiting continuation or head descriptor is chosen in this
    order: any class whose head age has reached its budget register (audio, Ethernet,
-   video), then audio, Ethernet, video. A cut packet resumes before a new packet of its
-   class.
+   video), then audio, Ethernet, video. A head's age counts core cycles from when its
+   descriptor became the head of its FIFO. A class whose packet does not fit (rule 3) is
+   passed over for the next class in the order that fits. A cut packet resumes before a new
+   packet of its class.
 3. Video and Ethernet words are issued only while the link FIFO's free space (as seen
    through the pointer synchronizer, up to three cycles late) covers the control reserve
    of five words (one fragment CRC and one control packet) plus every word the framer
@@ -494,23 +506,24 @@ The scheduler picks a class every core cycle from the heads of the four descript
       * - audio packet
         - 5 + in flight + 4
       * - control packet
-        - none
+        - in flight + 4, and 1 more for the fragment CRC when it cuts a packet
 
-   With these rules one control packet always fits even when the link takes no word, and
-   a second one 16 cycles later fits because the link takes at least eight words in that
-   time. The FIFO depth less the reserve (16 - 5) is at least the gearbox start level of
-   eight words, so a long video packet never stops below it.
+   With these rules one control packet always fits even when the link takes no word. A
+   running link takes at least eight words in 16 cycles, so the next control packet fits
+   when it comes. The FIFO depth less the reserve (16 - 5) is at least the gearbox start
+   level of eight words, so a long video packet never stops below it.
 
 A fragment is cut only after at least one of its payload reads has been issued and while
 at least one payload word is still unread. Every read already issued (at most two words)
 drains into the cut fragment, so the saved offset is the count of reads issued. A new
 packet or continuation is chosen only when the framer owes no word, or owes one that it
 writes at that edge. A class's sequence number advances when a packet's first fragment
-starts, and a packet discarded on a reset keeps its number, which is never reused.
+starts. The sequence numbers are cleared only by ``rst_n``, and a datapath reset keeps them,
+so a packet discarded on a reset keeps its number, which is never reused.
 
 The control latency counts from the core edge at which a control descriptor becomes valid
 at the head of its FIFO to the edge at which its CRC word is written into the link FIFO. It
-is at most 12 cycles.
+is at most 12 cycles while the link runs.
 
 .. list-table:: Control schedule with an idle link FIFO
    :header-rows: 1
@@ -534,12 +547,17 @@ is at most 12 cycles.
    * - 8
      - CRC word written
 
-The event sampler commits at most one control packet every 16 core cycles, so the reserve
-is whole again before the next control packet. While the link FIFO is closed (a link reset
-and its idle run) the control queue admits nothing, and events merge into one snapshot
-taken when the link is usable again. The latency of a control packet that waited through a
-link reset counts from the cycle the link became usable. The worst latency seen is held in the
-LATENCY register until it is read.
+The event sampler commits at most one control packet every 16 core cycles, so with a
+running link the reserve is whole again before the next control packet. While the link FIFO
+is closed (a link reset and its idle run) the control queue admits nothing, and events merge
+into one snapshot taken when the link is usable again.
+
+``link_clk`` may stop and restart while ``rst_n`` is high. Traffic then waits in the
+queues, where a writer that cannot fit a packet drops it (Queues and descriptors), and a
+control packet waits for link FIFO room for its words (rule 3). The latency of a control
+packet that waited through a link reset counts from the cycle the link became usable, and
+that of one that waited for room from the cycle room returned. The worst latency seen is
+held in the LATENCY register until it is read.
 
 Registers
 ---------
@@ -547,8 +565,10 @@ Registers
 The SPI slave runs in mode 0 (CPOL 0, CPHA 0), MSB first, with ``spi_sck`` up to 10 MHz,
 oversampled on the core clock. A transfer is a command byte {write, address[6:0]} and 32
 data bits. For a read, ``spi_miso`` shifts out the register's value, sampled at the end of
-the command byte. A write takes effect after the 40th rising edge of ``spi_sck``. Raising
-``spi_cs_n`` early abandons the transfer. Addresses not listed read as zero.
+the command byte, and changes after a falling edge of ``spi_sck``. Counting ``core_clk``
+rising edges from the first after the 40th rising edge of ``spi_sck``, a write loads on
+edge 4, and a soft reset that it sets asserts on edge 5. Raising ``spi_cs_n`` early abandons
+the transfer. Addresses not listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -565,8 +585,8 @@ the command byte. A write takes effect after the 40th rising edge of ``spi_sck``
        5 eth_en, 6 audio_en, 7 control_en (ingress enables). Reset value 0x000000F0
    * - 0x02
      - BIST
-     - 0 enable (write 1 to start, 0 to leave BIST mode); read-only 8 busy, 9 done, 10 pass,
-       11 fail
+     - 0 enable (write 1 to start, 0 to leave BIST mode and clear done, pass and fail);
+       read-only 8 busy, 9 done, 10 pass, 11 fail
    * - 0x03
      - BUDGET_VIDEO
      - 15:0 age budget in core cycles, reset 2048
@@ -591,18 +611,21 @@ the command byte. A write takes effect after the 40th rising edge of ``spi_sck``
      - 15:0 packets queued, 31:16 packets dropped
    * - 0x0A
      - ETH_STATUS
-     - 15:0 good frames queued, 23:16 FCS errors, 31:24 frames dropped
+     - 15:0 good frames queued, 23:16 FCS errors, 31:24 frames dropped (those with RX_ER or
+       a length outside 64 to 1,518 bytes included)
    * - 0x0B
      - UP_STATUS
-     - 15:0 upstream packets accepted, 23:16 packets rejected, 31:24 frames dropped
+     - 15:0 upstream packets accepted, 23:16 packets rejected, 31:24 frames dropped (control
+       packets dropped for a full control queue included)
    * - 0x0C
      - LINK_STATUS
-     - 15:0 packets sent, 23:16 packets cut, 31:24 link underruns
+     - 15:0 packets sent (whole packets, fragments not counted), 23:16 packets cut,
+       31:24 link underruns
    * - 0x0E
      - EVENT_STATUS
      - 15:0 control packets committed, 31:16 events merged
 
-Counters wrap and are cleared only by their domain's reset.
+Counters wrap and are cleared only by ``rst_n``.
 
 Ingress
 -------
@@ -612,10 +635,15 @@ edge of ``cam_pclk``. A rising VSYNC starts a frame. Pixels are taken while DE i
 to a word, and DE falling ends a line. The packetizer cuts a line into packets of up to 62
 words. The first packet of a frame has first = 1, the last packet of a line has last = 1,
 and an odd pixel count leaves last_bytes = 2. The tag is the line number within the frame.
+When video_en returns, or ingress reopens after the memory test, in the middle of a frame,
+the packer takes the lines that start after it, numbered within that frame.
 
 RMII receive. On ``ref_clk``, CRS_DV high with dibits 01 is preamble and 11 ends it (SFD).
-Bytes are assembled LSB first. CRS_DV low ends the frame. A frame is good when its FCS
-checks, RX_ER stayed low, and it is 64 to 1,518 bytes long. The FCS is stripped. A good
+Bytes are assembled LSB first. A frame ends where CRS_DV is low on the second dibit of a
+nibble. A dibit with CRS_DV low on the first position of a nibble is data when CRS_DV is
+high on the second, because a PHY toggles CRS_DV this way at loss of carrier while it still
+has data (RMII Specification, rev. 1.2, CRS_DV). A frame is good when its FCS checks,
+RX_ER stayed low, and it is 64 to 1,518 bytes long. The FCS is stripped. A good
 frame is cut into T-packets of up to 62 words and all of its descriptors are written once
 the frame has ended; a bad frame is discarded and counted.
 
@@ -626,8 +654,11 @@ two payload words.
 
 Events. The event sampler watches the synchronized GPIO inputs and an I2C bus monitor,
 which reports each byte on the bus with its START, STOP and ACK. An enabled GPIO change or
-I2C byte is an event. At most one control packet is committed every 16 core cycles; events
-in between are merged into the next packet, which carries a snapshot.
+I2C byte is an event. An I2C STOP is an event of its own, with STOP seen set and I2C byte
+valid clear. After ``rst_n`` an enabled GPIO pin that is high is an event, and a datapath
+reset makes none. Events while control_en is 0 are discarded. At most one control packet is
+committed every 16 core cycles, and events in between are merged into the next packet,
+which carries a snapshot.
 
 .. list-table:: Control packet payload
    :header-rows: 1
@@ -635,7 +666,8 @@ in between are merged into the next packet, which carries a snapshot.
    * - halfword
      - contents
    * - 0
-     - 3:0 GPIO state, 7:4 GPIO changed since the last packet, 8 I2C byte valid,
+     - 3:0 GPIO state, 7:4 GPIO changed since the last packet (0 for pins that EVENT_MASK
+       leaves out), 8 I2C byte valid,
        9 START seen, 10 STOP seen, 11 ACK
    * - 1
      - 7:0 last I2C byte
@@ -651,7 +683,8 @@ Upstream outputs
 
 RMII transmit sends each committed upstream Ethernet frame with seven preamble bytes, SFD,
 the frame and its FCS, LSB first in dibits on ``rmii_txd`` with ``rmii_tx_en``, and leaves
-at least 12 byte times between frames.
+at least 12 byte times between frames. Upstream frames must hold 60 to 1,514 bytes before the
+FCS. A shorter one is sent as it is, unpadded.
 
 Upstream control packets carry two payload words, read as four halfwords.
 
@@ -682,21 +715,24 @@ lets the scheduler finish the packet in flight, asserts the datapath reset, and 
 BIST_EN, with MEN and BIST_MEN low in the cycle before and after each BIST_EN edge. It runs
 March C- over every SRAM, writing on port A and reading on port B, then again writing on
 port B and reading on port A, with solid backgrounds of zeros and ones. When the march ends
-the datapath is reset again. While BIST.enable stays 1, ``gpio[3]`` shows pass and
-``gpio[2]`` shows fail (both low while busy). Writing 0 releases the pins and reopens the
-ingress ports.
+the datapath is reset again. Upstream packets that arrive while the memory test runs are
+discarded and not counted, and none reaches RMII transmit, the I2C master or the GPIO
+outputs. A frame whose first T-packets were discarded and whose rest arrives after the test
+is dropped and counted once in UP_STATUS bits 31:24. While
+BIST.enable stays 1, ``gpio[3]`` shows pass and ``gpio[2]`` shows fail (both low while
+busy). Writing 0 releases the pins and reopens the ingress ports.
 
 The controller enters the test in three steps before the march. It waits for the scheduler
 to finish the packet in flight (one cycle when the scheduler is idle), asserts the datapath
 reset and holds it for four cycles (the reset step), and then spends two cycles in the entry,
 in which BIST_EN rises while the datapath reset is still held.
 
-Core clock rising edges after a write that clears BIST.enable are counted from edge 1, the
-first rising edge of ``core_clk`` after the 40th rising edge of ``spi_sck``. The write takes
-effect on edge 4, where ``gpio[3:2]`` are released. When the ingress ports accept traffic
-again depends only on the step that the controller is in between edges 4 and 5, as the
-table gives. An edge in the table is the one on which the signal changes. A change on ``gpio[1:0]`` that reaches the pin
-before the edge in the last column is lost.
+Core clock rising edges after a write that clears BIST.enable are counted as the registers
+section gives. The write takes effect on edge 4, where ``gpio[3:2]`` are released. When the
+ingress ports accept traffic again depends only on the step that the controller is in
+between edges 4 and 5, as the table gives. An edge in the table is the one on which the
+signal changes. A change on ``gpio[1:0]`` that reaches the pin before the edge in the last
+column is lost.
 
 .. list-table:: Ports after BIST.enable is cleared
    :header-rows: 1
