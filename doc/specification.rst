@@ -289,9 +289,11 @@ resets in the CONTROL register reset one domain each.
      - the divide-by-2 register
 
 Every asynchronous FIFO (``psl_async_fifo``) is reset on both sides whenever either side's
-domain is reset. Each side's reset is synchronized into the other side, and a side's
-``ready`` output stays low until both sides are out of reset, so no port accepts a transfer
-while the logic behind it is in reset. Each FIFO word carries start and end marks.
+domain is reset. A side's own reset asserts at once. The other side's reset reaches it
+through a two-flop synchronizer on its own clock, so it asserts on the second edge of that
+clock (after the clock restarts, if it is stopped). A side leaves reset only after it has seen
+the other side in reset, and its ``ready`` output stays low until both sides are out of reset,
+so no port accepts a transfer while the logic behind it is in reset. Each FIFO word carries start and end marks.
 
 What each reset does to traffic in flight:
 

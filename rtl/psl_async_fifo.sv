@@ -25,40 +25,74 @@ module psl_async_fifo #(
   localparam int AW = $clog2(DEPTH);
 
   // either side's reset empties both sides
+  // a side's own reset asserts at once and reaches the other side as data on that side's clock. a
+  // side leaves its own reset only after it has seen the other side in reset, so that neither a
+  // short reset nor a stopped clock leaves the other side out. the flag that the other side samples
+  // clears one flop ahead of the pointers and passes as many flops as a pointer, so the other side
+  // is in reset by the edge that brings it a cleared pointer
   logic wr_side_rst_n;
   logic rd_side_rst_n;
+  logic wr_acknowledged;
+  logic rd_acknowledged;
+
+  psl_sync #(.STICKY(1'b1)) u_rd_reset_sync (
+    .clk(wr_clk),
+    .rst_n(wr_rst_n),
+    .d(~rd_side_rst_n),
+    .q(wr_acknowledged)
+  );
 
   psl_reset_sync u_wr_reset (
     .clk(wr_clk),
     .rst_n(wr_rst_n),
-    .soft_rst_n(rd_rst_n),
+    .soft_rst_n(1'b1),
+    .remote_rst_n(rd_acknowledged),
+    .release_enable(wr_acknowledged),
     .test_mode(test_mode),
     .rst_n_out(wr_side_rst_n)
+  );
+
+  psl_sync #(.STICKY(1'b1)) u_wr_reset_sync (
+    .clk(rd_clk),
+    .rst_n(rd_rst_n),
+    .d(~wr_side_rst_n),
+    .q(rd_acknowledged)
   );
 
   psl_reset_sync u_rd_reset (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
-    .soft_rst_n(wr_rst_n),
+    .soft_rst_n(1'b1),
+    .remote_rst_n(wr_acknowledged),
+    .release_enable(rd_acknowledged),
     .test_mode(test_mode),
     .rst_n_out(rd_side_rst_n)
   );
 
-  // ready reaches the logic through a synchronizer, so the other side's reset
-  // is seen on this side's clock and never as an asynchronous change
-  psl_sync u_wr_ready_sync (
-    .clk(wr_clk),
-    .rst_n(wr_rst_n),
-    .d(wr_side_rst_n),
-    .q(wr_ready)
-  );
+  // ready rises one cycle after the side leaves reset and falls two cycles after it enters reset,
+  // or at once on the side's own reset
+  logic [1:0] wr_side_history;
+  logic [1:0] rd_side_history;
 
-  psl_sync u_rd_ready_sync (
-    .clk(rd_clk),
-    .rst_n(rd_rst_n),
-    .d(rd_side_rst_n),
-    .q(rd_ready)
-  );
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_side_history <= 2'b00;
+    end else begin
+      wr_side_history <= {wr_side_history[0], wr_side_rst_n};
+    end
+  end
+
+  assign wr_ready = |wr_side_history;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_side_history <= 2'b00;
+    end else begin
+      rd_side_history <= {rd_side_history[0], rd_side_rst_n};
+    end
+  end
+
+  assign rd_ready = |rd_side_history;
 
   // storage
   logic [WIDTH-1:0] words [DEPTH];

@@ -46,6 +46,8 @@ module psl_clocks_resets (
     .clk(link_clk),
     .rst_n(rst_n),
     .soft_rst_n(1'b1),
+    .remote_rst_n(1'b1),
+    .release_enable(1'b1),
     .test_mode(test_mode),
     .rst_n_out(divider_rst_n)
   );
@@ -70,6 +72,8 @@ module psl_clocks_resets (
     .clk(core_clk),
     .rst_n(rst_n),
     .soft_rst_n(1'b1),
+    .remote_rst_n(1'b1),
+    .release_enable(1'b1),
     .test_mode(test_mode),
     .rst_n_out(core_rst_n)
   );
@@ -95,6 +99,8 @@ module psl_clocks_resets (
     .clk(core_clk),
     .rst_n(rst_n),
     .soft_rst_n(~dp_request),
+    .remote_rst_n(1'b1),
+    .release_enable(1'b1),
     .test_mode(test_mode),
     .rst_n_out(dp_rst_n)
   );
@@ -104,6 +110,8 @@ module psl_clocks_resets (
     .clk(pix_clk),
     .rst_n(rst_n),
     .soft_rst_n(~pix_request),
+    .remote_rst_n(1'b1),
+    .release_enable(1'b1),
     .test_mode(test_mode),
     .rst_n_out(pix_rst_n)
   );
@@ -113,6 +121,8 @@ module psl_clocks_resets (
     .clk(link_clk),
     .rst_n(rst_n),
     .soft_rst_n(~link_request),
+    .remote_rst_n(1'b1),
+    .release_enable(1'b1),
     .test_mode(test_mode),
     .rst_n_out(link_rst_n)
   );
@@ -121,6 +131,8 @@ module psl_clocks_resets (
     .clk(ref_clk),
     .rst_n(rst_n),
     .soft_rst_n(~link_request),
+    .remote_rst_n(1'b1),
+    .release_enable(1'b1),
     .test_mode(test_mode),
     .rst_n_out(ref_rst_n)
   );

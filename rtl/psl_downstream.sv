@@ -55,8 +55,8 @@ module psl_downstream
   logic control_read;
   logic [1:0] control_index;
 
-  // lf_ready falls asynchronously when the link side resets, so it is synchronized before
-  // the scheduler and framer, which must both see it fall on the same edge
+  // lf_ready is synchronized once more before the scheduler and framer, which must both see
+  // it fall on the same edge
   logic link_ready;
 
   psl_sync u_ready_sync (

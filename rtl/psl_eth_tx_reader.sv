@@ -103,8 +103,8 @@ module psl_eth_tx_reader #(
       capture_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      // a reset of the FIFO's read side empties the write side at once but lowers ready two
-      // cycles later, so the free count is believed three cycles late. the mark beside it was then
+      // a reset of the FIFO's read side empties the write side two cycles later and lowers
+      // ready two cycles after that, so the free count is believed three cycles late. the mark beside it was then
       // sampled at least 26 ns after the first word left. the mark is low from the word's edge to
       // the PHY's first sample 40 ns later, so the first high seen is this frame's
       taken_delay <= {taken_delay[1:0], taken};

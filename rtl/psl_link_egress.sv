@@ -145,9 +145,9 @@ module psl_link_egress (
   end
 
   // underrun count
-  // a write-side reset empties the FIFO at once, and rd_ready, synchronized in the FIFO, falls two
-  // cycles later. an underrun is therefore counted only if rd_ready is still high two cycles on,
-  // which keeps the packet closed by that reset out of the count.
+  // a write-side reset empties the FIFO on a link_clk edge, and rd_ready falls two cycles later.
+  // an underrun is therefore counted only if rd_ready is still high two cycles on, which keeps the
+  // packet closed by that reset out of the count.
   logic [1:0] underrun_delay;
   logic underrun_toggle;
 
@@ -165,7 +165,9 @@ module psl_link_egress (
     end
   end
 
-  // the core side restarts with the link side, so a toggle cleared by the link reset is not counted
+  // the core side restarts with the link side, so a toggle cleared by the link reset is not
+  // counted. the reset changes before the toggle that it clears and passes as many flops, so the
+  // core side enters reset no later than the edge that brings the cleared toggle
   logic core_side_rst_n;
   logic toggle_at_core;
   logic toggle_seen;
@@ -173,7 +175,9 @@ module psl_link_egress (
   psl_reset_sync u_core_side_reset (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .soft_rst_n(rst_n),
+    .soft_rst_n(1'b1),
+    .remote_rst_n(rst_n),
+    .release_enable(1'b1),
     .test_mode(test_mode),
     .rst_n_out(core_side_rst_n)
   );

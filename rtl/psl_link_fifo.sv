@@ -22,30 +22,50 @@ module psl_link_fifo (
 
   localparam int DEPTH = 16;
 
-  // either side's reset empties both sides
+  // either side's reset empties both sides, as in psl_async_fifo
   logic wr_side_rst_n;
   logic rd_side_rst_n;
+  logic wr_acknowledged;
+  logic rd_acknowledged;
+
+  psl_sync #(.STICKY(1'b1)) u_rd_reset_sync (
+    .clk(wr_clk),
+    .rst_n(wr_rst_n),
+    .d(~rd_side_rst_n),
+    .q(wr_acknowledged)
+  );
 
   psl_reset_sync u_wr_reset (
     .clk(wr_clk),
     .rst_n(wr_rst_n),
-    .soft_rst_n(rd_rst_n),
+    .soft_rst_n(1'b1),
+    .remote_rst_n(rd_acknowledged),
+    .release_enable(wr_acknowledged),
     .test_mode(test_mode),
     .rst_n_out(wr_side_rst_n)
+  );
+
+  psl_sync #(.STICKY(1'b1)) u_wr_reset_sync (
+    .clk(rd_clk),
+    .rst_n(rd_rst_n),
+    .d(~wr_side_rst_n),
+    .q(rd_acknowledged)
   );
 
   psl_reset_sync u_rd_reset (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
-    .soft_rst_n(wr_rst_n),
+    .soft_rst_n(1'b1),
+    .remote_rst_n(wr_acknowledged),
+    .release_enable(rd_acknowledged),
     .test_mode(test_mode),
     .rst_n_out(rd_side_rst_n)
   );
 
   // idle run after a link reset
   // a receiver cut off in mid-fragment gives up within 106 symbols, so both sides stay closed for
-  // that long and the gearbox sends idle. the write side must stay closed too, because the
-  // scheduler's reserve lets control packets through on the premise that the link drains.
+  // that long and the gearbox sends idle. the write side stays closed too, so that no packet
+  // is queued behind a link that cannot yet send it.
   localparam int IDLE_RUN = 106;
 
   logic [6:0] idle_symbols;
@@ -61,18 +81,23 @@ module psl_link_fifo (
     end
   end
 
-  // ready reaches the logic through a synchronizer, so the other side's reset
-  // is seen on this side's clock and never as an asynchronous change
+  // ready rises one cycle after the side leaves reset and falls two cycles after it enters reset,
+  // or at once on the side's own reset
+  logic [1:0] wr_side_history;
   logic wr_side_ready;
   logic wr_side_open;
+  logic [1:0] rd_side_history;
   logic rd_side_ready;
 
-  psl_sync u_wr_ready_sync (
-    .clk(wr_clk),
-    .rst_n(wr_rst_n),
-    .d(wr_side_rst_n),
-    .q(wr_side_ready)
-  );
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_side_history <= 2'b00;
+    end else begin
+      wr_side_history <= {wr_side_history[0], wr_side_rst_n};
+    end
+  end
+
+  assign wr_side_ready = |wr_side_history;
 
   psl_sync u_wr_open_sync (
     .clk(wr_clk),
@@ -83,12 +108,15 @@ module psl_link_fifo (
 
   assign lf_ready = wr_side_ready & wr_side_open;
 
-  psl_sync u_rd_ready_sync (
-    .clk(rd_clk),
-    .rst_n(rd_rst_n),
-    .d(rd_side_rst_n),
-    .q(rd_side_ready)
-  );
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_side_history <= 2'b00;
+    end else begin
+      rd_side_history <= {rd_side_history[0], rd_side_rst_n};
+    end
+  end
+
+  assign rd_side_ready = |rd_side_history;
 
   assign rd_ready = rd_side_ready & rd_open;
 

@@ -1,6 +1,8 @@
 module psl_sync #(
   parameter int WIDTH = 1,
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  // a sticky synchronizer holds q high from its first rise until reset
+  parameter bit STICKY = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -19,6 +21,9 @@ module psl_sync #(
       stage[0] <= d;
       for (int i = 1; i < STAGES; i++) begin
         stage[i] <= stage[i-1];
+      end
+      if (STICKY) begin
+        stage[STAGES-1] <= stage[STAGES-1] | stage[STAGES-2];
       end
     end
   end

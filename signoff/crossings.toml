@@ -48,9 +48,31 @@ reason = "the chip reset asserts asynchronously and is released through a synchr
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clocks_resets.link_request", "u_core.u_clocks_resets.pix_request", "u_core.u_clocks_resets.u_dp_reset.stage[1]", "u_core.u_clocks_resets.u_link_reset.stage[1]", "u_core.u_clocks_resets.u_pix_reset.stage[1]", "u_core.u_clocks_resets.u_ref_reset.stage[1]"]
+from = ["u_core.u_clocks_resets.link_request", "u_core.u_clocks_resets.pix_request"]
 modes = ["func", "bist"]
-reason = "soft resets, and each FIFO side's reset into the other side, assert asynchronously and release through that side's synchronizer"
+reason = "the link and pixel soft resets assert asynchronously over their whole domain and release through its synchronizer; every flop of that domain that reads a flop they clear is cleared with it, or is a FIFO word whose write enable they clear, and other domains see those flops only through synchronizers"
+
+# each FIFO side's reset reaches the other side as data, and so does the link reset the underrun
+# counter's core side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_eth_ingress.u_fifo.u_rd_reset.stage[1]", "u_core.u_eth_ingress.u_fifo.u_wr_reset.stage[1]", "u_core.u_link_fifo.u_rd_reset.stage[1]", "u_core.u_link_fifo.u_wr_reset.stage[1]", "u_core.u_upstream.u_link_fifo.u_rd_reset.stage[1]", "u_core.u_upstream.u_link_fifo.u_wr_reset.stage[1]", "u_core.u_upstream.u_tx_fifo.u_rd_reset.stage[1]", "u_core.u_upstream.u_tx_fifo.u_wr_reset.stage[1]", "u_core.u_video_ingress.u_fifo.u_rd_reset.stage[1]", "u_core.u_video_ingress.u_fifo.u_wr_reset.stage[1]"]
+to = ["u_core.u_eth_ingress.u_fifo.u_rd_reset_sync.stage", "u_core.u_eth_ingress.u_fifo.u_wr_reset_sync.stage", "u_core.u_link_fifo.u_rd_reset_sync.stage", "u_core.u_link_fifo.u_wr_reset_sync.stage", "u_core.u_upstream.u_link_fifo.u_rd_reset_sync.stage", "u_core.u_upstream.u_link_fifo.u_wr_reset_sync.stage", "u_core.u_upstream.u_tx_fifo.u_rd_reset_sync.stage", "u_core.u_upstream.u_tx_fifo.u_wr_reset_sync.stage", "u_core.u_video_ingress.u_fifo.u_rd_reset_sync.stage", "u_core.u_video_ingress.u_fifo.u_wr_reset_sync.stage"]
+gated_by = ["u_core.u_eth_ingress.u_fifo.u_rd_reset_sync.stage[1]", "u_core.u_eth_ingress.u_fifo.u_wr_reset_sync.stage[1]", "u_core.u_link_fifo.u_rd_reset_sync.stage[1]", "u_core.u_link_fifo.u_wr_reset_sync.stage[1]", "u_core.u_upstream.u_link_fifo.u_rd_reset_sync.stage[1]", "u_core.u_upstream.u_link_fifo.u_wr_reset_sync.stage[1]", "u_core.u_upstream.u_tx_fifo.u_rd_reset_sync.stage[1]", "u_core.u_upstream.u_tx_fifo.u_wr_reset_sync.stage[1]", "u_core.u_video_ingress.u_fifo.u_rd_reset_sync.stage[1]", "u_core.u_video_ingress.u_fifo.u_wr_reset_sync.stage[1]"]
+reason = "each FIFO side sees the other side's reset through a two-flop synchronizer whose output stays high once it has risen, until this side's own reset; that flag only lets this side leave its own reset and tells the other side so"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_eth_ingress.u_fifo.u_rd_reset_sync.stage[1]", "u_core.u_eth_ingress.u_fifo.u_wr_reset_sync.stage[1]", "u_core.u_link_fifo.u_rd_reset_sync.stage[1]", "u_core.u_link_fifo.u_wr_reset_sync.stage[1]", "u_core.u_upstream.u_link_fifo.u_rd_reset_sync.stage[1]", "u_core.u_upstream.u_link_fifo.u_wr_reset_sync.stage[1]", "u_core.u_upstream.u_tx_fifo.u_rd_reset_sync.stage[1]", "u_core.u_upstream.u_tx_fifo.u_wr_reset_sync.stage[1]", "u_core.u_video_ingress.u_fifo.u_rd_reset_sync.stage[1]", "u_core.u_video_ingress.u_fifo.u_wr_reset_sync.stage[1]"]
+to = ["u_core.u_eth_ingress.u_fifo.u_rd_reset.stage", "u_core.u_eth_ingress.u_fifo.u_wr_reset.stage", "u_core.u_link_fifo.u_rd_reset.stage", "u_core.u_link_fifo.u_wr_reset.stage", "u_core.u_upstream.u_link_fifo.u_rd_reset.stage", "u_core.u_upstream.u_link_fifo.u_wr_reset.stage", "u_core.u_upstream.u_tx_fifo.u_rd_reset.stage", "u_core.u_upstream.u_tx_fifo.u_wr_reset.stage", "u_core.u_video_ingress.u_fifo.u_rd_reset.stage", "u_core.u_video_ingress.u_fifo.u_wr_reset.stage"]
+gated_by = ["u_core.u_eth_ingress.u_fifo.u_rd_reset_sync.stage[1]", "u_core.u_eth_ingress.u_fifo.u_wr_reset_sync.stage[1]", "u_core.u_link_fifo.u_rd_reset_sync.stage[1]", "u_core.u_link_fifo.u_wr_reset_sync.stage[1]", "u_core.u_upstream.u_link_fifo.u_rd_reset_sync.stage[1]", "u_core.u_upstream.u_link_fifo.u_wr_reset_sync.stage[1]", "u_core.u_upstream.u_tx_fifo.u_rd_reset_sync.stage[1]", "u_core.u_upstream.u_tx_fifo.u_wr_reset_sync.stage[1]", "u_core.u_video_ingress.u_fifo.u_rd_reset_sync.stage[1]", "u_core.u_video_ingress.u_fifo.u_wr_reset_sync.stage[1]"]
+reason = "each FIFO side takes the other side's flag through its two-flop reset chain, so a reset of the other side clears this side's pointers and pointer synchronizers just after an edge of this side's clock and lowers its ready two edges later, and the logic that reads them sees them change only on that clock; the side's own flag holds the chain's output low until it has seen the other side in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clocks_resets.u_link_reset.stage[1]"]
+to = ["u_core.u_link_egress.u_core_side_reset.stage"]
+reason = "the link reset reaches the underrun counter's core side through its two-flop reset chain, as long as the underrun toggle's synchronizer, so the core side is in reset by the core_clk edge that brings the toggle the reset clears"
 
 [[crossing]]
 scheme = "other"
