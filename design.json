@@ -89,14 +89,14 @@
    "+test=workload",
    "+test=reset_pix",
    "+test=reset_link",
-   "+test=reset_datapath",
+   "+test=reset_datapath,sequence_reset",
    "+test=reset_rmii",
    "+test=reset_rmii_window",
-   "+test=bist",
-   "+test=bist_fault",
-   "+test=errors",
-   "+test=control_phase,control_burst",
-   "+test=upstream",
+   "+test=bist,bist_upstream",
+   "+test=bist_fault,reset_transmit",
+   "+test=errors,rmii_carrier",
+   "+test=control_phase,control_burst,control_changed,link_stop",
+   "+test=upstream,audio_enable",
    "+test=registers"
   ],
   "timescale": "1ns/1ps"

@@ -51,16 +51,19 @@ Bench runs are named by their ``+test=`` argument.
        sixteenth of a burst takes 45 cycles.
      - high
      - The event sampler commits at most one control packet every 16 core cycles and
-       merges events in between into a snapshot.
-     - ``control_burst`` (four pins together, one pin at 30 MHz), latency assertion
+       merges events in between into a snapshot. The scheduler takes a control packet only
+       when the link FIFO has room for it, so a stopped link holds control in its queue.
+     - ``control_burst`` (four pins together, one pin at 30 MHz), ``link_stop``, latency
+       assertion
    * - R5
      - BIST started during traffic breaks the macro's BIST_EN rule, mixes march data into
        packets and leaves stale descriptors that send zeros with good CRCs.
      - high
      - BIST start closes the ingress ports, lets the packet in flight finish, resets the
        datapath, raises BIST_EN with MEN and BIST_MEN low around each edge, and resets the
-       datapath again at the end. The event sampler ignores ``gpio[3:2]`` during BIST.
-     - ``bist`` on RTL and on the final netlist, BIST_EN assertions
+       datapath again at the end. The event sampler ignores ``gpio[3:2]`` during BIST, and
+       the upstream writer stores nothing while BIST_EN is high.
+     - ``bist`` on RTL and on the final netlist, ``bist_upstream``, BIST_EN assertions
    * - R6
      - A soft reset of one domain leaves packet state stale across its FIFOs: the framer
        resumed mid-packet without a header, RMII transmit sent a tail with a fresh FCS.

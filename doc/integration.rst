@@ -637,7 +637,8 @@ Memory test
 The memory test is started over SPI by writing 1 to BIST.enable (address 0x02, bit 0). The
 controller closes every ingress port, lets the scheduler finish the packet in flight, resets
 the datapath (queued packets are lost) and runs March C- over all six SRAMs through their BIST ports at 115 MHz, in both
-port directions with solid backgrounds of zeros and ones. While BIST.enable stays 1, ``gpio[3]``
+port directions with solid backgrounds of zeros and ones. Upstream packets that arrive while
+the test runs are discarded, and none reaches RMII, I2C or GPIO. While BIST.enable stays 1, ``gpio[3]``
 and ``gpio[2]`` are driven as outputs: both low while the test runs, then ``gpio[3]`` high for
 pass or ``gpio[2]`` high for fail. The BIST register also shows busy, done, pass and fail.
 Writing 0 releases the two pins and reopens the ingress ports.
@@ -816,9 +817,10 @@ The SPEF files come from the kit's one calibrated extraction rule set, at nomina
 typical corner and with wire capacitance scaled by 1.12 for the slow corner and 0.88 for the
 fast one, as the sign-off extracts. The timing models carry no OCV derate, so integration
 applies the same 5% derates as the sign-off. They leave out the bounds on paths that end at a
-port (``set_max_delay -to``), so they are tight on the SPI, I2C and GPIO outputs and on the
+port (``set_max_delay -to``), so they are tight on the I2C and GPIO outputs and on the
 scan-head camera inputs, and they give the ports on the divided reference clock against
-``link_clk``. The copied source constraints source a helper of the sign-off command, so
+``link_clk``. For ``spi_miso`` integration takes the valid time after the falling ``spi_sck``
+edge that the interface chapter's pin timing gives. The copied source constraints source a helper of the sign-off command, so
 integration takes the written SDC files.
 
 The package and qualification groups also take the Pad order document and the drop and

@@ -314,20 +314,42 @@ def rmii_encode(frames):
     return out
 
 
+def rmii_receive_samples(data, toggle_bytes=0):
+    """(crs_dv, dibit) samples of a received frame, preamble and SFD first. Over the last
+    toggle_bytes bytes CRS_DV is low on the first dibit of each nibble and high on the second, as
+    a PHY drives it when carrier drops before its last data is out."""
+    wire = bytes([0x55] * PREAMBLE_BYTES + [SFD])
+    samples = [(1, d) for d in to_dibits(wire)]
+    toggle_from = 4 * (len(data) - toggle_bytes)
+    for index, dibit in enumerate(to_dibits(data)):
+        samples.append((0 if index >= toggle_from and index % 2 == 0 else 1, dibit))
+    return samples
+
+
 def rmii_decode(samples):
-    """Frames (bytes after SFD, FCS included) from (crs_dv, dibit) samples."""
+    """Frames (bytes after SFD, FCS included) from (crs_dv, dibit) samples.
+
+    After the SFD a frame ends on the second dibit of a nibble with CRS_DV low. A first dibit
+    with CRS_DV low is data when CRS_DV is high on the second.
+    """
     frames = []
     state = "idle"
     current = []
     for valid, dibit in samples:
-        if not valid:
-            if state == "data" and current:
+        if state == "data":
+            if valid or len(current) % 2 == 0:
+                current.append(dibit)
+                continue
+            current.pop()
+            if current:
                 usable = len(current) - len(current) % 4
                 frames.append(bytes(
                     sum(current[i + k] << (2 * k) for k in range(4))
                     for i in range(0, usable, 4)))
             state = "idle"
             current = []
+        elif not valid:
+            state = "idle"
         elif state == "idle":
             if dibit == 1:
                 state = "preamble"

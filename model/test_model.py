@@ -180,6 +180,28 @@ def test_rmii_round_trip_and_length_limits():
     assert pm.frame_good(bytes(1514) + pm.fcs(bytes(1514)))
 
 
+def test_rmii_carrier_toggling_at_the_end():
+    frame = bytes(range(60)) + bytes(range(200))
+    for length in (60, 260):
+        data = frame[:length] + pm.fcs(frame[:length])
+        for toggle_bytes in (0, 1, 2):
+            samples = pm.rmii_receive_samples(data, toggle_bytes) + [(0, 0)] * 8
+            assert pm.rmii_decode(samples) == [data]
+            assert pm.frame_good(data)
+
+
+def test_rmii_carrier_low_on_a_second_dibit_ends_the_frame():
+    frame = bytes(range(60))
+    data = frame + pm.fcs(frame)
+    samples = pm.rmii_receive_samples(data)
+    end = 4 * (pm.PREAMBLE_BYTES + 1) + 4 * 10 + 1
+    samples[end] = (0, samples[end][1])
+    assert pm.rmii_decode(samples[:end + 1] + [(0, 0)] * 8) == [data[:10]]
+    samples[end] = (1, samples[end][1])
+    samples[end - 1] = (0, samples[end - 1][1])
+    assert pm.rmii_decode(samples + [(0, 0)] * 8) == [data]
+
+
 # packetizers
 
 def test_ethernet_cut():

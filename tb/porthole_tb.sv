@@ -479,7 +479,7 @@ module porthole_tb;
 
   // rmii receive: frames of eth_byte(frame, i)
   task automatic eth_send(input int length, input int fcs, input int error_at, input int group,
-                          input logic good);
+                          input logic good, input int toggle_bytes = 0);
     for (int i = 0; i < length; i++) begin
       u_rmii.frame[i] = eth_byte(eth_frame, i);
       if (good) begin
@@ -490,7 +490,7 @@ module porthole_tb;
       u_board.expect_eth_frame(length, group);
     end
     eth_frame++;
-    u_rmii.send(length, fcs, error_at);
+    u_rmii.send(length, fcs, error_at, toggle_bytes);
   endtask
 
   initial begin
@@ -2447,6 +2447,481 @@ module porthole_tb;
     end
   endtask
 
+  // frames whose CRS_DV toggles over their last byte, then over their last two bytes: each is
+  // received whole
+  task automatic test_rmii_carrier();
+    logic [31:0] earlier;
+    logic [31:0] value;
+
+    watchdog_ns = 200000;
+    gpio_drive = 4'b1111;
+    stop_sources();
+    wait (!camera_busy && !rmii_rx_busy);
+    #2000;
+    reg_read(REG_ETH_STATUS, earlier);
+    eth_send(60, 0, -1, 0, 1'b1, 1);
+    eth_send(260, 0, -1, 0, 1'b1, 2);
+    drain(50000);
+    report_traffic();
+    reg_read(REG_ETH_STATUS, value);
+    note($sformatf("ETH_STATUS %08h after two frames whose CRS_DV toggles at the end, %08h before",
+                   value, earlier));
+    if (value[15:0] != earlier[15:0] + 16'd2 || value[31:16] != earlier[31:16]) begin
+      fail($sformatf("ETH_STATUS %08h after two good frames whose CRS_DV toggles at the end, %08h before",
+                     value, earlier));
+    end
+  endtask
+
+  // gpio[3] falls and gpio[0] rises one core cycle later, after a quiet time with the pins at c:
+  // every snapshot that shows a pin at a new level marks it changed
+  task automatic test_control_changed();
+    int first;
+    string text;
+    logic [7:0] got [$];
+
+    watchdog_ns = 100000;
+    gpio_drive = 4'b1111;
+    u_board.state_mask = 4'b1111;
+    gpio_value = 4'h0;
+    #2000;
+    gpio_value = 4'hC;
+    #3000;
+    if (u_board.control_last_state !== 4'hC) begin
+      fail($sformatf("control: the last snapshot shows %h, the pins are c", u_board.control_last_state));
+    end
+    first = u_board.control_log.size();
+    @(posedge core_clk);
+    #2.0;
+    gpio_value[3] = 1'b0;
+    @(posedge core_clk);
+    #2.0;
+    gpio_value[0] = 1'b1;
+    #3000;
+
+    text = "";
+    for (int i = first; i < u_board.control_log.size(); i++) begin
+      got.push_back(u_board.control_log[i]);
+      text = {text, (i == first) ? " " : ", ", $sformatf("state %h changed %h",
+              u_board.control_log[i][3:0], u_board.control_log[i][7:4])};
+    end
+    note($sformatf("control: gpio c, 4 and 5 one core cycle apart give%s", text));
+    if (!(got.size() == 2 && got[0] == 8'h84 && got[1] == 8'h15) && !(got.size() == 1 && got[0] == 8'h95))
+    begin
+      fail($sformatf("control: gpio c, 4 and 5 one core cycle apart give%s, where state 4 changed 8 and state 5 changed 1, or state 5 changed 9, are expected",
+                     text));
+    end
+  endtask
+
+  // audio_en cleared while a pair's right slot is on the pins, the stream stopped, audio_en set again
+  // 10 us later and three more pairs: no tag repeats, and none runs ahead of the pairs
+  task automatic test_audio_enable();
+    int stop_pair;
+    int edges;
+    int first;
+    int step;
+    int pairs_after;
+
+    watchdog_ns = 200000;
+    gpio_drive = 4'b1111;
+    stop_sources();
+    wait (!camera_busy && !rmii_rx_busy);
+    #2000;
+    first = u_board.audio_log_tags.size();
+    start_audio(40.0);
+
+    // a pair takes 64 bit times (5.12 us). the write starts 150 ns before pair 3 does, so its last
+    // spi edge comes 3.85 us into pair 3, in the middle of the right slot
+    wait (audio_pair == 2);
+    #(128.0 * u_i2s.half_period - 150.0);
+    u_board.open_loss(4'b0100, 1'b0);
+    edges = u_spi.final_edges;
+    fork
+      reg_write(REG_CONTROL, 32'h0000_00B0);
+    join_none
+    wait (u_spi.final_edges != edges);
+    stop_pair = audio_pair;
+    if (stop_pair != 3 || i2s_ws !== 1'b1) begin
+      fail($sformatf("audio_en cleared in pair %0d with WS %b, not in the right slot of pair 3", stop_pair,
+                     i2s_ws));
+    end
+    u_i2s.run = 1'b0;
+    #4000;
+    u_board.close_loss(4'b0100);
+
+    // the stream stops 1.71 us after that spi edge. the source restarts 100 ns after the enabling
+    // write starts, so its lead-in right slot ends before audio_en returns, 10 us after the stop,
+    // and its first left slot ends after that
+    #3710;
+    edges = u_spi.final_edges;
+    fork
+      reg_write(REG_CONTROL, CONTROL_RESET);
+    join_none
+    #100;
+    fork
+      u_i2s.start(stop_pair + 1);
+    join_none
+    wait (u_spi.final_edges != edges);
+    wait (audio_pair == stop_pair + 3);
+    u_i2s.run = 1'b0;
+    #8000;
+    drain(20000);
+    report_traffic();
+
+    // tags step by one a pair, a pair lost at the write aside
+    pairs_after = 0;
+    for (int i = first; i < u_board.audio_log_tags.size(); i++) begin
+      if (u_board.audio_log_pairs[i] > stop_pair) begin
+        pairs_after++;
+      end
+      if (i > first) begin
+        step = int'(8'(u_board.audio_log_tags[i] - u_board.audio_log_tags[i - 1]));
+        if (step < 1 || step > u_board.audio_log_pairs[i] - u_board.audio_log_pairs[i - 1]) begin
+          fail($sformatf("audio: pair %0d tagged %0d after pair %0d tagged %0d", u_board.audio_log_pairs[i],
+                         u_board.audio_log_tags[i], u_board.audio_log_pairs[i - 1],
+                         u_board.audio_log_tags[i - 1]));
+        end
+      end
+    end
+    for (int i = first; i < u_board.audio_log_tags.size(); i++) begin
+      if (u_board.audio_log_pairs[i] >= stop_pair - 1 && u_board.audio_log_pairs[i] <= stop_pair + 1) begin
+        note($sformatf("audio: pair %0d tagged %0d", u_board.audio_log_pairs[i], u_board.audio_log_tags[i]));
+      end
+    end
+    if (pairs_after != 3) begin
+      fail($sformatf("%0d audio packets after audio_en returned, 3 expected", pairs_after));
+    end
+  endtask
+
+  // link_clk held low while a 3000-pixel line keeps the link FIFO at its reserve, three gpio events
+  // 1 us apart meanwhile, link_clk running again right after the third: every control packet
+  // counted as sent reaches the link, and the pins' last state with it
+  task automatic test_link_stop();
+    int pixels [8] = '{3000, 3000, 3000, 3000, 3000, 3000, 3000, 3000};
+    int control_before;
+    int fragments_before;
+    int cuts_before;
+    logic [31:0] link_before;
+    logic [31:0] event_before;
+    logic [31:0] video_before;
+    logic [31:0] value;
+
+    watchdog_ns = 300000;
+    gpio_drive = 4'b1111;
+    u_board.state_mask = 4'b1111;
+    stop_sources();
+    wait (!camera_busy && !rmii_rx_busy);
+    #3000;
+    reg_read(REG_LINK_STATUS, link_before);
+    reg_read(REG_EVENT_STATUS, event_before);
+    reg_read(REG_VIDEO_STATUS, video_before);
+    reg_read(REG_LATENCY, value);
+    control_before = u_board.control_packets;
+    fragments_before = u_board.fragments;
+    cuts_before = u_board.cuts;
+    u_board.control_changed_recent = 4'h0;
+
+    fork
+      camera_frame(1, pixels, 0);
+    join_none
+    wait (cam_de === 1'b1);
+    #6000;
+    clocks_checked = 1'b0;
+    link_hold = 1'b1;
+    #1000;
+    for (int i = 0; i < 3; i++) begin
+      gpio_value[i] = ~gpio_value[i];
+      if (i < 2) begin
+        #1000;
+      end
+    end
+    #1;
+    link_hold = 1'b0;
+    #1000;
+    clocks_checked = 1'b1;
+    drain(100000);
+    report_traffic();
+
+    note($sformatf("%0d control packets for three events with link_clk stopped, changes %b",
+                   u_board.control_packets - control_before, u_board.control_changed_recent));
+    if (u_board.control_changed_recent[2:0] != 3'b111 || u_board.control_last_state !== gpio) begin
+      fail($sformatf("control: changes %b and the last state %h reached the link, the pins are %h",
+                     u_board.control_changed_recent, u_board.control_last_state, gpio));
+    end
+    reg_read(REG_LINK_STATUS, value);
+    note($sformatf("LINK_STATUS %08h, %08h before", value, link_before));
+    if (value[15:0] - link_before[15:0] != 16'(u_board.fragments - fragments_before -
+                                               (u_board.cuts - cuts_before))) begin
+      fail($sformatf("LINK_STATUS counts %0d packets sent, %0d arrived", value[15:0] - link_before[15:0],
+                     u_board.fragments - fragments_before - (u_board.cuts - cuts_before)));
+    end
+    reg_read(REG_EVENT_STATUS, value);
+    if (value[15:0] - event_before[15:0] != 16'(u_board.control_packets - control_before)) begin
+      fail($sformatf("EVENT_STATUS counts %0d control packets committed, %0d arrived",
+                     value[15:0] - event_before[15:0], u_board.control_packets - control_before));
+    end
+    reg_read(REG_VIDEO_STATUS, value);
+    if (value[31:16] != video_before[31:16]) begin
+      fail($sformatf("VIDEO_STATUS %08h counts drops, %08h before", value, video_before));
+    end
+    latency_figure(1'b0);
+    check_no_underrun("after link_clk stopped and ran again");
+  endtask
+
+  // one packet of a class for the sequence test
+  task automatic sequence_traffic(input int kind);
+    case (kind)
+      CLASS_VIDEO: camera_frame(1, '{124, 124, 124, 124, 124, 124, 124, 124}, 0);
+      CLASS_ETH: eth_send(200, 0, -1, 0, 1'b1);
+      default: gpio_value[0] = ~gpio_value[0];
+    endcase
+  endtask
+
+  function automatic string class_name(input int kind);
+    case (kind)
+      CLASS_VIDEO: return "video";
+      CLASS_ETH: return "ethernet";
+      CLASS_AUDIO: return "audio";
+      default: return "control";
+    endcase
+  endfunction
+
+  // the first packet of a class after a datapath reset, closed on the link by the next datapath
+  // reset: the packet after that carries another sequence number. the closing reset's write is
+  // timed from a calibration packet, and moved by step ns a try until it closes the aimed packet
+  task automatic sequence_case(input int kind, input real first_offset, input real step);
+    int arrived;
+    int closed_before;
+    logic hit;
+    logic [4:0] cut_sequence;
+    logic [31:0] header;
+    real lead;
+    real span;
+    real offset;
+    real gap;
+    realtime started;
+    longint deadline;
+
+    // calibration: traffic start to the packet's first symbol, and the packet's length on the link
+    arrived = u_board.received[kind];
+    started = $realtime;
+    fork
+      sequence_traffic(kind);
+    join_none
+    deadline = $time + 60000;
+    while (u_board.received[kind] == arrived && $time < deadline) #10;
+    if (u_board.received[kind] == arrived) begin
+      fail($sformatf("sequence: the %s calibration packet never came", class_name(kind)));
+      return;
+    end
+    lead = u_link.packet_start_time - started;
+    span = $realtime - u_link.packet_start_time;
+    #3000;
+
+    u_board.open_loss(4'b1111, 1'b1);
+    link_close_allowed = 1'b1;
+    write_edge(REG_CONTROL, CONTROL_RESET | 32'h4);
+    wait (!u_spi.busy);
+    reg_write(REG_CONTROL, CONTROL_RESET);
+    #2000;
+
+    hit = 1'b0;
+    cut_sequence = 5'd0;
+    offset = first_offset;
+    for (int attempt = 0; attempt < 30 && !hit; attempt++) begin
+      closed_before = u_link.closed_headers.size();
+      gap = 80.0 * u_spi.half_period - lead - offset;
+      fork
+        begin
+          if (gap < 0.0) #(-gap);
+          reg_write(REG_CONTROL, CONTROL_RESET | 32'h4);
+        end
+        begin
+          if (gap > 0.0) #(gap);
+          sequence_traffic(kind);
+        end
+      join
+      reg_write(REG_CONTROL, CONTROL_RESET);
+      #2000;
+      for (int i = closed_before; i < u_link.closed_headers.size(); i++) begin
+        header = u_link.closed_headers[i];
+        if (int'(header[31:30]) == kind) begin
+          hit = 1'b1;
+          cut_sequence = header[12:8];
+        end
+      end
+      if (!hit) begin
+        offset += step;
+      end
+    end
+    if (!hit) begin
+      fail($sformatf("sequence: no datapath reset closed a %s packet on the link", class_name(kind)));
+    end else begin
+      arrived = u_board.received[kind];
+      fork
+        sequence_traffic(kind);
+      join_none
+      deadline = $time + 60000;
+      while (u_board.received[kind] == arrived && $time < deadline) #10;
+      if (u_board.received[kind] == arrived) begin
+        fail($sformatf("sequence: no %s packet after the datapath reset", class_name(kind)));
+      end else begin
+        note($sformatf("sequence: %s packet %0d closed by a datapath reset %0.1f ns after its start, the next one is %0d",
+                       class_name(kind), cut_sequence, offset, u_board.last_sequence[kind]));
+        if (u_board.last_sequence[kind] == cut_sequence) begin
+          fail($sformatf("sequence: the %s packet after a datapath reset reuses number %0d of the packet that the reset closed",
+                         class_name(kind), cut_sequence));
+        end
+      end
+    end
+    #3000;
+    u_board.close_loss(4'b1111);
+    link_close_allowed = 1'b0;
+  endtask
+
+  task automatic test_sequence_reset();
+    watchdog_ns = 1000000;
+    gpio_drive = 4'b1111;
+    u_board.state_mask = 4'b1111;
+    stop_sources();
+    wait (!camera_busy && !rmii_rx_busy);
+    #2000;
+    sequence_case(CLASS_CONTROL, 20.0, -10.0);
+    sequence_case(CLASS_VIDEO, 500.0, -150.0);
+    sequence_case(CLASS_ETH, 400.0, -150.0);
+    drain(50000);
+    report_traffic();
+  endtask
+
+  // an upstream ethernet frame and two commands that come while the memory test runs: nothing of
+  // them reaches RMII transmit, I2C or GPIO, and the upstream path works once the test is left
+  task automatic test_bist_upstream();
+    int starts_before;
+    int i2c_before;
+    int stops_before;
+    logic [31:0] gpio_before;
+    longint started_at;
+
+    watchdog_ns = 800000;
+    gpio_drive = 4'b0011;
+    u_board.state_mask = 4'b0011;
+    stop_sources();
+    wait (!camera_busy && !rmii_rx_busy);
+    while (u_up.queued() > 0 || u_rmii.pending() > 0 || rmii_tx_en !== 1'b0) #100;
+    #3000;
+    reg_read(REG_GPIO, gpio_before);
+    starts_before = rmii_tx_starts;
+    i2c_before = u_i2c.log_address.size();
+    stops_before = u_i2c.stops;
+
+    write_edge(REG_BIST, 32'h1);
+    started_at = $time;
+    #3000;
+    link_quiet = 1'b1;
+    #17000;
+    if (gpio[3:2] !== 2'b00) begin
+      fail($sformatf("gpio[3:2] = %b 20 us into the memory test", gpio[3:2]));
+    end
+
+    // 199 bytes in packets of 22, 22 and 6 words, then a gpio write and an i2c write, all in before
+    // the march ends
+    u_up.push_eth_frame(up_frame, 199, -1, -1, 22);
+    up_frame++;
+    u_up.push_command(16'h0001, 16'h0005, 16'h0, 16'h0, 32'h0);
+    u_up.push_command(16'h0002, 16'h0050, 16'h00C3, 16'h0, 32'h0);
+    while (u_up.queued() > 0) #100;
+
+    // a frame committed from the packets would be on the wire well within 25 us, so the march is
+    // cut short there
+    #25000;
+    if (gpio[3:2] !== 2'b00) begin
+      fail($sformatf("gpio[3:2] = %b before the memory test is cleared, %0d ns after its start", gpio[3:2],
+                     $time - started_at));
+    end
+    write_edge(REG_BIST, 32'h0);
+    link_quiet = 1'b0;
+    #30000;
+    if (rmii_tx_starts != starts_before) begin
+      fail($sformatf("%0d rmii transmit frames began after an upstream frame that came during the memory test",
+                     rmii_tx_starts - starts_before));
+    end
+    reg_check(REG_GPIO, gpio_before, 32'hFF, "GPIO after an upstream command during the memory test");
+    if (u_i2c.log_address.size() != i2c_before || u_i2c.stops != stops_before) begin
+      fail($sformatf("%0d i2c transactions and %0d STOP conditions after an upstream command during the memory test",
+                     u_i2c.log_address.size() - i2c_before, u_i2c.stops - stops_before));
+    end
+
+    // the upstream path after the test
+    up_send(120, -1, -1, 1'b1);
+    u_up.push_command(16'h0001, 16'h000A, 16'h0, 16'h0, 32'h0);
+    drain(50000);
+    report_traffic();
+    reg_check(REG_GPIO, 32'h0A, 32'hFF, "GPIO after an upstream command behind the memory test");
+    reg_check(REG_BIST, 32'h0, 32'h0000_0F01, "BIST after leaving");
+  endtask
+
+  // datapath resets, and a memory test started and cleared in its march, while upstream frames are
+  // on RMII transmit. a frame on the wire may only be closed with an inverted FCS. where the FIFO
+  // reset check is bound, every FIFO must have seen the other side's reset arrive
+  task automatic test_reset_transmit();
+    int crossings_before [16];
+
+    watchdog_ns = 800000;
+    gpio_drive = 4'b0011;
+    u_board.state_mask = 4'b0011;
+    stop_sources();
+    wait (!camera_busy && !rmii_rx_busy);
+    while (u_up.queued() > 0 || u_rmii.pending() > 0 || rmii_tx_en !== 1'b0) #100;
+    #2000;
+    foreach (crossings_before[i]) crossings_before[i] = reset_crossings[i];
+    u_board.open_loss(4'b1111, 1'b1);
+    u_rmii.open_loss();
+    link_close_allowed = 1'b1;
+    rmii_close_allowed = 1'b1;
+
+    // the reset meets a new REF_CLK phase each time
+    for (int step = 0; step < 8; step++) begin
+      up_send(100 + step, -1, -1, 1'b1);
+      wait (rmii_tx_en === 1'b1);
+      #(400.0 + 2.5 * step + 0.37);
+      write_edge(REG_CONTROL, CONTROL_RESET | 32'h4);
+      #300;
+      reg_write(REG_CONTROL, CONTROL_RESET);
+      while (u_up.queued() > 0 || rmii_tx_en !== 1'b0) #100;
+      #2000;
+    end
+
+    up_send(400, -1, -1, 1'b1);
+    wait (rmii_tx_en === 1'b1);
+    #1000;
+    write_edge(REG_BIST, 32'h1);
+    #3000;
+    link_quiet = 1'b1;
+    #20000;
+    write_edge(REG_BIST, 32'h0);
+    link_quiet = 1'b0;
+    #2000;
+    u_board.close_loss(4'b1111);
+    u_rmii.close_loss();
+    link_close_allowed = 1'b0;
+    rmii_close_allowed = 1'b0;
+
+    up_send(64, -1, -1, 1'b1);
+    up_send(250, -1, -1, 1'b1);
+    drain(50000);
+    report_traffic();
+
+    if (reset_checkers == 0) begin
+      note("FIFO reset check not bound in this build (tb/psl_tb_fifo_reset_check.sv binds it): only the port checks ran");
+    end
+    for (int i = 0; i < reset_checkers; i++) begin
+      note($sformatf("%s: %0d resets from the other side", reset_checker_paths[i],
+                     reset_crossings[i] - crossings_before[i]));
+      if (reset_crossings[i] == crossings_before[i]) begin
+        fail($sformatf("%s saw no reset from the other side", reset_checker_paths[i]));
+      end
+    end
+  endtask
+
   task automatic run_test(input string name);
     test_started_ns = $time;
     case (name)
@@ -2468,6 +2943,13 @@ module porthole_tb;
       "upstream": test_upstream();
       "registers": test_registers();
       "pixel_shift": test_pixel_shift();
+      "rmii_carrier": test_rmii_carrier();
+      "control_changed": test_control_changed();
+      "audio_enable": test_audio_enable();
+      "link_stop": test_link_stop();
+      "sequence_reset": test_sequence_reset();
+      "bist_upstream": test_bist_upstream();
+      "reset_transmit": test_reset_transmit();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

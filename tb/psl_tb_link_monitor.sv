@@ -31,6 +31,11 @@ module psl_tb_link_monitor
   int idle_symbols;
   logic garbage;
 
+  // when the last good packet began, and the header of every packet closed by an inverted crc
+  realtime start_time = 0;
+  realtime packet_start_time = 0;
+  logic [31:0] closed_headers [$];
+
   initial begin
     state = HUNT;
     packet_number = 0;
@@ -62,6 +67,7 @@ module psl_tb_link_monitor
     expected = crc_of(word_count - 1);
     if (words[word_count-1] == ~expected && close_allowed) begin
       closed_count++;
+      closed_headers.push_back(words[0]);
       note($sformatf("link: packet closed by an inverted crc after %0d words", word_count));
     end else if (word_count < 3) begin
       fail($sformatf("link: packet of %0d words (%08h %08h)", word_count, words[0], words[1]));
@@ -78,6 +84,7 @@ module psl_tb_link_monitor
       end
       packet_length = word_count;
       packet_start = start_symbol;
+      packet_start_time = start_time;
       packet_cycles = int'(symbol_count - start_symbol) + 1;
       packet_number++;
     end
@@ -130,6 +137,7 @@ module psl_tb_link_monitor
           word_count = 0;
           idle_symbols = 0;
           start_symbol = symbol_count;
+          start_time = $realtime;
           last_start = symbol_count;
           busy_symbols++;
         end else if (symbol != 20'h0 && !cut_allowed && !garbage) begin

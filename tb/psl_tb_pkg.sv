@@ -49,6 +49,11 @@ package psl_tb_pkg;
   // read data bits of the audio queue memory's port A held at 1, in the bench's own model of it
   logic [31:0] audio_sram_stuck_high = 32'h0;
 
+  // FIFOs under the reset crossing check, and the resets from the other side seen by each
+  int reset_checkers = 0;
+  string reset_checker_paths [16];
+  int reset_crossings [16] = '{default: 0};
+
   function automatic void fail(input string message);
     error_count++;
     $display("[%0d ns] ERROR %s", $time, message);

@@ -38,8 +38,11 @@ module psl_tb_rmii_phy
     rx_er = error;
   endtask
 
-  // fcs: 0 appends a good FCS, 1 a bad one, 2 sends the bytes as they are
-  task automatic send(input int length, input int fcs, input int error_at);
+  // fcs: 0 appends a good FCS, 1 a bad one, 2 sends the bytes as they are. over the last
+  // toggle_bytes bytes CRS_DV is low on the first dibit of each nibble and high on the second, as
+  // a PHY drives it when carrier drops before its last data is out
+  task automatic send(input int length, input int fcs, input int error_at,
+                      input int toggle_bytes = 0);
     logic [31:0] crc;
     logic [7:0] value;
     int total;
@@ -62,7 +65,8 @@ module psl_tb_rmii_phy
     for (int i = 0; i < total; i++) begin
       value = (i < length) ? frame[i] : crc[8*(i-length) +: 8];
       for (int d = 0; d < 4; d++) begin
-        drive(value[2*d +: 2], 1'b1, (i == error_at && d == 1));
+        drive(value[2*d +: 2], (i < total - toggle_bytes) || (d % 2 == 1),
+              (i == error_at && d == 1));
       end
     end
     for (int i = 0; i < gap_cycles; i++) begin

@@ -99,6 +99,11 @@ module psl_tb_scoreboard
   int control_full_switches = 0;
   int control_i2c = 0;
 
+  // every control snapshot as {changed, state}, and every audio packet's pair and tag, in order
+  logic [7:0] control_log [$];
+  int audio_log_pairs [$];
+  logic [7:0] audio_log_tags [$];
+
   // back-to-back video, audio and control packets on the link
   int previous_kind = -1;
   int before_previous_kind = -1;
@@ -395,6 +400,8 @@ module psl_tb_scoreboard
       group_hit(audio_queue[0].group);
       void'(audio_queue.pop_front());
       received[CLASS_AUDIO]++;
+      audio_log_pairs.push_back(pair);
+      audio_log_tags.push_back(header.tag);
 
       // the tag counts samples, one or two a packet
       if (audio_last_pair >= 0 && pair == audio_last_pair + 1) begin
@@ -435,6 +442,7 @@ module psl_tb_scoreboard
     stamp = {half[3], half[2]};
     control_packets++;
     received[CLASS_CONTROL]++;
+    control_log.push_back({changed, state});
     control_changed_union |= changed;
     if (changed == 4'hF) begin
       control_full_switches++;

@@ -76,10 +76,10 @@ module psl_tb_up_source
     return pack_header(header);
   endfunction
 
-  // an ethernet frame of up_byte(frame, i), FCS not included; bad_packet gets a wrong CRC and
-  // skip_packet is left out, its sequence number spent
+  // an ethernet frame of up_byte(frame, i), FCS not included, in packets of up to packet_words
+  // payload words; bad_packet gets a wrong CRC and skip_packet is left out, its sequence number spent
   function automatic void push_eth_frame(input int frame, input int bytes, input int bad_packet,
-                                         input int skip_packet);
+                                         input int skip_packet, input int packet_words = MAX_PAYLOAD);
     logic [31:0] payload [62];
     logic [31:0] header;
     int words;
@@ -93,7 +93,7 @@ module psl_tb_up_source
     word = 0;
     index = 0;
     while (word < words) begin
-      length = (words - word > MAX_PAYLOAD) ? MAX_PAYLOAD : words - word;
+      length = (words - word > packet_words) ? packet_words : words - word;
       last = (word + length == words);
       last_bytes = last ? bytes % 4 : 0;
       for (int i = 0; i < length; i++) begin
