@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # every landing: the reference model and the pattern generator on their own tests, the target
 # checks' own tests, the lock, the RTL on the bench with coverage and mutants, the four-state reset
-# check, the chip through placement, equivalence, constraints on the placed design and the
+# check, the FIFO reset check, the chip through placement, equivalence, constraints on the placed design and the
 # floorplan and scan targets
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(test-model test-atpg test-scripts function x-after-reset place equiv early check-targets scan-shift)
+steps=(test-model test-atpg test-scripts function x-after-reset fifo-reset-check place equiv early check-targets scan-shift)
 passed=0
 failed=0
 failures=()

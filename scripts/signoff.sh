@@ -40,6 +40,8 @@ run scan-shift make --no-print-directory scan-shift-final
 run trunks make --no-print-directory trunks
 run x-after-reset make --no-print-directory x-after-reset
 run depth-check make --no-print-directory depth-check
+run fifo-reset-check make --no-print-directory fifo-reset-check
+run fifo-reset-check-2.1 make --no-print-directory fifo-reset-check-2.1
 run report-route make --no-print-directory report_route
 
 # stuck-at patterns of the routed netlist: the generator's own tests, the generator,
