@@ -2,11 +2,12 @@ Release notes
 =============
 
 ``porthole`` has had five releases on the RTL frozen at commit ``13a3554`` and the outline fixed
-with it, release 2.0 is a new revision of every layer on the same die and pads, and release 2.1
-a new layout of release 2.0's RTL for the stuck-at test. Each release is built from a clean
+with it, release 2.0 is a new revision of every layer on the same die and pads, release 2.1
+a new layout of release 2.0's RTL for the stuck-at test, and release 2.2 a new layout of RTL with
+seven functional repairs and tighter SPI constraints. Each release is built from a clean
 checkout by ``make signoff`` and then judged by a release run of the sign-off command
-(``--release``) on the same layout. Releases 1.1 to 2.1 are signed off and release 1.0 is not.
-The newest release comes first. The README gives release 2.1's targets, open items and
+(``--release``) on the same layout. Releases 1.1 to 2.2 are signed off and release 1.0 is not.
+The newest release comes first. The README gives release 2.2's targets, open items and
 weaknesses, and this document those of the releases before it.
 
 .. list-table::
@@ -18,6 +19,16 @@ weaknesses, and this document those of the releases before it.
      - commit of its figures
      - release run
      - record
+   * - 2.2
+     - route-9
+     - RMII receive to the end of a frame whose CRS_DV toggles, upstream packets discarded
+       during the memory test, control packets waiting for link FIFO room, FIFO side resets
+       asserted on the receiving clock, a control packet's GPIO state with its changed bits, the
+       audio tag and the sequence numbers kept across audio_en and datapath resets, and SPI
+       bounds derived from a 10 MHz master
+     - ``13aa981``
+     - see ``runs/release-2.2.rst``
+     - ``runs/release-2.2.rst``
    * - 2.1
      - route-8
      - shared ties and every SRAM input net in the fold, bypass selects under pattern control,
@@ -79,6 +90,40 @@ byte for byte. The one patch, ``eco/rmii_tx_reset.patch``, fixes erratum T17 and
 ``d7d6824`` and sizes its own core, and ``make release-1.4`` rebuilds release 1.4 and the
 releases under it from their release commit.
 
+Release 2.2
+-----------
+
+Release 2.2 repairs seven functional faults that were found at the chip's ports in release 2.1,
+and bounds the SPI pins from a 10 MHz master's half period. It is a new layout (run route-9,
+``runs/route-9.rst``) on release 2.1's die, pads, pad order, core outline and SRAM rows, and its
+stuck-at patterns are run atpg-5. ``runs/release-2.2.rst`` gives each fault with its cause, the
+repair and the bench run that fails on release 2.1's RTL.
+
+Changes
+~~~~~~~
+
+* RMII receive ends a frame where CRS_DV is low on the second di-bit of a nibble.
+* The upstream writer stores nothing while the memory test runs, so no upstream packet that
+  arrives then reaches RMII, I2C or GPIO.
+* A control packet waits for link FIFO room, so a stopped ``link_clk`` loses none.
+* Each FIFO side takes the other side's reset on its own clock and leaves reset only after
+  seeing the other side in reset. The crossing reasons follow.
+* A control packet's GPIO state comes from the sample of its changed bits.
+* Every committed audio pair advances the tag.
+* Sequence numbers are cleared only by ``rst_n``.
+* ``spi_sck`` is bounded to 5 ns and ``spi_miso`` to 8 ns.
+* The specification and interface chapter state these outcomes and close twenty gaps in what the
+  ports show.
+* New own checks: ``make fifo-reset-check`` and its failing case on release 2.1.
+
+Sign-off
+~~~~~~~~
+
+A clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` at ``07b35a8`` ended in SIGNOFF PASS
+with 29 checks passed. 28 of its 30 own checks passed. The two that failed, and the commit
+``13aa981`` that mends them, are in ``runs/release-2.2.rst``. The README gives the figures beside
+release 2.1's.
+
 Release 2.1
 -----------
 
@@ -114,6 +159,22 @@ A clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` at ``1dd5674`` ended in
 with 30 checks passed and none open (``runs/release-2.1.rst``). The README gives the figures
 beside release 2.0's. Stuck-at test coverage is 99.873%, so the target of release 1.4 is met and
 the project lists no open item besides transition-delay patterns and the Pad.fR markers.
+
+Its figures against release 2.0's are in ``runs/release-2.1.rst``. Its known weaknesses were
+these:
+
+* Two of 30 mutants survived, the two of release 1.4. The bench's shift test of ``scan_en`` on
+  the clock gates' test enables covered the camera FIFO's eight gates only.
+* The generator's search forced a fault only in the last pulse of a read-back pattern, and 10
+  classes whose cubes it did not confirm stayed lost.
+* The access monitor judged BIST_EN changes only between edges from the last shift edge to the
+  last capture pulse, and only on the SRAMs that a pattern relies on.
+* The skew among ``core_clk``'s registers alone was 0.224 ns at the slow corner against the
+  tree step's 0.15 ns bound.
+* Drop, EM and power were estimates on abstract SRAM views at the typical and fast corners.
+
+Seven functional faults at the ports and one constraint weaker than the SPI rate were found in
+release 2.1 afterwards and are repaired in release 2.2.
 
 Release 2.0
 -----------

@@ -246,8 +246,42 @@ named in the records.
      - 0
      - 0 (sign-off drc 3 of 3)
      - 647,799 cells and 663,258 SRAMs (sign-off)
+   * - route-9
+     - release 2.2's layout: the RTL with seven functional repairs and the SPI bounds on route-8's
+       floorplan; GDS and whole sign-off (``runs/release-2.2.rst``)
+     - 20,840 synthesized (28,340 placed)
+     - +0.737, 0
+     - +0.061, 0 (every mode)
+     - 0
+     - 0
+     - see release-2.2
+     - see release-2.2
+   * - atpg-5
+     - stuck-at patterns of route-9's routed netlist (release 2.2) inside the whole run: 1,011
+       patterns (53 read-back), test coverage 99.881% against 99.0%, none aborted
+       (``runs/release-2.2.rst``)
+     - 20,840 synthesized (sign-off's count)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - release-2.2
+     - clean-checkout ``make signoff`` at 07b35a8 on route-9: SIGNOFF PASS, 29 checks, own checks
+       28 of 30 (pytest missing, known answers of release 2.1's netlist; both mended at 13aa981);
+       no release run
+     - 20,840 synthesized (28,340 placed)
+     - +0.738, 0
+     - +0.061, 0 (every mode)
+     - not rerun
+     - 0
+     - 0 (sign-off drc 3 of 3)
+     - 647,115 cells and 663,258 SRAMs (sign-off)
 
-Runs that built no layout have records too: ``atpg-4.rst`` (release 2.1's stuck-at patterns of
+Runs that built no layout have records too: atpg-5 in ``release-2.2.rst`` (release 2.2's
+stuck-at patterns of route-9's routed netlist: 1,011 patterns, test coverage 99.881%),
+``atpg-4.rst`` (release 2.1's stuck-at patterns of
 route-8's routed netlist: 1,009 patterns, test coverage 99.873%), ``coverage-1.rst`` (the
 estimate before release 2.1's layout), ``atpg-3.rst`` (release 2.0's stuck-at patterns of
 route-6's routed netlist: 1,003 patterns, test coverage 98.200%), ``atpg-2.rst`` (release 1.4's stuck-at patterns of

@@ -1,19 +1,19 @@
 name,figure,value
 porthole,bench_control_latency_cycles,8
 porthole,bench_video_packet_link_cycles,106
-porthole,cell_area_um2,647799
+porthole,cell_area_um2,647115
 porthole,core_area_um2,2.44868e+06
 porthole,die_area_um2,7.3984e+06
-porthole,excepted_endpoints,2564
-porthole,exceptions,16
-porthole,hold_slack_ns,0.055331
-porthole,max_delays_ns,32.696
+porthole,excepted_endpoints,2366
+porthole,exceptions,20
+porthole,hold_slack_ns,0.06127
+porthole,max_delays_ns,37.696
 porthole,period_ns,8.696
-porthole,power_mw,49.5809
-porthole,setup_slack_ns,0.442688
-porthole,synth_cells,20667
-porthole,timed_endpoints,65550
-porthole,wire_length_um,1.9418e+06
+porthole,power_mw,49.8681
+porthole,setup_slack_ns,0.73844
+porthole,synth_cells,20840
+porthole,timed_endpoints,65826
+porthole,wire_length_um,1.94407e+06
 porthole_dft,bench_control_latency_cycles,8
 porthole_dft,bench_video_packet_link_cycles,106
 porthole_dft,cell_area_um2,675661
