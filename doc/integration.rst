@@ -4,11 +4,51 @@ Integration notes
 ``porthole`` is handed over as one flat die: a ring of 90 pads around a core that holds the
 logic, six SRAMs and a free square for the process monitor and temperature sensor. Nothing
 inside the die is a separate block for integration. The figures in these notes come from
-release 2.1, the layout of run route-8, and from release 2.1's sign-off run on it, unless
-another run is named. Release 2.1 is a new layout of release 2.0's RTL on the same die, pads,
-pad order and core outline, built for the stuck-at test. The next sections say what each release
+release 2.2, the layout of run route-9, and from release 2.2's sign-off run on it, unless
+another run is named. Release 2.2 is a new layout on release 2.1's die, pads, pad order, core
+outline and SRAM rows, of RTL with seven functional repairs and with bounds on the SPI pins.
+The next sections say what each release
 changed for integration, and the chapters Test mode, Scan test protocol and Stuck-at patterns
 describe the test. Coordinates are in microns with the die's lower left corner at the origin.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 repairs seven functional faults that release 2.1 shows at the chip's ports, and
+bounds ``spi_sck`` and ``spi_miso`` from a 10 MHz master's half period (``runs/route-9.rst``,
+``runs/release-2.2.rst``). It is laid out again with release 2.1's scripts and floorplan, and
+with ``test_mode`` and ``scan_en`` low the netlist is proved equal to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.2 against release 2.1
+   * - pins, pad cells, bond pads, die and core outline, pad order, SRAM rows
+     - unchanged
+   * - function at the ports
+     - RMII receive ends a frame where CRS_DV is low on the second di-bit of a nibble; upstream
+       frames that arrive during the memory test are discarded; control packets wait for link
+       FIFO room; every FIFO side takes the other side's reset on its own clock; a control
+       packet's GPIO state matches its changed bits; the audio tag advances on every committed
+       pair; sequence numbers survive a datapath reset
+   * - constraints
+     - ``spi_sck`` reaches its synchronizer within 5 ns and ``spi_miso`` leaves its register for
+       the pin within 8 ns, in place of 16 ns each
+   * - placement, clock tree, routing
+     - new layout; 181 clock gates and 1,306 tree buffers and inverters
+   * - scan
+     - eight chains of 169 to 1,117 flops (6,761 flops); the link domain is on chain 4 and chain 3
+       in the core domain
+   * - stuck-at patterns
+     - new (run atpg-5): 1,011 patterns, STIL sha256 0ea8cf37e275d694b6195d8ee6c4965356136b37cd46a47ad81daba5b26b9df8, 99.881% test coverage
+   * - timing
+     - every mode and corner met; worst setup +0.738 (func and bist, slow) against +0.443 ns, worst hold +0.061 (fast) against +0.055 ns
+   * - power at the workload (estimates)
+     - 49.868 mW at the typical corner against 49.581 mW, 60.631 mW at the fast corner against 60.284 mW; core 15.999 mW against 15.711 mW
+   * - views
+     - netlists, timing models, SPEF, GDS and written SDC new; their read-back is not
+       recorded (Hand-off views)
 
 Changes in release 2.1
 ----------------------
@@ -381,7 +421,7 @@ from their clock muxes through chains of buffers to the pads, not from the tree'
 budgets are in the Interface document (Pin timing).
 
 The trunks of ``core_clk`` and ``link_clk``, from the pad to the first buffer, are routed on
-Metal4 and Metal5 at twice the minimum width and spacing (417.1 um and 431.5 um of wire).
+Metal4 and Metal5 at twice the minimum width and spacing (417.1 um and 435.8 um of wire).
 
 Reset sequence
 --------------
@@ -446,12 +486,11 @@ bank's clock gate enables, from a register of the port's read enable, which the 
 like any other.
 
 Every flop is a scan flop in one of eight chains, each within one clock domain. The chains
-shift at 25 MHz, and the longest needs 1,114 shift cycles (44.6 us) for one load. Against release
-2.0 the pixel domain moved to chain 2 and the link domain to chain 3, and 641 registers changed
-place within their chain, so that no register follows its data source at a place where the chain
-test's 0011 sequence repeats.
+shift at 25 MHz, and the longest needs 1,117 shift cycles (44.7 us) for one load. The pixel
+domain is on chain 2 and the link domain on chain 4 (chain 3 in release 2.1). Within each chain
+no register follows its data source at a place where the chain test's 0011 sequence repeats.
 
-.. list-table:: Scan chains of release 2.1 (run route-8)
+.. list-table:: Scan chains of release 2.2 (run route-9)
    :header-rows: 1
 
    * - chain
@@ -461,42 +500,42 @@ test's 0011 sequence repeats.
      - scan out
    * - 0
      - core
-     - 1,113
+     - 1,116
      - ``cam_data[0]``
      - ``link_txd[0]``
    * - 1
      - core
-     - 1,113
+     - 1,116
      - ``cam_data[1]``
      - ``link_txd[1]``
    * - 2
      - pixel
-     - 369
+     - 371
      - ``cam_data[2]``
      - ``link_txd[2]``
    * - 3
-     - link
-     - 167
+     - core
+     - 1,116
      - ``cam_data[3]``
      - ``link_txd[3]``
    * - 4
-     - core
-     - 1,114
+     - link
+     - 169
      - ``cam_data[4]``
      - ``link_txd[4]``
    * - 5
      - core
-     - 1,113
+     - 1,116
      - ``cam_data[5]``
      - ``link_txd[5]``
    * - 6
      - ref (50 MHz)
-     - 633
+     - 640
      - ``cam_data[6]``
      - ``link_txd[6]``
    * - 7
      - core
-     - 1,114
+     - 1,117
      - ``cam_data[7]``
      - ``link_txd[7]``
 
@@ -542,7 +581,7 @@ one, as the shift mode's constraints assume.
      - carry ``core_clk``; never strobed
 
 Test setup holds ``rst_n`` low for four cycles without a clock pulse and then high for two.
-Each load shifts 1,114 times, as the longest chain needs; a shorter chain's data enter last and
+Each load shifts 1,117 times, as the longest chain needs; a shorter chain's data enter last and
 leave first. The patterns use four procedures:
 
 .. list-table:: Capture procedures of the STIL
@@ -578,45 +617,48 @@ Stuck-at patterns
 -----------------
 
 ``make atpg`` runs the project's own pattern generator (``atpg/``) on the routed netlist of
-release 2.1, as the flow writes it from the final DEF, with the chains from the scan stage's
+release 2.2, as the flow writes it from the final DEF, with the chains from the scan stage's
 record and the protocol above, at 8 threads and seed 1. It writes the patterns as STIL (IEEE
 1450) in ``build/atpg/run/porthole.stil``, which is built, not committed, and the same file
-every run: 20,317,764 bytes with the SHA-256
-21738122458e8aa4bbf4d347dd4e29ccfddaae81f9d6e77fec74fb3b98e3357a in run atpg-4. The first two
-patterns flush every chain with 0011 and with its complement. Run atpg-4 made 1,009 patterns: 2
-for the chain test, 941 capture patterns, 58 read-back patterns and 8 reset patterns, 1,126,269
-tester cycles or 45.1 ms at 25 MHz. Release 2.0's STIL (run atpg-3, SHA-256 747fe0b8...1aa50c1f,
-``make release-2.0``) fits release 2.0's netlist only.
+every run: 20,406,027 bytes with the SHA-256
+0ea8cf37e275d694b6195d8ee6c4965356136b37cd46a47ad81daba5b26b9df8 in run atpg-5. The first two
+patterns flush every chain with 0011 and with its complement. Run atpg-5 made 1,011 patterns: 2
+for the chain test, 949 capture patterns, 53 read-back patterns and 7 reset patterns, 1,131,525
+tester cycles or 45.261 ms at 25 MHz. Release 2.1's STIL (run atpg-4, SHA-256
+21738122458e8aa4bbf4d347dd4e29ccfddaae81f9d6e77fec74fb3b98e3357a) fits release 2.1's netlist
+only, and release 2.0's (run atpg-3, SHA-256 747fe0b8...1aa50c1f, ``make release-2.0``) release
+2.0's.
 
 The fault model is stuck-at 0 and 1 on every pin of every logic cell of the routed netlist, the
 pad cells taken as buffers. Fill, pad-ring fillers, corner cells, bond pads, antenna diodes,
 supply pads and the SRAMs' own pins are left out and counted. The SRAMs' cells are tested by the
 memory BIST; the patterns test the logic around them, their read data among it.
 
-.. list-table:: Stuck-at faults of release 2.1, run atpg-4 (collapsed classes, all faults in brackets)
+.. list-table:: Stuck-at faults of release 2.2, run atpg-5 (collapsed classes, all faults in brackets)
    :header-rows: 1
 
    * - class
      - faults
    * - detected by the chain test, capture, read-back and reset patterns
-     - 140,758 (211,197)
+     - 140,452 (210,144)
    * - undetectable: tied, unused and redundant
-     - 3,654 (4,483)
+     - 3,581 (4,334)
    * - ATPG-untestable: the SRAM clock buffers and sites blocked by the protocol
-     - 153 (452)
-   * - not detected: scan enable faults that the chain test can't see, read-back cubes the fault
-       simulation did not confirm, and one aborted
-     - 26 (50)
+     - 148 (395)
+   * - not detected: scan enable faults that the chain test can't see and read-back cubes the
+       fault simulation did not confirm
+     - 20 (37)
    * - all
-     - 144,591 (216,182)
+     - 144,201 (214,910)
 
-Test coverage, detected faults over all faults less the undetectable, is 99.873% (99.763% of
-all faults), and fault coverage 97.349%. One class was aborted. The target of 99.0% is met
-(release 2.0 reached 98.200%). Not covered by the patterns are the SRAM clock buffers, which stay
-out of the fold, the ``test_mode`` tree from its pad to the 12 select gates and the held clocks'
-trees, and the functional inputs of the test-mode clock and reset selects. ``runs/atpg-4.rst``
-lists each group with its cause beside run atpg-3's. Transition-delay (at-speed) patterns are not
-made.
+Test coverage, detected faults over all faults less the undetectable, is 99.881% (99.795% of
+all faults), and fault coverage 97.400%. No class was aborted. The target of 99.0% is met
+(release 2.1 reached 99.873%, release 2.0 98.200%). Not covered by the patterns are the SRAM
+clock buffers, which stay out of the fold, the ``test_mode`` tree from its pad to the 12 select
+gates and the held clocks' trees, and the functional inputs of the test-mode clock and reset
+selects. ``runs/atpg-4.rst`` lists each group with its cause beside run atpg-3's, and
+``runs/release-2.2.rst`` gives run atpg-5's classes beside run atpg-4's. Transition-delay
+(at-speed) patterns are not made.
 
 ``make signoff`` checks the patterns as the STIL holds them. It reads the STIL back and simulates
 every pattern on the routed netlist with the kit's cell and SRAM models, loaded and unloaded
@@ -627,9 +669,12 @@ the last shift edge must fail at the monitor. It forces 200 detected faults draw
 20 more that read-back patterns detect into that simulation, where the patterns must fail at the
 points the generator names, proves every redundant fault equal to the good netlist with the
 equivalence checker, and simulates a sample of the patterns, read-back patterns among them, at
-25 MHz on the SDF of the sign-off's parasitics at the slow and the fast corner.
-``runs/atpg-4.rst`` gives the results, and ``runs/atpg-3.rst`` to ``runs/atpg-1.rst`` those of
-releases 2.0, 1.4 and 1.3.
+25 MHz on the SDF of the sign-off's parasitics at the slow and the fast corner. On run atpg-5
+every one of these checks passed apart from the proofs of redundant faults, which were not made:
+the check's 20 known answers named cells of release 2.1's netlist and 12 of them failed, and
+brought to route-9's netlist they pass (``runs/release-2.2.rst``). ``runs/atpg-4.rst`` gives the
+results of release 2.1, and ``runs/atpg-3.rst`` to ``runs/atpg-1.rst`` those of releases 2.0, 1.4
+and 1.3.
 
 Memory test
 -----------
@@ -648,7 +693,7 @@ after the 40th ``spi_sck`` edge of the write (route-3's sign-off logs). The ``bi
 starts the test the same way with one read bit of the audio SRAM held at 1, and expects fail on
 ``gpio[2]`` and no pass on ``gpio[3]``. In release 1.1's sign-off both runs passed on the RTL
 and on the routed netlist of route-5, from four start states each (``gatesim`` 24 of 24), and
-in release 2.1's sign-off run they passed again on route-8's netlist (24 of 24). The
+in release 2.2's sign-off run they passed again on route-9's netlist (24 of 24). The
 ``bist`` timing mode (``constraints/porthole_bist.sdc``) times the test paths at the functional
 clock.
 
@@ -657,7 +702,8 @@ the memory test keeps on DOUT, and through the capture banks' clock gates, which
 reads open. ``make bist-dout`` holds 20 DOUT nets of both
 ports and all three SRAM types, drawn with seed 1, at 0 and then at 1 during the memory test of
 the ``bist`` run on the final netlist, and each of the 40 runs must end with fail on
-``gpio[2]`` (``runs/atpg-3.rst``: 40 of 40). The patterns do not test these nets.
+``gpio[2]`` (40 of 40 on route-9's netlist, as on route-6's in ``runs/atpg-3.rst``). The
+patterns do not test these nets.
 
 Keep-out for the process monitor and temperature sensor
 --------------------------------------------------------
@@ -670,8 +716,9 @@ standard-cell rows lie south of it.
 The floorplan makes the square a hard placement blockage and a routing obstruction on Metal1 to
 Metal5, and cuts the cell rows at its east edge, so no cell, fill or Metal1 follow-pin
 enters it. The final layout of route-3 had no signal wire and no shape on Metal1 to Metal5
-inside it, and ``make check-targets-final`` finds no cell inside it in route-8. Release 2.0
-moved the square 11.34 um down with the core's north-west corner, and release 2.1 keeps it there. The netlist has no port or
+inside it, and ``make check-targets-final`` finds no cell inside it in route-9. Release 2.0
+moved the square 11.34 um down with the core's north-west corner, and releases 2.1 and 2.2 keep
+it there. The netlist has no port or
 net for the monitor or the sensor.
 
 Only the core grid's top-metal stripes cross the square, 4 um wide at 90 um per net.
@@ -705,7 +752,7 @@ typical corner (1.20 V, 25 C). A second run of its power and drop checks takes t
 (1.32 V, -40 C), where the switching current is highest. All figures are estimates, with the
 SRAMs as abstract views.
 
-.. list-table:: Power and supply of release 2.1 (route-8), at 1.25 times the workload unless noted
+.. list-table:: Power and supply of release 2.2 (route-9), at 1.25 times the workload unless noted
    :header-rows: 1
 
    * - figure
@@ -713,40 +760,40 @@ SRAMs as abstract views.
      - fast corner
      - limit
    * - power, whole chip, at the workload
-     - 49.581 mW (release 2.0: 49.784 mW)
-     - 60.284 mW (release 2.0: 60.528 mW)
+     - 49.868 mW (release 2.1: 49.581 mW)
+     - 60.631 mW (release 2.1: 60.284 mW)
      -
    * - power in the pads, at the workload
-     - 33.870 mW
-     - 41.100 mW
+     - 33.869 mW
+     - 41.098 mW
      -
    * - core power, at the workload
-     - 15.711 mW (release 2.0: 15.913 mW)
-     - 19.184 mW
+     - 15.999 mW (release 2.1: 15.711 mW)
+     - 19.533 mW (release 2.1: 19.184 mW)
      -
    * - core current carried by the grid
-     - 16.37 mA
-     - 18.17 mA
+     - 16.67 mA
+     - 18.50 mA
      -
    * - current of one core supply pad, largest (VSS, east)
-     - 4.86 mA
-     - 5.39 mA
+     - 4.82 mA
+     - 5.35 mA
      -
    * - static drop, VDD
-     - 1.56 mV (0.130%)
-     - 1.73 mV (0.131%)
+     - 1.79 mV (0.149%)
+     - 1.97 mV (0.149%)
      - 2% of the supply per rail
    * - static drop, VSS
-     - 1.92 mV (0.160%)
-     - 2.13 mV (0.161%)
+     - 1.93 mV (0.161%)
+     - 2.12 mV (0.160%)
      - 2% of the supply per rail
    * - worst supply wire or via, VDD and VSS
-     - 0.250 and 0.325 of half the LEF limit
-     - 0.277 and 0.361 of half the LEF limit
+     - 0.251 and 0.219 of half the LEF limit
+     - 0.280 and 0.244 of half the LEF limit
      - below 1
 
 The core current enters through the two or three straps of each core supply pad, from
-2.0 mA to 4.9 mA per pad at 1.25 times at the typical corner and 2.2 mA to 5.4 mA at the fast
+2.1 mA to 4.8 mA per pad at 1.25 times at the typical corner and 2.3 mA to 5.4 mA at the fast
 corner. The drop is measured from the feed points on the pad straps. The pad cells, bond wires
 and package lie outside it, so their drop adds to the figure above within the same 2% budget.
 The pads draw their power from the I/O ring, which is not analysed. The Power integrity document
@@ -778,8 +825,9 @@ Hand-off views
      - the constraints of ``func``, ``shift`` and ``bist`` as the timer writes them
 
 Each view is read back once by the tool that takes it, and ``make views`` fails when a
-read-back fails. Release 2.1's sign-off run passed all 46 read-back checks again. The results
-below are release 2.0's (run route-6), in ``build/views/readback.txt`` of its sign-off run, where
+read-back fails. The read-back of release 2.2's views is not recorded in its sign-off run and
+stays open. Release 2.1's sign-off run passed all 46
+read-back checks. The results below are release 2.0's (run route-6), in ``build/views/readback.txt`` of its sign-off run, where
 all 46 passed as well:
 
 .. list-table::
@@ -831,7 +879,14 @@ names in ``doc/fast/``).
 Sign-off
 --------
 
-The chip is signed off at release 2.1. From a clean checkout of commit 1dd5674, ``make signoff
+Release 2.2 passes the sign-off command, and two of the project's own checks are still to be run
+again. From a clean checkout of commit 07b35a8, ``make signoff SIGNOFF_FLAGS=--record`` built
+route-9 and ended in SIGNOFF PASS with 29 checks passed and none failed. Of its 30 own checks 28
+passed. ``test-scripts`` failed because the checkout's python had no pytest, and
+``redundancy-proofs`` because its known answers named release 2.1's netlist (Stuck-at patterns).
+The release run (``--release``) was not run on release 2.2 (``runs/release-2.2.rst``).
+
+Release 2.1 was signed off from a clean checkout of commit 1dd5674, where ``make signoff
 SIGNOFF_FLAGS=--record`` built route-8 and ended in SIGNOFF PASS with 29 checks passed, and every
 own check passed (29 of 29). ``signoff run signoff/porthole.toml --release`` on that layout then
 ended in SIGNOFF PASS with 30 checks passed and none open (``runs/release-2.1.rst``).

@@ -4,18 +4,20 @@ Clock tree, routing and layout
 The placed chip is taken to a routed database and a GDS in six stages of ``tools/flow.mk``, each
 reading the database of the one before: ``cts``, ``global_route``, ``detail_route``, ``final``,
 ``gds`` and ``report_route``. Every stage from the clock tree on times the slow (1.08 V, 125 C)
-and fast (1.32 V, -40 C) corners together, with the SRAMs' and pads' own views at both. The
-figures below are those of release 2.1's layout (run route-8, ``runs/route-8.rst``) beside
-release 2.0's (run route-6) where they differ, and a picture of the routed chip is
-``runs/route-8-layout.png``. Sign-off figures are release 2.0's until release 2.1 is signed off.
+and fast (1.32 V, -40 C) corners together, with the SRAMs' and pads' own views at both.
+Release 2.2's layout (run route-9, ``runs/route-9.rst``) is built by the same scripts on the same
+floorplan as release 2.1's (run route-8, ``runs/route-8.rst``). The core, the tree's sign-off
+figures and the gate enables below are route-9's, and a picture of the routed chip is
+``runs/route-9-layout.png``. The other figures are route-8's, beside release 2.0's (run route-6)
+where they differ, and ``runs/route-9.rst`` gives route-9's against them.
 
 Core
 ----
 
 The die, the pad ring and order, the core and the order and pin sides of the SRAM rows are those
 of release 2.0. ``flow/floorplan.py`` sized the core's height for 52% utilization at release
-2.0's RTL freeze (332 rows of 3.78 um, centred on the row grid of the die), and release 2.1, on
-the same RTL, keeps it. The generator counts every standard cell of the netlist after scan, flops
+2.0's RTL freeze (332 rows of 3.78 um, centred on the row grid of the die), and releases 2.1 and
+2.2 keep it. The generator counts every standard cell of the netlist after scan, flops
 at the size of their scan flop, together with the cells that layout adds and no RTL statement
 names: the memory bypass of the scan step (Memory bypass below) and one 12-cell spare kit for
 each hundredth of the cells. It stops when the counted cells and SRAMs fill the core less the
@@ -26,22 +28,28 @@ keep-out more than half a point away from 52%, or when the core exceeds the goal
    :header-rows: 1
 
    * - item
+     - release 2.2
      - release 2.1
      - release 2.0
    * - core
      - 1,951.20 x 1,254.96 um (332 rows) at (384.00, 729.54), 2,448,678 um2
      - the same
+     - the same
    * - cells counted at the floorplan
+     - 20,768 after scan (566,483 um2), bypass 1,336 (16,315 um2), 18 spare kits (2,874 um2)
      - 20,595 after scan (563,466 um2), bypass 1,336 (16,315 um2), 18 spare kits (2,874 um2)
      - 20,595 after scan, bypass 510 (8,346 um2), 18 spare kits
    * - SRAMs
      - 663,258 um2
      - 663,258 um2
+     - 663,258 um2
    * - utilization (core less the keep-out)
+     - 52.34% at the floorplan and on the scan DEF with the bypass inserted
      - 52.21% at the floorplan and on the scan DEF with the bypass inserted
      - 51.88% and 51.86%
    * - keep-out at the north-west corner
      - (384.0, 1,734.5) to (634.0, 1,984.5)
+     - the same
      - the same
 
 Release 2.0's core was 5 rows lower than release 1.4's, because the gated banks need no hold
@@ -165,11 +173,13 @@ registers ran free.
        2.65 ns, 86 ps)
      - tree step, slow corner, estimated wires
    * - mean arrival at the registers, slow, typical, fast
-     - release 2.0: ``core_clk`` 2.367, 1.496, 0.990 ns; ``link_clk`` 1.829, 1.135, 0.735 ns;
+     - release 2.2: ``core_clk`` 2.265, 1.427, 0.943 ns; ``link_clk`` 1.525, 0.954, 0.623 ns;
+       ``pix_clk`` 1.470, 0.920, 0.597 ns; ``ref_clk`` 3.401, 2.114, 1.376 ns. Release 2.0:
+       ``core_clk`` 2.367, 1.496, 0.990 ns; ``link_clk`` 1.829, 1.135, 0.735 ns;
        ``pix_clk`` 1.589, 0.998, 0.658 ns; ``ref_clk`` 3.604, 2.234, 1.449 ns
      - sign-off ``clocks``, ``func``
    * - clock skew, port skew, worst clock slew
-     - release 2.0: 0.296 ns (release 1.4: 0.208 ns), 0.174 ns (``core_clk`` in ``shift``, at
+     - release 2.2: 0.332 ns, 0.230 ns, 62.7 ps. Release 2.0: 0.296 ns (release 1.4: 0.208 ns), 0.174 ns (``core_clk`` in ``shift``, at
        most 1.2 ns), 53.7 ps (at most 150 ps)
      - sign-off figures
    * - spread of the sinks' arrival, slow corner, rising edge
@@ -180,10 +190,11 @@ registers ran free.
 
 The routed spread is wider than the tree step's 0.15 ns bound. It counts the gates' and the
 SRAMs' clock pins, which lead by design, and the wires and repair buffers that came after the
-tree, and no check holds it to the bound. In release 2.0's sign-off every port group stayed
-within the sign-off's port skew, and every gate enable met its timing: ``make gating-paths`` times
-all 181 gates in every mode at both corners on the sign-off's parasitics, with the worst setup
-+1.768 ns (link FIFO word 7, slow) and the worst hold +0.253 ns (fast).
+tree, and no check holds it to the bound. In release 2.2's sign-off the clocks check passed
+(27 of 27), and every gate enable met its timing: ``make gating-paths`` times all 181 gates in
+every mode at both corners on the sign-off's parasitics, with the worst setup +3.280 ns (link FIFO
+word 5, slow) and the worst hold +0.284 ns (fast). Release 2.0's were +1.768 ns (link FIFO
+word 7) and +0.253 ns.
 
 Two groups of pins are kept out of the tree while it is built and joined afterwards.
 
