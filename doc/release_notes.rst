@@ -120,7 +120,7 @@ Sign-off
 ~~~~~~~~
 
 A clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` at ``07b35a8`` ended in SIGNOFF PASS
-with 29 checks passed. 28 of its 30 own checks passed. The two that failed, and the commit
+with 29 checks passed. 30 of its 32 own checks passed. The two that failed, and the commit
 ``13aa981`` that mends them, are in ``runs/release-2.2.rst``. The README gives the figures beside
 release 2.1's.
 

@@ -269,7 +269,7 @@ named in the records.
      - not measured
    * - release-2.2
      - clean-checkout ``make signoff`` at 07b35a8 on route-9: SIGNOFF PASS, 29 checks, own checks
-       28 of 30 (pytest missing, known answers of release 2.1's netlist; both mended at 13aa981);
+       30 of 32 (pytest missing, known answers of release 2.1's netlist; both mended at 13aa981);
        no release run
      - 20,840 synthesized (28,340 placed)
      - +0.738, 0

@@ -62,14 +62,14 @@ The whole run
 
 ``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8`` ran in a clean checkout of commit
 ``07b35a8`` with an empty build folder, an empty home folder and the locked limits beside the
-checkout, from 20:32 to about 23:40 UTC. A second whole run shared the machine for most of that
+checkout, from 20:32 to 23:39 UTC (187 minutes). A second whole run shared the machine for most of that
 time. It built release 2.2 from the RTL to the GDS with seal ring and fill. The final DEF
 (sha256 ``e8841e0874920250``) is the working folder's route-9 byte for byte, and the STIL has
 sha256 ``0ea8cf37e275d694``.
 
 The sign-off ended in SIGNOFF PASS with 29 checks passed, none failed and none open (``frozen``,
 ``rebuilt``, ``levels`` and ``faults`` have nothing to judge, and ``record`` wrote the figures to
-``runs/signoff.csv``). Of the own checks, 28 passed and two failed:
+``runs/signoff.csv``). Of the 32 own checks, 30 passed and two failed:
 
 * ``test-scripts``: ``No module named pytest``. The checkout's python had no pytest, which
   ``.ci/run`` installs, and the whole run started before a CI run installed it. The same tests
@@ -117,8 +117,8 @@ A second whole run at ``13aa981``, in a clean checkout of its own, is recorded b
    * - electromigration and drop, typical and fast corner (estimates)
      - worst ratio 0.251 and 0.280; drop at 1.25 times 0.149% VDD and 0.161% VSS (typical),
        0.149% and 0.160% (fast); fast power 60.631 mW
-   * - supply pad currents, hand-off views
-     - written; views as the run below gives
+   * - supply pad currents, hand-off views, each read back
+     - written; 46 of 46
 
 Atpg-5
 ------

@@ -26,7 +26,7 @@ patch is needed or left over. The ECO patch of releases 1.2 to 1.4 is at commit 
 (`eco/README.rst`) and is built by `make release-1.4`.
 
 A clean-checkout `make signoff SIGNOFF_FLAGS=--record` at commit `07b35a8` ended in SIGNOFF PASS
-(29 checks). Of its 30 own checks, 28 passed. `test-scripts` failed because the checkout's
+(29 checks). Of its 32 own checks, 30 passed. `test-scripts` failed because the checkout's
 python had no pytest. `redundancy-proofs` failed because its known answers named release 2.1's
 netlist. Commit `13aa981` brings the known answers to route-9, and they pass on that run's
 netlist. A second clean-checkout run at `13aa981` is recorded in `runs/release-2.2.rst` as far as
