@@ -79,7 +79,8 @@ The sign-off ended in SIGNOFF PASS with 29 checks passed, none failed and none o
   ``13aa981`` names route-9's netlist. On this run's netlist those 20 known answers passed
   (27 s at 4 threads). The drawn proofs did not run here.
 
-A second whole run at ``13aa981``, in a clean checkout of its own, is recorded below.
+A second whole run at ``13aa981``, in a clean checkout of its own, is recorded below as far as it
+went.
 
 .. list-table:: Own checks of the whole run at ``07b35a8``
    :header-rows: 1
@@ -187,6 +188,20 @@ Figures against release 2.1
    * - bench: video packet, control latency, simulation time
      - 106 link cycles, 8 core cycles, 45.0 s
      - 106, 8
+
+The second whole run
+--------------------
+
+The same command ran in a clean checkout of ``13aa981`` from 21:57 UTC, beside the first run for
+most of its time. It built the same final DEF (``e8841e0874920250``) and the same STIL
+(``0ea8cf37e275d694``, test coverage 99.881%). By 23:56 UTC, when this record was written, these
+own checks had passed, 19 of 19: the floorplan and scan targets, the target checks' own tests
+(with pytest present), the chain shift, the trunks, the four-state reset check, the depth check,
+the FIFO reset check and its failing case on release 2.1, the routed reports, the generator's
+tests and the generator, every pattern check, the forced and unforced faults, the redundancy
+proofs (20 known answers and 563 drawn proofs, none failing) and the 40 read-data faults of the
+BIST. The sign-off command had passed 27 checks and was running ``drc``. The rest of that run
+(the sign-off's verdict, and the timing, power and view checks after it) is not recorded here.
 
 What was not run
 ----------------

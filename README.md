@@ -28,9 +28,10 @@ patch is needed or left over. The ECO patch of releases 1.2 to 1.4 is at commit 
 A clean-checkout `make signoff SIGNOFF_FLAGS=--record` at commit `07b35a8` ended in SIGNOFF PASS
 (29 checks). Of its 32 own checks, 30 passed. `test-scripts` failed because the checkout's
 python had no pytest. `redundancy-proofs` failed because its known answers named release 2.1's
-netlist. Commit `13aa981` brings the known answers to route-9, and they pass on that run's
-netlist. A second clean-checkout run at `13aa981` is recorded in `runs/release-2.2.rst` as far as
-it went. The figures below come from the run at `07b35a8` (`runs/release-2.2.rst`), and its
+netlist. Commit `13aa981` brings the known answers to route-9. A second clean-checkout run at
+`13aa981` built the same DEF and STIL and passed both checks, the 20 known answers and 563 drawn
+redundancy proofs among them. Its sign-off verdict and later checks had not come when these
+figures were written (`runs/release-2.2.rst`). The figures below come from the run at `07b35a8` (`runs/release-2.2.rst`), and its
 final DEF is the working folder's route-9 byte for byte. Older releases are in
 `doc/release_notes.rst`.
 
@@ -40,7 +41,7 @@ final DEF is the working folder's route-9 byte for byte. Older releases are in
 |---|---|---|---|
 | stuck-at test coverage | 99.0% of collapsed faults less undetectable; aborted 0.1% | 99.881% (99.795% of all faults), met; none aborted; fault coverage 97.400% (run atpg-5) | 99.873%, 1 aborted |
 | patterns, test time at 25 MHz | | 1,011: 2 chain test, 949 capture, 53 read-back, 7 reset; 45.3 ms | 1,009; 45.1 ms |
-| pattern checks | every bit, forced faults, proofs | every expected bit matches; flipped bits and a broken access rule fail alone; forced faults fail where the generator says; 20 known answers (at `13aa981`); SDF sample at both corners; BIST 40 of 40 | same, 591 redundancy proofs |
+| pattern checks | every bit, forced faults, proofs | every expected bit matches; flipped bits and a broken access rule fail alone; forced faults fail where the generator says; 20 known answers and 563 redundancy proofs (run at `13aa981`); SDF sample at both corners; BIST 40 of 40 | same, 591 redundancy proofs |
 | core power at the workload, typical corner | at most 22.49 mW (release 2.0's goal) | 15.999 mW: registers 9.032, clock network 5.173, logic 1.231, SRAMs 0.563 | 15.711 mW |
 | total power at the workload (estimates) | | typical 49.868 mW, fast 60.631 mW | 49.581 mW, 60.284 mW |
 | core clock 115 MHz, link, ref and pixel clocks | every mode and corner | met, slack 63 of 63; setup worst +0.738 ns (func and bist, slow), shift +2.511 ns; hold worst +0.061 ns (fast) | +0.443 ns, +0.055 ns |
@@ -61,9 +62,9 @@ final DEF is the working folder's route-9 byte for byte. Older releases are in
 
 ## Open items
 
-* The second clean-checkout run at `13aa981`, with the corrected known answers and pytest
-  present, had not ended when these figures were written; `runs/release-2.2.rst` says how far it
-  went.
+* No single clean-checkout run has passed every own check: the run at `07b35a8` failed two, and
+  the run at `13aa981`, which passed those two and the 17 before its sign-off, had not ended when
+  these figures were written (`runs/release-2.2.rst`).
 * The release run (`--release`) was not run on release 2.2.
 * Transition-delay patterns are not made.
 * Pad.fR marks where bond pads meet their I/O cells (see `doc/release_notes.rst`).
